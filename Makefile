@@ -1,0 +1,29 @@
+# Wanganui-UBD block build
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all ci bench function vectors model sweep synth place route final signoff views clean
+
+all: final
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	signoff run signoff/ubd.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+function:
+	signoff run signoff/ubd.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+
+vectors:
+	python3 model/gen_vectors.py
+
+sweep:
+	python3 model/ubd_timing.py
+
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,603 @@
+Interface
+=========
+
+Wanganui-UBD has six interfaces: the PHY word input, the grant input, the
+AXI4-Stream egress, the APB3 register port, the scan port, and the clock and
+reset pins. Every interface except APB is synchronous to ``clk``. APB is
+synchronous to ``pclk``, which is asynchronous to ``clk``.
+
+Bit 0 is the least significant bit of every field. A 64-bit structure is
+written ``s[63:0]``, and ``s[63]`` is the first bit on the line.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - main clock, 124.416 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - main reset, low active, asynchronous assertion
+   * - ``phy_valid``
+     - in
+     - ``clk``
+     - a word slot ends in this cycle and ``phy_data`` holds its word
+   * - ``phy_data[31:0]``
+     - in
+     - ``clk``
+     - received word, ``phy_data[31:24]`` first on the line
+   * - ``phy_time[15:0]``
+     - in
+     - ``clk``
+     - position of the most recent word slot in the upstream frame, 0 to 9719
+   * - ``phy_sfc[7:0]``
+     - in
+     - ``clk``
+     - bits 7:0 of the superframe count of the BWmap that granted the current
+       upstream frame
+   * - ``phy_burst_start``
+     - in
+     - ``clk``
+     - the word is the first after a burst delimiter (the XGTC burst header)
+   * - ``grant_valid``
+     - in
+     - ``clk``
+     - a grant transfer is offered
+   * - ``grant_ready``
+     - out
+     - ``clk``
+     - the block takes the transfer in this cycle
+   * - ``grant_data[63:0]``
+     - in
+     - ``clk``
+     - BWmap allocation structure
+   * - ``grant_onu[6:0]``
+     - in
+     - ``clk``
+     - ONU index of the Alloc-ID, as resolved by the DBA
+   * - ``grant_sfc[50:0]``
+     - in
+     - ``clk``
+     - superframe count of the downstream frame that carried the BWmap
+   * - ``grant_frame_end``
+     - in
+     - ``clk``
+     - the transfer closes the BWmap
+   * - ``grant_empty``
+     - in
+     - ``clk``
+     - the transfer carries no allocation, only ``grant_frame_end`` and
+       ``grant_sfc``
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk``
+     - beat data, byte 0 of the beat in ``m_axis_tdata[7:0]``
+   * - ``m_axis_tkeep[7:0]``
+     - out
+     - ``clk``
+     - byte qualifiers, bit i for ``m_axis_tdata[8i+7:8i]``
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - last beat of a packet
+   * - ``m_axis_tuser[15:0]``
+     - out
+     - ``clk``
+     - port context and fragment flags, see `Egress packets`_
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, low active, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr[15:0]``
+     - in
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - transfer completes
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - transfer failed, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - ``clk``, ``pclk``
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - static
+     - test mode: reset synchronizers bypassed, SRAM enables held low
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``, ``pclk``
+     - chain inputs; chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``, ``pclk``
+     - chain outputs; tied low in the RTL and connected by the flow
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+PHY words
+---------
+
+The PHY presents one word slot every 1.6 cycles on average: ``phy_valid`` is
+high on at most 5 of any 8 consecutive cycles. ``phy_time`` and ``phy_sfc``
+are valid in every cycle, whether or not a word is present. In the cycle in
+which word slot T ends, ``phy_time`` changes to T, and ``phy_valid`` is high in
+that cycle exactly when the slot holds a received word. In cycles in which no
+slot ends, ``phy_time`` keeps its value and ``phy_valid`` is low. A silent
+slot therefore still moves ``phy_time``, so grants whose ONU stays silent are
+retired on time. After slot 9719, ``phy_time`` returns to 0 and ``phy_sfc``
+increments in the same cycle.
+
+Within one allocation, two consecutive words are at most four cycles apart
+(the pattern ``11111000`` has the longest legal gap). The PHY contract
+requires this, and the payload latency bound depends on it. Longer gaps are
+handled correctly but the latency bound does not hold for the words around
+them.
+
+``phy_sfc`` names the upstream frame by the superframe count of the
+downstream frame whose BWmap granted it. Only bits 7:0 are compared.
+
+Grants
+------
+
+A grant transfer takes place in a cycle in which ``grant_valid`` and
+``grant_ready`` are both high. The fields of ``grant_data`` follow the BWmap
+allocation structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 63:50
+     - Alloc-ID
+     - not used
+   * - 49
+     - DBRu flag
+     - one DBRu word precedes the payload region
+   * - 48
+     - PLOAMu flag
+     - twelve PLOAMu words precede the DBRu
+   * - 47:32
+     - StartTime
+     - first word slot of the allocation, before equalization
+   * - 31:16
+     - GrantSize
+     - words in the allocation, overhead words included
+   * - 15
+     - FWI
+     - not used
+   * - 14:13
+     - burst profile
+     - not used
+   * - 12:0
+     - HEC
+     - checked and corrected as for an XGEM header
+
+A BWmap is a sequence of transfers that ends with one in which
+``grant_frame_end`` is high. The window that it fills takes its superframe
+count from ``grant_sfc`` of that closing transfer. A BWmap with no allocation
+is sent as one transfer with ``grant_empty`` and ``grant_frame_end`` both
+high. With ``grant_empty`` high, ``grant_data`` and ``grant_onu`` are ignored.
+
+Each grant is checked as it is taken in, in this order, and rejected (counted
+in ``GRANTS_REJECTED``, not stored) when:
+
+1. its HEC is uncorrectable;
+2. its ONU is disabled in the ONU table;
+3. GrantSize is zero;
+4. its opening time (StartTime plus the ONU's equalization delay, 16 bits,
+   no wrap) is below the end of the previous stored grant of the same BWmap
+   (its opening time plus its GrantSize);
+5. the window already holds 256 grants.
+
+A grant with a corrected HEC is stored with the corrected fields.
+
+The block holds two windows. ``grant_ready`` is low while ``rst_n`` is
+asserted, during the reset sequence, and while neither window is free to be
+filled. A window becomes free when the tracker has finished with it.
+
+Allocations
+-----------
+
+Each window is walked in order of its grants. The window's relation to the
+current upstream frame is ``d = phy_sfc - window_sfc`` (modulo 256). With
+``d = 0`` the word time is ``phy_time``; with ``d = 1`` it is ``phy_time +
+9720``, so that an opening time beyond slot 9719 still matches. A window with
+``d`` from 2 to 127 is stale, and its remaining grants are retired as missed.
+A window with ``d`` from 128 to 255 belongs to a later frame and waits.
+
+In every cycle the tracker compares the head grant of the walked window with
+the word time:
+
+* In a cycle with ``phy_valid`` high and word time equal to the opening time,
+  the grant opens and the word is offset 0 of its allocation. An allocation
+  still open ends.
+* A grant whose opening time is below the word time, or equal to it in a
+  cycle with ``phy_valid`` low, is retired as missed (``GRANTS_MISSED``).
+  One grant is opened or retired per cycle.
+* A word that opens nothing belongs to the open allocation if its word time
+  is below the allocation's opening time plus GrantSize. Its offset is the
+  word time minus the opening time.
+* Any other word is discarded and counted in ``WORDS_DISCARDED``.
+
+A window is finished when all its grants are opened or retired, or when it
+becomes stale. The tracker then continues with the other window if that one
+is filled. A finished window is free to be filled again.
+
+The words of an allocation, by offset, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - present when
+     - handling
+   * - 1, the XGTC burst header
+     - ``phy_burst_start`` is high on offset 0
+     - discarded
+   * - 12, the PLOAMu
+     - PLOAMu flag
+     - discarded
+   * - 1, the DBRu
+     - DBRu flag
+     - discarded
+   * - the rest, up to GrantSize
+     - always
+     - XGEM frames
+
+The XGEM frames follow each other without gaps. A frame is two header words
+and ``ceil(PLI / 4)`` payload words. Where fewer than two words of the
+allocation remain, they are padding and are discarded.
+
+XGEM header
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:50
+     - PLI, payload length in bytes
+   * - 49:48
+     - key index
+   * - 47:32
+     - XGEM Port-ID
+   * - 31:14
+     - options; bits 17:14 of the header (options 3:0) hold the fragment
+       sequence number
+   * - 13
+     - LF, last fragment
+   * - 12:0
+     - HEC
+
+The HEC is a BCH(63,12) check over ``h[63:1]`` with generator
+``x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1`` (``h[63]`` is the coefficient of
+``x^62``; ``h[12:1]`` are the check bits), and ``h[0]`` makes the parity of
+all 64 bits even. A header with a zero syndrome and even parity is good. Odd
+parity with a syndrome that matches a single bit position, or with a zero
+syndrome (the error is in ``h[0]``), is corrected and counted in
+``HEC_CORRECTED``. Any other header is uncorrectable: it is counted in
+``HEC_UNCORRECTABLE``, nothing of it is sent, and the rest of the allocation
+is discarded. Grants use the same check, and are not counted there.
+
+A frame with Port-ID 0xFFFF is idle: its header and payload are discarded.
+
+The port context of a frame is ``Port-ID[8:0]``.
+
+Key index 00 means the payload is in the clear. Key index 01 selects the
+ONU's key slot 0 and 10 selects slot 1. Key index 11 is reserved: the payload
+is sent unchanged and the frame carries the key error flag.
+
+Decryption
+----------
+
+The keystream is AES-128 in counter mode, positional within the allocation.
+Block k covers offsets 4k to 4k+3, whatever the words hold. Its counter block,
+as a 128-bit big-endian value, is::
+
+    { sfc[50:0], StartTime[15:0], 45'b0, k[15:0] }
+
+where ``sfc`` is the superframe count of the allocation's window and
+StartTime is the grant's own, without the equalization delay. Byte j of the
+AES output (FIPS-197 byte order) is XORed into byte 4m + (j mod 4) of the
+word at offset 4k + m, where m = j div 4 and byte 0 of a word is
+``phy_data[31:24]``. Only payload words of frames with key index 01 or 10 are
+XORed. Keys are stored big-endian: key byte 0 is bits 31:24 of ``KEY_DATA0``.
+
+A frame uses the key that the key store holds when its header is decoded.
+
+Fragments
+---------
+
+Each of the 512 port contexts holds: open, owner ONU, next sequence number and
+accumulated length. After ``rst_n`` all contexts are closed. Every frame that
+is sent is checked against the context of its port, in order:
+
+1. The context is open and the frame's ONU is not the owner: owner error. The
+   context is unchanged.
+2. The sequence number differs from the expected one (0 for a closed context,
+   next sequence number for an open one): order error. If the sequence number
+   is 0 the context opens for this frame as a first fragment, otherwise it
+   closes.
+3. The accumulated length plus the PLI exceeds ``MAX_SDU``: length error. The
+   context closes.
+4. Otherwise the frame is in order. With LF set the context closes; otherwise
+   it is open, with the frame's ONU as owner, the sequence number plus one
+   (modulo 16) as next, and the length plus the PLI.
+
+A sequence number of 0 starts a new length count. A frame whose predecessor
+of the same port was dropped or cut at egress gets the order error at egress,
+whatever its context check gave.
+
+Egress packets
+--------------
+
+Each XGEM frame that is not idle becomes one AXI4-Stream packet. Beat 0 is the
+8-byte header with its HEC correction applied, header byte 0 (``h[63:56]``)
+in ``m_axis_tdata[7:0]``. The payload follows in order, 8 bytes a beat, and
+the packet holds exactly 8 + PLI bytes. ``m_axis_tkeep`` is 0xFF on every beat
+but the last, whose low bytes are kept. The padding bytes of the last payload
+word are not sent.
+
+.. list-table:: m_axis_tuser
+   :header-rows: 1
+
+   * - bits
+     - field
+     - valid
+   * - 8:0
+     - port context, Port-ID[8:0]
+     - every beat
+   * - 9
+     - first fragment (sequence number 0)
+     - every beat
+   * - 10
+     - last fragment (LF)
+     - every beat
+   * - 11
+     - key error (key index 11)
+     - last beat
+   * - 12
+     - owner error
+     - last beat
+   * - 13
+     - order error
+     - last beat
+   * - 14
+     - length error
+     - last beat
+   * - 15
+     - truncated
+     - last beat
+
+Bits 15:11 are zero on beats without ``m_axis_tlast``.
+
+A frame is truncated when its allocation ends before its last word (another
+allocation opens, the allocation's GrantSize is used up, or its window is
+finished), or when a word of it is dropped. Its packet ends with the words
+that arrived: where a half beat is waiting it is sent with TLAST, otherwise a
+closing beat with TLAST and ``m_axis_tkeep`` zero is sent. Such a packet is
+counted in ``FRAMES_CUT``.
+
+With ``m_axis_tready`` low, beats queue in the egress FIFO. A frame whose
+header beat finds the FIFO full is dropped whole. A frame that fills the FIFO
+later is cut at the last beat that fits, which carries TLAST and the truncated
+flag, and its remaining words are discarded. Both count in
+``FRAMES_DROPPED`` and ``FRAMES_CUT`` respectively. The FIFO holds at least 896
+beats.
+
+Payload latency
+---------------
+
+A word presented in cycle i (``phy_valid`` high) is registered in cycle
+c0 = i + 1. If its beat is first presented on ``m_axis_tdata`` in cycle j,
+its payload latency is j - c0. For payload words of complete frames, with
+``m_axis_tready`` high, with traffic that keeps to the PHY contract and that
+asks for at most one keystream block per 5.5 cycles averaged over any 44
+cycles, the payload latency is at most 22 cycles.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as zero and
+ignore writes. An access to an address not listed completes with
+``apb_pslverr`` high, reads zero and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x55BD0A01
+     - block identifier and revision
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``: the tracker accepts words and grants; bits 5:4
+       ``late_tolerance``, reserved in revision A (reads zero)
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 window 0 filled, bit 1 window 1 filled, bit 2 allocation open
+   * - 0x000C
+     - ``MAX_SDU``
+     - RW
+     - 9216
+     - bits 13:0, longest SDU in bytes
+   * - 0x0010 to 0x001C
+     - ``KEY_DATA0`` to ``KEY_DATA3``
+     - RW
+     - 0
+     - key staging, ``KEY_DATA0`` holds key bits 127:96
+   * - 0x0020
+     - ``KEY_WRITE``
+     - WO
+     -
+     - bits 6:0 ONU, bit 8 slot; a write stores the staged key
+   * - 0x0040 to 0x0064
+     - counters
+     - RO, write clears
+     - 0
+     - bits 15:0, saturating; see below
+   * - 0x1000 to 0x11FC
+     - ``ONU_TABLE``
+     - RW
+     - undefined
+     - entry for ONU (address - 0x1000) / 4: bit 31 enable, bits 15:0
+       equalization delay in word slots
+
+``CTRL.enable`` low discards every word and rejects nothing: grants are still
+taken in and windows walked. Reads of ``KEY_WRITE`` complete with
+``apb_pslverr`` high. The ONU table is not cleared by a reset and must be
+written before ``enable`` is set.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - address
+     - name
+     - counts
+   * - 0x0040
+     - ``WORDS_DISCARDED``
+     - words outside every allocation
+   * - 0x0044
+     - ``GRANTS_MISSED``
+     - grants retired without a word
+   * - 0x0048
+     - ``GRANTS_REJECTED``
+     - grants rejected at intake
+   * - 0x004C
+     - ``HEC_CORRECTED``
+     - XGEM headers corrected
+   * - 0x0050
+     - ``HEC_UNCORRECTABLE``
+     - XGEM headers found uncorrectable
+   * - 0x0054
+     - ``FRAMES_SENT``
+     - packets completed at the egress port
+   * - 0x0058
+     - ``FRAMES_DROPPED``
+     - frames dropped whole at the egress FIFO
+   * - 0x005C
+     - ``FRAMES_CUT``
+     - packets that end with the truncated flag
+   * - 0x0060
+     - ``WORDS_OVERFLOW``
+     - words dropped at the delay line
+   * - 0x0064
+     - ``FRAG_ERRORS``
+     - frames with an owner, order or length error
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - ``KEY_WRITE`` against a key read for a header
+     - The header read goes first. The APB write waits for a cycle without a
+       header read and completes after the key is stored. A frame whose header
+       is decoded in the cycles around the transfer may use the old or the new
+       key; the order is free. Software changes a key in the slot that the ONU
+       is not using.
+   * - ``ONU_TABLE`` access against the grant intake's read
+     - The intake goes first. The APB access waits for a free cycle and
+       completes after it. A grant taken in during the transfer may see the
+       old or the new entry; the order is free.
+   * - window filled while the tracker walks
+     - The intake never writes the walked window. A BWmap that closes while
+       neither window is free waits with ``grant_ready`` low.
+   * - fragment context read after write
+     - A frame's check sees the update of every earlier frame, whatever
+       their distance.
+   * - egress FIFO full
+     - Drop or cut, as in `Egress packets`_.
+   * - APB transfer while ``presetn`` is asserted
+     - Not accepted: ``apb_pready`` is low.
+   * - APB transfer while ``rst_n`` is asserted or the reset sequence runs
+     - Completes at once with ``apb_pslverr`` high and no effect.
+   * - counter write against an increment in the same cycle
+     - The counter is cleared and the increment is lost.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. Its assertion is asynchronous, its
+release passes a two-stage synchronizer. After the release the block clears
+the 512 port contexts, one a cycle, and then accepts traffic. While
+``rst_n`` is asserted and until the contexts are clear, ``grant_ready`` and
+``m_axis_tvalid`` are low, PHY words are discarded without being counted, and
+APB transfers complete with ``apb_pslverr``. Registers, counters, windows and
+the egress FIFO are cleared. The key store and the ONU table keep their
+contents.
+
+``presetn`` resets the APB slave. While it is asserted no transfer is accepted
+and the ``clk`` domain keeps its state. A transfer that the ``clk`` side has
+not started when ``presetn`` asserts is dropped. One that it has started is
+completed there, and its answer is discarded.
+
+Each reset is also passed through a synchronizer into the other domain and
+clears the transfer handshake on both sides, so that a reset of one side
+alone neither repeats nor invents a transfer.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 5 ``pclk`` cycles
+   * - ``presetn``
+     - 5 ``pclk`` cycles and 16 ``clk`` cycles
