@@ -354,19 +354,21 @@ Each of the 512 port contexts holds: open, owner ONU, next sequence number and
 accumulated length. After ``rst_n`` all contexts are closed. Every frame that
 is sent is checked against the context of its port, in order:
 
-1. The context is open and the frame's ONU is not the owner: owner error. The
-   context is unchanged.
+1. The context is open, the sequence number is not 0 and the frame's ONU is
+   not the owner: owner error. The context is unchanged.
 2. The sequence number differs from the expected one (0 for a closed context,
    next sequence number for an open one): order error. If the sequence number
-   is 0 the context opens for this frame as a first fragment, otherwise it
-   closes.
+   is 0 and LF is clear, the context opens for this frame as a first fragment,
+   with the frame's ONU as owner. Otherwise it closes.
 3. The accumulated length plus the PLI exceeds ``MAX_SDU``: length error. The
    context closes.
 4. Otherwise the frame is in order. With LF set the context closes; otherwise
-   it is open, with the frame's ONU as owner, the sequence number plus one
-   (modulo 16) as next, and the length plus the PLI.
+   it is open, with the frame's ONU as owner, the sequence number plus one as
+   next (15 is followed by 1), and the length plus the PLI.
 
-A sequence number of 0 starts a new length count. A frame whose predecessor
+A sequence number of 0 always starts a new SDU and a new length count. On an
+open context it is an order error, whatever the frame's ONU, so an ONU can
+take over a port that another ONU left open. A frame whose predecessor
 of the same port was dropped or cut at egress gets the order error at egress,
 whatever its context check gave.
 
@@ -424,8 +426,10 @@ With ``m_axis_tready`` low, beats queue in the egress FIFO. A frame whose
 header beat finds the FIFO full is dropped whole. A frame that fills the FIFO
 later is cut at the last beat that fits, which carries TLAST and the truncated
 flag, and its remaining words are discarded. Both count in
-``FRAMES_DROPPED`` and ``FRAMES_CUT`` respectively. The FIFO holds at least 896
-beats.
+``FRAMES_DROPPED`` and ``FRAMES_CUT`` respectively. The FIFO has 1024 entries
+and spends one on each group of up to seven beats of a packet, so it holds 896
+beats of packets whose length is a multiple of seven beats, and at least 512
+beats of any traffic.
 
 Payload latency
 ---------------

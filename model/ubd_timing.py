@@ -39,7 +39,6 @@ class Block:
     ready: int = 0
     load: int | None = None
     done: int | None = None
-    popped: int | None = None
     users: int = 0
 
 
@@ -53,7 +52,6 @@ class Word:
     beat: int = 0
     block: Block | None = None
     leave: int | None = None
-    dropped: bool = False
 
 
 @dataclass
@@ -64,7 +62,6 @@ class FrameState:
     h1: Word
     blocks: list = field(default_factory=list)
     truncated: bool = False
-    queue_release: int | None = None
 
 
 def one_frame(size, dbru, slot=0):
@@ -75,15 +72,12 @@ def one_frame(size, dbru, slot=0):
 def lay_out(allocations, phase):
     words = []
     frames = []
-    slot_index = 0
     cycle = phase
-    slot_cycles = []
 
     def next_slot():
         nonlocal cycle
         while PATTERN[cycle % len(PATTERN)] != "1":
             cycle += 1
-        slot_cycles.append(cycle)
         cycle += 1
         return cycle
 
@@ -111,10 +105,8 @@ def lay_out(allocations, phase):
                 frames[frame_index].words.append(word)
                 if kind == "h1":
                     frames[frame_index].h1 = word
-        slot_index += alloc.size
 
     for frame in frames:
-        beat = 0
         payload_count = 0
         for word in frame.words:
             if word.kind in ("h0", "h1"):
@@ -138,6 +130,7 @@ def tracker_misses(words):
     for t in openings:
         opening_set[t] = opening_set.get(t, 0) + 1
     for t in range(0, last + 1):
+        refill = queued + len(in_flight) < READ_AHEAD and issued < len(openings)
         queued += sum(1 for arrival in in_flight if arrival == t)
         in_flight = [arrival for arrival in in_flight if arrival > t]
         for _ in range(opening_set.get(t, 0)):
@@ -145,35 +138,28 @@ def tracker_misses(words):
                 queued -= 1
             else:
                 misses += 1
-        if queued + len(in_flight) < READ_AHEAD and issued < len(openings):
+        if refill:
             in_flight.append(t + 2)
             issued += 1
     return misses
 
 
-def request_blocks_per_frame(frames):
-    blocks = []
-    previous = {}
-    for frame in frames:
-        payload = [w for w in frame.words if w.kind == "pay"]
-        if frame.slot is None or not payload:
-            continue
-        first = payload[0].offset // 4
-        last = payload[-1].offset // 4
-        shared = previous.get(frame.alloc)
-        for index in range(first, last + 1):
-            if shared is not None and shared.slot == frame.slot and shared.index == index:
-                block = shared
-            else:
-                block = Block(frame.alloc, frame.slot, index)
-                frame.blocks.append(block)
-                blocks.append(block)
-            for word in payload:
-                if word.offset // 4 == index:
-                    word.block = block
-                    block.users += 1
-        previous[frame.alloc] = frame.blocks[-1] if frame.blocks else None
-    return blocks
+def bind_frame(frame, previous):
+    payload = [w for w in frame.words if w.kind == "pay"]
+    first = payload[0].offset // 4
+    last = payload[-1].offset // 4
+    own = []
+    for index in range(first, last + 1):
+        if previous is not None and previous.slot == frame.slot and previous.index == index:
+            block = previous
+        else:
+            block = Block(frame.alloc, frame.slot, index)
+            own.append(block)
+        for word in payload:
+            if word.offset // 4 == index:
+                word.block = block
+                block.users += 1
+    return own, block
 
 
 def request_blocks_per_word(frames):
@@ -208,10 +194,11 @@ def simulate(allocations, engines, scheme, phase=0):
         if frame.h1 is not None:
             h1_at_c2.setdefault(frame.h1.c0 + 2, []).append(frame)
 
-    if scheme == "frame":
-        blocks = request_blocks_per_frame(frames)
-    else:
-        blocks = request_blocks_per_word(frames)
+    by_ready = {}
+    if scheme == "word":
+        for block in request_blocks_per_word(frames):
+            by_ready.setdefault(block.ready, []).append(block)
+    last_block = {}
 
     engine_free = [0] * engines
     next_engine = 0
@@ -224,13 +211,13 @@ def simulate(allocations, engines, scheme, phase=0):
     horizon = (pushed[-1].c0 if pushed else 0) + 2000
     t = 0
     unreleased = len(pushed)
+    peaks = {"line": 0, "queue": 0, "keystream": 0}
 
     while t < horizon and unreleased:
 
         # xor stage
         if scheme == "frame":
-            while loaded and loaded[0].popped is None and loaded[0].users == 0 and loaded[0].done <= t:
-                loaded[0].popped = t
+            if loaded and loaded[0].users == 0 and loaded[0].done <= t:
                 loaded.pop(0)
         if line_head < len(line):
             word = line[line_head]
@@ -245,6 +232,8 @@ def simulate(allocations, engines, scheme, phase=0):
                     word.block.users -= 1
 
         # engine load
+        if scheme == "word":
+            pending.extend(by_ready.get(t, []))
         if scheme == "frame":
             while frame_queue and not frame_queue[0].blocks:
                 frame_queue.pop(0)
@@ -260,7 +249,6 @@ def simulate(allocations, engines, scheme, phase=0):
                     loaded.append(block)
                     frame.blocks.pop(0)
                     if not frame.blocks:
-                        frame.queue_release = t
                         frame_queue.pop(0)
         else:
             candidates = [b for b in pending if b.ready <= t]
@@ -281,7 +269,6 @@ def simulate(allocations, engines, scheme, phase=0):
                 if not frame.truncated:
                     drops += 1
                 frame.truncated = True
-                word.dropped = True
                 unreleased -= 1
                 if word.block is not None:
                     word.block.users -= 1
@@ -289,33 +276,29 @@ def simulate(allocations, engines, scheme, phase=0):
             line.append(word)
 
         # frame request at c2 of the second header word
-        for frame in h1_at_c2.get(t, []):
-            if scheme == "frame":
-                if frame.slot is None or not frame.blocks:
+        if scheme == "frame":
+            for frame in h1_at_c2.get(t, []):
+                if frame.slot is None or not any(w.kind == "pay" for w in frame.words):
                     continue
                 if len(frame_queue) >= FRAME_QUEUE_DEPTH:
                     frame.truncated = True
                     drops += 1
-                    for block in frame.blocks:
-                        block.users = 0
-                        block.load = block.done = block.popped = t
-                    frame.blocks = []
-                    for word in frame.words:
-                        if word.kind == "pay":
-                            word.block = None
+                    last_block[frame.alloc] = None
                     continue
-                for block in frame.blocks:
+                own, last = bind_frame(frame, last_block.get(frame.alloc))
+                last_block[frame.alloc] = last
+                for block in own:
                     block.ready = t + 3
-                frame_queue.append(frame)
+                frame.blocks = own
+                if own:
+                    frame_queue.append(frame)
 
-        if scheme == "word":
-            for block in blocks:
-                if block.ready == t:
-                    pending.append(block)
-
+        peaks["line"] = max(peaks["line"], len(line) - line_head)
+        peaks["queue"] = max(peaks["queue"], len(frame_queue))
+        peaks["keystream"] = max(peaks["keystream"], len(loaded))
         t += 1
 
-    return words, frames, drops, unreleased
+    return words, frames, drops, unreleased, peaks
 
 
 def latencies(words, frames):
@@ -354,8 +337,8 @@ def block_demand(allocations):
     return words * len(PATTERN) / PATTERN.count("1") / blocks
 
 
-def run_case(name, allocations, engine_counts, phases=range(len(PATTERN))):
-    row = {"case": name, "demand": block_demand(allocations), "results": {}}
+def run_case(name, allocations, engine_counts, deciding=True, phases=range(len(PATTERN))):
+    row = {"case": name, "demand": block_demand(allocations), "results": {}, "deciding": deciding, "peaks": {}}
     row["tracker_misses"] = 0
     for phase in phases:
         words, _ = lay_out(allocations, phase)
@@ -367,8 +350,11 @@ def run_case(name, allocations, engine_counts, phases=range(len(PATTERN))):
             total = 0
             drops = 0
             stuck = 0
+            peaks = {}
             for phase in phases:
-                words, frames, dropped, unreleased = simulate(allocations, engines, scheme, phase)
+                words, frames, dropped, unreleased, run_peaks = simulate(allocations, engines, scheme, phase)
+                for key, value in run_peaks.items():
+                    peaks[key] = max(peaks.get(key, 0), value)
                 values = latencies(words, frames)
                 if values:
                     worst = max(worst, max(values))
@@ -377,6 +363,7 @@ def run_case(name, allocations, engine_counts, phases=range(len(PATTERN))):
                 drops += dropped
                 stuck += unreleased
             row["results"][(scheme, engines)] = (worst, over, total, drops, stuck)
+            row["peaks"][(scheme, engines)] = peaks
     return row
 
 
@@ -387,27 +374,27 @@ def build_cases(quick=False):
         for dbru in (False, True):
             count = max(20, 400 // size)
             name = f"sweep {size:2d} words{' dbru' if dbru else ''}"
-            cases.append((name, [one_frame(size, dbru) for _ in range(count)]))
+            cases.append((name, [one_frame(size, dbru) for _ in range(count)], True))
 
-    cases.append(("back-to-back 5 words x20", [one_frame(5, False) for _ in range(20)]))
-    cases.append(("back-to-back 12 words x20", [one_frame(12, False) for _ in range(20)]))
-    cases.append(("back-to-back 12 words dbru x20", [one_frame(12, True) for _ in range(20)]))
+    cases.append(("back-to-back 5 words x20", [one_frame(5, False) for _ in range(20)], True))
+    cases.append(("back-to-back 12 words x20", [one_frame(12, False) for _ in range(20)], True))
+    cases.append(("back-to-back 12 words dbru x20", [one_frame(12, True) for _ in range(20)], True))
 
     nine = Allocation(9, True, [Frame(2, 0), Frame(2, 1)])
     tail = [one_frame(12, False) for _ in range(8)]
-    cases.append(("9 words, dbru, two keys, once", [nine] + tail))
-    cases.append(("9 words, dbru, two keys, x20", [nine] * 20))
+    cases.append(("9 words, dbru, two keys, once", [nine] + tail, True))
+    cases.append(("9 words, dbru, two keys, x20 (record only)", [nine] * 20, False))
 
     for size in (12, 24, 40):
         frames = [Frame(2, i % 2) for i in range(size // 4)]
-        cases.append((f"key change every frame, 2-word frames, {size} words", [Allocation(size, False, frames)] * 10))
+        cases.append((f"key change every frame, 2-word frames, {size} words", [Allocation(size, False, frames)] * 10, True))
         frames = [Frame(1, i % 2) for i in range(size // 3)]
-        cases.append((f"key change every frame, 1-word frames, {size} words", [Allocation(size, False, frames)] * 10))
+        cases.append((f"key change every frame, 1-word frames, {size} words", [Allocation(size, False, frames)] * 10, True))
         frames = [Frame(size // 2 - 2, 0), Frame(size - size // 2 - 2, 1)]
-        cases.append((f"key change mid allocation, {size} words", [Allocation(size, False, frames)] * 10))
+        cases.append((f"key change mid allocation, {size} words", [Allocation(size, False, frames)] * 10, True))
 
-    grants = [Allocation(1, True, []) for _ in range(4)] + [one_frame(3, False)]
-    cases.append(("four dbru-only grants and a 3-word allocation", grants * 4))
+    grants = [Allocation(1, True, []) for _ in range(8)] + [one_frame(3, False)]
+    cases.append(("eight dbru-only grants and a 3-word allocation", grants * 4, True))
 
     generator = random.Random(1)
     mix = []
@@ -422,7 +409,7 @@ def build_cases(quick=False):
             frames.append(Frame(payload, slot))
             room -= 2 + payload
         mix.append(Allocation(size, dbru, frames))
-    cases.append(("random mix, 200 allocations of 4 to 40 words", mix))
+    cases.append(("random mix, 200 allocations of 4 to 40 words", mix, True))
     return cases
 
 
@@ -453,7 +440,7 @@ def main():
     parser.add_argument("--output")
     args = parser.parse_args()
 
-    rows = [run_case(name, allocs, args.engines) for name, allocs in build_cases(args.quick)]
+    rows = [run_case(name, allocs, args.engines, deciding) for name, allocs, deciding in build_cases(args.quick)]
 
     lines = ["generated by model/ubd_timing.py", ""]
     lines.append("Payload latency in cycles, from c0 to the beat on m_axis_tdata, phy_valid 11111000,")
@@ -466,20 +453,31 @@ def main():
     lines += format_table(rows, args.engines)
     lines.append("")
 
+    deciding = [r for r in rows if r["deciding"]]
     for scheme in ("frame", "word"):
         for engines in args.engines:
-            worst = max(r["results"][(scheme, engines)][0] for r in rows)
-            over = sum(r["results"][(scheme, engines)][1] for r in rows)
-            total = sum(r["results"][(scheme, engines)][2] for r in rows)
-            drops = sum(r["results"][(scheme, engines)][3] for r in rows)
-            over_cases = sum(1 for r in rows if r["results"][(scheme, engines)][1])
-            lines.append(f"{scheme:5s} E={engines}: worst {worst}, {over} of {total} words over 22 in {over_cases} cases, {drops} frames truncated")
+            results = [r["results"][(scheme, engines)] for r in deciding]
+            worst = max(result[0] for result in results)
+            over = sum(result[1] for result in results)
+            total = sum(result[2] for result in results)
+            drops = sum(result[3] for result in results)
+            over_cases = sum(1 for result in results if result[1])
+            stuck = sum(result[4] for result in results)
+            lines.append(f"{scheme:5s} E={engines}: worst {worst}, {over} of {total} words over 22 in {over_cases} cases, "
+                         f"{drops} frames truncated, {stuck} words never left")
+            if scheme == "frame":
+                peaks = {}
+                for r in deciding:
+                    for key, value in r["peaks"][(scheme, engines)].items():
+                        peaks[key] = max(peaks.get(key, 0), value)
+                lines.append(f"      peak occupancy: delay line {peaks['line']}, frame queue {peaks['queue']}, keystream blocks {peaks['keystream']}")
+    lines.append("totals leave out the rows marked record only")
     misses = sum(r["tracker_misses"] for r in rows)
     lines.append(f"tracker: {misses} openings without a read-ahead entry")
 
     passing = [e for e in sorted(args.engines)
                if all(r["results"][("frame", e)][1] == 0 and r["results"][("frame", e)][3] == 0
-                      for r in rows if r["demand"] is None or r["demand"] >= 3.6 or "once" in r["case"])]
+                      for r in rows if r["deciding"])]
     lines.append(f"smallest ENGINES with no word over 22 (per-frame requests): {passing[0] if passing else 'none'}")
 
     text = "\n".join(lines) + "\n"

@@ -1,0 +1,748 @@
+Wanganui-UBD specification
+==========================
+
+Wanganui-UBD decrypts the upstream bursts of one XG-PON OLT port. It takes the
+32-bit words that the port's FEC decoder delivers, finds the allocation that
+each word belongs to from the grant history, decodes the XGEM headers, XORs
+the payload with an AES-128 counter-mode keystream and sends every XGEM frame
+as one packet on a 64-bit AXI4-Stream. The block is built flat as level
+``ubd`` with top module ``ubd_top`` in IHP SG13G2, runs at 124.416 MHz (the
+upstream line rate of 2.48832 Gb/s divided by 20) and contains 11 SRAM macros.
+The ports, registers, packet formats and the outcome of every request that can
+meet another are given in Interface.
+
+Data flow
+---------
+
+A word is registered at the PHY input, assigned to an allocation by the
+tracker, parsed, and then waits in an elastic delay line until its keystream
+block is ready. Headers and clear payload pass the XOR unchanged. Egress packs
+two words into a beat and either sends it at once or queues it in the egress
+FIFO. Grants enter separately and are written into the grant history when they
+are taken in, so the tracker reads one entry a cycle and never waits for
+arithmetic on the grant.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``ubd_phy_in``
+     - input register; word time and window relation for both windows
+   * - ``ubd_grant_in``
+     - grant intake, HEC check, ONU-table read, grant-history write, window
+       swap, superframe count of each window
+   * - ``ubd_tracker``
+     - verdict loop, read-ahead queue, missed-grant retirement
+   * - ``ubd_xgem_parse``, ``ubd_hec``
+     - overhead skip, XGEM header assembly, HEC syndrome and correction,
+       keystream and fragment requests, close tokens
+   * - ``ubd_ks_sched``
+     - frame queue, key-store read, engine assignment, keystream FIFO
+   * - ``ubd_aes_engine``
+     - iterative AES-128, one round a cycle, key expanded on the fly; three
+       instances
+   * - ``ubd_aes_sbox``
+     - one S-box; 16 for the round and 4 for the key schedule in each engine
+   * - ``ubd_frag``
+     - fragment-context read-modify-write and the clear walk after reset
+   * - ``ubd_delay_line``
+     - 16-entry elastic word queue from c6 to c15
+   * - ``ubd_xor``
+     - keystream match and XOR
+   * - ``ubd_egress``
+     - packing, egress FIFO with descriptors, bypass, AXI4-Stream register,
+       drop bit per port context
+   * - ``ubd_regs``
+     - register file, key and ONU-table access, status counters
+   * - ``ubd_apb``, ``ubd_cdc_handshake``
+     - APB3 slave on ``pclk`` and the toggle handshake into ``clk``
+   * - wrappers
+     - ``ubd_sram_sp256x64``, ``ubd_sram_sp64x64``, ``ubd_sram_tp512x32``,
+       ``ubd_clock_gate``, ``ubd_sync``, ``ubd_reset_sync``
+
+Pipeline
+--------
+
+Cycles are counted from c0, the cycle in which a word is registered at the PHY
+input. Every stage holds at most one word, and the pipeline never stalls ahead
+of the delay line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - unit
+     - work
+   * - c0
+     - ``ubd_phy_in``
+     - Input register. For each of the two windows the word time is formed
+       (``phy_time``, or ``phy_time + 9720`` when the window belongs to the
+       previous upstream frame) together with the window's relation to
+       ``phy_sfc``: current, previous, stale or future.
+   * - c1
+     - ``ubd_tracker``
+     - Verdict loop: the head grant's opening time is compared with the word
+       time, the word time with the open allocation's end, and the result
+       selects open, continue or none, and the window. One grant is opened or
+       retired a cycle, also in cycles without a word, because ``phy_time``
+       moves on silent slots.
+   * - c2
+     - ``ubd_xgem_parse``, ``ubd_hec``
+     - Offset in the allocation (word time minus opening time). The burst
+       header (``phy_burst_start`` on offset 0), 12 PLOAMu words and the DBRu
+       word are skipped. The header is assembled from H0 and H1, and on H1 the
+       syndrome is formed and a single error corrected. A correction in H0 is
+       carried with H1 as a 5-bit position. On H1 of a frame to be sent the
+       keystream request and the fragment request are registered.
+   * - c3
+     - ``ubd_ks_sched``, ``ubd_frag``
+     - Key-store read (address from a register) and fragment-context read.
+   * - c4
+     - ``ubd_ks_sched``, ``ubd_frag``
+     - Key captured at the macro pins into the frame-queue entry, context
+       captured.
+   * - c5
+     - ``ubd_aes_engine``, ``ubd_frag``
+     - Earliest engine load for the frame. Fragment check, with the updates of
+       the frames 2 and 3 cycles ahead forwarded.
+   * - c6
+     - ``ubd_frag``, ``ubd_delay_line``
+     - Context write-back. The word enters the delay line, with the frame's
+       check flags on H1.
+   * - c15
+     - ``ubd_delay_line``, ``ubd_xor``
+     - Earliest exit from the delay line. A payload word of an encrypted frame
+       leaves when its keystream block is at the head of the keystream FIFO.
+       Headers, clear payload and tokens leave at once. The XOR is applied.
+   * - c16
+     - ``ubd_egress``
+     - 32-to-64-bit packing, H0 correction applied.
+   * - c17
+     - ``ubd_egress``
+     - FIFO bypass select.
+   * - c18
+     - ``ubd_egress``
+     - AXI4-Stream output register.
+
+The pipeline is 18 cycles from c0 to the beat on ``m_axis_tdata``. The first
+word of a beat must also wait for its partner. Within an allocation two words
+are at most 4 cycles apart (``phy_valid`` pattern ``11111000``, see Interface,
+PHY words), so the payload latency is at most
+
+    18 + 4 = 22 cycles
+
+provided that no word waits in the delay line beyond c15. The keystream
+scheduler is sized for that (see `Keystream`_). The last word of a frame
+waits for no partner.
+
+An uncorrectable header discards the rest of the allocation. Idle frames
+(Port-ID 0xFFFF) are dropped at c2 and take no delay-line entry. When an
+allocation ends with a frame unfinished, the parser sends a close token down
+the delay line, and egress ends the packet with TLAST and the truncated flag.
+
+Tracker
+-------
+
+Each grant-history entry is 64 bits and is written by ``ubd_grant_in`` when
+the grant is taken in: opening time (StartTime plus the ONU's equalization
+delay), GrantSize, StartTime, ONU, and the DBRu and PLOAMu flags. Computing
+the opening time at intake keeps the ONU-table read and the addition out of
+the tracker. Each window also keeps its 51-bit superframe count in flops.
+
+The tracker holds a read-ahead queue of 4 grant entries, refilled by one
+grant-history read a cycle. A read takes two cycles, and the refill for a
+grant opened in cycle t can be issued only in t+1, because the verdict comes
+late in the cycle. The entry arrives in t+3, so the queue must hold the
+grants opened in t+1 and t+2 besides the one opened in t, which is three
+entries. The fourth lets the queue run ahead into the next window as soon as
+it is filled, so the first grant of a window is present when the walk moves
+on. The timing model opened every grant on its word with queues of 3 and 4
+entries, and missed openings with 2 (eight one-word DBRu-only grants followed
+by a 3-word allocation, at the full input rate).
+
+The verdict is one cycle: two 16-bit compares, the three-way select and the
+window mux. Its result drives the counter base, the ONU part of the key-store
+address and the fragment path. It must close with at least 1.2 ns of slack at
+the slow corner (15% of the period), which revision B needs (see
+`Revision B`_).
+
+Keystream
+---------
+
+Keystream is requested per frame when its header is decoded, ahead of its
+payload words. On H1 the parser registers a request with the allocation tag,
+ONU and key slot, the first and last block of the frame (limited to the
+allocation's end), the window's superframe count and the grant's StartTime.
+The counter block and the byte order are given in Interface, Decryption.
+
+``ubd_ks_sched`` keeps a frame queue of 4 entries (key, block range, counter
+base). It reads the key store at c3 and captures the key at c4, so the
+earliest engine load is c5. Blocks are given to the ``ENGINES = 3`` engines in
+request order, round robin. An engine loads in one cycle and runs ten rounds,
+one a cycle, so a block takes 11 cycles. The next block is chosen during the
+ninth round and loaded in the cycle after the tenth. Results enter an 8-entry
+keystream FIFO in request order, tagged with allocation tag, key slot and
+block number.
+
+A block shared by two consecutive frames of one allocation with the same key
+slot is computed once. The XOR stage uses the head block only when its tag
+matches the word. A head block whose tag does not match belongs to a frame
+that was cut, and it is popped. The scheduler never runs more than 8 blocks
+ahead of consumption, counting the blocks in the engines. If the frame queue
+is full when a header is decoded, the frame's payload is dropped and the frame
+is closed as truncated, as for a delay-line overflow. This does not happen for
+traffic within the stated rate.
+
+Throughput
+~~~~~~~~~~
+
+The line delivers 9720 words in 15552 cycles (125 us at 124.416 MHz), which is
+5 words in 8 cycles or 1.6 cycles a word. The demand depends on how the words
+fall into blocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - traffic at the full input rate
+     - blocks
+     - cycles a block
+   * - long allocations, one key
+     - 1 per 4 words
+     - 6.4
+   * - 17-word allocations
+     - 5 per 17 words
+     - 5.44
+   * - allocations of a header and one payload word
+     - 1 per 3 words
+     - 4.8
+   * - 5-word allocations (blocks 0 and 1 each)
+     - 2 per 5 words
+     - 4.0
+   * - 9-word allocation, DBRu and two 2-word frames with different keys
+     - 4 per 9 words
+     - 3.6
+
+ENGINES engines deliver one block per 11 / ENGINES cycles: 5.5 with two, 3.67
+with three. Two engines carry long allocations (6.4) but not the short ones,
+and they leave no room for the bunching of a frame's blocks. Three engines
+carry every sustained single-key mix above, down to 5-word allocations at 4.0.
+The 9-word case with two keys asks for 3.6 cycles a block, which three engines
+absorb once but not back to back. The delivered rate for 128-bit blocks is
+128 / 3.67 x 124.416 MHz = 4.34 Gb/s, against the 2.9 Gb/s required.
+
+The workload run of the testbench measures ``block_cycles`` in a heavy phase
+of allocations of a header and one payload word, whose demand is 4.8 cycles a
+block. With three engines the traffic sets that figure, which must be at most
+5.5.
+
+Engine count
+~~~~~~~~~~~~
+
+The timing model ``model/ubd_timing.py`` follows every word from c1 to c18
+with the sizes above. It runs each case from all 8 phases of the ``phy_valid``
+pattern, for two and three engines, with per-frame requests (this design) and,
+for comparison, with a block requested when the first payload word needing it
+reaches c4 and assigned earliest deadline first. The cases are allocations of
+3 to 40 words back to back with and without a DBRu word, 20 back-to-back
+allocations of 5 and of 12 words, key-index changes every frame and in the
+middle of an allocation, the 9-word two-key allocation, eight one-word
+DBRu-only grants before a 3-word allocation, and a random mix of 200
+allocations of 4 to 40 words. The table is in ``runs/engines_sweep.txt``
+(``make engines_sweep``).
+
+.. list-table:: Payload latency over all cases except the back-to-back 9-word run
+   :header-rows: 1
+
+   * - requests
+     - engines
+     - worst (cycles)
+     - words over 22
+     - frames truncated
+   * - per frame
+     - 2
+     - 73
+     - 19292 of 292090
+     - 1699
+   * - per frame
+     - 3
+     - 22
+     - 0 of 298936
+     - 0
+   * - per word
+     - 2
+     - 250
+     - 19956 of 289935
+     - 2845
+   * - per word
+     - 3
+     - 25
+     - 5 of 298936
+     - 0
+
+Three engines with per-frame requests are the smallest configuration with no
+word over 22 cycles, so ``ENGINES = 3``. Two engines fail on ordinary legal
+traffic as well: 11-, 14- and 18-word allocations with a DBRu word, with a
+demand of 5.6 to 5.9 cycles a block, reach 23 and 24 cycles. Requests per
+word fail with three engines on the single 9-word two-key allocation
+(25 cycles) and on the random mix. Twenty 9-word two-key allocations back to back ask for more than three
+engines deliver and reach 28 cycles. That traffic is outside the rate for
+which Interface, Payload latency promises 22 cycles.
+
+In the same runs the delay line held at most 9 entries, the frame queue 2 and
+the keystream FIFO 7 blocks (counting those in the engines).
+
+Sizes
+~~~~~
+
+Delay line, 16 entries. An entry stays at least from c6 to c15, 9 cycles, in
+which at most 6 words arrive. A payload word that meets the 22-cycle bound
+leaves by c19, so it stays at most 13 cycles, in which at most 10 words
+arrive. The remaining 6 entries absorb about 10 more cycles of keystream wait
+before a word is dropped. An entry that finds the line full is dropped and
+counted in ``WORDS_OVERFLOW``, and its frame is closed as truncated.
+
+Frame queue, 4 entries. An entry is held from c3 until its last block is
+loaded. Frames of at least 3 words arrive on average at most every 4.8
+cycles, and three
+engines load a block every 3.67 cycles, so at the stated rate the queue
+drains. The sweep peaked at 2.
+
+Keystream FIFO, 8 entries. The scheduler stops while 8 blocks are
+outstanding, so the FIFO cannot overflow, and a long frame's requests wait in
+the frame queue. Eight lets the engines run up to 5 finished blocks ahead of
+the XOR besides the 3 in progress, so that a short frame or a key change that
+follows finds its blocks ready. The sweep peaked at 7, so the limit never
+delayed a load.
+
+Fragment contexts
+-----------------
+
+The 512 port contexts (open, owner ONU, next sequence number, accumulated
+length) are held in two two-port 512x32 macros, read on port A and written on
+port B. The rules of the check are in Interface, Fragments. The context of a
+frame is read at c3, captured at c4, checked at c5 and written back at c6.
+
+H1s are at least two cycles apart, because a frame has two header words. A
+read at c3 misses the write-back of every frame whose c6 is in that cycle or
+later, and a two-port macro that reads and writes one address in the same
+cycle returns the old data. For a frame checked in cycle t, the frames checked
+in t-2 and t-3 are therefore missed, and their updates are forwarded from the
+registers that follow c6 (c7 and c8). No other forwarding exists. Because
+headers are two cycles apart, c7 and c8 never hold an update at the same time,
+so the forward needs no priority.
+
+After ``rst_n`` a walk writes every context closed, one a cycle on port B,
+512 cycles, before the block accepts traffic.
+
+Egress keeps a drop bit per port context (512 flops), because a frame's check
+is done before egress knows whether the frame fits. The bit is set when a frame
+of that port is dropped whole or cut at the egress FIFO. The next frame of the
+port that is not dropped gets the order error and clears the bit.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the fragment protocol (``make model``, rumur, outside
+CI). Both run in under 30 seconds.
+
+``model/frag_sequence.m`` follows the messages of one port. Two ONUs send
+SDUs as fragment sequences, the line may lose a frame (an uncorrectable
+header) or cut it (end of allocation), the context check runs on each frame,
+two frames wait between the check and the egress FIFO, and egress may pass,
+drop or cut the head frame. A receiver behind ``m_axis`` reassembles SDUs from
+the flags. An owner error leaves its SDU open, an order error abandons it (and
+a first fragment with an order error starts a new one), a length error or a
+truncated packet abandons it, and clean continuations are discarded until the
+next first fragment. Any message that the receiver's state does not expect is
+an error: a clean first fragment while an SDU is open, or a clean continuation
+when no SDU is open and no error has been seen. The model checks ownership
+(an SDU contains the fragments of one ONU), data (length within ``MAX_SDU``,
+no fragment missing), order, and that an ONU still on the port can always
+complete an SDU (a liveness property), together with deadlock. It is scaled to
+2-bit sequence numbers, an SDU of at most 5 fragments (6 for an over-long SDU),
+and at most four faults a run, of which one frame loss. It found 1,629,377
+states, no error.
+
+``model/frag_pipeline.m`` follows the read-modify-write cycle by cycle with
+the context memory, the stage registers c3 to c8 and only the forwarding
+stated above, for two port contexts, with headers as close as two cycles, a
+reset at any cycle and the clear walk. Each check must see the update of every
+earlier frame. The context is reduced to a version number that every check
+increments, which is enough to tell a missed update from a seen one. It
+found 1,380 states, no error.
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 38 37 25
+
+   * - case
+     - decision
+     - bench case
+   * - The seventeenth fragment of an SDU carries sequence number 0, passes in
+       order and is flagged as a first fragment while the SDU is open.
+     - An open context continues from 15 to 1, so 0 only starts an SDU.
+     - ``model_sequence_wrap``
+   * - An ONU leaves a port with an open context. Every frame of another ONU
+       then gets the owner error, and the port stays closed to it (liveness).
+     - The owner check applies only to frames with a nonzero sequence number.
+       A first fragment on an open context gets the order error and opens it
+       for its own ONU.
+     - ``model_owner_takeover``
+   * - Two frames of one port are lost in a row, the last fragment of one SDU
+       and the first of the next (an uncorrectable header discards the rest
+       of an allocation), or an ONU abandons an SDU and the first fragment of
+       the next is lost. The next fragment matches the old SDU's expected
+       sequence number, and two SDUs are joined without a flag.
+     - No fix. The joined data is identical to a legal sequence, so no
+       sequence check can see it. The receiver's frame check sequence catches
+       it, and ``HEC_UNCORRECTABLE`` counts the loss. The model allows one
+       loss a run to check everything else.
+     - ``model_double_loss``
+   * - Without the drop bit, a frame dropped whole at egress leaves the next
+       fragment of its port clean, and the receiver joins the fragments around
+       the gap.
+     - Drop bit per port context (already part of the design).
+     - ``frag``
+   * - Without either forward (c7 or c8) a check misses an update within ten
+       cycles. With both, none is missed, also after a reset in mid-traffic.
+     - Forwarding as stated.
+     - ``model_frag_forwarding``
+
+The bench cases are described in ``tests/cases``. The two decisions change the
+rules in Interface, Fragments. Besides the loss limit above, a run of a
+multiple of 15 lost continuation fragments is not seen by the order check.
+
+Egress
+------
+
+``ubd_egress`` packs two words into a beat, applies the H0 correction on the
+header beat, and sends each frame as one packet (Interface, Egress packets).
+The PLI used for TLAST is the corrected one. When the FIFO is empty and
+``m_axis_tready`` is high, beats bypass the FIFO.
+
+The FIFO is four two-port 512x32 macros used as two banks of 512 x 64 bits,
+1024 entries. A packet is stored as groups of up to seven beats. Each group is
+preceded by one descriptor entry (beat count, TLAST, TKEEP of the last beat,
+TUSER), which is reserved when the group opens, written when it closes and
+read first. For packets whose length is a multiple of seven beats this leaves
+
+    1024 x 7 / 8 = 896 beats
+
+and for the shortest packets (one beat and one descriptor) 512 beats. A frame
+whose header beat finds no room is dropped whole. A frame that fills the FIFO
+later is cut at the last beat that fits, and that beat carries TLAST and the
+truncated flag. A 9000-byte SDU in one frame (1126 beats) never fits whole, so
+it is sent whole only while the consumer keeps up.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period in the constraints
+     - domain
+   * - ``clk``
+     - 124.416 MHz
+     - 8.037 ns
+     - everything except the APB slave
+   * - ``pclk``
+     - 50 MHz, asynchronous to ``clk``
+     - 20.0 ns
+     - ``ubd_apb`` and the ``pclk`` half of ``ubd_cdc_handshake``
+
+Every register, the register file included, is in the ``clk`` domain. The APB
+slave passes one transfer to ``clk`` by a toggle request with address and data
+held, and waits for a toggle acknowledge with the read data held. The only
+other crossings are the two reset synchronizers and a synchronized status bit
+that tells the APB slave whether the ``clk`` domain is in reset or in the
+clear walk. Setup is checked with 0.24 ns and hold with 0.05 ns of
+uncertainty.
+
+Resets
+------
+
+Both resets are low active with asynchronous assertion. The release passes a
+``ubd_reset_sync`` of two stages in its own domain. Each reset also passes a
+two-stage ``ubd_sync`` into the other domain, where it clears that side of the
+handshake. A reset of one side alone therefore neither repeats nor invents a
+transfer.
+
+``rst_n`` alone clears the whole ``clk`` domain (registers, counters, windows,
+pipeline, delay line, keystream, egress FIFO pointers and drop bits). The key
+store and the ONU table keep their contents. On release the clear walk runs
+for 512 cycles. While ``rst_n`` is asserted and until the walk ends,
+``grant_ready`` and ``m_axis_tvalid`` are low, PHY words are discarded without
+being counted, and the APB slave completes every transfer at once with
+``apb_pslverr``.
+
+A transfer that the APB slave passed on just before it saw ``rst_n`` gets no
+acknowledge, and completes with ``apb_pslverr`` when the synchronized reset
+arrives.
+
+``presetn`` alone resets the APB slave and clears the ``clk`` side's toggles.
+The ``clk`` domain keeps its state and its traffic. A transfer that the
+``clk`` side has not started is dropped, and one that it has started is
+completed there with its answer discarded.
+
+A reset must be held until the other domain has seen it through its
+synchronizer and cleared its half of the handshake: one cycle of the
+receiving clock for the unknown phase, two synchronizer stages and one cycle
+to clear the toggle, 4 cycles, and one cycle of margin. That is 5 ``pclk``
+cycles (100 ns, 12.4 ``clk`` cycles) for ``rst_n`` and 5 ``clk`` cycles
+(40 ns) for ``presetn``. Both resets are specified with one length so that the
+testbench can use it for each reset alone and for both together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - traffic accepted after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 5 ``pclk`` cycles (128.6 ns at the nominal
+       clocks)
+     - ``grant_ready`` after 2 + 512 = 514 ``clk`` cycles; APB transfers
+       without ``apb_pslverr`` at most 3 ``pclk`` cycles later
+   * - ``presetn``
+     - 16 ``clk`` cycles and 5 ``pclk`` cycles
+     - the first APB transfer 2 ``pclk`` cycles after release
+
+The 16 ``clk`` cycles exceed the 12.4 needed for ``pclk`` by 28%, which covers
+a ``pclk`` running slow against its nominal 50 MHz.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.037 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` both 40 ns (25 MHz)
+
+The design has full scan with seven chains on ``clk`` (``scan_in[6:0]``) and
+one on ``pclk`` (``scan_in[7]``). No chain mixes clocks, so no lockup latch is
+needed. ``scan_mode`` bypasses the reset synchronizers, so that the resets are
+controlled from the pins, and holds every SRAM enable low. The scan outputs
+are tied low in the RTL and connected when the flow stitches the chains.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``ubd_clock_gate``, with
+``SCE`` on ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enabled while
+   * - one per AES engine (3)
+     - the engine holds a block
+   * - keystream buffer (1)
+     - a block is written or popped
+   * - front-end counters (1): ``WORDS_DISCARDED``, ``GRANTS_MISSED``,
+       ``GRANTS_REJECTED``, ``HEC_CORRECTED``, ``HEC_UNCORRECTABLE``
+     - an increment or an APB access
+   * - back-end counters (1): ``FRAMES_SENT``, ``FRAMES_DROPPED``,
+       ``FRAMES_CUT``, ``WORDS_OVERFLOW``, ``FRAG_ERRORS``
+     - an increment or an APB access
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - store
+     - macros
+     - organisation
+     - ports
+   * - keys
+     - 2 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - address {ONU[6:0], slot}, one macro for each 64-bit half of the key
+     - header reads first, APB key writes in a free cycle
+   * - ONU table
+     - 1 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - two ONUs a word, written by bit mask
+     - grant intake first, APB in a free cycle
+   * - grant history
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - address {window, grant index}, low and high 32 bits
+     - A written by ``ubd_grant_in``, B read by the tracker
+   * - fragment contexts
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 contexts of 64 bits
+     - A read at c3, B written at c6 and by the clear walk
+   * - egress FIFO
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - two banks of 512 x 64 bits, 1024 entries
+     - A written, B read
+
+Every read is captured in a register at the macro's pins, inside the memory
+wrapper, so each read takes two cycles: the address is registered in the
+first, and the data is captured at the end of the second. At the slow corner
+(1.08 V, 125 C) the clock-to-``DOUT`` delay is 6.56 ns for the two-port and
+5.15 ns for the single-port macros. With 8.037 ns less 0.24 ns of uncertainty
+this leaves about 1.2 ns (two-port) and 2.6 ns (single-port) for the wire to
+the capture register and its setup, so no logic may sit between. The macro's
+clock must not arrive later than the capture register's. ``ADDR`` and ``DIN``
+need 0.85 and 1.03 ns of hold, so the flow adds hold buffers on the macro
+inputs at the fast corner. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST
+inputs to 0.
+
+The macros take 1.442 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 8
+     - 1.2052
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 2
+     - 0.1864
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 1
+     - 0.0505
+
+All macro pins are on one long edge (the south edge in R0).
+
+Floorplan
+---------
+
+The outline is an L: a box of width W and height H = W / 1.6, less a notch of
+0.35 W by 0.45 H at the north-east corner, which holds the port's burst-mode
+receiver. The L covers
+
+    A = W x H x (1 - 0.35 x 0.45) = 0.8425 W^2 / 1.6 = 0.5266 W^2
+
+and at the starting utilization of 52% it must hold the cells and the macros:
+
+    A = (A_cells + 1.442 mm2) / 0.52, so W = sqrt(A / 0.5266)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area A_cells
+     - set at the first synthesis
+   * - core area A
+     - (A_cells + 1.442 mm2) / 0.52
+   * - width W, height H
+     - sqrt(A / 0.5266), W / 1.6
+   * - notch
+     - 0.35 W x 0.45 H
+
+The macros set a lower limit on W. The east band under the notch is 0.35 W
+wide and must take the ONU table (784.48 um) with a 40 um channel on each
+side, so W >= 864.5 / 0.35 = 2470 um. The north-west arm is 0.65 W by 0.45 H
+and must take two rows of two FIFO macros, 2 x 685.49 + 3 x 40 = 1491 um wide,
+so W >= 2294 um. At W = 2470 um the heights also fit: the east band
+(0.55 H = 849 um) takes the grant-history pair, the ONU table and four
+channels in 664 um, and the arm (0.45 H = 695 um) takes the two FIFO rows and
+three channels in 560 um. At that width the L holds 3.21 mm2, which any cell area
+above 0.23 mm2 exceeds, so the formula and not the macros sets the outline.
+
+Data flows from the notch floor (PHY words) and the south edge (grants)
+westward to the west edge (egress).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - contents
+   * - east band, under the notch
+     - PHY input registers, tracker, parser and HEC. The grant history as a
+       facing pair: GH0 on the south edge, mirrored so that its pins face up,
+       GH1 above it with pins down, and ``ubd_grant_in`` between them. The ONU
+       table beside the tracker.
+   * - centre of the south strip
+     - the three engines, ``ubd_ks_sched`` and the keystream buffer. The two
+       key macros as a facing pair (pins toward the key registers between
+       them) beside the engines, north of the fragment-context row.
+   * - south-west
+     - the fragment-context pair in a row on the south edge, pins up, with
+       ``ubd_frag`` above them. APB and scan pins on the west edge.
+   * - north-west arm
+     - the egress FIFO as two rows of two, the upper row pins down and the
+       lower row pins up, with ``ubd_egress`` and ``ubd_xor`` between them.
+       Egress pins on the west edge between the rows.
+
+The PHY pins are on the horizontal edge under the notch, the grant pins on the
+south edge under the east band, ``clk`` and ``rst_n`` at the centre of the
+south edge. The keystream buses and the delay line run from the centre and the
+east band to the north-west arm through the channel between the lower FIFO row
+and the notch.
+
+Channels between macros, and between a macro and the core edge, are at least
+40 um and carry soft blockages. Macros are placed unrotated or mirrored and
+never turned by 90 degrees, so that their Metal4 supply pins meet the Metal5
+straps.
+
+The power grid is Metal1 rails along the rows, Metal5 straps across the core
+and over every macro, and TopMetal1 straps that are the block's supply pins.
+TopMetal2 belongs to the chip and is not drawn. Signals route on Metal1 to
+Metal5. Static IR drop must stay within 3% of the supply on each rail.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge and is built as one tree. The
+six clock gates sit at the root of their groups. The macros and their capture
+registers are balanced so that no macro clock arrives later than its capture
+register's clock. The leaves near ``ubd_tracker`` and ``ubd_regs`` drive at
+most six sinks each, because the Liberty fanout limit of 8 applies and
+revision B must add flops to existing leaves. ``pclk`` drives a small tree in
+the south-west next to the APB pins. In ``shift`` both clocks run at 40 ns.
+
+Revision B
+----------
+
+Revision B accepts an allocation up to three words late against its grant
+plus equalization delay, and keeps the grant's counter base. The tolerance is
+``CTRL.late_tolerance`` (bits 5:4), which revision A reserves and reads as
+zero. Later allocations of a burst arrive exactly as late as its first, so
+revision B latches the lateness of the first allocation at
+``phy_burst_start`` and opens and ends the other allocations of that burst at
+the same lateness. With the field at zero, revision B matches revision A cycle
+for cycle.
+
+The change is an ECO on revision A's routed database. Macros, pins, grid and
+clock tree stay frozen, at most 250 cells are added or moved, and new flops
+join existing clock leaves and scan chains. Revision A prepares for it with at
+least 1.2 ns of slack on the verdict loop and at most six sinks on each clock
+leaf near ``ubd_tracker`` and ``ubd_regs``.
+
+Estimates
+---------
+
+The following figures are estimates until the layout measures them: the cell
+area and therefore the outline, the number of hold buffers on macro inputs,
+and the wire margin on the SRAM read paths, which uses the slow-corner Liberty
+delay and no extracted wire. The latency and occupancy figures come from the
+timing model, which follows the pipeline as specified and not the RTL. The
+testbench measures ``payload_latency`` and ``block_cycles`` on the RTL.
