@@ -1,0 +1,170 @@
+module ubd_cdc_handshake (
+  input  logic        pclk,
+  input  logic        pclk_rst_n,
+  input  logic        clk,
+  input  logic        clk_rst_n,
+  input  logic        scan_mode,
+  input  logic        clk_ready,
+
+  input  logic        xfer_req,
+  input  logic        xfer_write,
+  input  logic [15:0] xfer_addr,
+  input  logic [31:0] xfer_wdata,
+  output logic        xfer_done,
+  output logic [31:0] xfer_rdata,
+  output logic        xfer_error,
+
+  output logic        bus_req,
+  output logic        bus_write,
+  output logic [15:0] bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic        bus_done,
+  input  logic [31:0] bus_rdata,
+  input  logic        bus_error
+);
+
+  // each reset in the other domain
+  logic clk_rst_pclk_n;
+  logic pclk_rst_clk_n;
+
+  ubd_reset_sync u_clk_rst_sync (
+    .clk       (pclk),
+    .rst_n     (clk_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (clk_rst_pclk_n)
+  );
+
+  ubd_reset_sync u_pclk_rst_sync (
+    .clk       (clk),
+    .rst_n     (pclk_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (pclk_rst_clk_n)
+  );
+
+  // Either reset clears the toggles on both sides. A reset of one side alone would otherwise
+  // leave the toggles unequal on release and repeat or invent a transfer.
+  logic pclk_handshake_rst_n;
+  logic clk_handshake_rst_n;
+
+  assign pclk_handshake_rst_n = pclk_rst_n & clk_rst_pclk_n;
+  assign clk_handshake_rst_n = clk_rst_n & pclk_rst_clk_n;
+
+  // pclk side
+  logic req_toggle;
+  logic waiting;
+  logic ack_toggle;
+  logic ack_seen;
+  logic ready_seen;
+  logic start;
+  logic answered;
+  logic refused;
+  logic [31:0] ack_rdata;
+  logic        ack_error;
+
+  ubd_sync u_ack_sync (
+    .clk   (pclk),
+    .rst_n (pclk_handshake_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_seen)
+  );
+
+  // not cleared by presetn, so that the first transfer after it is not refused
+  ubd_sync u_ready_sync (
+    .clk   (pclk),
+    .rst_n (clk_rst_pclk_n),
+    .d     (clk_ready),
+    .q     (ready_seen)
+  );
+
+  assign start = xfer_req & ~waiting & ~xfer_done;
+  assign refused = start & ~ready_seen;
+  assign answered = waiting & (ack_seen == req_toggle);
+
+  always_ff @(posedge pclk or negedge pclk_handshake_rst_n) begin
+    if (!pclk_handshake_rst_n) begin
+      req_toggle <= 1'b0;
+      waiting <= 1'b0;
+    end else if (start & ready_seen) begin
+      req_toggle <= ~req_toggle;
+      waiting <= 1'b1;
+    end else if (answered) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      xfer_done <= 1'b0;
+      xfer_rdata <= '0;
+      xfer_error <= 1'b0;
+    end else begin
+      xfer_done <= refused | answered;
+      if (refused) begin
+        xfer_rdata <= '0;
+        xfer_error <= 1'b1;
+      end else if (answered) begin
+        xfer_rdata <= ack_rdata;
+        xfer_error <= ack_error;
+      end
+    end
+  end
+
+  // clk side
+  logic req_seen;
+  logic accept;
+  logic busy;
+  logic owed;
+
+  ubd_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (clk_handshake_rst_n),
+    .d     (req_toggle),
+    .q     (req_seen)
+  );
+
+  assign accept = (req_seen ^ ack_toggle) & ~busy;
+
+  // A transfer that has reached ubd_regs runs to its end, so busy is left alone by presetn.
+  // owed is cleared by it and keeps a discarded answer from toggling the acknowledge.
+  always_ff @(posedge clk or negedge clk_handshake_rst_n) begin
+    if (!clk_handshake_rst_n) begin
+      ack_toggle <= 1'b0;
+      owed <= 1'b0;
+    end else if (accept) begin
+      owed <= 1'b1;
+    end else if (bus_done & owed) begin
+      ack_toggle <= ~ack_toggle;
+      owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      busy <= 1'b0;
+      bus_req <= 1'b0;
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_req <= accept;
+      if (accept) begin
+        busy <= 1'b1;
+        bus_write <= xfer_write;
+        bus_addr <= xfer_addr;
+        bus_wdata <= xfer_wdata;
+      end else if (bus_done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // The answer has no reset, so that a clk reset cannot change it while pclk takes it in.
+  // It is only read after the acknowledge toggle that follows its write.
+  always_ff @(posedge clk) begin
+    if (bus_done) begin
+      ack_rdata <= bus_rdata;
+      ack_error <= bus_error;
+    end
+  end
+
+endmodule
