@@ -1,0 +1,169 @@
+module ubd_frag
+  import ubd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [13:0] max_sdu,
+  input  frag_req_t   frag_req_c3,
+  output frag_res_t   frag_res_c6,
+  output logic        init_done,
+  output logic        ctx_wr_en,
+  output logic [8:0]  ctx_wr_addr,
+  output logic [63:0] ctx_wr_data,
+  output logic        ctx_rd_en,
+  output logic [8:0]  ctx_rd_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] ctx_rd_data
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  // a closed context is all zero, so the init walk writes zero
+  typedef struct packed {
+    logic        open;
+    logic [6:0]  owner;
+    logic [3:0]  next;
+    logic [13:0] length;
+  } context_t;
+
+  frag_req_t          req_c4;
+  frag_req_t          req_c5;
+  logic [14:0]        headroom_c5;
+  logic [2:0]         forward_c5;
+
+  logic [8:0]         port_c6;
+  context_t           ctx_c6;
+  logic               valid_c7;
+  logic [8:0]         port_c7;
+  context_t           ctx_c7;
+  context_t           ctx_c8;
+
+  // context read, c3
+  assign ctx_rd_en   = frag_req_c3.valid;
+  assign ctx_rd_addr = frag_req_c3.port;
+
+  // c4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_c4 <= '0;
+    end else begin
+      req_c4 <= frag_req_c3;
+    end
+  end
+
+  // the read in c3 misses the write-back of every frame whose c6 is at or
+  // after that cycle, so the updates of the frames 1, 2 and 3 cycles ahead
+  // are forwarded and the nearest one wins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_c5      <= '0;
+      headroom_c5 <= '0;
+      forward_c5  <= '0;
+    end else begin
+      req_c5        <= req_c4;
+      headroom_c5   <= {1'b0, max_sdu} - {1'b0, req_c4.pli};
+      forward_c5[0] <= req_c5.valid & (req_c5.port == req_c4.port);
+      forward_c5[1] <= frag_res_c6.valid & (port_c6 == req_c4.port);
+      forward_c5[2] <= valid_c7 & (port_c7 == req_c4.port);
+    end
+  end
+
+  // check, c5
+  context_t    stored;
+  logic [3:0]  expected;
+  logic        first;
+  logic [13:0] base;
+  logic        over;
+  logic        owner_error;
+  logic        order_error;
+  logic        length_error;
+  logic        stay_open;
+  context_t    ctx_next;
+
+  always_comb begin
+    if (forward_c5[0]) begin
+      stored = ctx_c6;
+    end else if (forward_c5[1]) begin
+      stored = ctx_c7;
+    end else if (forward_c5[2]) begin
+      stored = ctx_c8;
+    end else begin
+      stored = ctx_rd_data[$bits(context_t)-1:0];
+    end
+  end
+
+  assign expected = stored.open ? stored.next : 4'd0;
+  assign first    = req_c5.seq == 4'd0;
+  assign base     = first ? 14'd0 : stored.length;
+
+  // length + pli > max_sdu, with max_sdu - pli formed a cycle early (bit 14
+  // is the borrow)
+  assign over = headroom_c5[14] | (base > headroom_c5[13:0]);
+
+  assign owner_error  = stored.open & (req_c5.onu != stored.owner);
+  assign order_error  = !owner_error & (req_c5.seq != expected);
+  assign length_error = !owner_error & !order_error & over;
+
+  // a sequence number of 0 out of order restarts the context at this frame
+  assign stay_open = !req_c5.last_frag & (order_error ? first : !(owner_error | over));
+
+  always_comb begin
+    if (owner_error) begin
+      ctx_next = stored;
+    end else if (stay_open) begin
+      ctx_next.open   = 1'b1;
+      ctx_next.owner  = req_c5.onu;
+      ctx_next.next   = req_c5.seq + 4'd1;
+      ctx_next.length = base + req_c5.pli;
+    end else begin
+      ctx_next = '0;
+    end
+  end
+
+  // result and write-back, c6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_res_c6 <= '0;
+    end else begin
+      frag_res_c6.valid        <= req_c5.valid;
+      frag_res_c6.owner_error  <= owner_error;
+      frag_res_c6.order_error  <= order_error;
+      frag_res_c6.length_error <= length_error;
+    end
+  end
+
+  // the write-back register doubles as the init walk. after reset it steps
+  // through all 512 addresses with zero data, then takes the updates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+      port_c6   <= '0;
+      ctx_c6    <= '0;
+    end else if (!init_done) begin
+      init_done <= &port_c6;
+      port_c6   <= port_c6 + 9'd1;
+    end else if (req_c5.valid) begin
+      port_c6 <= req_c5.port;
+      ctx_c6  <= ctx_next;
+    end
+  end
+
+  assign ctx_wr_en   = frag_res_c6.valid | !init_done;
+  assign ctx_wr_addr = port_c6;
+  assign ctx_wr_data = {{(64 - $bits(context_t)){1'b0}}, ctx_c6};
+
+  // updates kept for forwarding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_c7 <= 1'b0;
+      port_c7  <= '0;
+      ctx_c7   <= '0;
+      ctx_c8   <= '0;
+    end else begin
+      valid_c7 <= frag_res_c6.valid;
+      port_c7  <= port_c6;
+      ctx_c7   <= ctx_c6;
+      ctx_c8   <= ctx_c7;
+    end
+  end
+
+endmodule
