@@ -1,0 +1,134 @@
+module ubd_aes_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         load,
+  input  logic [127:0] key,
+  input  logic [127:0] block,
+  output logic         busy,
+  output logic         done,
+  output logic [127:0] result
+);
+
+  localparam logic [3:0] LAST_ROUND = 4'd10;
+
+  logic [3:0]   round;
+  logic         gated_clk;
+  logic [127:0] state;
+  logic [127:0] round_key;
+  logic [127:0] substituted;
+  logic [127:0] shifted;
+  logic [127:0] mixed;
+  logic [127:0] next_key;
+  logic [31:0]  key_substituted;
+  logic [31:0]  key_core;
+  logic [7:0]   rcon;
+
+  function automatic logic [7:0] xtime(input logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
+  endfunction
+
+  // round counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= (round == LAST_ROUND);
+      if (load)
+        round <= 4'd1;
+      else if (round == LAST_ROUND)
+        round <= '0;
+      else if (busy)
+        round <= round + 4'd1;
+    end
+  end
+
+  assign busy = (round != 4'd0);
+
+  always_comb begin
+    case (round)
+      4'd1: rcon = 8'h01;
+      4'd2: rcon = 8'h02;
+      4'd3: rcon = 8'h04;
+      4'd4: rcon = 8'h08;
+      4'd5: rcon = 8'h10;
+      4'd6: rcon = 8'h20;
+      4'd7: rcon = 8'h40;
+      4'd8: rcon = 8'h80;
+      4'd9: rcon = 8'h1b;
+      default: rcon = 8'h36;
+    endcase
+  end
+
+  // sub bytes
+  for (genvar i = 0; i < 16; i++) begin : g_state_sbox
+    ubd_aes_sbox u_sbox (
+      .in  (state[127 - 8 * i -: 8]),
+      .out (substituted[127 - 8 * i -: 8])
+    );
+  end
+
+  // shift rows, byte 4c + r takes byte 4((c + r) mod 4) + r
+  for (genvar c = 0; c < 4; c++) begin : g_shift
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      assign shifted[127 - 8 * (4 * c + r) -: 8] = substituted[127 - 8 * (4 * ((c + r) % 4) + r) -: 8];
+    end
+  end
+
+  // mix columns
+  for (genvar c = 0; c < 4; c++) begin : g_mix
+    logic [7:0] a0;
+    logic [7:0] a1;
+    logic [7:0] a2;
+    logic [7:0] a3;
+
+    assign a0 = shifted[127 - 32 * c -: 8];
+    assign a1 = shifted[119 - 32 * c -: 8];
+    assign a2 = shifted[111 - 32 * c -: 8];
+    assign a3 = shifted[103 - 32 * c -: 8];
+
+    assign mixed[127 - 32 * c -: 8] = xtime(a0 ^ a1) ^ a1 ^ a2 ^ a3;
+    assign mixed[119 - 32 * c -: 8] = a0 ^ xtime(a1 ^ a2) ^ a2 ^ a3;
+    assign mixed[111 - 32 * c -: 8] = a0 ^ a1 ^ xtime(a2 ^ a3) ^ a3;
+    assign mixed[103 - 32 * c -: 8] = xtime(a3 ^ a0) ^ a0 ^ a1 ^ a2;
+  end
+
+  // key schedule on the fly, rotated last word
+  for (genvar i = 0; i < 4; i++) begin : g_key_sbox
+    ubd_aes_sbox u_sbox (
+      .in  (round_key[31 - 8 * ((i + 1) % 4) -: 8]),
+      .out (key_substituted[31 - 8 * i -: 8])
+    );
+  end
+
+  assign key_core = key_substituted ^ {rcon, 24'h0};
+
+  // each word as a parallel sum to keep the chain out of the round path
+  assign next_key[127:96] = key_core ^ round_key[127:96];
+  assign next_key[95:64] = key_core ^ round_key[127:96] ^ round_key[95:64];
+  assign next_key[63:32] = key_core ^ round_key[127:96] ^ round_key[95:64] ^ round_key[63:32];
+  assign next_key[31:0] = key_core ^ round_key[127:96] ^ round_key[95:64] ^ round_key[63:32] ^ round_key[31:0];
+
+  // datapath
+  ubd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (load | busy),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // state and round_key are not reset because result is only read in the cycle of done
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      state <= block ^ key;
+      round_key <= key;
+    end else begin
+      state <= ((round == LAST_ROUND) ? shifted : mixed) ^ next_key;
+      round_key <= next_key;
+    end
+  end
+
+  assign result = state;
+
+endmodule

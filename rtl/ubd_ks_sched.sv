@@ -1,0 +1,329 @@
+module ubd_ks_sched
+  import ubd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  frame_req_t   frame_req_c3,
+  output logic         frame_req_ready,
+  // only the kind, close, crypt and block fields are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  entry_t       entry_c3,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         key_mem_en,
+  output logic         key_mem_we,
+  output logic [7:0]   key_mem_addr,
+  output logic [127:0] key_mem_wdata,
+  input  logic [127:0] key_mem_rdata,
+
+  input  logic         key_wr_req,
+  input  logic [7:0]   key_wr_addr,
+  input  logic [127:0] key_wr_data,
+  output logic         key_wr_ack,
+
+  output ks_block_t    ks_head,
+  input  logic         ks_pop
+);
+
+  localparam int QUEUE_BITS = $clog2(FRAME_QUEUE_DEPTH);
+  localparam int TURN_BITS = $clog2(ENGINES);
+  localparam int KS_BITS = $clog2(KS_DEPTH);
+
+  typedef struct packed {
+    logic [2:0]  alloc_tag;
+    logic        slot;
+    logic [11:0] block;
+  } tag_t;
+
+  // frame queue, fields written on request and not reset
+  tag_t             queue_tag [FRAME_QUEUE_DEPTH];
+  logic [11:0]      queue_last [FRAME_QUEUE_DEPTH];
+  logic [50:0]      queue_sfc [FRAME_QUEUE_DEPTH];
+  logic [15:0]      queue_start_time [FRAME_QUEUE_DEPTH];
+  logic [127:0]     queue_key [FRAME_QUEUE_DEPTH];
+  logic [FRAME_QUEUE_DEPTH-1:0] queue_key_ready;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   queue_count_next;
+  logic                  queue_release;
+
+  // request intake
+  logic        previous_valid;
+  logic [2:0]  previous_tag;
+  logic        previous_slot;
+  logic [11:0] previous_last;
+  logic [50:0] previous_sfc;
+  logic [15:0] previous_start_time;
+  logic        request_room;
+  logic        request_accept;
+  logic        shared;
+  logic        queue_push;
+  logic [11:0] first_block;
+
+  assign request_room = (queue_count != (QUEUE_BITS + 1)'(FRAME_QUEUE_DEPTH));
+  assign request_accept = frame_req_c3.valid & request_room;
+
+  // The counter base is compared as well, because the previous request can be from an older
+  // allocation with the same tag when the allocations between them asked for no keystream.
+  assign shared = previous_valid
+                & (previous_tag == frame_req_c3.alloc_tag)
+                & (previous_sfc == frame_req_c3.sfc)
+                & (previous_start_time == frame_req_c3.start_time)
+                & (previous_slot == frame_req_c3.slot)
+                & (previous_last == frame_req_c3.first_block);
+
+  assign first_block = shared ? frame_req_c3.first_block + 12'd1 : frame_req_c3.first_block;
+
+  // a frame whose only block is the shared one needs no entry, nor does one whose allocation has already ended
+  assign queue_push = request_accept
+                    & ~(shared & (frame_req_c3.first_block == frame_req_c3.last_block))
+                    & ~(entry_c3.valid & entry_c3.close);
+
+  // frame cut by a close
+  logic                  tail_open;
+  logic                  tail_pushed;
+  logic                  tail_seen;
+  logic [11:0]           tail_block;
+  logic                  payload_word;
+  logic                  cancel;
+  logic                  cancel_remove;
+  logic [QUEUE_BITS-1:0] tail;
+
+  // A close ends an allocation in the middle of its last frame. Blocks of that frame beyond its
+  // last word are not made, because a long frame cut early would otherwise hold the queue and the
+  // keystream fifo with blocks that only later payload words could pop.
+  assign tail = queue_write - 1'b1;
+  assign payload_word = entry_c3.valid & (entry_c3.kind == ENTRY_PAYLOAD) & entry_c3.crypt;
+  assign cancel = entry_c3.valid & entry_c3.close & tail_open & tail_pushed & (queue_count != '0);
+  assign cancel_remove = ~tail_seen | (queue_tag[tail].block > tail_block);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_open <= 1'b0;
+      tail_pushed <= 1'b0;
+      tail_seen <= 1'b0;
+      tail_block <= '0;
+    end else if (request_accept) begin
+      // a request one cycle late comes with the first payload word
+      tail_open <= 1'b1;
+      tail_pushed <= queue_push;
+      tail_seen <= payload_word;
+      tail_block <= entry_c3.block;
+    end else if (entry_c3.valid) begin
+      if ((entry_c3.kind != ENTRY_HEAD1) & (entry_c3.kind != ENTRY_PAYLOAD))
+        tail_open <= 1'b0;
+      if (payload_word) begin
+        tail_seen <= 1'b1;
+        tail_block <= entry_c3.block;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_tag <= '0;
+      previous_slot <= 1'b0;
+      previous_last <= '0;
+      previous_sfc <= '0;
+      previous_start_time <= '0;
+    end else if (cancel) begin
+      previous_valid <= 1'b0;
+    end else if (frame_req_c3.valid) begin
+      previous_valid <= request_room;
+      previous_tag <= frame_req_c3.alloc_tag;
+      previous_slot <= frame_req_c3.slot;
+      previous_last <= frame_req_c3.last_block;
+      previous_sfc <= frame_req_c3.sfc;
+      previous_start_time <= frame_req_c3.start_time;
+    end
+  end
+
+  // key store port, a register write takes a cycle without a request
+  logic                  key_write;
+  logic [1:0]            key_pending;
+  logic [QUEUE_BITS-1:0] key_index [2];
+  logic                  key_arriving;
+
+  assign key_write = key_wr_req & ~frame_req_c3.valid;
+  assign key_wr_ack = key_write;
+
+  assign key_mem_en = frame_req_c3.valid | key_write;
+  assign key_mem_we = key_write;
+  assign key_mem_addr = frame_req_c3.valid ? {frame_req_c3.onu, frame_req_c3.slot} : key_wr_addr;
+  assign key_mem_wdata = key_wr_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_pending <= '0;
+      key_index[0] <= '0;
+      key_index[1] <= '0;
+    end else begin
+      key_pending <= {key_pending[0], queue_push};
+      key_index[0] <= queue_write;
+      key_index[1] <= key_index[0];
+    end
+  end
+
+  assign key_arriving = key_pending[1] & (key_index[1] == queue_read);
+
+  // issue, one block a cycle into the next engine in turn
+  logic [ENGINES-1:0]   engine_busy;
+  logic [ENGINES-1:0]   engine_done;
+  logic [ENGINES-1:0]   engine_load;
+  logic [127:0]         engine_result [ENGINES];
+  tag_t                 engine_tag [ENGINES];
+  logic [TURN_BITS-1:0] turn;
+  logic [KS_BITS:0]     outstanding;
+  logic                 queue_ready;
+  logic                 issue;
+  logic                 queue_pop;
+  logic [127:0]         issue_key;
+  logic [127:0]         issue_block;
+  tag_t                 head_tag;
+
+  assign head_tag = queue_tag[queue_read];
+  assign queue_ready = (queue_count != '0) & (queue_key_ready[queue_read] | key_arriving);
+  assign issue = queue_ready & ~cancel & ~engine_busy[turn] & (outstanding != (KS_BITS + 1)'(KS_DEPTH));
+  assign queue_pop = issue & (head_tag.block == queue_last[queue_read]);
+
+  assign issue_key = key_arriving ? key_mem_rdata : queue_key[queue_read];
+  assign issue_block = {queue_sfc[queue_read], queue_start_time[queue_read], 49'h0, head_tag.block};
+
+  always_comb begin
+    engine_load = '0;
+    engine_load[turn] = issue;
+  end
+
+  for (genvar i = 0; i < ENGINES; i++) begin : g_engine
+    ubd_aes_engine u_engine (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (engine_load[i]),
+      .key     (issue_key),
+      .block   (issue_block),
+      .busy    (engine_busy[i]),
+      .done    (engine_done[i]),
+      .result  (engine_result[i])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        engine_tag[i] <= '0;
+      else if (engine_load[i])
+        engine_tag[i] <= head_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      turn <= '0;
+    else if (issue)
+      turn <= (turn == TURN_BITS'(ENGINES - 1)) ? '0 : turn + 1'b1;
+  end
+
+  // frame queue
+  assign queue_release = queue_pop | (cancel & cancel_remove);
+  assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_release);
+  assign frame_req_ready = (queue_count_next != (QUEUE_BITS + 1)'(FRAME_QUEUE_DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      queue_key_ready <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (queue_push)
+        queue_write <= queue_write + 1'b1;
+      if (cancel & cancel_remove)
+        queue_write <= tail;
+      if (queue_pop)
+        queue_read <= queue_read + 1'b1;
+      if (key_pending[1])
+        queue_key_ready[key_index[1]] <= 1'b1;
+      if (queue_push)
+        queue_key_ready[queue_write] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_tag[queue_write] <= '{frame_req_c3.alloc_tag, frame_req_c3.slot, first_block};
+      queue_last[queue_write] <= frame_req_c3.last_block;
+      queue_sfc[queue_write] <= frame_req_c3.sfc;
+      queue_start_time[queue_write] <= frame_req_c3.start_time;
+    end
+    if (issue & ~queue_pop)
+      queue_tag[queue_read].block <= head_tag.block + 12'd1;
+    if (cancel & ~cancel_remove)
+      queue_last[tail] <= tail_block;
+    if (key_pending[1])
+      queue_key[key_index[1]] <= key_mem_rdata;
+  end
+
+  // keystream fifo, a finished block is usable in the cycle it is done
+  ks_block_t        finished;
+  logic             ks_push;
+  logic             ks_gated_clk;
+  tag_t             ks_tag [KS_DEPTH];
+  logic [127:0]     ks_data [KS_DEPTH];
+  logic [KS_BITS-1:0] ks_write;
+  logic [KS_BITS-1:0] ks_read;
+  logic [KS_BITS:0]   ks_count;
+
+  // engines finish in load order, at most one a cycle
+  always_comb begin
+    finished = '0;
+    for (int i = 0; i < ENGINES; i++) begin
+      if (engine_done[i])
+        finished = '{1'b1, engine_tag[i].alloc_tag, engine_tag[i].slot, engine_tag[i].block, engine_result[i]};
+    end
+  end
+
+  assign ks_push = finished.valid;
+
+  always_comb begin
+    if (ks_count != '0)
+      ks_head = '{1'b1, ks_tag[ks_read].alloc_tag, ks_tag[ks_read].slot, ks_tag[ks_read].block, ks_data[ks_read]};
+    else
+      ks_head = finished;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ks_write <= '0;
+      ks_read <= '0;
+      ks_count <= '0;
+      outstanding <= '0;
+    end else begin
+      ks_count <= ks_count + (KS_BITS + 1)'(ks_push) - (KS_BITS + 1)'(ks_pop);
+      outstanding <= outstanding + (KS_BITS + 1)'(issue) - (KS_BITS + 1)'(ks_pop);
+      if (ks_push)
+        ks_write <= ks_write + 1'b1;
+      if (ks_pop)
+        ks_read <= ks_read + 1'b1;
+    end
+  end
+
+  ubd_clock_gate u_ks_clock_gate (
+    .clk       (clk),
+    .enable    (ks_push),
+    .scan_en   (scan_en),
+    .gated_clk (ks_gated_clk)
+  );
+
+  // fifo storage is not reset because ks_count qualifies every read
+  always_ff @(posedge ks_gated_clk) begin
+    if (ks_push) begin
+      ks_tag[ks_write] <= '{finished.alloc_tag, finished.slot, finished.block};
+      ks_data[ks_write] <= finished.data;
+    end
+  end
+
+endmodule
