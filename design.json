@@ -27,24 +27,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.037, "target_ns": 8.037},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.037,
+      "target_ns": 8.037
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ubd_tb",
-    "files": ["tb/ubd_tb.sv"],
+    "files": [
+      "tb/ubd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=hec +seed=3",
+      "+test=frag +seed=4",
+      "+test=keys +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=apb +seed=7",
+      "+test=review +seed=8",
+      "+test=tracker +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ubd_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ubd_func.sdc"]},
-  "goal": {"figure": "bench_payload_latency", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ubd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_latency",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -350,9 +350,13 @@ A frame uses the key that the key store holds when its header is decoded.
 Fragments
 ---------
 
-Each of the 512 port contexts holds: open, owner ONU, next sequence number and
-accumulated length. After ``rst_n`` all contexts are closed. Every frame that
-is sent is checked against the context of its port, in order:
+Each of the 512 port contexts holds: open, owner ONU, next sequence number,
+accumulated length and bits 31:0 of the superframe count of the SDU's first
+fragment. After ``rst_n`` all contexts are closed. The superframe count of a
+frame is that of its allocation's window. An open context whose first
+fragment's count lies more than ``SDU_TIMEOUT`` below the frame's own (modulo
+2^32) has timed out and is treated as closed. Every frame that is sent is
+checked against the context of its port, in order:
 
 1. The context is open, the sequence number is not 0 and the frame's ONU is
    not the owner: owner error. The context is unchanged.
@@ -364,7 +368,8 @@ is sent is checked against the context of its port, in order:
    context closes.
 4. Otherwise the frame is in order. With LF set the context closes; otherwise
    it is open, with the frame's ONU as owner, the sequence number plus one as
-   next (15 is followed by 1), and the length plus the PLI.
+   next (15 is followed by 1), and the length plus the PLI. A first fragment
+   stores its superframe count; later fragments keep it.
 
 A sequence number of 0 always starts a new SDU and a new length count. On an
 open context it is an order error, whatever the frame's ONU, so an ONU can
@@ -487,6 +492,11 @@ ignore writes. An access to an address not listed completes with
      - WO
      -
      - bits 6:0 ONU, bit 8 slot; a write stores the staged key
+   * - 0x0024
+     - ``SDU_TIMEOUT``
+     - RW
+     - 16
+     - bits 15:0, superframes after which an unfinished SDU is abandoned
    * - 0x0040 to 0x0064
      - counters
      - RO, write clears

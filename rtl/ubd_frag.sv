@@ -4,6 +4,7 @@ module ubd_frag
   input  logic        clk,
   input  logic        rst_n,
   input  logic [13:0] max_sdu,
+  input  logic [15:0] sdu_timeout,
   input  frag_req_t   frag_req_c3,
   output frag_res_t   frag_res_c6,
   output logic        init_done,
@@ -19,6 +20,7 @@ module ubd_frag
 
   // a closed context is all zero, so the init walk writes zero
   typedef struct packed {
+    logic [31:0] first_sfc;
     logic        open;
     logic [6:0]  owner;
     logic [3:0]  next;
@@ -69,6 +71,9 @@ module ubd_frag
 
   // check, c5
   context_t    stored;
+  logic [31:0] age;
+  logic        timed_out;
+  logic        open;
   logic [3:0]  expected;
   logic        first;
   logic [13:0] base;
@@ -91,7 +96,12 @@ module ubd_frag
     end
   end
 
-  assign expected = stored.open ? stored.next : 4'd0;
+  // an unfinished SDU older than the timeout counts as closed
+  assign age       = req_c5.sfc - stored.first_sfc;
+  assign timed_out = (age[31:16] != 16'd0) | (age[15:0] > sdu_timeout);
+  assign open      = stored.open & !timed_out;
+
+  assign expected = open ? stored.next : 4'd0;
   assign first    = req_c5.seq == 4'd0;
   assign base     = first ? 14'd0 : stored.length;
 
@@ -99,7 +109,7 @@ module ubd_frag
   // is the borrow)
   assign over = headroom_c5[14] | (base > headroom_c5[13:0]);
 
-  assign owner_error  = stored.open & (req_c5.onu != stored.owner);
+  assign owner_error  = open & !first & (req_c5.onu != stored.owner);
   assign order_error  = !owner_error & (req_c5.seq != expected);
   assign length_error = !owner_error & !order_error & over;
 
@@ -110,9 +120,10 @@ module ubd_frag
     if (owner_error) begin
       ctx_next = stored;
     end else if (stay_open) begin
+      ctx_next.first_sfc = first ? req_c5.sfc : stored.first_sfc;
       ctx_next.open   = 1'b1;
       ctx_next.owner  = req_c5.onu;
-      ctx_next.next   = req_c5.seq + 4'd1;
+      ctx_next.next   = (req_c5.seq == 4'd15) ? 4'd1 : req_c5.seq + 4'd1;
       ctx_next.length = base + req_c5.pli;
     end else begin
       ctx_next = '0;

@@ -65,6 +65,7 @@ package ubd_pkg;
     logic [3:0]  seq;
     logic        last_frag;
     logic [13:0] pli;
+    logic [31:0] sfc;
   } frag_req_t;
 
   typedef struct packed {
@@ -73,6 +74,16 @@ package ubd_pkg;
     logic order_error;
     logic length_error;
   } frag_res_t;
+
+  // grant history entry, padded with zeros to 64 bits in the memory
+  typedef struct packed {
+    logic        ploam;
+    logic        dbru;
+    logic [6:0]  onu;
+    logic [15:0] start_time;
+    logic [15:0] size;
+    logic [15:0] opening;
+  } grant_t;
 
   // status counter increments, one pulse per event
   typedef struct packed {

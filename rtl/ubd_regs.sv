@@ -15,6 +15,7 @@ module ubd_regs
 
   output logic         ctrl_enable,
   output logic [13:0]  max_sdu,
+  output logic [15:0]  sdu_timeout,
   input  logic [1:0]   window_filled,
   input  logic         alloc_open,
   input  events_t      events,
@@ -34,6 +35,7 @@ module ubd_regs
 
   localparam logic [31:0] BLOCK_ID = 32'h55BD_0A01;
   localparam logic [13:0] MAX_SDU_RESET = 14'd9216;
+  localparam logic [15:0] SDU_TIMEOUT_RESET = 16'd16;
   localparam logic [31:0] ONU_FIELDS = 32'h8000_FFFF;
   localparam int GROUP = 2;
 
@@ -42,6 +44,7 @@ module ubd_regs
   logic       hit_ctrl;
   logic       hit_status;
   logic       hit_max_sdu;
+  logic       hit_sdu_timeout;
   logic       hit_key_data;
   logic       hit_key_write;
   logic       hit_counter;
@@ -56,6 +59,7 @@ module ubd_regs
   assign hit_ctrl = bus_addr[15:2] == 14'h001;
   assign hit_status = bus_addr[15:2] == 14'h002;
   assign hit_max_sdu = bus_addr[15:2] == 14'h003;
+  assign hit_sdu_timeout = bus_addr[15:2] == 14'h009;
   assign hit_key_data = bus_addr[15:4] == 12'h001;
   assign hit_key_write = bus_addr[15:2] == 14'h008;
   assign hit_counter = (bus_addr[15:6] == 10'h001) & (counter_index < 4'(COUNTERS));
@@ -69,7 +73,7 @@ module ubd_regs
   assign write = bus_req & bus_write;
   assign key_store = write & hit_key_write;
   assign onu_access = bus_req & hit_onu;
-  assign listed = hit_id | hit_ctrl | hit_status | hit_max_sdu | hit_key_data
+  assign listed = hit_id | hit_ctrl | hit_status | hit_max_sdu | hit_sdu_timeout | hit_key_data
                 | (hit_key_write & bus_write) | hit_counter;
 
   // configuration
@@ -79,6 +83,7 @@ module ubd_regs
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       max_sdu <= MAX_SDU_RESET;
+      sdu_timeout <= SDU_TIMEOUT_RESET;
       key_data <= '0;
     end else if (write) begin
       if (hit_ctrl) begin
@@ -86,6 +91,9 @@ module ubd_regs
       end
       if (hit_max_sdu) begin
         max_sdu <= bus_wdata[13:0];
+      end
+      if (hit_sdu_timeout) begin
+        sdu_timeout <= bus_wdata[15:0];
       end
       if (hit_key_data) begin
         key_data[3 - key_index] <= bus_wdata;
@@ -187,6 +195,9 @@ module ubd_regs
     end
     if (hit_max_sdu) begin
       read_data[13:0] = max_sdu;
+    end
+    if (hit_sdu_timeout) begin
+      read_data[15:0] = sdu_timeout;
     end
     if (hit_key_data) begin
       read_data = key_data[3 - key_index];

@@ -66,6 +66,7 @@ module ubd_top
   // configuration and status
   logic        ctrl_enable;
   logic [13:0] max_sdu;
+  logic [15:0] sdu_timeout;
   logic        init_done;
   logic        datapath_enable;
   logic [1:0]  window_filled;
@@ -160,6 +161,7 @@ module ubd_top
     .bus_error     (bus_error),
     .ctrl_enable   (ctrl_enable),
     .max_sdu       (max_sdu),
+    .sdu_timeout   (sdu_timeout),
     .window_filled (window_filled),
     .alloc_open    (alloc_open),
     .events        (events),
@@ -346,6 +348,7 @@ module ubd_top
     .scan_en         (scan_en),
     .frame_req_c3    (frame_req_c3),
     .frame_req_ready (frame_req_ready),
+    .entry_c3        (entry_c3),
     .key_mem_en      (key_mem_en),
     .key_mem_we      (key_mem_we),
     .key_mem_addr    (key_mem_addr),
@@ -361,6 +364,7 @@ module ubd_top
 
   // delay line and XOR, c6 to c15
   entry_t line_head;
+  entry_t line_head_next;
   logic   line_head_ready;
   logic   line_pop;
   entry_t out_entry;
@@ -371,6 +375,7 @@ module ubd_top
     .entry_c3       (entry_c3),
     .frag_res_c6    (frag_res_c6),
     .head           (line_head),
+    .head_next      (line_head_next),
     .head_ready     (line_head_ready),
     .pop            (line_pop),
     .words_overflow (events.words_overflow)
@@ -380,6 +385,7 @@ module ubd_top
     .clk        (clk),
     .rst_n      (clk_rst_n),
     .head       (line_head),
+    .head_next  (line_head_next),
     .head_ready (line_head_ready),
     .line_pop   (line_pop),
     .ks_head    (ks_head),
@@ -399,6 +405,7 @@ module ubd_top
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .max_sdu     (max_sdu),
+    .sdu_timeout (sdu_timeout),
     .frag_req_c3 (frag_req_c3),
     .frag_res_c6 (frag_res_c6),
     .init_done   (init_done),
