@@ -594,7 +594,9 @@ the 512 port contexts, one a cycle, and then accepts traffic. While
 ``rst_n`` is asserted and until the contexts are clear, ``grant_ready`` and
 ``m_axis_tvalid`` are low, PHY words are discarded without being counted, and
 APB transfers complete with ``apb_pslverr``. Registers, counters, windows and
-the egress FIFO are cleared. The key store and the ONU table keep their
+the egress FIFO are cleared. From the reset until the first beat, ``m_axis_tkeep``,
+``m_axis_tlast`` and ``m_axis_tuser`` are zero and ``m_axis_tdata`` is
+undefined. The key store and the ONU table keep their
 contents.
 
 ``presetn`` resets the APB slave. While it is asserted no transfer is accepted

@@ -550,29 +550,35 @@ module ubd_egress
     end
   end
 
-  // queue entries are not reset, each is read only behind its valid bit
+  // queue data is not reset, it is read only behind its valid bit. the side
+  // fields are reset because they drive tkeep, tlast and tuser directly.
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
+    logic load_insert;
+    logic load_shift;
+
     if (i < OUT_DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (pop) begin
-          if (insert && slot_pop[i]) begin
-            out_data[i] <= insert_data;
-            out_side[i] <= insert_side;
-          end else begin
-            out_data[i] <= out_data[i+1];
-            out_side[i] <= out_side[i+1];
-          end
-        end else if (insert && slot_hold[i]) begin
-          out_data[i] <= insert_data;
-          out_side[i] <= insert_side;
-        end
-      end
+      assign load_insert = insert & (pop ? slot_pop[i] : slot_hold[i]);
+      assign load_shift  = pop & !(insert & slot_pop[i]);
     end else begin : g_tail
-      always_ff @(posedge clk) begin
-        if (insert && (pop ? slot_pop[i] : slot_hold[i])) begin
-          out_data[i] <= insert_data;
-          out_side[i] <= insert_side;
-        end
+      assign load_insert = insert & (pop ? slot_pop[i] : slot_hold[i]);
+      assign load_shift  = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_insert) begin
+        out_data[i] <= insert_data;
+      end else if (load_shift) begin
+        out_data[i] <= out_data[(i + 1) % OUT_DEPTH];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_side[i] <= '0;
+      end else if (load_insert) begin
+        out_side[i] <= insert_side;
+      end else if (load_shift) begin
+        out_side[i] <= out_side[(i + 1) % OUT_DEPTH];
       end
     end
   end
