@@ -3,9 +3,9 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci bench function vectors model sweep synth place route final signoff views clean
+.PHONY: all ci bench function vectors clean
 
-all: final
+all: ci
 
 ci:
 	bash scripts/ci.sh
@@ -18,9 +18,6 @@ function:
 
 vectors:
 	python3 model/gen_vectors.py
-
-sweep:
-	python3 model/ubd_timing.py
 
 -include model/model.mk
 -include flow/flow.mk

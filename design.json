@@ -69,7 +69,10 @@
       "+test=backpressure +seed=6",
       "+test=apb +seed=7",
       "+test=review +seed=8",
-      "+test=tracker +seed=9"
+      "+test=tracker +seed=9",
+      "+test=overflow +seed=10",
+      "+test=windows +seed=11",
+      "+test=starts +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,6 +42,9 @@ ALTERNATIVE = 0x04
 ADD_PACKETS = 0x10
 ADD_DROPS = 0x20
 ADD_CUTS = 0x30
+RECORD = 0x08
+RECALL = 0x40
+OVERFLOW_RANGE = 0x80
 RESET_MAIN = 0x01
 RESET_APB = 0x02
 RESET_ABORT = 0x04
@@ -52,6 +55,9 @@ BEAT_PLAIN = 0
 BEAT_LEGAL = 1
 BEAT_STRICT = 2
 BEAT_HEAVY = 3
+
+# structural check that allows frames cut at the delay line
+OVERFLOW = "overflow"
 
 # tready modes
 READY_LOW = 0
@@ -308,7 +314,8 @@ class Test:
         assert start >= self.now
         return Segment(self, start, pattern)
 
-    def run(self, segment, latency=None, structural=False, during=(), timeout=None, idle=200, silent=False):
+    def run(self, segment, latency=None, structural=False, during=(), timeout=None, idle=200, silent=False,
+            eager=False):
         """Emit one segment. latency: None, 'legal', 'strict' or 'heavy' for payload beats."""
         cycles = segment.cycles()
         self.now = segment.last_slot
@@ -316,7 +323,7 @@ class Test:
         # a window is filled only after the one two BWmaps back is finished, so offer it then
         windows, _, _ = copy.deepcopy(self.model).run(cycles, segment.bwmaps, segment.key_events)
         for index, bwmap in enumerate(segment.bwmaps):
-            if index >= 2:
+            if index >= 2 and not eager:
                 bwmap.offer = windows[index - 2].finish_cycle + 30
             first = windows[index].first_action
             bwmap.deadline = 0 if first is None else max(1, first - 30)
@@ -334,7 +341,7 @@ class Test:
         self.emit_grants(segment.bwmaps)
         self.emit_beats(packets, latency, segment)
 
-        self.op(CTL_MODE, data=1 if structural else 0)
+        self.op(CTL_MODE, data={False: 0, True: 1, OVERFLOW: 2}[structural])
         self.op(CTL_START)
         for item in sorted(during, key=lambda entry: entry[0]):
             when, action = item[0], item[1]
@@ -1150,6 +1157,35 @@ def test_resets(seed):
     test.read(um.REG_CTRL, 0)
     test.enable()
 
+    # rst_n inside packets, at several phases of the egress and once with beats queued
+    for phase in range(5):
+        seg = test.segment(gap=40)
+        slot = seg.start + 100
+        frames = [(rng.randrange(200, 400), rng.choice((0, 1, 2)), 0x1410 + n, 0, 1) for n in range(3)]
+        grant, slot = seg.allocation(slot, 90, body_of(rng, frames), burst=True)
+        seg.bwmap(seg.start // FRAME_SLOTS, [grant])
+        cycles = seg.cycles()
+        when = word_cycle(cycles, seg.start + 160, seg.start) + 7 * phase
+        during = []
+        if phase == 4:
+            during.append((when - 60, lambda: test.tready(READY_LOW)))
+
+        def inside():
+            test.reset(main=True, abort=True)
+            test.tready(READY_HIGH)
+            test.wait_ready()
+
+        during.append((when, inside))
+        test.run(seg, during=during)
+        test.check_counters(skip=("WORDS_DISCARDED",))
+        test.enable()
+
+        seg = test.segment(gap=40)
+        grants, slot = traffic(test, seg, seg.start + 100, seg.start + 300, ports)
+        seg.bwmap(seg.start // FRAME_SLOTS, grants)
+        test.run(seg, latency="legal")
+        test.check_counters()
+
     # traffic after all of it
     seg = test.segment(gap=40)
     grants, slot = traffic(test, seg, seg.start + 100, seg.start + 500, ports)
@@ -1247,6 +1283,230 @@ def test_apb(seed):
     return test
 
 
+def check_clears(test):
+    """Every counter non-zero, then each cleared alone and all read back."""
+    names = um.COUNTER_NAMES
+    for n in range(len(names)):
+        test.read(um.COUNTER_BASE + 4 * n, 0, add=RECORD)
+    for cleared in range(len(names)):
+        test.write(um.COUNTER_BASE + 4 * cleared, 0, error=0)
+        for n in range(len(names)):
+            if n <= cleared:
+                test.read(um.COUNTER_BASE + 4 * n, 0)
+            else:
+                test.read(um.COUNTER_BASE + 4 * n, 0, add=RECALL)
+    test.model.clear_counters()
+
+
+def test_overflow(seed):
+    test = Test("overflow", seed)
+    rng = test.rng
+    standard_setup(test)
+    test.onu(50, 3, enable=0)
+    frame_s = SFC_BASE + 130
+    seg = test.segment(start=slot_of(frame_s, 200))
+    grants = []
+    slot = seg.start + 100
+
+    # one event for each counter that the overflow stream leaves at zero
+    grants.append(seg.grant(slot, 50, 4))
+    grants.append(seg.grant(slot + 10, 12, 4))
+    slot += 20
+    seg.put(slot, [rng.getrandbits(32) for _ in range(3)])
+    slot += 10
+    frames = [(8, 1, 0x21F0, 0, 1, (45,)), (12, 2, 0x21F1, 3, 1), (8, 1, 0x21F2, 0, 1, (9, 30))]
+    grant, slot = seg.allocation(slot, 3, body_of(rng, frames), burst=True)
+    grants.append(grant)
+    slot += 10
+    grant, slot = seg.allocation(slot, 37, body_of(rng, [(40, 2, 0x21F3)]), size=8, burst=True)
+    grants.append(grant)
+    slot += 20
+
+    # long frames against a stalled egress, so that some are dropped
+    stall = len(seg.cycles())
+    for n in range(8):
+        grant, slot = seg.allocation(slot, 12, body_of(rng, [(1200, 0, 0x21E0 + n)]), burst=True)
+        grants.append(grant)
+        slot += 4
+    resume = len(seg.cycles())
+    seg.bwmap(frame_s, grants)
+    during = [(stall, lambda: test.tready(READY_LOW)), (resume, lambda: test.tready(READY_HIGH))]
+    test.run(seg, structural=True, during=during, idle=400)
+
+    # nine-word allocations, each with two frames on different key slots: four blocks per nine words
+    # is more than the engines make, so the delay line overflows
+    seg = test.segment(gap=40)
+    grants = []
+    slot = seg.start + 300
+    for n in range(200):
+        body = body_of(rng, [(8, 1, 0x2000 + 2 * n), (8, 2, 0x2001 + 2 * n)])
+        grant, slot = seg.allocation(slot, 90, body, burst=(n == 0), dbru=1)
+        grants.append(grant)
+    seg.bwmap(seg.start // FRAME_SLOTS, grants)
+    test.run(seg, structural=OVERFLOW, idle=400)
+    test.read(um.COUNTER_BASE + 4 * um.COUNTER_NAMES.index("WORDS_OVERFLOW"), 0, add=OVERFLOW_RANGE)
+    check_clears(test)
+
+    # exact traffic afterwards
+    ports = Ports(rng, ONUS)
+    seg = test.segment(gap=40)
+    grants, slot = traffic(test, seg, seg.start + 100, seg.start + 600, ports)
+    seg.bwmap(seg.start // FRAME_SLOTS, grants)
+    test.run(seg, latency="legal")
+    test.check_counters()
+    test.finish()
+    return test
+
+
+def test_windows(seed):
+    test = Test("windows", seed)
+    rng = test.rng
+    standard_setup(test)
+    port = [0x2200]
+
+    def body(pli=8):
+        port[0] += 1
+        return body_of(rng, [(pli, rng.choice((1, 2)), port[0], 0, 1)])
+
+    # grants already passed when their window is walked, word time phy_time
+    frame_s = SFC_BASE + 150
+    seg = test.segment(start=slot_of(frame_s, 50))
+    base = seg.start
+
+    def alloc(offset, onu=3, window=None):
+        grant, _ = seg.allocation(base + offset, onu, body(), burst=True, window=window)
+        return grant
+
+    seg.bwmap(frame_s, [alloc(100), alloc(1000)])
+    seg.bwmap(frame_s, [seg.grant(base + 500, 12, 4), alloc(1500, 37)])
+    seg.bwmap(frame_s, [seg.grant(base + 1200, 12, 4), alloc(2000, 90)])
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+    # the same one frame later, word time phy_time + 9720
+    frame_t = frame_s + 2
+    seg = test.segment(start=slot_of(frame_t, 9500))
+    base = slot_of(frame_t, 0)
+    seg.bwmap(frame_t, [alloc(9600, window=frame_t), alloc(9720 + 300, window=frame_t)])
+    seg.bwmap(frame_t, [seg.grant(base + 9720 + 100, 12, 4, window=frame_t), alloc(9720 + 600, 37, window=frame_t)])
+    seg.bwmap(frame_t, [seg.grant(base + 9720 + 450, 12, 4, window=frame_t), alloc(9720 + 800, 90, window=frame_t)])
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+    # a BWmap for the next frame offered at once, waiting for a window whose last grant is still to come
+    frame_u = frame_t + 3
+    for count in range(1, 5):
+        seg = test.segment(start=slot_of(frame_u, 8800))
+        base = slot_of(frame_u, 0)
+        seg.bwmap(frame_u, [alloc(8900 + 40 * n) for n in range(count)] + [alloc(9500, 12)])
+        seg.bwmap(frame_u, [alloc(9600, 37)])
+        seg.bwmap(frame_u + 1, [alloc(9720 + 100, 90, window=frame_u + 1)])
+        test.run(seg, latency="legal", eager=True)
+        test.check_counters()
+        frame_u += 2
+    test.read(um.REG_STATUS, 0, mask=0x7)
+
+    # a fragment 16 superframes after its first is in time at the reset value of SDU_TIMEOUT, one at 17 is not
+    frame_v = frame_u + 2
+    test.read(um.REG_SDU_TIMEOUT, um.SDU_TIMEOUT_RESET)
+    first, second = 0x2301, 0x2302
+    steps = ((0, [(20, 1, first, 0, 0), (20, 2, second, 0, 0)]), (16, [(20, 1, first, 1, 1)]),
+             (17, [(20, 2, second, 1, 1)]))
+    for step, frames in steps:
+        seg = test.segment(start=slot_of(frame_v + step, 200))
+        grant, _ = seg.allocation(seg.start + 100, 12, body_of(rng, frames), burst=True)
+        seg.bwmap(frame_v + step, [grant])
+        test.run(seg, latency="legal")
+    test.check_counters()
+
+    # SDU_TIMEOUT at 0: only fragments of the same superframe belong together
+    test.set_sdu_timeout(0)
+    frame_w = frame_v + 20
+    steps = ((0, [(20, 1, first, 0, 0), (20, 2, second, 0, 0)], [(20, 1, first, 1, 0)]),
+             (1, [(20, 1, first, 2, 1), (20, 2, second, 1, 1)], []))
+    for step, frames, more in steps:
+        seg = test.segment(start=slot_of(frame_w + step, 200))
+        grant, slot = seg.allocation(seg.start + 100, 37, body_of(rng, frames), burst=True)
+        grants = [grant]
+        if more:
+            grant, _ = seg.allocation(slot + 20, 37, body_of(rng, more), burst=True)
+            grants.append(grant)
+        seg.bwmap(frame_w + step, grants)
+        test.run(seg, latency="legal")
+    test.check_counters()
+    shared_blocks(test)
+    test.finish()
+    return test
+
+
+def shared_blocks(test):
+    rng = test.rng
+    top = 1 << 51
+
+    # clear allocations at the end of the last superframe count, then StartTime 0 of count 0
+    seg = test.segment(start=slot_of(top - 1, 9400))
+    grants = []
+    slot = slot_of(top - 1, 9500)
+    for n in range(7):
+        grant, slot = seg.allocation(slot, 12, body_of(rng, [(12, 0, 0x2400 + n)]), burst=True)
+        grants.append(grant)
+        slot += 6
+    seg.bwmap(top - 1, grants)
+
+    # one block per four words past block 255: every frame shares its first block with the one before
+    body = body_of(rng, [(4, 1, 0x2410)])
+    body += fill(rng, 1025 - 1 - len(body))
+    assert len(body) == 1024
+    for n in range(100):
+        body += body_of(rng, [(rng.randrange(5, 9), 1, 0x2411 + n % 4)])
+    start = slot_of(top, 0)
+    grant, slot = seg.allocation(start, 3, body, burst=True, window=top, tag="legal")
+    seg.bwmap(top, [grant])
+    cycles = seg.cycles()
+    middle = word_cycle(cycles, start + 1200, seg.start)
+
+    def status():
+        test.read(um.REG_STATUS, 0x5, mask=0x7, alternative=0x6)
+        test.read(um.REG_STATUS, 0x5, mask=0x7, alternative=0x6)
+
+    test.run(seg, latency="legal", during=[(middle, status)])
+    test.read(um.REG_STATUS, 0, mask=0x7)
+    test.check_counters()
+
+
+def test_starts(seed):
+    test = Test("starts", seed)
+    rng = test.rng
+    standard_setup(test)
+
+    # an allocation that ends inside an encrypted frame, seven clear ones, then one with the same
+    # StartTime from an ONU with a longer equalization delay whose first encrypted frame starts in
+    # the block where the cut frame stopped
+    test.onu(60, 400)
+    test.model.set_key(60, 0, test.key(60, 0))
+    frame_c = SFC_BASE + 170
+    for step in range(2):
+        seg = test.segment(start=slot_of(frame_c, 50))
+        base = slot_of(frame_c, 0)
+        grants = []
+        grant, slot = seg.allocation(base + 100, 3, body_of(rng, [(1000, 1, 0x2420)]), size=8, burst=True)
+        grants.append(grant)
+        slot += 4
+        for n in range(7):
+            grant, slot = seg.allocation(slot, 3, body_of(rng, [(12, 0, 0x2421 + n)]), burst=True)
+            grants.append(grant)
+            slot += 4
+        body = body_of(rng, [(4, 0, 0x2428), (8 if step == 0 else 40, 1, 0x2429), (20, 1, 0x242A)])
+        grant, slot = seg.allocation(base + 500, 60, body, burst=True)
+        grants.append(grant)
+        seg.bwmap(frame_c, grants)
+        test.run(seg, latency="legal")
+        test.check_counters()
+        frame_c += 2
+    test.finish()
+    return test
+
+
 TESTS = {
     "workload": test_workload,
     "resets": test_resets,
@@ -1257,6 +1517,9 @@ TESTS = {
     "apb": test_apb,
     "review": test_review,
     "tracker": test_tracker,
+    "overflow": test_overflow,
+    "windows": test_windows,
+    "starts": test_starts,
 }
 
 

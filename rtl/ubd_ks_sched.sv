@@ -53,6 +53,7 @@ module ubd_ks_sched
   // request intake
   logic        previous_valid;
   logic [2:0]  previous_tag;
+  logic [6:0]  previous_onu;
   logic        previous_slot;
   logic [11:0] previous_last;
   logic [50:0] previous_sfc;
@@ -66,10 +67,12 @@ module ubd_ks_sched
   assign request_room = (queue_count != (QUEUE_BITS + 1)'(FRAME_QUEUE_DEPTH));
   assign request_accept = frame_req_c3.valid & request_room;
 
-  // The counter base is compared as well, because the previous request can be from an older
-  // allocation with the same tag when the allocations between them asked for no keystream.
+  // The ONU and the counter base are compared as well, because the previous request can be
+  // from an older allocation with the same tag when the allocations between them asked for
+  // no keystream, and two ONUs can share a StartTime.
   assign shared = previous_valid
                 & (previous_tag == frame_req_c3.alloc_tag)
+                & (previous_onu == frame_req_c3.onu)
                 & (previous_sfc == frame_req_c3.sfc)
                 & (previous_start_time == frame_req_c3.start_time)
                 & (previous_slot == frame_req_c3.slot)
@@ -126,6 +129,7 @@ module ubd_ks_sched
     if (!rst_n) begin
       previous_valid <= 1'b0;
       previous_tag <= '0;
+      previous_onu <= '0;
       previous_slot <= 1'b0;
       previous_last <= '0;
       previous_sfc <= '0;
@@ -135,6 +139,7 @@ module ubd_ks_sched
     end else if (frame_req_c3.valid) begin
       previous_valid <= request_room;
       previous_tag <= frame_req_c3.alloc_tag;
+      previous_onu <= frame_req_c3.onu;
       previous_slot <= frame_req_c3.slot;
       previous_last <= frame_req_c3.last_block;
       previous_sfc <= frame_req_c3.sfc;

@@ -175,6 +175,7 @@ module ubd_tb;
   bit start_request = 1'b0;
   bit abort_request = 1'b0;
   bit structural = 1'b0;
+  bit structural_overflow = 1'b0;
   bit main_in_reset = 1'b1;
   bit reset_checked = 1'b0;
   longint unsigned release_cycle = 0;
@@ -208,6 +209,12 @@ module ubd_tb;
   int observed_packets = 0;
   int observed_drops = 0;
   int observed_cuts = 0;
+  int observed_missing = 0;
+  int overflow_low = 0;
+  int overflow_high = 0;
+  int packet_start = 0;
+  bit reset_quiet = 1'b0;
+  logic [31:0] saved_reads [64];
   int forced_checked = 0;
   int idle_cycles = 0;
 
@@ -250,6 +257,15 @@ module ubd_tb;
     return beat_rows[index][63:0] == data && beat_rows[index][83:73] == user[10:0];
   endfunction
 
+  function automatic int payload_words(int index);
+    int words = 0;
+    while (!beat_rows[index][72]) begin
+      index++;
+      words += int'(beat_rows[index][67:64] != 0) + int'(beat_rows[index][71:68] != 0);
+    end
+    return words;
+  endfunction
+
   task automatic skip_to_marker();
     while (beat_op(beat_index) != SEGMENT_END && beat_op(beat_index) != FILE_END) beat_index++;
     while (grant_rows[grant_index][175:172] != SEGMENT_END && grant_rows[grant_index][175:172] != FILE_END)
@@ -263,6 +279,7 @@ module ubd_tb;
     int kind;
     int latency;
     int found;
+    int lost_words;
     if (packet_beat == 0 && structural) begin
       found = -1;
       for (int probe = beat_index, packets = 0; packets < 400; packets++) begin
@@ -280,8 +297,15 @@ module ubd_tb;
         return;
       end
       while (beat_index < found) begin
-        pending_order[beat_rows[beat_index][81:73]] = 1'b1;
-        observed_drops++;
+        if (structural_overflow) begin
+          // a lost frame may have had its first header word accepted
+          observed_missing++;
+          overflow_low += payload_words(beat_index) + 1;
+          overflow_high += payload_words(beat_index) + 2;
+        end else begin
+          pending_order[beat_rows[beat_index][81:73]] = 1'b1;
+          observed_drops++;
+        end
         while (!beat_rows[beat_index][72]) beat_index++;
         beat_index++;
       end
@@ -293,6 +317,7 @@ module ubd_tb;
       return;
     end
     if (packet_beat == 0) begin
+      packet_start = beat_index;
       packet_port = row[81:73];
       packet_forced = structural && pending_order[packet_port];
       pending_order[packet_port] = 1'b0;
@@ -302,15 +327,27 @@ module ubd_tb;
       expected_user[13] = 1'b1;
       forced_checked++;
     end
-    if (structural && m_axis_tlast && !row[72]) begin
+    if (structural && m_axis_tlast && (!row[72] || (structural_overflow && m_axis_tuser[15] && !row[88]))) begin
       // cut at the fifo: the beat keeps its data and closes the packet
-      if (m_axis_tuser[10:0] != expected_user[10:0] || !m_axis_tuser[15] || m_axis_tkeep != row[71:64])
+      if (m_axis_tuser[10:0] != expected_user[10:0] || !m_axis_tuser[15] ||
+          (!structural_overflow && m_axis_tkeep != row[71:64]))
         fail($sformatf("beat %0d: cut beat keep %02x user %04x, expected keep %02x user %04x with bit 15",
                        beat_index, m_axis_tkeep, m_axis_tuser, row[71:64], expected_user));
+      // a frame cut at the delay line ends on a half beat or on an empty closing beat
+      if (structural_overflow && ((m_axis_tkeep & ~row[71:64]) != 0 ||
+          (m_axis_tkeep != 8'h00 && m_axis_tkeep != 8'h0F && m_axis_tkeep != row[71:64])))
+        fail($sformatf("beat %0d: cut beat keep %02x, expected keep %02x or a prefix of it",
+                       beat_index, m_axis_tkeep, row[71:64]));
       for (int i = 0; i < 8; i++)
-        if (row[64 + i] && m_axis_tdata[8 * i +: 8] != row[8 * i +: 8])
+        if (m_axis_tkeep[i] && m_axis_tdata[8 * i +: 8] != row[8 * i +: 8])
           fail($sformatf("beat %0d: cut beat data %016x expected %016x", beat_index, m_axis_tdata, row[63:0]));
-      pending_order[packet_port] = 1'b1;
+      if (!structural_overflow) pending_order[packet_port] = 1'b1;
+      if (structural_overflow) begin
+        lost_words = payload_words(packet_start) - 2 * (packet_beat - 1) - int'(m_axis_tkeep[0]) - int'(m_axis_tkeep[4]);
+        if (packet_beat == 0) fail($sformatf("beat %0d: header beat closes a cut packet", beat_index));
+        overflow_low += lost_words;
+        overflow_high += lost_words;
+      end
       observed_cuts++;
       observed_packets++;
       while (!beat_rows[beat_index][72]) beat_index++;
@@ -381,6 +418,16 @@ module ubd_tb;
       packet_beat = 0;
     end
 
+    // beat fields stay zero from a reset until the first beat
+    if (!rst_n && cycle_count > 1) reset_quiet = 1'b1;
+    if (reset_quiet) begin
+      if (rst_n && m_axis_tvalid === 1'b1)
+        reset_quiet = 1'b0;
+      else if (m_axis_tkeep !== 8'h00 || m_axis_tlast !== 1'b0 || m_axis_tuser !== 16'h0000)
+        fail($sformatf("keep %02x last %0d user %04x after reset, before the first beat",
+                       m_axis_tkeep, m_axis_tlast, m_axis_tuser));
+    end
+
     // egress monitor
     if (!main_in_reset && m_axis_tvalid === 1'b1) begin
       idle_cycles = 0;
@@ -440,6 +487,9 @@ module ubd_tb;
       observed_packets = 0;
       observed_drops = 0;
       observed_cuts = 0;
+      observed_missing = 0;
+      overflow_low = 0;
+      overflow_high = 0;
       packet_beat = 0;
       forced_checked = 0;
       for (int i = 0; i < 512; i++) pending_order[i] = 1'b0;
@@ -635,13 +685,21 @@ module ubd_tb;
       while (idle_cycles < idle && cycle_count - start <= timeout) @(posedge clk);
       if (packet_beat != 0) fail("segment ended inside a packet");
       while (beat_op(beat_index) == 4'h0) begin
-        observed_drops++;
+        if (structural_overflow) begin
+          observed_missing++;
+          overflow_low += payload_words(beat_index) + 1;
+          overflow_high += payload_words(beat_index) + 2;
+        end else begin
+          observed_drops++;
+        end
         while (!beat_rows[beat_index][72]) beat_index++;
         beat_index++;
       end
       beat_done = 1'b1;
-      $display("segment %0d: %0d packets, %0d dropped, %0d cut at the fifo, %0d order errors after a loss",
-               segment, observed_packets, observed_drops, observed_cuts, forced_checked);
+      $display("segment %0d: %0d packets, %0d dropped, %0d cut, %0d missing, %0d order errors after a loss",
+               segment, observed_packets, observed_drops, observed_cuts, observed_missing, forced_checked);
+      if (structural_overflow)
+        $display("segment %0d: %0d to %0d words lost at the delay line", segment, overflow_low, overflow_high);
     end else begin
       repeat (idle) @(posedge clk);
     end
@@ -705,10 +763,22 @@ module ubd_tb;
           @(posedge pclk);
           apb(0, addr, 0, rdata, error, aborted);
           expected = data + dynamic_count(flags[5:4]);
+          if (flags[6]) expected = expected + saved_reads[addr[7:2]];
           if (!aborted && flags[0] && error != flags[1])
             fail($sformatf("read %04x: pslverr %0d, expected %0d", addr, error, flags[1]));
-          if (!aborted && ((rdata ^ expected) & mask) != 0 && !(flags[2] && ((rdata ^ 32'(arg)) & mask) == 0))
+          if (flags[7]) begin
+            // words lost at the delay line, bounded by the packets that were lost or cut
+            if (!aborted && (int'(rdata - data) < overflow_low || int'(rdata - data) > overflow_high))
+              fail($sformatf("read %04x: %0d words, expected %0d to %0d", addr, rdata - data,
+                             overflow_low, overflow_high));
+          end else if (flags[3]) begin
+            // recorded for later reads, only required to be non-zero
+            saved_reads[addr[7:2]] = rdata;
+            if (!aborted && (rdata & mask) == 0) fail($sformatf("read %04x: zero, expected non-zero", addr));
+          end else if (!aborted && ((rdata ^ expected) & mask) != 0 &&
+                       !(flags[2] && ((rdata ^ 32'(arg)) & mask) == 0)) begin
             fail($sformatf("read %04x: %08x, expected %08x mask %08x", addr, rdata, expected, mask));
+          end
         end
         CTL_WAIT_CLK: repeat (arg) @(posedge clk);
         CTL_WAIT_STREAM: while (!stream_run || stream_cycle < arg) @(posedge clk);
@@ -735,7 +805,10 @@ module ubd_tb;
           tready_mode = int'(data);
           tready_percent = arg;
         end
-        CTL_MODE: structural = data[0];
+        CTL_MODE: begin
+          structural = data[0] | data[1];
+          structural_overflow = data[1];
+        end
         CTL_WRITE_RESET: begin
           @(posedge pclk);
           fork
