@@ -20,6 +20,7 @@ module ubd_aes_engine (
   logic [127:0] shifted;
   logic [127:0] mixed;
   logic [127:0] next_key;
+  logic [31:0]  key_word;
   logic [31:0]  key_substituted;
   logic [31:0]  key_core;
   logic [7:0]   rcon;
@@ -32,9 +33,7 @@ module ubd_aes_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round <= '0;
-      done <= 1'b0;
     end else begin
-      done <= (round == LAST_ROUND);
       if (load)
         round <= 4'd1;
       else if (round == LAST_ROUND)
@@ -46,17 +45,22 @@ module ubd_aes_engine (
 
   assign busy = (round != 4'd0);
 
+  // the last round leaves the state register combinationally, so the block
+  // is registered by the keystream buffer at the end of this cycle
+  assign done = (round == LAST_ROUND);
+
+  // round constant of the key expanded in this cycle, one round ahead
   always_comb begin
-    case (round)
-      4'd1: rcon = 8'h01;
-      4'd2: rcon = 8'h02;
-      4'd3: rcon = 8'h04;
-      4'd4: rcon = 8'h08;
-      4'd5: rcon = 8'h10;
-      4'd6: rcon = 8'h20;
-      4'd7: rcon = 8'h40;
-      4'd8: rcon = 8'h80;
-      4'd9: rcon = 8'h1b;
+    case (load ? 4'd0 : round)
+      4'd0: rcon = 8'h01;
+      4'd1: rcon = 8'h02;
+      4'd2: rcon = 8'h04;
+      4'd3: rcon = 8'h08;
+      4'd4: rcon = 8'h10;
+      4'd5: rcon = 8'h20;
+      4'd6: rcon = 8'h40;
+      4'd7: rcon = 8'h80;
+      4'd8: rcon = 8'h1b;
       default: rcon = 8'h36;
     endcase
   end
@@ -94,21 +98,27 @@ module ubd_aes_engine (
     assign mixed[103 - 32 * c -: 8] = xtime(a3 ^ a0) ^ a0 ^ a1 ^ a2;
   end
 
-  // key schedule on the fly, rotated last word
+  // key schedule on the fly, one round ahead of the state so that the round
+  // path sees a registered round key
+  logic [127:0] expand_from;
+
+  assign expand_from = load ? key : round_key;
+  assign key_word = expand_from[31:0];
+
   for (genvar i = 0; i < 4; i++) begin : g_key_sbox
     ubd_aes_sbox u_sbox (
-      .in  (round_key[31 - 8 * ((i + 1) % 4) -: 8]),
+      .in  (key_word[31 - 8 * ((i + 1) % 4) -: 8]),
       .out (key_substituted[31 - 8 * i -: 8])
     );
   end
 
   assign key_core = key_substituted ^ {rcon, 24'h0};
 
-  // each word as a parallel sum to keep the chain out of the round path
-  assign next_key[127:96] = key_core ^ round_key[127:96];
-  assign next_key[95:64] = key_core ^ round_key[127:96] ^ round_key[95:64];
-  assign next_key[63:32] = key_core ^ round_key[127:96] ^ round_key[95:64] ^ round_key[63:32];
-  assign next_key[31:0] = key_core ^ round_key[127:96] ^ round_key[95:64] ^ round_key[63:32] ^ round_key[31:0];
+  // each word as a parallel sum
+  assign next_key[127:96] = key_core ^ expand_from[127:96];
+  assign next_key[95:64] = key_core ^ expand_from[127:96] ^ expand_from[95:64];
+  assign next_key[63:32] = key_core ^ expand_from[127:96] ^ expand_from[95:64] ^ expand_from[63:32];
+  assign next_key[31:0] = key_core ^ expand_from[127:96] ^ expand_from[95:64] ^ expand_from[63:32] ^ expand_from[31:0];
 
   // datapath
   ubd_clock_gate u_clock_gate (
@@ -122,13 +132,14 @@ module ubd_aes_engine (
   always_ff @(posedge gated_clk) begin
     if (load) begin
       state <= block ^ key;
-      round_key <= key;
+      round_key <= next_key;
     end else begin
-      state <= ((round == LAST_ROUND) ? shifted : mixed) ^ next_key;
+      state <= mixed ^ round_key;
       round_key <= next_key;
     end
   end
 
-  assign result = state;
+  // last round, without mix columns
+  assign result = shifted ^ round_key;
 
 endmodule

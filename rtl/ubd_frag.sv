@@ -71,7 +71,6 @@ module ubd_frag
 
   // check, c5
   context_t    stored;
-  logic [31:0] age;
   logic        timed_out;
   logic        open;
   logic [3:0]  expected;
@@ -96,10 +95,27 @@ module ubd_frag
     end
   end
 
-  // an unfinished SDU older than the timeout counts as closed
-  assign age       = req_c5.sfc - stored.first_sfc;
-  assign timed_out = (age[31:16] != 16'd0) | (age[15:0] > sdu_timeout);
-  assign open      = stored.open & !timed_out;
+  // an unfinished SDU older than the timeout counts as closed. the age is
+  // formed for every source of the context, ahead of the forwarding select.
+  function automatic logic too_old(input logic [31:0] now, input logic [31:0] start, input logic [15:0] limit);
+    logic [31:0] difference;
+    difference = now - start;
+    return (difference[31:16] != 16'd0) | (difference[15:0] > limit);
+  endfunction
+
+  always_comb begin
+    if (forward_c5[0]) begin
+      timed_out = too_old(req_c5.sfc, ctx_c6.first_sfc, sdu_timeout);
+    end else if (forward_c5[1]) begin
+      timed_out = too_old(req_c5.sfc, ctx_c7.first_sfc, sdu_timeout);
+    end else if (forward_c5[2]) begin
+      timed_out = too_old(req_c5.sfc, ctx_c8.first_sfc, sdu_timeout);
+    end else begin
+      timed_out = too_old(req_c5.sfc, ctx_rd_data[$bits(context_t)-1 -: 32], sdu_timeout);
+    end
+  end
+
+  assign open = stored.open & !timed_out;
 
   assign expected = open ? stored.next : 4'd0;
   assign first    = req_c5.seq == 4'd0;

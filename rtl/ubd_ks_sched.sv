@@ -272,7 +272,7 @@ module ubd_ks_sched
       queue_key[key_index[1]] <= key_mem_rdata;
   end
 
-  // keystream fifo, a finished block is usable in the cycle it is done
+  // keystream fifo, written in an engine's last round and usable in the next cycle
   ks_block_t        finished;
   logic             ks_push;
   logic             ks_gated_clk;
@@ -297,7 +297,7 @@ module ubd_ks_sched
     if (ks_count != '0)
       ks_head = '{1'b1, ks_tag[ks_read].alloc_tag, ks_tag[ks_read].slot, ks_tag[ks_read].block, ks_data[ks_read]};
     else
-      ks_head = finished;
+      ks_head = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
