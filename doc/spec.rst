@@ -30,12 +30,12 @@ arithmetic on the grant.
      - function
    * - ``ubd_phy_in``
      - input register; word time and window relation for both windows
-   * - ``ubd_grant_in``
+   * - ``ubd_grant_in``, ``ubd_hec``
      - grant intake, HEC check, ONU-table read, grant-history write, window
        swap, superframe count of each window
    * - ``ubd_tracker``
      - verdict loop, read-ahead queue, missed-grant retirement
-   * - ``ubd_xgem_parse``, ``ubd_hec``
+   * - ``ubd_xgem_parse``
      - overhead skip, XGEM header assembly, HEC syndrome and correction,
        keystream and fragment requests, close tokens
    * - ``ubd_ks_sched``
@@ -90,13 +90,14 @@ of the delay line.
        retired a cycle, also in cycles without a word, because ``phy_time``
        moves on silent slots.
    * - c2
-     - ``ubd_xgem_parse``, ``ubd_hec``
+     - ``ubd_xgem_parse``
      - Offset in the allocation (word time minus opening time). The burst
        header (``phy_burst_start`` on offset 0), 12 PLOAMu words and the DBRu
-       word are skipped. The header is assembled from H0 and H1, and on H1 the
-       syndrome is formed and a single error corrected. A correction in H0 is
-       carried with H1 as a 5-bit position. On H1 of a frame to be sent the
-       keystream request and the fragment request are registered.
+       word are skipped. H0's share of the syndrome and parity is registered
+       with H0, and on H1 the syndrome is completed and a single error
+       corrected. A correction in H0 is carried with H1 as a 5-bit position.
+       On H1 of a frame to be sent the keystream request and the fragment
+       request are registered.
    * - c3
      - ``ubd_ks_sched``, ``ubd_frag``
      - Key-store read (address from a register) and fragment-context read.
@@ -295,6 +296,36 @@ which Interface, Payload latency promises 22 cycles.
 In the same runs the delay line held at most 9 entries, the frame queue 2 and
 the keystream FIFO 7 blocks (counting those in the engines).
 
+Cell count
+~~~~~~~~~~
+
+Latency decides ``ENGINES`` before size does. The first synthesis of the full
+RTL (run ``first_placement``) gave these counts, without the buffers that ABC
+inserts and the floorplan removes, and without the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENGINES
+     - cells
+     - flip-flops
+     - cell area (mm2)
+   * - 2
+     - 45,001
+     - 7,404
+     - 0.579
+   * - 3
+     - 51,920
+     - 7,682
+     - 0.669
+
+Only three engines meet the latency bound, so the planned size of the block is
+the three-engine count, about 52,000 cells, against about 32,000 first
+estimated. Each engine takes about 5,300 cells. The rest of the difference is
+in storage held in flip-flops: the delay line (about 1,270 flip-flops), the
+keystream FIFO and frame queue (about 1,600 with their 128-bit keys and
+blocks) and the 512 drop bits at egress.
+
 Sizes
 ~~~~~
 
@@ -322,9 +353,14 @@ Fragment contexts
 -----------------
 
 The 512 port contexts (open, owner ONU, next sequence number, accumulated
-length) are held in two two-port 512x32 macros, read on port A and written on
-port B. The rules of the check are in Interface, Fragments. The context of a
+length, and the superframe count of the SDU's first fragment, 58 bits) are
+held in two two-port 512x32 macros, written on port A and read on port B.
+The rules of the check are in Interface, Fragments. The context of a
 frame is read at c3, captured at c4, checked at c5 and written back at c6.
+The superframe count lets an SDU that was never finished expire: a context
+whose first fragment is older than ``SDU_TIMEOUT`` superframes counts as
+closed. It fills the upper macro, which would otherwise hold nothing. The
+fragment models leave the timeout out; the bench covers it.
 
 H1s are at least two cycles apart, because a frame has two header words. A
 read at c3 misses the write-back of every frame whose c6 is in that cycle or
@@ -335,7 +371,7 @@ registers that follow c6 (c7 and c8). No other forwarding exists. Because
 headers are two cycles apart, c7 and c8 never hold an update at the same time,
 so the forward needs no priority.
 
-After ``rst_n`` a walk writes every context closed, one a cycle on port B,
+After ``rst_n`` a walk writes every context closed, one a cycle on port A,
 512 cycles, before the block accepts traffic.
 
 Egress keeps a drop bit per port context (512 flops), because a frame's check
@@ -648,11 +684,11 @@ and at the starting utilization of 52% it must hold the cells and the macros:
    * - figure
      - value
    * - cell area A_cells
-     - set at the first synthesis
+     - 0.669 mm2 at the first synthesis (run ``first_placement``)
    * - core area A
      - (A_cells + 1.442 mm2) / 0.52
    * - width W, height H
-     - sqrt(A / 0.5266), W / 1.6
+     - sqrt(A / 0.5266), W / 1.6; the flow placed W = 2810 um, H = 1756 um
    * - notch
      - 0.35 W x 0.45 H
 

@@ -22,7 +22,6 @@ module ubd_aes_engine (
   logic [127:0] next_key;
   logic [31:0]  key_word;
   logic [31:0]  key_substituted;
-  logic [31:0]  key_core;
   logic [7:0]   rcon;
 
   function automatic logic [7:0] xtime(input logic [7:0] value);
@@ -49,18 +48,17 @@ module ubd_aes_engine (
   // is registered by the keystream buffer at the end of this cycle
   assign done = (round == LAST_ROUND);
 
-  // round constant of the key expanded in this cycle, one round ahead
   always_comb begin
-    case (load ? 4'd0 : round)
-      4'd0: rcon = 8'h01;
-      4'd1: rcon = 8'h02;
-      4'd2: rcon = 8'h04;
-      4'd3: rcon = 8'h08;
-      4'd4: rcon = 8'h10;
-      4'd5: rcon = 8'h20;
-      4'd6: rcon = 8'h40;
-      4'd7: rcon = 8'h80;
-      4'd8: rcon = 8'h1b;
+    case (round)
+      4'd1: rcon = 8'h01;
+      4'd2: rcon = 8'h02;
+      4'd3: rcon = 8'h04;
+      4'd4: rcon = 8'h08;
+      4'd5: rcon = 8'h10;
+      4'd6: rcon = 8'h20;
+      4'd7: rcon = 8'h40;
+      4'd8: rcon = 8'h80;
+      4'd9: rcon = 8'h1b;
       default: rcon = 8'h36;
     endcase
   end
@@ -98,12 +96,8 @@ module ubd_aes_engine (
     assign mixed[103 - 32 * c -: 8] = xtime(a3 ^ a0) ^ a0 ^ a1 ^ a2;
   end
 
-  // key schedule on the fly, one round ahead of the state so that the round
-  // path sees a registered round key
-  logic [127:0] expand_from;
-
-  assign expand_from = load ? key : round_key;
-  assign key_word = expand_from[31:0];
+  // key schedule on the fly, rotated last word
+  assign key_word = round_key[31:0];
 
   for (genvar i = 0; i < 4; i++) begin : g_key_sbox
     ubd_aes_sbox u_sbox (
@@ -112,13 +106,16 @@ module ubd_aes_engine (
     );
   end
 
-  assign key_core = key_substituted ^ {rcon, 24'h0};
+  // The running sums of the old key words and the round constant are formed
+  // beside the S-boxes, so one XOR follows them on the round path.
+  logic [127:0] key_sums;
 
-  // each word as a parallel sum
-  assign next_key[127:96] = key_core ^ expand_from[127:96];
-  assign next_key[95:64] = key_core ^ expand_from[127:96] ^ expand_from[95:64];
-  assign next_key[63:32] = key_core ^ expand_from[127:96] ^ expand_from[95:64] ^ expand_from[63:32];
-  assign next_key[31:0] = key_core ^ expand_from[127:96] ^ expand_from[95:64] ^ expand_from[63:32] ^ expand_from[31:0];
+  assign key_sums[127:96] = round_key[127:96] ^ {rcon, 24'h0};
+  assign key_sums[95:64] = key_sums[127:96] ^ round_key[95:64];
+  assign key_sums[63:32] = key_sums[95:64] ^ round_key[63:32];
+  assign key_sums[31:0] = key_sums[63:32] ^ round_key[31:0];
+
+  assign next_key = key_sums ^ {4{key_substituted}};
 
   // datapath
   ubd_clock_gate u_clock_gate (
@@ -132,14 +129,14 @@ module ubd_aes_engine (
   always_ff @(posedge gated_clk) begin
     if (load) begin
       state <= block ^ key;
-      round_key <= next_key;
+      round_key <= key;
     end else begin
-      state <= mixed ^ round_key;
+      state <= mixed ^ next_key;
       round_key <= next_key;
     end
   end
 
   // last round, without mix columns
-  assign result = shifted ^ round_key;
+  assign result = shifted ^ next_key;
 
 endmodule

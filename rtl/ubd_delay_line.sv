@@ -76,7 +76,8 @@ module ubd_delay_line
 
   // the rest of a cut frame, its closing token included, is discarded without being counted as a new cut
   assign skip = discarding & ~frame_start;
-  assign full = (count == (LINE_BITS + 1)'(DELAY_DEPTH)) & ~pop;
+  // a pop in the same cycle does not make room, to keep the late pop off the push path
+  assign full = (count == (LINE_BITS + 1)'(DELAY_DEPTH));
   assign cut = incoming.valid & ~skip & (incoming.drop | full);
   assign push_incoming = incoming.valid & ~skip & ~cut;
 

@@ -119,10 +119,9 @@ module ubd_xor
       out_valid <= result.valid;
   end
 
-  // out_body is not reset because out_valid qualifies it
+  // out_body is not reset, and loads in every cycle, because out_valid qualifies it
   always_ff @(posedge clk) begin
-    if (line_pop)
-      out_body <= result[BODY_BITS-1:0];
+    out_body <= result[BODY_BITS-1:0];
   end
 
   assign out_entry = entry_t'({out_valid, out_body});

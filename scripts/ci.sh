@@ -23,6 +23,7 @@ step() {
 
 step function signoff run signoff/ubd.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-function
 step placement bash scripts/ci_place.sh
+step placement-check-rejects bash tests/check_placement_rejects.sh
 
 if ((failed)); then
   echo "ci: failed steps: ${failures[*]}"

@@ -1,0 +1,81 @@
+UBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN_NAME = ubd_top
+export DESIGN_NICKNAME = ubd
+export PLATFORM = ihp-sg13g2
+
+# libraries
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+UBD_RTL_DIR ?= $(UBD_ROOT)/rtl
+export VERILOG_FILES = $(UBD_RTL_DIR)/ubd_pkg.sv $(filter-out %/ubd_pkg.sv,$(sort $(wildcard $(UBD_RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(UBD_ROOT)/constraints/ubd_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8037
+# The area script (dch, then a delay-driven map) gives faster logic on this
+# kit than the speed script's repeated LUT restructuring.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+UBD_PLAN_DIR ?= $(WORK_HOME)/plan
+export UBD_PLAN_DIR
+-include $(UBD_PLAN_DIR)/plan.mk
+export MAKE_TRACKS = $(UBD_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(UBD_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(UBD_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(UBD_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(UBD_ROOT)/flow/rows.tcl
+export PDN_TCL = $(UBD_ROOT)/flow/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UBD_ROOT)/flow/scan.tcl
+export PRE_IO_PLACEMENT_TCL = $(UBD_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(UBD_ROOT)/flow/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(UBD_ROOT)/flow/connect.tcl
+export PLACE_DENSITY = 0.55
+# Repair leaves headroom on slew and capacitance: the extracted wires of the
+# routed block came out longer than global routing estimated.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree as well as the data nets.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(UBD_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(UBD_ROOT)/flow/cts.tcl
+# SDC_FILE is gone by the time the tree is built, so the hook reads this copy.
+export UBD_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(UBD_ROOT)/flow/groute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(UBD_ROOT)/flow/connect.tcl
+export POST_FILLCELL_TCL = $(UBD_ROOT)/flow/connect.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# hook and plan changes redo their stage
+UBD_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(UBD_RESULTS)/2_1_floorplan.odb: $(UBD_PLAN_DIR)/plan.tcl $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

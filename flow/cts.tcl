@@ -1,0 +1,75 @@
+# SRAM clocks onto the register tree
+# Each SRAM is clocked from the tree net two buffers above the leaf of one of
+# its read capture registers, so that its clock edge comes before theirs. The
+# net moves further up while it would exceed the Liberty fanout limit of 8.
+proc capture_clock_net { macro } {
+  foreach iterm [$macro getITerms] {
+    if { ![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if { [[$load getMTerm] getName] eq "D" && [[$inst getMaster] isSequential] } {
+            return [[$inst findITerm CLK] getNet]
+          }
+          if { [$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return "NULL"
+}
+
+proc parent_clock_net { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc load_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+if { [info exists ::ubd_sram_clock_pins] } {
+  set root [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm $::ubd_sram_clock_pins {
+    set net [capture_clock_net [$iterm getInst]]
+    for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+      set net [parent_clock_net $net]
+    }
+    while { $net ne "NULL" && [load_count $net] >= 8 } {
+      set net [parent_clock_net $net]
+    }
+    if { $net eq "NULL" } {
+      set net $root
+    }
+    $iterm connect $net
+  }
+}
+
+# port budgets against the built tree
+# The SDC places port delays at the mean clock arrival once the tree exists,
+# so it is read again here, before timing repair.
+set ::clock_tree_built 1
+source $::env(UBD_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
