@@ -72,15 +72,9 @@ module ubd_frag
   // check, c5
   context_t    stored;
   logic        timed_out;
-  logic        open;
-  logic [3:0]  expected;
-  logic        first;
-  logic [13:0] base;
-  logic        over;
   logic        owner_error;
   logic        order_error;
   logic        length_error;
-  logic        stay_open;
   context_t    ctx_next;
 
   always_comb begin
@@ -115,36 +109,64 @@ module ubd_frag
     end
   end
 
-  assign open = stored.open & !timed_out;
+  // the check is formed for a live and for an expired context, and the age
+  // selects late, so the age compare runs beside the check
+  typedef struct packed {
+    logic     owner_error;
+    logic     order_error;
+    logic     length_error;
+    context_t next;
+  } verdict_t;
 
-  assign expected = open ? stored.next : 4'd0;
-  assign first    = req_c5.seq == 4'd0;
-  assign base     = first ? 14'd0 : stored.length;
+  function automatic verdict_t evaluate(input context_t ctx, input logic open, input frag_req_t req, input logic [14:0] headroom);
+    verdict_t    verdict;
+    logic [3:0]  expected;
+    logic        first;
+    logic [13:0] base;
+    logic        over;
+    logic        stay_open;
 
-  // length + pli > max_sdu, with max_sdu - pli formed a cycle early (bit 14
-  // is the borrow)
-  assign over = headroom_c5[14] | (base > headroom_c5[13:0]);
+    expected = open ? ctx.next : 4'd0;
+    first    = req.seq == 4'd0;
+    base     = first ? 14'd0 : ctx.length;
 
-  assign owner_error  = open & !first & (req_c5.onu != stored.owner);
-  assign order_error  = !owner_error & (req_c5.seq != expected);
-  assign length_error = !owner_error & !order_error & over;
+    // length + pli > max_sdu, with max_sdu - pli formed a cycle early (bit 14
+    // is the borrow)
+    over = headroom[14] | (base > headroom[13:0]);
 
-  // a sequence number of 0 out of order restarts the context at this frame
-  assign stay_open = !req_c5.last_frag & (order_error ? first : !(owner_error | over));
+    verdict.owner_error  = open & !first & (req.onu != ctx.owner);
+    verdict.order_error  = !verdict.owner_error & (req.seq != expected);
+    verdict.length_error = !verdict.owner_error & !verdict.order_error & over;
 
-  always_comb begin
-    if (owner_error) begin
-      ctx_next = stored;
+    // a sequence number of 0 out of order restarts the context at this frame
+    stay_open = !req.last_frag & (verdict.order_error ? first : !(verdict.owner_error | over));
+
+    if (verdict.owner_error) begin
+      verdict.next = ctx;
     end else if (stay_open) begin
-      ctx_next.first_sfc = first ? req_c5.sfc : stored.first_sfc;
-      ctx_next.open   = 1'b1;
-      ctx_next.owner  = req_c5.onu;
-      ctx_next.next   = (req_c5.seq == 4'd15) ? 4'd1 : req_c5.seq + 4'd1;
-      ctx_next.length = base + req_c5.pli;
+      verdict.next.first_sfc = first ? req.sfc : ctx.first_sfc;
+      verdict.next.open      = 1'b1;
+      verdict.next.owner     = req.onu;
+      verdict.next.next      = (req.seq == 4'd15) ? 4'd1 : req.seq + 4'd1;
+      verdict.next.length    = base + req.pli;
     end else begin
-      ctx_next = '0;
+      verdict.next = '0;
     end
-  end
+    return verdict;
+  endfunction
+
+  verdict_t live;
+  verdict_t expired;
+  verdict_t verdict;
+
+  assign live    = evaluate(stored, stored.open, req_c5, headroom_c5);
+  assign expired = evaluate(stored, 1'b0, req_c5, headroom_c5);
+  assign verdict = timed_out ? expired : live;
+
+  assign owner_error  = verdict.owner_error;
+  assign order_error  = verdict.order_error;
+  assign length_error = verdict.length_error;
+  assign ctx_next     = verdict.next;
 
   // result and write-back, c6
   always_ff @(posedge clk or negedge rst_n) begin

@@ -272,8 +272,10 @@ module ubd_ks_sched
       queue_key[key_index[1]] <= key_mem_rdata;
   end
 
-  // keystream fifo, written in an engine's last round and usable in the next cycle
+  // keystream fifo. a block leaves its engine in the last round, is held in
+  // finished_q, and is usable from there in the next cycle.
   ks_block_t        finished;
+  ks_block_t        finished_q;
   logic             ks_push;
   logic             ks_gated_clk;
   tag_t             ks_tag [KS_DEPTH];
@@ -291,13 +293,31 @@ module ubd_ks_sched
     end
   end
 
-  assign ks_push = finished.valid;
+  logic                         finished_valid_q;
+  logic [$bits(ks_block_t)-2:0] finished_body_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      finished_valid_q <= 1'b0;
+    else
+      finished_valid_q <= finished.valid;
+  end
+
+  // the body is not reset because its valid bit qualifies it
+  always_ff @(posedge clk) begin
+    if (finished.valid)
+      finished_body_q <= finished[$bits(ks_block_t)-2:0];
+  end
+
+  assign finished_q = ks_block_t'({finished_valid_q, finished_body_q});
+
+  assign ks_push = finished_q.valid;
 
   always_comb begin
     if (ks_count != '0)
       ks_head = '{1'b1, ks_tag[ks_read].alloc_tag, ks_tag[ks_read].slot, ks_tag[ks_read].block, ks_data[ks_read]};
     else
-      ks_head = '0;
+      ks_head = finished_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,8 +346,8 @@ module ubd_ks_sched
   // fifo storage is not reset because ks_count qualifies every read
   always_ff @(posedge ks_gated_clk) begin
     if (ks_push) begin
-      ks_tag[ks_write] <= '{finished.alloc_tag, finished.slot, finished.block};
-      ks_data[ks_write] <= finished.data;
+      ks_tag[ks_write] <= '{finished_q.alloc_tag, finished_q.slot, finished_q.block};
+      ks_data[ks_write] <= finished_q.data;
     end
   end
 
