@@ -87,54 +87,153 @@ module ubd_xgem_parse
   assign padding = header_slot & (track_offset >= size_last);
   assign is_head0 = header_slot & ~padding;
 
-  // header check on the second word
-  logic [63:0] header;
+  // header check, H0's share registered with H0
+  // syndrome of a single error in h[position], zero for the parity bit
+  function automatic logic [11:0] hec_column(input int position);
+    logic [11:0] remainder;
+    remainder = (position == 0) ? 12'h000 : 12'h001;
+    for (int step = 1; step < position; step++) begin
+      remainder = {remainder[10:0], 1'b0} ^ (remainder[11] ? 12'h539 : 12'h000);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [11:0] hec_syndrome(input logic [31:0] half, input int first);
+    logic [11:0] syndrome;
+    syndrome = '0;
+    for (int index = 0; index < 32; index++) begin
+      if (half[index]) begin
+        syndrome = syndrome ^ hec_column(first + index);
+      end
+    end
+    return syndrome;
+  endfunction
+
+  logic [11:0] head_syndrome;
+  logic        head_parity;
+  logic [11:0] syndrome;
+  logic        parity;
+  logic [63:0] hit;
+  logic        any_hit;
+  logic [63:0] flip;
   logic        fixed;
   logic        broken;
   logic [5:0]  error_bit;
 
-  ubd_hec u_hec (
-    .header        ({head_word, track_data}),
-    .header_fixed  (header),
-    .corrected     (fixed),
-    .uncorrectable (broken),
-    .error_bit     (error_bit)
-  );
+  assign syndrome = head_syndrome ^ hec_syndrome(track_data, 0);
+  assign parity = head_parity ^ (^track_data);
 
-  logic [13:0] pli;
-  logic [1:0]  key_index;
-  logic        idle;
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      hit[position] = syndrome == hec_column(position);
+    end
+  end
+
+  assign any_hit = |hit;
+  assign fixed = parity & any_hit;
+  assign broken = parity ? ~any_hit : |syndrome;
+  assign flip = parity ? hit : 64'd0;
+
+  always_comb begin
+    error_bit = '0;
+    for (int position = 1; position < 64; position++) begin
+      if (hit[position]) begin
+        error_bit = error_bit | 6'(position);
+      end
+    end
+  end
+
+  // H0 verdicts for each single-bit correction
+  // Each verdict is formed from the raw H0 for every error position ahead of the
+  // syndrome, and the syndrome only picks one. This keeps the field compares and the
+  // HEC decode out of series, which the H1 paths cannot afford.
+  logic [31:0] head_trial;
+  logic [31:0] idle_if;
+  logic [31:0] crypt_if;
+  logic [31:0] empty_if;
+  logic        idle_raw;
+  logic        crypt_raw;
+  logic        empty_raw;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      head_trial = head_word ^ (32'd1 << index);
+      idle_if[index] = head_trial[15:0] == 16'hFFFF;
+      crypt_if[index] = head_trial[17] ^ head_trial[16];
+      empty_if[index] = head_trial[31:18] == 14'd0;
+    end
+  end
+
+  assign idle_raw = head_word[15:0] == 16'hFFFF;
+  assign crypt_raw = head_word[17] ^ head_word[16];
+  assign empty_raw = head_word[31:18] == 14'd0;
+
+  logic [31:0] sent_if;
+  logic [31:0] opened_if;
+  logic [31:0] request_if;
+  logic        sent_raw;
+  logic        opened_raw;
+  logic        request_raw;
+
+  assign sent_if = ~idle_if;
+  assign opened_if = ~empty_if;
+  assign request_if = sent_if & crypt_if & opened_if;
+  assign sent_raw = ~idle_raw;
+  assign opened_raw = ~empty_raw;
+  assign request_raw = sent_raw & crypt_raw & opened_raw;
+
+  // sent, opened and requested, with broken headers left out
+  logic [31:0] head_hit;
+  logic        tail_hit;
+  logic        clean;
   logic        sent;
-  logic        has_payload;
-  logic        room;
-  logic        crypt;
-  logic        pli_fixed;
+  logic        opened;
+  logic        request;
   logic        need_request;
+  logic        late_start;
+
+  assign head_hit = hit[63:32];
+  assign tail_hit = |hit[31:0];
+  assign clean = ~|syndrome;
+  assign sent = parity ? ((tail_hit & sent_raw) | |(head_hit & sent_if)) : (clean & sent_raw);
+  assign opened = parity ? ((tail_hit & opened_raw) | |(head_hit & opened_if)) : (clean & opened_raw);
+  assign request = parity ? ((tail_hit & request_raw) | |(head_hit & request_if)) : (clean & request_raw);
+  assign need_request = request & room;
+  assign late_start = parity & |(head_hit[31:18] & request_if[31:18]) & room;
+
+  // corrected fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] header;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] pli;
+  logic        slot;
+  logic        crypt;
+  logic        room;
+  logic        pli_fixed;
   logic [11:0] first_block;
 
+  assign header = {head_word, track_data} ^ flip;
   assign pli = header[63:50];
-  assign key_index = header[49:48];
-  assign idle = header[47:32] == 16'hFFFF;
-  assign sent = ~broken & ~idle;
-  assign has_payload = pli != 14'd0;
+  assign slot = header[49];
+  assign crypt = header[49] ^ header[48];
   assign room = track_offset < size_last;
-  assign crypt = key_index[1] ^ key_index[0];
-  assign pli_fixed = fixed & (error_bit >= 6'd50);
-  assign need_request = sent & crypt & has_payload & room;
+  assign pli_fixed = |flip[63:50];
   assign first_block = 12'((track_offset + 16'd1) >> 2);
 
-  // last payload word of a frame, from the raw PLI on the first header word
-  // and again from the corrected PLI in the cycle after the second
-  logic [15:0] length_base;
-  logic [13:0] length_pli;
-  logic [1:0]  length_extra;
+  // last payload word of a frame, from the raw PLI on H0
+  logic [13:0] early_pli;
+  logic [16:0] early_last;
+  logic [11:0] early_block;
+
+  assign early_pli = track_data[31:18];
+  assign early_last = 17'(track_offset) + 17'(early_pli[13:2]) + ((early_pli[1:0] != 2'd0) ? 17'd2 : 17'd1);
+  assign early_block = (early_last < 17'(track_size)) ? early_last[13:2] : size_last[13:2];
+
+  // and again from the corrected PLI in the cycle after H1
   logic [16:0] length_last;
   logic [11:0] length_block;
 
-  assign length_base = measure_now ? header_offset : track_offset;
-  assign length_pli = measure_now ? header_pli : track_data[31:18];
-  assign length_extra = measure_now ? {1'b0, |length_pli[1:0]} : {|length_pli[1:0], ~|length_pli[1:0]};
-  assign length_last = 17'(length_base) + 17'(length_pli[13:2]) + 17'(length_extra);
+  assign length_last = 17'(header_offset) + 17'(header_pli[13:2]) + 17'(header_pli[1:0] != 2'd0);
   assign length_block = (length_last < 17'(track_size)) ? length_last[13:2] : size_last[13:2];
 
   // payload word
@@ -164,6 +263,8 @@ module ubd_xgem_parse
       discard       <= 1'b0;
       head_pending  <= 1'b0;
       head_word     <= '0;
+      head_syndrome <= '0;
+      head_parity   <= 1'b0;
       in_frame      <= 1'b0;
       frame_sent    <= 1'b0;
       frame_crypt   <= 1'b0;
@@ -199,23 +300,25 @@ module ubd_xgem_parse
       end
 
       if (is_head0) begin
-        head_pending <= 1'b1;
-        head_word    <= track_data;
-        request_last <= length_block;
+        head_pending  <= 1'b1;
+        head_word     <= track_data;
+        head_syndrome <= hec_syndrome(track_data, 32);
+        head_parity   <= ^track_data;
+        request_last  <= early_block;
       end
 
       if (is_head1) begin
         head_pending  <= 1'b0;
         discard       <= broken;
-        in_frame      <= ~broken & has_payload;
+        in_frame      <= opened;
         frame_sent    <= sent;
         frame_crypt   <= crypt;
-        frame_slot    <= key_index[1];
+        frame_slot    <= slot;
         frame_drop    <= need_request & ~frame_req_ready;
         first_pending <= 1'b1;
         first_last    <= pli <= 14'd4;
-        measure       <= ~broken & has_payload;
-        late_request  <= need_request & pli_fixed & frame_req_ready;
+        measure       <= opened;
+        late_request  <= late_start & frame_req_ready;
         header_offset <= track_offset;
         header_pli    <= pli;
         first_word    <= 2'(track_offset + 16'd1);
@@ -258,7 +361,7 @@ module ubd_xgem_parse
     if (is_head1) begin
       entry.valid = 1'b1;
       entry.kind = sent ? ENTRY_HEAD1 : ENTRY_ABORT;
-      entry.slot = key_index[1];
+      entry.slot = slot;
       entry.data = header[31:0];
       entry.fix_head0 = error_bit[5];
       entry.fix_bit = error_bit[4:0];
@@ -316,7 +419,7 @@ module ubd_xgem_parse
         frame_req_c3.valid       <= need_request & frame_req_ready;
         frame_req_c3.alloc_tag   <= alloc_tag;
         frame_req_c3.onu         <= track_onu;
-        frame_req_c3.slot        <= key_index[1];
+        frame_req_c3.slot        <= slot;
         frame_req_c3.first_block <= first_block;
         frame_req_c3.last_block  <= pli_fixed ? first_block : request_last;
         frame_req_c3.sfc         <= track_sfc;
