@@ -183,13 +183,15 @@ The counter block and the byte order are given in Interface, Decryption.
 base). It reads the key store at c3 and captures the key at c4, so the
 earliest engine load is c5. Blocks are given to the ``ENGINES = 3`` engines in
 request order, round robin. An engine loads in one cycle and runs ten rounds,
-one a cycle, so a block takes 11 cycles. The next block is chosen during the
-ninth round and loaded in the cycle after the tenth. Results enter an 8-entry
-keystream FIFO in request order, tagged with allocation tag, key slot and
-block number.
+one a cycle, so a block takes 11 cycles, and the engine loads its next block
+in the cycle after its tenth round. The tenth round leaves the engine
+combinationally into a staging register, so a block loaded in cycle L is
+usable by the XOR stage in cycle L + 11. Results enter an 8-entry keystream
+FIFO in request order, tagged with allocation tag, key slot and block number.
 
 A block shared by two consecutive frames of one allocation with the same key
-slot is computed once. The XOR stage uses the head block only when its tag
+slot is computed once. The scheduler compares the ONU and the counter base as
+well as the tag, because the 3-bit allocation tag repeats. The XOR stage uses the head block only when its tag
 matches the word. A head block whose tag does not match belongs to a frame
 that was cut, and it is popped. The scheduler never runs more than 8 blocks
 ahead of consumption, counting the blocks in the engines. If the frame queue
@@ -319,12 +321,17 @@ inserts and the floorplan removes, and without the macros:
      - 7,682
      - 0.669
 
-Only three engines meet the latency bound, so the planned size of the block is
-the three-engine count, about 52,000 cells, against about 32,000 first
-estimated. Each engine takes about 5,300 cells. The rest of the difference is
-in storage held in flip-flops: the delay line (about 1,270 flip-flops), the
-keystream FIFO and frame queue (about 1,600 with their 128-bit keys and
-blocks) and the 512 drop bits at egress.
+Only three engines meet the latency bound. Each engine took about 5,300
+cells with composite-field S-boxes. The rest of the difference from the
+32,000 cells first estimated is storage held in flip-flops: the delay line
+(about 1,270 flip-flops), the keystream FIFO and frame queue (about 1,600 with
+their 128-bit keys and blocks) and the 512 drop bits at egress.
+
+The composite-field S-box takes 4.2 ns at the slow corner and left the
+engines' round 0.5 ns short at placement. The S-box is therefore a table
+(2.4 ns, 2.3 times the area), which brings the block to 68,167 cells and
+0.998 mm2 of cells (run ``int5``, Placement timing). That is the planned size
+of the block.
 
 Sizes
 ~~~~~
@@ -684,11 +691,11 @@ and at the starting utilization of 52% it must hold the cells and the macros:
    * - figure
      - value
    * - cell area A_cells
-     - 0.669 mm2 at the first synthesis (run ``first_placement``)
+     - 0.998 mm2 (run ``int5``); 0.669 mm2 at the first synthesis
    * - core area A
      - (A_cells + 1.442 mm2) / 0.52
    * - width W, height H
-     - sqrt(A / 0.5266), W / 1.6; the flow placed W = 2810 um, H = 1756 um
+     - sqrt(A / 0.5266), W / 1.6; the flow placed W = 2980 um, H = 1862.5 um (run ``int5``)
    * - notch
      - 0.35 W x 0.45 H
 

@@ -2,4 +2,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 first_placement,global placement,-0.94,-336.5,-0.53,RUDY 1.11,not routed,1086227
 first_route,final,-3.54,-572.7,-0.06,0,0,1191932
 sram_clock,final,-1.79,-254.6,-0.11,0,0,1183461
-later_placement,global placement,-2.61,-851.3,-0.55,RUDY 1.12,not routed,1076262
+int1,global placement,-0.68,-45.1,,,not routed,1057347
+int2,global placement,-2.61,-851.3,,,not routed,1076263
+int3,global placement,-0.88,-421.3,,,not routed,1066140
+int4,global placement,-0.53,-18.6,,,not routed,1075023
+int5,global placement,-0.38,-18.2,,,not routed,1331759

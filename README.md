@@ -8,24 +8,82 @@ fragment against a per-port context, and sends every XGEM frame as a packet on
 a 64-bit AXI4-Stream. It is built flat as level `ubd` (top `ubd_top`) on IHP
 SG13G2 at 124.416 MHz, with 11 SRAM macros.
 
-![placement](runs/ubd_place.png)
+![global placement of run int5](runs/ubd_place.png)
 
-The specification is in `doc/`: the design and its derivations (Specification),
-the ports and registers (Interface) and the review of the plan (Design review).
+The specification is in `doc/`: the design with its derivations
+(Specification), the ports and registers (Interface) and the review of the
+plan (Design review).
 
 ## Targets and results
 
-Figures come from the runs named; each run has a record in `runs/`.
+Each figure names the run that gave it; the runs have records in `runs/`.
+Figures come from the RTL of commit `081ca87` with the table S-box of the
+commit after it (the placement `int5` and the bench), unless a row says
+otherwise.
 
-TARGETS_TABLE
+| target | specification | result | run |
+| --- | --- | --- | --- |
+| payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`) |
+| keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
+| engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
+| setup at the slow corner, global placement | within 5% of 8.037 ns (-0.40 ns) | -0.38 ns, TNS -18.2 ns | `int5`, `runs/placement_timing.rst` |
+| setup at the slow corner, routed and extracted | 0 ns | -1.79 ns on an older RTL | `sram_clock` (not repeated on the current RTL) |
+| hold at the fast corner | 0 ns | not measured | |
+| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,167 cells, 0.998 mm2 without macros | `int5` synthesis |
+| starting utilization on the L-shaped core | 52% | 53% at the floorplan (synthesized cells and macros), 60.4% at global placement; outline 2980 x 1862.5 um | `int5` |
+| static IR drop | 3% per rail | not measured | |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only mutants` at commit `3b769b4` |
+| fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
+
+The block is not signed off: no full `signoff run` has completed on a routed
+database of the current RTL.
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- Specification, interface and review table; two Murphi models of the fragment
+  protocol; the keystream timing sweep that sets `ENGINES = 3`.
+- RTL of every unit with all 11 macros at full size; scan ports in the RTL with
+  `scan_out` tied low.
+- The self-checking testbench (twelve runs, about 15 s) against the Python
+  reference model, passing on the RTL, with the mutants above the bars.
+- Constraints for the `func` and `shift` modes, the ORFS flow with the
+  L-shaped floorplan, macro and pin placement by query, the power grid, scan
+  flop swap and chain stitching, and the clocking of the SRAMs from the
+  register tree.
+- CI: bench and mutants, then synthesis and placement with the gates on
+  constraints, macros and supplies, `signoff run --early` and the placement
+  check (which is seen to fail on a macro turned by 90 degrees).
+
+Open:
+
+- Timing after routing. The first routed run, on an older RTL, read -1.79 ns
+  after extraction because long nets carried more capacitance than global
+  routing estimated (`runs/first_route.rst`, `runs/sram_clock.rst`).
+- A full sign-off run in both modes, `make signoff`, the project's own checks
+  (scan shift simulation, four-state simulation after reset, TopMetal2 and
+  clock-slew checks), coverage and RTL freeze.
+- Revision B.
+
+Known weaknesses:
+
+- Two lost fragments of one port in a row (for example the last of one SDU
+  and the first of the next, both behind an uncorrectable header) join two
+  SDUs without a flag; no sequence check can see it.
+- A keystream block of a cut frame stays in the keystream FIFO until the next
+  encrypted word pops it. The scheduler compares ONU, counter base, tag, slot
+  and block, so a wrong match needs the same ONU and StartTime in one window,
+  which the grant checks exclude.
+- Block numbers are 12 bits, so allocations of over 16,383 words would alias;
+  GrantSize never reaches that within one frame.
+- The mutants that survive are listed by `signoff run --only mutants` in
+  `mutants/mutants.csv`. The three reset mutants of `ubd_egress` change no
+  port behaviour that the bench could find.
 
 ## Building
 
-Tools needed: the `signoff` command (the project's sign-off), OpenROAD with
+Tools: the `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with the slang front end,
 Verilator, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also
 needs Debian's `rumur`, which it installs when it is missing.
@@ -33,12 +91,12 @@ needs Debian's `rumur`, which it installs when it is missing.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: bench and mutants, then synthesis and placement with the placed-design checks and the early sign-off run |
-| `make bench` | the self-checking testbench on the RTL through `signoff` |
+| `make bench` | the testbench on the RTL through `signoff` |
 | `make vectors` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make model` | the two Murphi models of the fragment protocol (outside CI) |
-| `make engines_sweep` | the keystream timing sweep that sets `ENGINES` |
-| `make -f flow/flow.mk place` | synthesis, floorplan and placement in `build/flow` |
-| `make -f flow/flow.mk final` | the flow through routing and GDS |
+| `make engines_sweep` | the keystream timing sweep |
+| `make place` | synthesis, floorplan and global placement in `build/flow` |
+| `make final` | the flow through routing and GDS |
 
-The build folder `build/` may be a link to a cache folder. Every result is
-rebuilt from the committed files.
+`build/` may be a link to a cache folder. Every result is rebuilt from the
+committed files.
