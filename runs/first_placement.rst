@@ -100,8 +100,8 @@ The failing endpoints fall into few groups:
 The worst path leaves an engine's ``done`` flag and passes about 25 gates of
 keystream selection before it reaches the delay line's D input, so it is a
 logic-depth problem of the RTL rather than of placement. The notch, the
-macro channels and the pins came out as planned (``ubd_place.png`` shows the
-later snapshot below).
+macro channels and the pins came out as planned (the committed
+``ubd_place.png`` now shows run ``int5`` of the placement timing record).
 
 Later RTL
 ---------
