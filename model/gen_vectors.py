@@ -864,6 +864,32 @@ def test_hec(seed):
     seg.bwmap(frame_s, grants)
     test.run(seg, latency="legal")
     test.check_counters()
+
+    # one corrected bit in every grant position, then double and triple errors
+    seg = test.segment(gap=40)
+    grants = []
+    slot = seg.start + 100
+    onus = [3, 12, 37, 90, 127]
+    for bit in range(64):
+        onu = onus[bit % 5]
+        frames = [(4 + 4 * (bit % 3), 1 + bit % 2, 0x1190 + bit % 8)]
+        grant, slot = seg.allocation(slot, onu, body_of(rng, frames), burst=True, dbru=(bit // 7) % 2)
+        grant.data ^= 1 << bit
+        grants.append(grant)
+        slot += 3
+    errors = [(44, 7), (0, 44), (63, 1), (32, 47), (44, 20, 5), (0, 1, 44), (12, 13, 44), (48, 49, 31)]
+    for flips in errors:
+        grant = seg.grant(slot, 12, 6)
+        for bit in flips:
+            grant.data ^= 1 << bit
+        assert um.hec_check(grant.data)[0] == "bad"
+        grants.append(grant)
+        slot += 8
+    grant, slot = seg.allocation(slot, 37, body_of(rng, [(20, 2, 0x1198)]), burst=True)
+    grants.append(grant)
+    seg.bwmap(seg.start // FRAME_SLOTS, grants)
+    test.run(seg, latency="legal")
+    test.check_counters()
     test.finish()
     return test
 
@@ -1186,6 +1212,30 @@ def test_resets(seed):
         test.run(seg, latency="legal")
         test.check_counters()
 
+    # rst_n in each cycle of a packet that ends on a half beat, then a packet that starts with its header
+    def pair(seg, base):
+        frames = [(12, 1, 0x1420, 0, 1), (20, 2, 0x1421, 0, 1)]
+        grant, _ = seg.allocation(base, 12, body_of(rng, frames), burst=True)
+        seg.bwmap(base // FRAME_SLOTS, [grant])
+
+    for offset in range(32):
+        seg = test.segment(gap=40)
+        pair(seg, seg.start + 100)
+        when = word_cycle(seg.cycles(), seg.start + 101, seg.start) + offset
+
+        def cycle_reset():
+            test.reset(main=True, abort=True)
+            test.wait_ready()
+
+        test.run(seg, during=[(when, cycle_reset)])
+        test.check_counters(skip=("WORDS_DISCARDED",))
+        test.enable()
+
+        seg = test.segment(gap=40)
+        pair(seg, seg.start + 100)
+        test.run(seg, latency="legal", idle=60)
+        test.check_counters()
+
     # traffic after all of it
     seg = test.segment(gap=40)
     grants, slot = traffic(test, seg, seg.start + 100, seg.start + 500, ports)
@@ -1406,6 +1456,24 @@ def test_windows(seed):
         frame_u += 2
     test.read(um.REG_STATUS, 0, mask=0x7)
 
+    # the last grant of the second window queued while the third BWmap waits for the first window,
+    # whose grants open straight after it; the counts move that grant through every queue slot
+    for count in range(1, 5):
+        seg = test.segment(start=slot_of(frame_u, 200))
+        base = slot_of(frame_u, 0)
+        first = [alloc(300 + 30 * n) for n in range(count)] + [alloc(450, 12)]
+        grant, slot = seg.allocation(base + 600, 37, body(4), burst=True)
+        third = []
+        for n in range(3):
+            following, slot = seg.allocation(slot, 90, body(4), burst=(n == 0))
+            third.append(following)
+        seg.bwmap(frame_u, first)
+        seg.bwmap(frame_u, [grant])
+        seg.bwmap(frame_u, third)
+        test.run(seg, latency="legal", eager=True)
+        test.check_counters()
+        frame_u += 2
+
     # a fragment 16 superframes after its first is in time at the reset value of SDU_TIMEOUT, one at 17 is not
     frame_v = frame_u + 2
     test.read(um.REG_SDU_TIMEOUT, um.SDU_TIMEOUT_RESET)
@@ -1434,6 +1502,7 @@ def test_windows(seed):
         seg.bwmap(frame_w + step, grants)
         test.run(seg, latency="legal")
     test.check_counters()
+    cut_starts(test)
     shared_blocks(test)
     test.finish()
     return test
@@ -1474,17 +1543,15 @@ def shared_blocks(test):
     test.check_counters()
 
 
-def test_starts(seed):
-    test = Test("starts", seed)
+def cut_starts(test):
     rng = test.rng
-    standard_setup(test)
 
     # an allocation that ends inside an encrypted frame, seven clear ones, then one with the same
     # StartTime from an ONU with a longer equalization delay whose first encrypted frame starts in
     # the block where the cut frame stopped
     test.onu(60, 400)
     test.model.set_key(60, 0, test.key(60, 0))
-    frame_c = SFC_BASE + 170
+    frame_c = test.now // FRAME_SLOTS + 2
     for step in range(2):
         seg = test.segment(start=slot_of(frame_c, 50))
         base = slot_of(frame_c, 0)
@@ -1500,6 +1567,60 @@ def test_starts(seed):
         grant, slot = seg.allocation(base + 500, 60, body, burst=True)
         grants.append(grant)
         seg.bwmap(frame_c, grants)
+        test.run(seg, latency="legal")
+        test.check_counters()
+        frame_c += 2
+
+    # an encrypted frame cut by an allocation of the next window, six clear allocations, then the same
+    # ONU and StartTime in a third window of the same count after a new equalization delay, with its
+    # first encrypted block where the request of the cut frame ended
+    test.onu(61, 0)
+    test.model.set_key(61, 0, test.key(61, 0))
+    for lead in (247, 248, 250):
+        seg = test.segment(start=slot_of(frame_c, 50))
+        base = slot_of(frame_c, 0)
+        cut, slot = seg.allocation(base + 100, 61, body_of(rng, [(1000, 1, 0x2430)]), size=300, burst=True,
+                                   present=8)
+        grants = []
+        slot = base + 108
+        for n in range(7):
+            grant, slot = seg.allocation(slot, 3, body_of(rng, [(12, 0, 0x2431 + n)]), burst=True)
+            grants.append(grant)
+            slot += 4
+        seg.bwmap(frame_c, [cut])
+        seg.bwmap(frame_c, grants)
+        test.run(seg, latency="legal")
+        test.check_counters()
+
+        test.onu(61, 900)
+        seg = test.segment(start=slot_of(frame_c, 700))
+        body = body_of(rng, [(4 * lead, 0, 0x2438), (20, 1, 0x2439), (12, 1, 0x243A)])
+        grant, slot = seg.allocation(base + 1000, 61, body, burst=True, tag="strict")
+        seg.bwmap(frame_c, [grant])
+        test.run(seg, latency="legal")
+        test.check_counters()
+        test.onu(61, 0)
+        frame_c += 2
+
+
+def test_starts(seed):
+    test = Test("starts", seed)
+    rng = test.rng
+    standard_setup(test)
+    frame_c = SFC_BASE + 170
+
+    # an encrypted frame cut after a few words by an allocation of the next window, then at once an
+    # allocation with short encrypted frames, whose payload words must keep the latency bound
+    cases = ((11, 2, 2, 2, (9,), 3), (13, 1, 2, 8, (3,), 3), (10, 1, 1, 4, (3, 20), 12), (17, 2, 1, 8, (8,), 12))
+    for present, cut_key, key, lead, plis, onu in cases:
+        seg = test.segment(start=slot_of(frame_c, 50))
+        base = slot_of(frame_c, 0)
+        cut, slot = seg.allocation(base + 100, 90, body_of(rng, [(1000, cut_key, 0x2440)]), size=300,
+                                   burst=True, present=present)
+        frames = [(4 * lead, 0, 0x2441)] + [(pli, key, 0x2442 + n) for n, pli in enumerate(plis)]
+        grant, slot = seg.allocation(slot, onu, body_of(rng, frames), burst=True, tag="strict")
+        seg.bwmap(frame_c, [cut])
+        seg.bwmap(frame_c, [grant])
         test.run(seg, latency="legal")
         test.check_counters()
         frame_c += 2

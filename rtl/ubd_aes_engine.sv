@@ -3,6 +3,7 @@ module ubd_aes_engine (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         load,
+  input  logic         abort,
   input  logic [127:0] key,
   input  logic [127:0] block,
   output logic         busy,
@@ -35,6 +36,8 @@ module ubd_aes_engine (
     end else begin
       if (load)
         round <= 4'd1;
+      else if (abort)
+        round <= '0;
       else if (round == LAST_ROUND)
         round <= '0;
       else if (busy)

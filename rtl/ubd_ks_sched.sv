@@ -90,6 +90,8 @@ module ubd_ks_sched
   logic                  tail_pushed;
   logic                  tail_seen;
   logic [11:0]           tail_block;
+  logic [11:0]           tail_first;
+  logic [3:0]            tail_tag;
   logic                  payload_word;
   logic                  cancel;
   logic                  cancel_remove;
@@ -109,12 +111,16 @@ module ubd_ks_sched
       tail_pushed <= 1'b0;
       tail_seen <= 1'b0;
       tail_block <= '0;
+      tail_first <= '0;
+      tail_tag <= '0;
     end else if (request_accept) begin
       // a request one cycle late comes with the first payload word
       tail_open <= 1'b1;
       tail_pushed <= queue_push;
       tail_seen <= payload_word;
       tail_block <= entry_c3.block;
+      tail_first <= first_block;
+      tail_tag <= {frame_req_c3.alloc_tag, frame_req_c3.slot};
     end else if (entry_c3.valid) begin
       if ((entry_c3.kind != ENTRY_HEAD1) & (entry_c3.kind != ENTRY_PAYLOAD))
         tail_open <= 1'b0;
@@ -144,6 +150,43 @@ module ubd_ks_sched
       previous_last <= frame_req_c3.last_block;
       previous_sfc <= frame_req_c3.sfc;
       previous_start_time <= frame_req_c3.start_time;
+    end
+  end
+
+  // Blocks of a cut frame that were issued before the close are stale. Busy engines with such a
+  // block stop at once, and finished ones are dropped at the fifo, so they neither hold an engine
+  // nor count against the blocks outstanding when the next allocation asks for keystream.
+  logic        cut;
+  logic        cut_valid;
+  logic [3:0]  cut_tag;
+  logic [11:0] cut_from;
+  logic [3:0]  cut_tag_now;
+  logic [11:0] cut_from_now;
+  logic        stale_left;
+
+  assign cut = entry_c3.valid & entry_c3.close & tail_open & tail_pushed;
+  assign cut_tag_now = tail_tag;
+  assign cut_from_now = tail_seen ? tail_block + 12'd1 : tail_first;
+
+  function automatic logic stale_now(input tag_t tag, input logic [3:0] from_tag, input logic [11:0] from_block);
+    return ({tag.alloc_tag, tag.slot} == from_tag) & (tag.block >= from_block);
+  endfunction
+
+  function automatic logic stale_kept(input tag_t tag, input logic valid, input logic [3:0] from_tag, input logic [11:0] from_block);
+    return valid & ({tag.alloc_tag, tag.slot} == from_tag) & (tag.block >= from_block);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_valid <= 1'b0;
+      cut_tag <= '0;
+      cut_from <= '0;
+    end else if (cut) begin
+      cut_valid <= 1'b1;
+      cut_tag <= cut_tag_now;
+      cut_from <= cut_from_now;
+    end else if (!stale_left) begin
+      cut_valid <= 1'b0;
     end
   end
 
@@ -179,6 +222,8 @@ module ubd_ks_sched
   logic [ENGINES-1:0]   engine_busy;
   logic [ENGINES-1:0]   engine_done;
   logic [ENGINES-1:0]   engine_load;
+  logic [ENGINES-1:0]   engine_abort;
+  logic [1:0]           aborted;
   logic [127:0]         engine_result [ENGINES];
   tag_t                 engine_tag [ENGINES];
   logic [TURN_BITS-1:0] turn;
@@ -209,6 +254,7 @@ module ubd_ks_sched
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .load    (engine_load[i]),
+      .abort   (engine_abort[i]),
       .key     (issue_key),
       .block   (issue_block),
       .busy    (engine_busy[i]),
@@ -222,6 +268,15 @@ module ubd_ks_sched
       else if (engine_load[i])
         engine_tag[i] <= head_tag;
     end
+
+    // an engine in its last round delivers, and its block is dropped at the fifo
+    assign engine_abort[i] = cut & engine_busy[i] & ~engine_done[i] & stale_now(engine_tag[i], cut_tag_now, cut_from_now);
+  end
+
+  always_comb begin
+    aborted = '0;
+    for (int i = 0; i < ENGINES; i++)
+      aborted = aborted + 2'(engine_abort[i]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -311,13 +366,46 @@ module ubd_ks_sched
 
   assign finished_q = ks_block_t'({finished_valid_q, finished_body_q});
 
-  assign ks_push = finished_q.valid;
+  // stale blocks of a cut frame are dropped on their way in and popped here at the head
+  function automatic logic stale(input tag_t tag, input logic valid, input logic now, input logic kept,
+                                 input logic [3:0] now_tag, input logic [11:0] now_from,
+                                 input logic [3:0] kept_tag, input logic [11:0] kept_from);
+    return stale_kept(tag, valid & now, now_tag, now_from) | stale_kept(tag, valid & kept, kept_tag, kept_from);
+  endfunction
+
+  tag_t               staged_tag;
+  tag_t               finishing_tag;
+  tag_t               read_tag;
+  logic               push_drop;
+  logic               head_stale;
+  logic               self_pop;
+  logic [KS_DEPTH-1:0] kept_stale;
+
+  assign staged_tag = '{finished_q.alloc_tag, finished_q.slot, finished_q.block};
+  assign finishing_tag = '{finished.alloc_tag, finished.slot, finished.block};
+  assign read_tag = ks_tag[ks_read];
+
+  assign push_drop = stale(staged_tag, finished_q.valid, cut, cut_valid, cut_tag_now, cut_from_now, cut_tag, cut_from);
+  assign ks_push = finished_q.valid & ~push_drop;
+  assign head_stale = stale(read_tag, ks_count != '0, cut, cut_valid, cut_tag_now, cut_from_now, cut_tag, cut_from);
+  assign self_pop = head_stale;
+
+  for (genvar j = 0; j < KS_DEPTH; j++) begin : g_kept
+    logic [KS_BITS-1:0] position;
+
+    assign position = KS_BITS'(j) - ks_read;
+    assign kept_stale[j] = stale_kept(ks_tag[j], cut_valid & ((KS_BITS + 1)'(position) < ks_count), cut_tag, cut_from);
+  end
+
+  assign stale_left = (|kept_stale)
+                    | stale_kept(staged_tag, cut_valid & finished_q.valid, cut_tag, cut_from)
+                    | stale_kept(finishing_tag, cut_valid & finished.valid, cut_tag, cut_from);
 
   always_comb begin
     if (ks_count != '0)
-      ks_head = '{1'b1, ks_tag[ks_read].alloc_tag, ks_tag[ks_read].slot, ks_tag[ks_read].block, ks_data[ks_read]};
+      ks_head = '{~head_stale, read_tag.alloc_tag, read_tag.slot, read_tag.block, ks_data[ks_read]};
     else
-      ks_head = finished_q;
+      ks_head = '{ks_push, finished_q.alloc_tag, finished_q.slot, finished_q.block, finished_q.data};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -327,11 +415,12 @@ module ubd_ks_sched
       ks_count <= '0;
       outstanding <= '0;
     end else begin
-      ks_count <= ks_count + (KS_BITS + 1)'(ks_push) - (KS_BITS + 1)'(ks_pop);
-      outstanding <= outstanding + (KS_BITS + 1)'(issue) - (KS_BITS + 1)'(ks_pop);
+      ks_count <= ks_count + (KS_BITS + 1)'(ks_push) - (KS_BITS + 1)'(ks_pop | self_pop);
+      outstanding <= outstanding + (KS_BITS + 1)'(issue) - (KS_BITS + 1)'(ks_pop | self_pop)
+                   - (KS_BITS + 1)'(push_drop) - (KS_BITS + 1)'(aborted);
       if (ks_push)
         ks_write <= ks_write + 1'b1;
-      if (ks_pop)
+      if (ks_pop | self_pop)
         ks_read <= ks_read + 1'b1;
     end
   end
