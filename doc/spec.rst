@@ -193,7 +193,10 @@ A block shared by two consecutive frames of one allocation with the same key
 slot is computed once. The scheduler compares the ONU and the counter base as
 well as the tag, because the 3-bit allocation tag repeats. The XOR stage uses the head block only when its tag
 matches the word. A head block whose tag does not match belongs to a frame
-that was cut, and it is popped. The scheduler never runs more than 8 blocks
+that was cut, and it is popped. When a close cuts an encrypted frame, the
+blocks issued for its later words are released at once: engines that hold
+them stop, those that finish are dropped at the FIFO and those in the FIFO are
+popped, so the next allocation's blocks never wait behind them. The scheduler never runs more than 8 blocks
 ahead of consumption, counting the blocks in the engines. If the frame queue
 is full when a header is decoded, the frame's payload is dropped and the frame
 is closed as truncated, as for a delay-line overflow. This does not happen for
@@ -329,8 +332,8 @@ their 128-bit keys and blocks) and the 512 drop bits at egress.
 
 The composite-field S-box takes 4.2 ns at the slow corner and left the
 engines' round 0.5 ns short at placement. The S-box is therefore a table
-(2.4 ns, 2.3 times the area), which brings the block to 68,167 cells and
-0.998 mm2 of cells (run ``int5``, Placement timing). That is the planned size
+(2.4 ns, 2.3 times the area), which brings the block to 68,473 cells and
+1.002 mm2 of cells (run ``int6``, Placement timing). That is the planned size
 of the block.
 
 Sizes
@@ -691,11 +694,11 @@ and at the starting utilization of 52% it must hold the cells and the macros:
    * - figure
      - value
    * - cell area A_cells
-     - 0.998 mm2 (run ``int5``); 0.669 mm2 at the first synthesis
+     - 1.002 mm2 (run ``int6``); 0.669 mm2 at the first synthesis
    * - core area A
      - (A_cells + 1.442 mm2) / 0.52
    * - width W, height H
-     - sqrt(A / 0.5266), W / 1.6; the flow placed W = 2980 um, H = 1862.5 um (run ``int5``)
+     - sqrt(A / 0.5266), W / 1.6; the flow placed W = 2980 um, H = 1862.5 um (run ``int6``)
    * - notch
      - 0.35 W x 0.45 H
 

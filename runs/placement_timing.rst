@@ -1,8 +1,8 @@
 Placement timing
 ================
 
-Five placements of successive RTL (runs ``int1`` to ``int5``) took the worst
-setup slack at global placement from -0.68 ns to -0.38 ns, within 5% of the
+Six placements of successive RTL (runs ``int1`` to ``int6``) took the worst
+setup slack at global placement from -0.68 ns to -0.08 ns, within 5% of the
 8.037 ns period. Each run is ``make -f flow/flow.mk place`` on a copy of
 ``rtl/`` (``UBD_RTL_DIR``), read at the slow corner with the functional SDC,
 ideal clocks and placement parasitics. The outline follows each synthesis.
@@ -52,6 +52,13 @@ ideal clocks and placement parasitics. The outline follows each synthesis.
      - 2980 x 1863
      - -0.38
      - -18.2
+   * - int6
+     - blocks of a cut frame released at the cut (commit ``75547f4``)
+     - 68,473
+     - 1.002
+     - 2980 x 1863
+     - -0.08
+     - -1.1
 
 Cells and cell area leave out the 11 macros and the buffers that ABC inserts
 and the floorplan removes (``RSZ-0026``); the area is the floorplan's design
@@ -96,6 +103,16 @@ block grew by 18,400 cells, and the worst slack reached -0.38 ns::
      -0.377   89 u_ks_sched.queue_read[*] -> u_engine.g_state_sbox[*].u_sbox.out[*]
      -0.169   52 u_frag.req_c5[*] -> u_frag.ctx_wr_data[*]
 
+``int6`` adds the release of a cut frame's keystream (a bench fault, not a
+timing fix) and lands at -0.08 ns, with the fragment write-back as the worst
+group::
+
+     -0.082   35 u_frag.req_c5[*] -> u_frag.ctx_wr_data[*]
+
+The step from -0.38 to -0.08 ns comes from a placement that fell differently
+more than from the small change in the scheduler, so about 0.3 ns of the
+figures is placement noise.
+
 Synthesis folds each state register into the following table (a registered
 ROM), so the engines' state flip-flops appear as ``u_sbox.out``. The
 equivalence and RTL checks of a full sign-off run must list them as retimed.
@@ -103,6 +120,6 @@ equivalence and RTL checks of a full sign-off run must list them as retimed.
 Not checked here
 ----------------
 
-Hold, the clock tree, routing and extracted timing of ``int5``; the block
+Hold, the clock tree, routing and extracted timing of ``int6``; the block
 grew past the plan's 32,000 cells, and the count is stated in the
 specification.

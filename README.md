@@ -8,7 +8,7 @@ fragment against a per-port context, and sends every XGEM frame as a packet on
 a 64-bit AXI4-Stream. It is built flat as level `ubd` (top `ubd_top`) on IHP
 SG13G2 at 124.416 MHz, with 11 SRAM macros.
 
-![global placement of run int5](runs/ubd_place.png)
+![global placement of run int6](runs/ubd_place.png)
 
 The specification is in `doc/`: the design with its derivations
 (Specification), the ports and registers (Interface) and the review of the
@@ -17,22 +17,22 @@ plan (Design review).
 ## Targets and results
 
 Each figure names the run that gave it; the runs have records in `runs/`.
-Figures come from the RTL of commit `081ca87` with the table S-box of the
-commit after it (the placement `int5` and the bench), unless a row says
-otherwise.
+Figures come from the RTL of commit `75547f4` (placement `int6`, the bench
+and the mutants), unless a row says otherwise. Later commits change documents
+and run records only.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
 | payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`) |
 | keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
 | engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
-| setup at the slow corner, global placement | within 5% of 8.037 ns (-0.40 ns) | -0.38 ns, TNS -18.2 ns | `int5`, `runs/placement_timing.rst` |
+| setup at the slow corner, global placement | within 5% of 8.037 ns (-0.40 ns) | -0.08 ns, TNS -1.1 ns (-0.38 ns on the RTL before it, `int5`) | `int6`, `runs/placement_timing.rst` |
 | setup at the slow corner, routed and extracted | 0 ns | -1.79 ns on an older RTL | `sram_clock` (not repeated on the current RTL) |
 | hold at the fast corner | 0 ns | not measured | |
-| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,167 cells, 0.998 mm2 without macros | `int5` synthesis |
-| starting utilization on the L-shaped core | 52% | 53% at the floorplan (synthesized cells and macros), 60.4% at global placement; outline 2980 x 1862.5 um | `int5` |
+| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,473 cells, 1.002 mm2 without macros | `int6` synthesis |
+| starting utilization on the L-shaped core | 52% | 53% at the floorplan (synthesized cells and macros), 60.2% at global placement; outline 2980 x 1862.5 um | `int6` |
 | static IR drop | 3% per rail | not measured | |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only mutants` at commit `3b769b4` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 (4 more proved equivalent), 16 of 20 | `signoff run --only mutants` at commit `75547f4` |
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
 
 The block is not signed off: no full `signoff run` has completed on a routed
@@ -71,15 +71,17 @@ Known weaknesses:
 - Two lost fragments of one port in a row (for example the last of one SDU
   and the first of the next, both behind an uncorrectable header) join two
   SDUs without a flag; no sequence check can see it.
-- A keystream block of a cut frame stays in the keystream FIFO until the next
-  encrypted word pops it. The scheduler compares ONU, counter base, tag, slot
-  and block, so a wrong match needs the same ONU and StartTime in one window,
-  which the grant checks exclude.
+- The allocation tag that marks keystream blocks is 3 bits wide. Shared-block
+  detection therefore also compares ONU, counter base and key slot, and the
+  blocks of a cut frame are released when the cut is seen.
 - Block numbers are 12 bits, so allocations of over 16,383 words would alias;
   GrantSize never reaches that within one frame.
-- The mutants that survive are listed by `signoff run --only mutants` in
-  `mutants/mutants.csv`. The three reset mutants of `ubd_egress` change no
-  port behaviour that the bench could find.
+- Six mutants survive the draw: three reset mutants of `ubd_egress`
+  (`beat_keep`, `beat_last`, `full_words`), which change no port behaviour
+  because each register is reloaded before it is read behind a reset valid
+  bit, and three in the look-ahead popping of `ubd_xor`, which only move the
+  cycle in which a stale keystream block is popped; no bench case found a
+  word at the latency bound that they delay.
 
 ## Building
 
