@@ -121,5 +121,5 @@ Not checked here
 ----------------
 
 Hold, the clock tree, routing and extracted timing of ``int6``; the block
-grew past the plan's 32,000 cells, and the count is stated in the
+grew past the 32,000 cells first estimated, and the count is stated in the
 specification.
