@@ -18,8 +18,8 @@ plan (Design review).
 
 Each figure names the run that gave it; the runs have records in `runs/`.
 Figures come from the RTL of commit `75547f4` (placement `int6`, the bench
-and the mutants), unless a row says otherwise. Later commits change documents
-and run records only.
+and the mutants), unless a row says otherwise. Later commits change documents,
+run records and the TopMetal2 check only.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
@@ -54,7 +54,9 @@ Closed:
   register tree.
 - CI: bench and mutants, then synthesis and placement with the gates on
   constraints, macros and supplies, `signoff run --early` and the placement
-  check (which is seen to fail on a macro turned by 90 degrees).
+  check (which is seen to fail on a macro turned by 90 degrees), and the
+  TopMetal2 check of a GDS (`scripts/check_topmetal2.py`, seen to fail on a
+  layout with a TopMetal2 shape; not yet run on the block's own GDS).
 
 Open:
 
@@ -62,8 +64,8 @@ Open:
   after extraction because long nets carried more capacitance than global
   routing estimated (`runs/first_route.rst`, `runs/sram_clock.rst`).
 - A full sign-off run in both modes, `make signoff`, the project's own checks
-  (scan shift simulation, four-state simulation after reset, TopMetal2 and
-  clock-slew checks), coverage and RTL freeze.
+  (scan shift simulation, four-state simulation after reset, the clock-slew
+  check, the TopMetal2 check on the routed GDS), coverage and RTL freeze.
 - Revision B.
 
 Known weaknesses:
