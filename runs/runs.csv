@@ -8,3 +8,4 @@ int3,global placement,-0.88,-421.3,,,not routed,1066140
 int4,global placement,-0.53,-18.6,,,not routed,1075023
 int5,global placement,-0.38,-18.2,,,not routed,1331759
 int6,global placement,-0.08,-1.1,,,not routed,1324142
+route_int5,final,-1.07,-27.9,7 violations,0,0,1439667

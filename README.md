@@ -19,7 +19,8 @@ plan (Design review).
 Each figure names the run that gave it; the runs have records in `runs/`.
 Figures come from the RTL of commit `75547f4` (placement `int6`, the bench
 and the mutants), unless a row says otherwise. Later commits change documents,
-run records and the TopMetal2 check only.
+run records and the TopMetal2 check only. The routed figures come from run
+`route_int5` on the RTL of commit `2a7ab9c`.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
@@ -27,8 +28,8 @@ run records and the TopMetal2 check only.
 | keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
 | engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
 | setup at the slow corner, global placement | within 5% of 8.037 ns (-0.40 ns) | -0.08 ns, TNS -1.1 ns (-0.38 ns on the RTL before it, `int5`) | `int6`, `runs/placement_timing.rst` |
-| setup at the slow corner, routed and extracted | 0 ns | -1.79 ns on an older RTL | `sram_clock` (not repeated on the current RTL) |
-| hold at the fast corner | 0 ns | not measured | |
+| setup at the slow corner, routed (flow's own extraction) | 0 ns | -1.07 ns, TNS -27.9 ns, on the RTL of `2a7ab9c`; routing clean (0 DRC, 0 antenna, no overflow) | `route_int5` |
+| hold | 0 ns | 7 violations in the flow's final report; the fast corner not measured by sign-off | `route_int5` |
 | size | about 32,000 cells (specification's limit: 64,000 planned) | 68,473 cells, 1.002 mm2 without macros | `int6` synthesis |
 | starting utilization on the L-shaped core | 52% | 53% at the floorplan (synthesized cells and macros), 60.2% at global placement; outline 2980 x 1862.5 um | `int6` |
 | static IR drop | 3% per rail | not measured | |
@@ -56,16 +57,17 @@ Closed:
   constraints, macros and supplies, `signoff run --early` and the placement
   check (which is seen to fail on a macro turned by 90 degrees), and the
   TopMetal2 check of a GDS (`scripts/check_topmetal2.py`, seen to fail on a
-  layout with a TopMetal2 shape; not yet run on the block's own GDS).
+  layout with a TopMetal2 shape; it passes on the GDS of `route_int5`).
 
 Open:
 
-- Timing after routing. The first routed run, on an older RTL, read -1.79 ns
-  after extraction because long nets carried more capacitance than global
-  routing estimated (`runs/first_route.rst`, `runs/sram_clock.rst`).
+- Timing after routing. The route of `int5` reads -1.07 ns and 7 hold
+  violations in the flow's final report (`runs/route_int5.rst`); the first
+  routed runs showed long nets with more capacitance than global routing
+  estimated (`runs/first_route.rst`, `runs/sram_clock.rst`).
 - A full sign-off run in both modes, `make signoff`, the project's own checks
   (scan shift simulation, four-state simulation after reset, the clock-slew
-  check, the TopMetal2 check on the routed GDS), coverage and RTL freeze.
+  check), coverage and RTL freeze.
 - Revision B.
 
 Known weaknesses:
