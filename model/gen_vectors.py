@@ -946,6 +946,22 @@ def test_frag(seed):
         seg.bwmap(frame_s + 10 + step, [grant])
         test.run(seg, latency="legal")
     test.check_counters()
+
+    # SDU_TIMEOUT across the wrap of bits 31:0 of the superframe count: first
+    # fragments at 0xFFFFFFFE, then one three counts later (in time), one five
+    # counts later (timed out) and one six counts later, where bits 31:0 equal
+    # the timeout (timed out)
+    test.set_sdu_timeout(4)
+    test.read(um.REG_SDU_TIMEOUT, 4)
+    wrap_s = (SFC_BASE | 0xFFFFFFFF) - 1
+    y, z, a = 0x2112, 0x2113, 0x2114
+    for step, frames in ((0, [(40, 1, y, 0, 0), (40, 1, z, 0, 0), (40, 1, a, 0, 0)]), (3, [(40, 1, y, 1, 1)]),
+                         (5, [(40, 1, z, 1, 1)]), (6, [(40, 1, a, 1, 1)])):
+        seg = test.segment(start=slot_of(wrap_s + step, 200))
+        grant, _ = seg.allocation(seg.start + 100, 12, body_of(rng, frames), burst=True)
+        seg.bwmap(wrap_s + step, [grant])
+        test.run(seg, latency="legal")
+    test.check_counters()
     test.finish()
     return test
 

@@ -30,6 +30,8 @@ module ubd_frag
   frag_req_t          req_c4;
   frag_req_t          req_c5;
   logic [14:0]        headroom_c5;
+  logic [31:0]        window_low_c5;
+  logic               window_wraps_c5;
   logic [2:0]         forward_c5;
 
   logic [8:0]         port_c6;
@@ -57,15 +59,19 @@ module ubd_frag
   // are forwarded and the nearest one wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_c5      <= '0;
-      headroom_c5 <= '0;
-      forward_c5  <= '0;
+      req_c5          <= '0;
+      headroom_c5     <= '0;
+      window_low_c5   <= '0;
+      window_wraps_c5 <= 1'b0;
+      forward_c5      <= '0;
     end else begin
-      req_c5        <= req_c4;
-      headroom_c5   <= {1'b0, max_sdu} - {1'b0, req_c4.pli};
-      forward_c5[0] <= req_c5.valid & (req_c5.port == req_c4.port);
-      forward_c5[1] <= frag_res_c6.valid & (port_c6 == req_c4.port);
-      forward_c5[2] <= valid_c7 & (port_c7 == req_c4.port);
+      req_c5          <= req_c4;
+      headroom_c5     <= {1'b0, max_sdu} - {1'b0, req_c4.pli};
+      window_low_c5   <= req_c4.sfc - {16'd0, sdu_timeout};
+      window_wraps_c5 <= req_c4.sfc < {16'd0, sdu_timeout};
+      forward_c5[0]   <= req_c5.valid & (req_c5.port == req_c4.port);
+      forward_c5[1]   <= frag_res_c6.valid & (port_c6 == req_c4.port);
+      forward_c5[2]   <= valid_c7 & (port_c7 == req_c4.port);
     end
   end
 
@@ -89,23 +95,28 @@ module ubd_frag
     end
   end
 
-  // an unfinished SDU older than the timeout counts as closed. the age is
-  // formed for every source of the context, ahead of the forwarding select.
-  function automatic logic too_old(input logic [31:0] now, input logic [31:0] start, input logic [15:0] limit);
-    logic [31:0] difference;
-    difference = now - start;
-    return (difference[31:16] != 16'd0) | (difference[15:0] > limit);
+  // an unfinished SDU older than the timeout counts as closed. a start is in
+  // time when it lies in the last SDU_TIMEOUT + 1 counts up to the frame's own,
+  // modulo 2^32. the window's low end is formed a cycle early, so the age
+  // test is two compares side by side in place of a subtraction and a compare
+  // in series.
+  function automatic logic too_old(input logic [31:0] start);
+    logic after_low;
+    logic before_now;
+    after_low  = start >= window_low_c5;
+    before_now = start <= req_c5.sfc;
+    return window_wraps_c5 ? !(after_low | before_now) : !(after_low & before_now);
   endfunction
 
   always_comb begin
     if (forward_c5[0]) begin
-      timed_out = too_old(req_c5.sfc, ctx_c6.first_sfc, sdu_timeout);
+      timed_out = too_old(ctx_c6.first_sfc);
     end else if (forward_c5[1]) begin
-      timed_out = too_old(req_c5.sfc, ctx_c7.first_sfc, sdu_timeout);
+      timed_out = too_old(ctx_c7.first_sfc);
     end else if (forward_c5[2]) begin
-      timed_out = too_old(req_c5.sfc, ctx_c8.first_sfc, sdu_timeout);
+      timed_out = too_old(ctx_c8.first_sfc);
     end else begin
-      timed_out = too_old(req_c5.sfc, ctx_rd_data[$bits(context_t)-1 -: 32], sdu_timeout);
+      timed_out = too_old(ctx_rd_data[$bits(context_t)-1 -: 32]);
     end
   end
 
