@@ -1,10 +1,15 @@
 include = "signoff/ubd.limits.toml"
 design = "design.json"
 
+# the flow folder that holds the routed level (signoff run ... -D flow=build/flow-x)
+[vars]
+flow = "build/flow"
+stage = "eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ubd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ubd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ubd/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/ubd/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/ubd/$stage/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/ubd/$stage/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -37,7 +42,7 @@ reason = "each domain's synchronized reset enters the other domain only through 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "u_rst_sync_clk.stage2", "u_rst_sync_pclk.stage2"]
+from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and both resets are held inactive while shifting"
 
@@ -65,6 +70,15 @@ reason = "transfer held on pclk until its acknowledge, taken on clk one synchron
 scheme = "qualified"
 from = ["u_cdc.ack_rdata", "u_cdc.ack_error"]
 reason = "answer held on clk from before the acknowledge toggle until the next transfer, taken on pclk once the toggle is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses; the two byte-address bits of the APB address are not decoded (Interface, Ports)"
+
+[[retimed]]
+registers = ["u_ks_sched.g_engine*.u_sbox.in*"]
+reason = "synthesis maps each S-box table with the engine register ahead of it as a registered ROM, so the register moves from the table's input to its output"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
