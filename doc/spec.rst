@@ -728,11 +728,12 @@ westward to the west edge (egress).
        table beside the tracker.
    * - centre of the south strip
      - the three engines, ``ubd_ks_sched`` and the keystream buffer. The two
-       key macros as a facing pair (pins toward the key registers between
-       them) beside the engines, north of the fragment-context row.
+       key macros in a row north of the fragment band, pins up toward the
+       engines, with a 200 um gap between them.
    * - south-west
      - the fragment-context pair in a row on the south edge, pins up, with
-       ``ubd_frag`` above them. APB and scan pins on the west edge.
+       ``ubd_frag`` in an 80 um band above them. Scan pins on the west edge
+       beside the band, APB pins on the west edge above the key row.
    * - north-west arm
      - the egress FIFO as two rows of two, the upper row pins down and the
        lower row pins up, with ``ubd_egress`` and ``ubd_xor`` between them.
@@ -745,7 +746,14 @@ east band to the north-west arm through the channel between the lower FIFO row
 and the notch.
 
 Channels between macros, and between a macro and the core edge, are at least
-40 um and carry soft blockages. Macros are placed unrotated or mirrored and
+40 um, and those up to 60 um carry soft blockages. No signal layer crosses a
+macro upright, because the macros own Metal1 to Metal4 and signals stop at
+Metal5, which runs across. A net between the fragment band and the engines
+therefore goes round the key row. The band is kept narrow and holds little
+besides ``ubd_frag``, the register bus logic stays north of the row with its
+pins, and the gap in the middle of the row gives the crossing nets a short
+way through (run ``route_int5`` had a single 40 um channel there, and 129 short
+nets routed at over 1.6 times their span, ``runs/signoff_int5.rst``). Macros are placed unrotated or mirrored and
 never turned by 90 degrees, so that their Metal4 supply pins meet the Metal5
 straps.
 

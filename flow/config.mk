@@ -52,8 +52,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree as well as the data nets.
-export CTS_CLUSTER_SIZE = 8
+# Liberty's fanout limit of 8 binds the tree as well as the data nets. Leaves
+# are clustered to six sinks, so that every leaf keeps room for two more
+# (Design review, finding 11: at most six near ubd_tracker and ubd_regs).
+export CTS_CLUSTER_SIZE = 6
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

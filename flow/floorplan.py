@@ -14,7 +14,7 @@ NOTCH_HEIGHT = 0.45
 CORE_MARGIN = 10.0
 CHANNEL = 40.0
 KEEPOUT = 10.0
-SOFT_CHANNEL_MAX = 100.0
+SOFT_CHANNEL_MAX = 60.0
 PIN_GAP = 10.0
 SOUTH_WEST_PINS = 360.0
 GRID = 0.005
@@ -42,11 +42,18 @@ INSTANCES = {
 }
 
 # logic bands between macro rows, in um
-FRAG_BAND = 150.0
+# The fragment band holds ubd_frag under the key store row. No signal layer
+# crosses a macro upright (Metal4 is the macros' own, and signals stop at
+# Metal5, which runs across), so a net from the band to the engines goes round
+# the row: the band is kept narrow, the APB pins sit above the row, and the key
+# store row has a wide gap in its middle (run route_int5: 129 two- and
+# three-pin nets went round it, one of 1150 um for 438 um between its pins).
+FRAG_BAND = 80.0
 GRANT_BAND = 120.0
 EGRESS_BAND = 200.0
 TRACKER_BAND_MIN = 150.0
 KEY_WEST_GAP = 60.0
+KEY_MIDDLE_GAP = 200.0
 
 # port groups: each pattern is matched against the port name without its index
 INTERFACES = {
@@ -136,7 +143,7 @@ def place_macros(die, notch, core):
     # centre: key store above the fragment band, pins up toward the engines
     key_y = bottom + two_port_h + FRAG_BAND
     put("u_key_store_lo", left + KEY_WEST_GAP, key_y, "MX")
-    put("u_key_store_hi", left + KEY_WEST_GAP + key_w + CHANNEL, key_y, "MX")
+    put("u_key_store_hi", left + KEY_WEST_GAP + key_w + KEY_MIDDLE_GAP, key_y, "MX")
 
     # east band under the notch: grant history as a facing pair, ONU table above
     east = right - two_port_w
@@ -204,14 +211,18 @@ def pin_regions(die, notch, core, sites):
     egress = max(upper, key=lambda span: span[1] - span[0])
     lower = [span for span in west if span[0] < height / 2]
     south_west = min(lower, key=lambda span: span[0])
-    apb_top = min(south_west[1], height / 2, south_west[0] + SOUTH_WEST_PINS)
-    split = south_west[0] + (apb_top - south_west[0]) * 0.2
+    # scan at the foot of the west edge; APB above the key store row, so that
+    # the register bus logic stays on the engines' side of it
+    split = south_west[0] + SOUTH_WEST_PINS * 0.2
+    key_top = max(s["box"][3] for name, s in sites.items() if name.startswith("u_key_store"))
+    apb_bottom = max(split, key_top + PIN_GAP)
+    apb_top = min(south_west[1], height / 2, apb_bottom + SOUTH_WEST_PINS * 0.8)
     regions = {
         "clock": clock,
         "grant": grant,
         "egress": ["left", egress[0], egress[1]],
         "scan": ["left", south_west[0], split],
-        "apb": ["left", split, apb_top],
+        "apb": ["left", apb_bottom, apb_top],
         "phy": ["notch", notch[0] + 2 * PIN_GAP, notch[2] - CORE_MARGIN - 2 * PIN_GAP],
     }
     return {name: [region[0]] + [snap(value) for value in region[1:]] for name, region in regions.items()}
