@@ -74,11 +74,15 @@ def check_outline(block, plan, report):
 def check_utilization(block, plan, report):
     cells = 0.0
     macros = 0.0
+    fill = 0.0
+    fillers = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if is_filler(master):
-            continue
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if is_filler(master):
+            fill += area
+            fillers += 1
+            continue
         if master.isBlock():
             macros += area
         else:
@@ -89,6 +93,9 @@ def check_utilization(block, plan, report):
                  f"utilization of the L-shaped core {100 * share:.1f}% "
                  f"(cells {cells:.0f} um2, macros {macros:.0f} um2, core {plan['core_area']:.0f} um2), "
                  f"allowed {100 * low:.0f}% to {100 * high:.0f}%")
+    if fillers:
+        report.note(f"{fillers} fill and decap cells of {fill:.0f} um2 left out; with them the cells take "
+                    f"{cells + fill:.0f} um2 and the core is {100 * (cells + fill + macros) / plan['core_area']:.1f}% full")
 
 
 def is_legalized(block):
