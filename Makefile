@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci bench function vectors clean
+.PHONY: all ci bench function vectors signoff clean
 
 all: ci
 
@@ -18,6 +18,10 @@ function:
 
 vectors:
 	python3 model/gen_vectors.py
+
+# routed level, ECO, signoff and the own layout checks (outside CI); RECORD=1 records the run
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 -include model/model.mk
 -include flow/flow.mk

@@ -25,3 +25,21 @@ route: flow-plan
 
 final: flow-plan
 	$(FLOW_MAKE) finish
+
+# ECO on the routed block: repair against extracted wires at the slow, typical
+# and fast corners, reroute the changed nets, then the flow's final report and
+# GDS in the variant 'eco' of the same build folder.
+ECO_SETUP_MARGIN ?= 0.05
+FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco
+FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+.PHONY: eco
+eco:
+	mkdir -p $(FLOW_ECO)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
+	  UBD_ECO_RESULTS=$(FLOW_ECO) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) do-6_report do-gds

@@ -1,0 +1,142 @@
+# Timing and electrical ECO on the routed block
+#
+# Run by 'make eco' through the flow's 'run' target, so that the flow's
+# variables are set. Reads the routed and filled database (6_final.odb),
+# extracts it, repairs slew, capacitance, setup and hold against the extracted
+# wires, routes the changed nets again and writes 6_1_fill.odb of the variant
+# UBD_ECO_VARIANT, from which the flow's final report and GDS steps make
+# 6_final.odb and 6_final.gds.
+#
+# Extraction uses the kit's OpenRCX rules, as the final report does. Sign-off
+# times the slow corner with 1.12 times the extracted capacitance and the fast
+# corner with 0.88 times; the ECO does the same, so that it repairs what
+# sign-off would read. Placement-based estimates serve only for the nets that
+# the repair itself creates or changes, until they are routed.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set out_dir $::env(UBD_ECO_RESULTS)
+file mkdir $out_dir
+set threads $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+proc ubd_timing { label } {
+  puts "--- $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# parasitics of every corner from one extraction
+proc ubd_extract { out_dir tag } {
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set scale 1.0
+  foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+    if { [lsearch -exact $::env(CORNERS) $corner] < 0 } {
+      continue
+    }
+    set step [expr {$factor / $scale}]
+    adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
+    set scale $factor
+    write_spef $out_dir/eco_${tag}_${corner}.spef
+  }
+}
+
+proc ubd_read_spef { out_dir tag } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out_dir/eco_${tag}_${corner}.spef
+  }
+}
+
+# net -> its pins and their cells' places, to find the nets the repair touched
+proc ubd_net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set key {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend key "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend key [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $key]
+  }
+  return $pins
+}
+
+# extracted parasitics, read after the global routes so that they take
+# precedence on every net that the repair leaves alone; the nets it makes or
+# changes are estimated from their global routes
+ubd_extract $out_dir before
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set before [ubd_net_pins $block]
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+estimate_parasitics -global_routing
+ubd_read_spef $out_dir before
+ubd_timing "routed"
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+
+set after [ubd_net_pins $block]
+set touched 0
+dict for {name pins} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    incr touched
+  }
+}
+utl::info FLW 152 "$touched nets changed by the repair"
+
+global_route -end_incremental
+
+# Every signal net is routed again from the new guides. The router reads back
+# its own wires that end in an extended point (at the SRAM pins and the ports)
+# as non-orthogonal segments (DRT-1010) and stops, and in run ecotest it rerouted
+# the whole block from its first pass even with the other wires kept.
+set wires 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+utl::info FLW 153 "$wires signal wires removed for detailed routing"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+
+filler_placement $::env(FILL_CELLS)
+source $flow_dir/connect.tcl
+
+ubd_extract $out_dir after
+ubd_read_spef $out_dir after
+ubd_timing "after ECO"
+
+orfs_write_db $out_dir/6_1_fill.odb
+write_sdc $out_dir/6_1_fill.sdc
