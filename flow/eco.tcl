@@ -126,8 +126,11 @@ utl::info FLW 153 "$wires signal wires removed for detailed routing"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if { [repair_antennas] } {
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
