@@ -121,9 +121,10 @@ where it needs revision B or a routed database that has not been measured.
        frozen tree.
      - minor
      - At most six sinks on each leaf near ``ubd_tracker`` and ``ubd_regs``
-       in revision A.
-     - sinks per leaf from revision A's routed database; revision B sign-off
-     - planned
+       in revision A. The tree is clustered to six sinks throughout.
+     - ``scripts/check_clock_leaves.py`` on the routed database (run ``r2``:
+       229 leaves near the two units, at most 6 sinks); revision B sign-off
+     - run
    * - 12
      - A fragment written back and then lost in ``rst_n``: after release the
        next fragment checks against a context that records the lost one and

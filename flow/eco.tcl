@@ -88,6 +88,9 @@ estimate_parasitics -global_routing
 ubd_read_spef $out_dir before
 ubd_timing "routed"
 
+# a tree net that runs 1.3 mm to two flops (run r2) gave them 166 ps of clock
+# slew at the typical corner, over sign-off's 150 ps
+repair_clock_nets -max_wire_length 600
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -109,8 +112,9 @@ global_route -end_incremental
 
 # Every signal net is routed again from the new guides. The router reads back
 # its own wires that end in an extended point (at the SRAM pins and the ports)
-# as non-orthogonal segments (DRT-1010) and stops, and in run ecotest it rerouted
-# the whole block from its first pass even with the other wires kept.
+# as non-orthogonal segments (DRT-1010) and stops. With those and the changed
+# nets removed, and the global routes of all other nets cleared, it still
+# began from about 830,000 violations and did not converge (run r2).
 set wires 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
