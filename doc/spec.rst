@@ -732,7 +732,7 @@ westward to the west edge (egress).
        engines, with a 200 um gap between them.
    * - south-west
      - the fragment-context pair in a row on the south edge, pins up, with
-       ``ubd_frag`` in an 80 um band above them. Scan pins on the west edge
+       ``ubd_frag`` in a 150 um band above them. Scan pins on the west edge
        beside the band, APB pins on the west edge above the key row.
    * - north-west arm
      - the egress FIFO as two rows of two, the upper row pins down and the
@@ -749,11 +749,13 @@ Channels between macros, and between a macro and the core edge, are at least
 40 um, and those up to 60 um carry soft blockages. No signal layer crosses a
 macro upright, because the macros own Metal1 to Metal4 and signals stop at
 Metal5, which runs across. A net between the fragment band and the engines
-therefore goes round the key row. The band is kept narrow and holds little
-besides ``ubd_frag``, the register bus logic stays north of the row with its
-pins, and the gap in the middle of the row gives the crossing nets a short
-way through (run ``route_int5`` had a single 40 um channel there, and 129 short
-nets routed at over 1.6 times their span, ``runs/signoff_int5.rst``). Macros are placed unrotated or mirrored and
+therefore goes round the key row. The register bus logic stays north of the
+row with its pins, and the gap in the middle of the row gives the crossing
+nets a short way through (run ``route_int5`` had a single 40 um channel there,
+and 129 short nets routed at over 1.6 times their span,
+``runs/signoff_int5.rst``). The band itself is a channel whose wires can only
+run along it, and at 80 um it was too narrow for them (run ``r2``,
+``runs/route_r2.rst``). Macros are placed unrotated or mirrored and
 never turned by 90 degrees, so that their Metal4 supply pins meet the Metal5
 straps.
 

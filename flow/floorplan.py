@@ -45,10 +45,11 @@ INSTANCES = {
 # The fragment band holds ubd_frag under the key store row. No signal layer
 # crosses a macro upright (Metal4 is the macros' own, and signals stop at
 # Metal5, which runs across), so a net from the band to the engines goes round
-# the row: the band is kept narrow, the APB pins sit above the row, and the key
-# store row has a wide gap in its middle (run route_int5: 129 two- and
-# three-pin nets went round it, one of 1150 um for 438 um between its pins).
-FRAG_BAND = 80.0
+# the row: the APB pins sit above the row, and the row has a wide gap in its
+# middle (run route_int5: 129 two- and three-pin nets went round it, one of
+# 1150 um for 438 um between its pins). A band of 80 um was too narrow for
+# the wires along it (run r2).
+FRAG_BAND = 150.0
 GRANT_BAND = 120.0
 EGRESS_BAND = 200.0
 TRACKER_BAND_MIN = 150.0

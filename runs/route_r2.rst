@@ -1,0 +1,91 @@
+Runs r1, r2 and r3
+==================
+
+Three routes followed the sign-off run on ``route_int5``
+(``runs/signoff_int5.rst``), each with the clock tree clustered to six sinks,
+the key store row split by a 200 um gap and the APB pins above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - fragment band
+     - after the clock tree
+     - after global routing and repair
+     - routed
+   * - ``r1``
+     - ``75547f4``
+     - 80 um
+     - -0.28 ns
+     - -0.56 ns (stopped here)
+     -
+   * - ``r2``
+     - ``2c9dd9c``
+     - 80 um
+     - +0.001 ns
+     - -0.28 ns, TNS -0.3 ns
+     - -1.45 ns in the flow's report, -2.08 ns at sign-off
+   * - ``r3``
+     - ``2c9dd9c``
+     - 150 um
+     - +0.017 ns
+     - +0.002 ns
+     - see the README
+
+The slack columns are the flow's own estimates at the slow corner. Run ``r1``
+showed that the fragment check of the old RTL set the worst paths once the
+key store row no longer did, which led to commit ``2c9dd9c``.
+
+Run r2
+------
+
+The flow's final report read -1.45 ns, and the sign-off run on its database
+(``signoff run ... -D flow=build/flow-r2 -D stage=base``) read -2.081 ns at
+the slow corner, 800 of 17,490 endpoints and -305.9 ns in all. The worst
+path starts at a read-capture register of the upper fragment-context macro
+that drives 427 fF:
+
+::
+
+    u_frag_ctx_hi.rd_data[16]$_DFF_P_/Q    fanout 4   427 fF   slew 2.41 ns
+
+The 80 um band was too narrow. Its floor is the fragment-context row with
+all its pins, its ceiling the key store row, whose Metal1 to Metal4 no
+vertical wire can cross, so every net in the band runs along it to an end or
+to the gap. One net with 78 um between its pins was routed over 1985 um, and
+98 two- and three-pin nets ran at more than 1.6 times their span plus 150 um
+(129 in ``route_int5``). Run ``r3`` restores the 150 um band and keeps the gap
+and the APB pins; its global routing was the first with no negative slack
+after repair.
+
+Sign-off on r2 without the ECO passed lock, design, bench, coverage, size,
+structure, crossings, equiv, placement, antenna, parasitics, corners, grid,
+constrained, exceptions, sdc, power, LVS, IR and routing. It failed slack,
+electrical (22 slew and 11 capacitance pins at the slow corner) and clocks:
+two flops of ``ubd_ks_sched`` saw 166 ps of clock slew at the typical corner
+against 150 ps, at the end of a tree net of 1307 um. The own checks passed
+on its netlist and database: eight chains shift (1186 to 1188 registers on
+``clk``, 94 on ``pclk``), no control output is unknown after reset, the
+clock leaves near ``ubd_tracker`` and ``ubd_regs`` carry at most six sinks,
+63.3% of the L is used, and the GDS has no TopMetal2 shape.
+
+ECO on r2
+---------
+
+``make eco`` extracted the routed block and read -2.082 ns, as sign-off
+did. Its repair estimated +0.017 ns, with hold met at every corner. Detailed
+routing then had to start from every net:
+
+- With the old wires kept, the router read its own wires that end in an
+  extended point (3,900 nets at SRAM pins and ports) as non-orthogonal
+  segments (DRT-1010) and stopped.
+- With those nets and the 1,090 changed ones removed, and the stored global
+  routes of every other net cleared, it began from about 830,000 violations
+  and had not converged after two passes. That attempt was stopped.
+- With every signal wire removed, it routed clean (0 violations, 0 antenna
+  violations) in about 25 minutes, and the block then read -1.264 ns with
+  TNS -373 ns: the new wires differ from those the repair was made for.
+
+The ECO stage as committed removes every signal wire. On this floorplan it
+gains about 0.8 ns of worst slack but does not close timing.
