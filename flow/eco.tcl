@@ -88,9 +88,6 @@ estimate_parasitics -global_routing
 ubd_read_spef $out_dir before
 ubd_timing "routed"
 
-# a tree net that runs 1.3 mm to two flops (run r2) gave them 166 ps of clock
-# slew at the typical corner, over sign-off's 150 ps
-repair_clock_nets -max_wire_length 600
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
