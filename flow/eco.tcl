@@ -138,9 +138,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 filler_placement $::env(FILL_CELLS)
 source $flow_dir/connect.tcl
 
+# extraction drops the router's minimum-area patches, so the database is
+# written first (run r2: 19,196 minimum-area violations at sign-off)
+orfs_write_db $out_dir/6_1_fill.odb
+write_sdc $out_dir/6_1_fill.sdc
+
 ubd_extract $out_dir after
 ubd_read_spef $out_dir after
 ubd_timing "after ECO"
-
-orfs_write_db $out_dir/6_1_fill.odb
-write_sdc $out_dir/6_1_fill.sdc
