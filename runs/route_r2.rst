@@ -84,8 +84,12 @@ routing then had to start from every net:
   routes of every other net cleared, it began from about 830,000 violations
   and had not converged after two passes. That attempt was stopped.
 - With every signal wire removed, it routed clean (0 violations, 0 antenna
-  violations) in about 25 minutes, and the block then read -1.264 ns with
-  TNS -373 ns: the new wires differ from those the repair was made for.
+  violations) in about 25 minutes.
 
-The ECO stage as committed removes every signal wire. On this floorplan it
-gains about 0.8 ns of worst slack but does not close timing.
+The ECO stage as committed removes every signal wire. Sign-off on its result
+(``-D stage=eco``, every check but DRC and mutants) read -0.703 ns at the
+slow corner, 150 endpoints and -24.8 ns in all, with hold met at every
+corner; electrical kept 9 slew and 10 capacitance pins at the slow corner,
+most of them just over their limits. The ECO's own timing after its second
+extraction read -1.264 ns and TNS -373 ns. That figure disagrees with
+sign-off's and was not traced; sign-off's is the one recorded.

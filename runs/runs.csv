@@ -9,3 +9,8 @@ int4,global placement,-0.53,-18.6,,,not routed,1075023
 int5,global placement,-0.38,-18.2,,,not routed,1331759
 int6,global placement,-0.08,-1.1,,,not routed,1324142
 route_int5,final,-1.07,-27.9,7 violations,0,0,1439667
+signoff_int5,sign-off on route_int5,-1.751,-84.4,-0.037,0,routing clean; DRC unfinished,1439667
+r1,global route,-0.56,-25.8,,0,not routed,
+r2,final (sign-off),-2.081,-305.9,-0.061,0,routing clean; DRC unfinished,1466681
+r2_eco,ECO (sign-off),-0.703,-24.8,0.035,0,19196 min-area (database written after extraction),1467900
+r3,final (flow report),-0.61,-25.5,,0,0,
