@@ -18,7 +18,8 @@ plan (Design review).
 
 The RTL is frozen at commit `2c9dd9c`. Every figure below names its run;
 `runs/` has a record of each. The routed figures come from run `r2` (flow of
-commit `ac1e1ad`, fragment band 80 um) after the ECO stage, measured by
+commit `ac1e1ad`, fragment band 80 um) after the ECO stage of commit
+`1d588bd`, measured by
 `signoff run -D flow=build/flow-r2 -D stage=eco` with every check but DRC and
 mutants. The committed floorplan is that of run `r3` (band 150 um), whose
 figures are given where they exist.
