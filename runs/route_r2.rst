@@ -31,7 +31,7 @@ the key store row split by a 200 um gap and the APB pins above it.
      - 150 um
      - +0.017 ns
      - +0.002 ns
-     - see the README
+     - -0.61 ns in the flow's report, -1.287 ns as the ECO stage extracted it
 
 The slack columns are the flow's own estimates at the slow corner. Run ``r1``
 showed that the fragment check of the old RTL set the worst paths once the
@@ -93,3 +93,26 @@ corner; electrical kept 9 slew and 10 capacitance pins at the slow corner,
 most of them just over their limits. The ECO's own timing after its second
 extraction read -1.264 ns and TNS -373 ns. That figure disagrees with
 sign-off's and was not traced; sign-off's is the one recorded.
+
+ECO on r3
+---------
+
+The ECO stage of commit ``d94fd4c`` (database written before the final
+extraction) ran on ``r3``: extracted, the block read -1.287 ns and TNS
+-146.3 ns, the repair estimated +0.030 ns, and routing from every net ended
+clean after one antenna round. Sign-off on the result, limited to the timing
+checks (``--only parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions``),
+read:
+
+- setup -0.837 ns at the slow corner, 130 endpoints, -37.0 ns in all; the
+  worst path now runs from ``u_ks_sched.queue_read`` into an engine's S-box
+  register, and the fragment check is off the list; hold met at every corner;
+- 4 slew and 5 capacitance pins over at the slow corner, and the root buffer
+  of the ``pclk`` tree drives 16 loads against Liberty's 8;
+- clock slew of 237 ps on two ``ubd_frag`` flops at the typical corner, and
+  9 of 523 port registers of ``clk`` (``u_grant_in.window_sfc``) 0.62 ns from
+  the mean arrival against 0.5 ns.
+
+Routing, DRC, LVS and the other checks were not run on it. Against run
+``r2`` after its ECO the worst slack is 0.13 ns worse and the total 12 ns
+worse, while the electrical misses are fewer; neither run closes timing.

@@ -29,11 +29,11 @@ figures are given where they exist.
 | payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c` |
 | keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
 | engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
-| setup, slow corner, extracted | 0 ns | -0.703 ns, 150 endpoints, TNS -24.8 ns (-2.081 ns before the ECO) | `r2` ECO, sign-off |
+| setup, slow corner, extracted | 0 ns | -0.703 ns, 150 endpoints, TNS -24.8 ns (-2.081 ns before the ECO); run `r3` after its ECO: -0.837 ns, 130 endpoints, TNS -37.0 ns | `r2` ECO, `r3` ECO, sign-off |
 | hold, every corner | 0 ns | met at slow, typical and fast (-0.061 ns before the ECO) | `r2` ECO, sign-off |
 | slew, capacitance, fanout | Liberty and SDC limits | 9 slew and 10 capacitance pins over at the slow corner, 2 SRAM outputs 3% over their capacitance limit at the typical corner; fanout met | `r2` ECO, sign-off |
 | routing rules | none broken | met on `r2` as routed by the flow; the ECO result broke 19,196 minimum-area rules, because the stage wrote its database after extraction, which drops the router's patches (fixed in `d94fd4c`, not yet re-measured) | `r2`, sign-off |
-| clock slew | 150 ps (sign-off) | 166 ps on two flops at the typical corner before the ECO | `r2`, sign-off |
+| clock slew and port skew | 150 ps, 0.5 ns from the mean at port registers (sign-off) | 166 ps on two flops at the typical corner (`r2`); 237 ps on two flops and 0.62 ns on 9 of 523 port registers (`r3` ECO) | sign-off |
 | size | about 32,000 cells (specification's limit: 64,000 planned) | 68,355 logic cells (143,621 with the synthesis buffers); the size check, at most 1.5 times the plan, passes | `r2`, sign-off |
 | starting utilization on the L-shaped core | 52% | 51.95% (0.944 mm2 of synthesized cells and 1.442 mm2 of macros); 63.3% after routing; outline 2980 x 1862.5 um | `r2` |
 | static IR drop | 3% per rail | 0.19% (2.3 mV), static, fed at the TopMetal1 supply pins | `r2` ECO, sign-off |
@@ -95,8 +95,10 @@ Open (the misses stand in `signoff/pending`):
   150 ps, at the end of a long tree net.
 - DRC: the kit's latch-up rule groups did not finish within the runs; every
   other group found nothing.
-- Run `r3` (the committed floorplan) and its ECO were not measured by a
-  sign-off run; see `runs/route_r2.rst`.
+- Run `r3` (the committed floorplan) after its ECO was measured by the
+  timing checks of sign-off only: -0.837 ns, a `pclk` root buffer with 16
+  loads, 237 ps of clock slew on two flops and 0.62 ns of port skew on nine
+  grant registers (`runs/route_r2.rst`).
 - Revision B.
 
 Known weaknesses:
