@@ -99,6 +99,8 @@ Open (the misses stand in `signoff/pending`):
   timing checks of sign-off only: -0.837 ns, a `pclk` root buffer with 16
   loads, 237 ps of clock slew on two flops and 0.62 ns of port skew on nine
   grant registers (`runs/route_r2.rst`).
+- `make signoff` has not been run end to end from a clean checkout; its
+  parts ran separately on runs `r2` and `r3`.
 - Revision B.
 
 Known weaknesses:
