@@ -137,3 +137,9 @@ driver = "sg13g2_buf_2"
 name = "presetn"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_2"
+
+# The kit's extra rules (the latch-up groups) are left out, as the release bars
+# leave them out for a block of over 10,000 cells: run flat on this 5.5 mm2
+# die, they had not finished after more than two hours on route_int5 or r2.
+[decks]
+extra_rules = false
