@@ -728,12 +728,12 @@ westward to the west edge (egress).
        table beside the tracker.
    * - centre of the south strip
      - the three engines, ``ubd_ks_sched`` and the keystream buffer. The two
-       key macros in a row north of the fragment band, pins up toward the
-       engines, with a 200 um gap between them.
+       key macros in a row against the lower FIFO row, one channel below it,
+       pins down toward the engines.
    * - south-west
      - the fragment-context pair in a row on the south edge, pins up, with
-       ``ubd_frag`` in a 150 um band above them. Scan pins on the west edge
-       beside the band, APB pins on the west edge above the key row.
+       ``ubd_frag`` above them. Scan pins at the foot of the west edge, APB
+       pins above them.
    * - north-west arm
      - the egress FIFO as two rows of two, the upper row pins down and the
        lower row pins up, with ``ubd_egress`` and ``ubd_xor`` between them.
@@ -748,14 +748,16 @@ and the notch.
 Channels between macros, and between a macro and the core edge, are at least
 40 um, and those up to 60 um carry soft blockages. No signal layer crosses a
 macro upright, because the macros own Metal1 to Metal4 and signals stop at
-Metal5, which runs across. A net between the fragment band and the engines
-therefore goes round the key row. The register bus logic stays north of the
-row with its pins, and the gap in the middle of the row gives the crossing
-nets a short way through (run ``route_int5`` had a single 40 um channel there,
-and 129 short nets routed at over 1.6 times their span,
-``runs/signoff_int5.rst``). The band itself is a channel whose wires can only
-run along it, and at 80 um it was too narrow for them (run ``r2``,
-``runs/route_r2.rst``). Macros are placed unrotated or mirrored and
+Metal5, which runs across, so every macro row inside the core is a wall that
+upright nets must go round. The key row therefore stands against the lower
+FIFO row, and the south strip, from the fragment contexts up to the key row,
+is one band. With the key row across the middle of the strip, between
+``ubd_frag`` below it and the parser and engines above it, hundreds of nets
+went round the row: run ``route_int5`` routed 129 short nets at over 1.6
+times their span (``runs/signoff_int5.rst``), and run ``r3``, with a 200 um
+gap in the row, still routed 486 nets over 100 um longer than their pins'
+span, one of 181 um span over 1238 um, and a clock net of 1154 um across
+the row (``runs/route_r4.rst``). Macros are placed unrotated or mirrored and
 never turned by 90 degrees, so that their Metal4 supply pins meet the Metal5
 straps.
 
@@ -772,8 +774,10 @@ six clock gates sit at the root of their groups. The macros and their capture
 registers are balanced so that no macro clock arrives later than its capture
 register's clock. The leaves near ``ubd_tracker`` and ``ubd_regs`` drive at
 most six sinks each, because the Liberty fanout limit of 8 applies and
-revision B must add flops to existing leaves. ``pclk`` drives a small tree in
-the south-west next to the APB pins. In ``shift`` both clocks run at 40 ns.
+revision B must add flops to existing leaves. A clock net that the tree
+builder leaves over that limit is split by place behind new buffers of its
+driver's cell (run ``r3``: the ``pclk`` root drove 16 leaf buffers). ``pclk``
+drives a small tree in the south-west next to the APB pins. In ``shift`` both clocks run at 40 ns.
 
 Revision B
 ----------

@@ -80,4 +80,4 @@ $(UBD_RESULTS)/2_1_floorplan.odb: $(UBD_PLAN_DIR)/plan.tcl $(POST_FLOORPLAN_TCL)
 $(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl

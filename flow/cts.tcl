@@ -62,6 +62,10 @@ if { [info exists ::ubd_sram_clock_pins] } {
   }
 }
 
+# clock nets over the fanout limit, split before the buffers are legalized
+source [file join [file dirname [info script]] clock_fanout.tcl]
+ubd_split_clock_fanout 8
+
 # port budgets against the built tree
 # The SDC places port delays at the mean clock arrival once the tree exists,
 # so it is read again here, before timing repair.

@@ -91,6 +91,10 @@ ubd_timing "routed"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
+# 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
+# repaired once more
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 global_route -start_incremental
 detailed_placement

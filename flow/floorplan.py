@@ -42,19 +42,18 @@ INSTANCES = {
 }
 
 # logic bands between macro rows, in um
-# The fragment band holds ubd_frag under the key store row. No signal layer
-# crosses a macro upright (Metal4 is the macros' own, and signals stop at
-# Metal5, which runs across), so a net from the band to the engines goes round
-# the row: the APB pins sit above the row, and the row has a wide gap in its
-# middle (run route_int5: 129 two- and three-pin nets went round it, one of
-# 1150 um for 438 um between its pins). A band of 80 um was too narrow for
-# the wires along it (run r2).
-FRAG_BAND = 150.0
+# No signal layer crosses a macro upright (Metal4 is the macros' own, and
+# signals stop at Metal5, which runs across), so every macro row inside the
+# core is a wall that upright nets must go round. With the key store row in
+# the middle of the south strip (runs route_int5, r2 and r3), hundreds of nets
+# between ubd_frag, the parser and the engines went round it: run r3 routed
+# 486 nets over 100 um longer than their pins' span, one of 181 um span over
+# 1238 um. The key store row therefore stands against the lower FIFO row,
+# pins down toward the engines, and the south strip is one band from the
+# fragment contexts to the key store.
 GRANT_BAND = 120.0
 EGRESS_BAND = 200.0
 TRACKER_BAND_MIN = 150.0
-KEY_WEST_GAP = 60.0
-KEY_MIDDLE_GAP = 200.0
 
 # port groups: each pattern is matched against the port name without its index
 INTERFACES = {
@@ -141,11 +140,6 @@ def place_macros(die, notch, core):
     put("u_frag_ctx_lo", left, bottom, "MX")
     put("u_frag_ctx_hi", left + two_port_w + CHANNEL, bottom, "MX")
 
-    # centre: key store above the fragment band, pins up toward the engines
-    key_y = bottom + two_port_h + FRAG_BAND
-    put("u_key_store_lo", left + KEY_WEST_GAP, key_y, "MX")
-    put("u_key_store_hi", left + KEY_WEST_GAP + key_w + KEY_MIDDLE_GAP, key_y, "MX")
-
     # east band under the notch: grant history as a facing pair, ONU table above
     east = right - two_port_w
     put("u_grant_hist_lo", east, bottom, "MX", east=True)
@@ -159,6 +153,12 @@ def place_macros(die, notch, core):
     put("u_fifo_0_hi", left + two_port_w + CHANNEL, upper_y, "R0", north=True)
     put("u_fifo_1_lo", left, lower_y, "MX", north=True)
     put("u_fifo_1_hi", left + two_port_w + CHANNEL, lower_y, "MX", north=True)
+
+    # key store: a row under the lower FIFO row, one channel below it, pins
+    # down toward the engines in the south strip
+    key_y = sites["u_fifo_1_lo"]["box"][1] - CHANNEL - key_h
+    put("u_key_store_lo", left, key_y, "R0", north=True)
+    put("u_key_store_hi", left + key_w + CHANNEL, key_y, "R0", north=True)
     return sites
 
 
@@ -212,12 +212,10 @@ def pin_regions(die, notch, core, sites):
     egress = max(upper, key=lambda span: span[1] - span[0])
     lower = [span for span in west if span[0] < height / 2]
     south_west = min(lower, key=lambda span: span[0])
-    # scan at the foot of the west edge; APB above the key store row, so that
-    # the register bus logic stays on the engines' side of it
+    # scan at the foot of the west edge, APB above it
     split = south_west[0] + SOUTH_WEST_PINS * 0.2
-    key_top = max(s["box"][3] for name, s in sites.items() if name.startswith("u_key_store"))
-    apb_bottom = max(split, key_top + PIN_GAP)
-    apb_top = min(south_west[1], height / 2, apb_bottom + SOUTH_WEST_PINS * 0.8)
+    apb_bottom = split + PIN_GAP
+    apb_top = min(south_west[1], apb_bottom + SOUTH_WEST_PINS * 0.8)
     regions = {
         "clock": clock,
         "grant": grant,

@@ -27,9 +27,12 @@ final: flow-plan
 	$(FLOW_MAKE) finish
 
 # ECO on the routed block: repair against extracted wires at the slow, typical
-# and fast corners, reroute the changed nets, then the flow's final report and
+# and fast corners, route every signal net again, then the flow's final report and
 # GDS in the variant 'eco' of the same build folder.
-ECO_SETUP_MARGIN ?= 0.05
+# The repair times the changed nets by their global routes, which read 0.26 ns
+# better than the extracted wires at the worst endpoint of run r3 (-1.028
+# against -1.287 ns): the setup margin covers that difference.
+ECO_SETUP_MARGIN ?= 0.3
 FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco
 FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\

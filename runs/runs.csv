@@ -15,3 +15,4 @@ r2,final (sign-off),-2.081,-305.9,-0.061,0,routing clean; DRC unfinished,1466681
 r2_eco,ECO (sign-off),-0.703,-24.8,0.035,0,19196 min-area (database written after extraction),1467900
 r3,final (flow report),-0.61,-25.5,,0,0,
 r3_eco,ECO (sign-off timing checks only),-0.837,-37.0,met,0,not run,
+r4,global route,-0.486,-24.7,,0,not routed,
