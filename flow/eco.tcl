@@ -15,8 +15,19 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# the flow's final step writes 6_final.sdc; an earlier ECO round leaves its
+# own 6_1_fill.sdc
+set sdc_file 6_final.sdc
+if { ![file exists $::env(RESULTS_DIR)/$sdc_file] } {
+  set sdc_file 6_1_fill.sdc
+}
+load_design 6_final.odb $sdc_file
 set_propagated_clock [all_clocks]
+
+# clock loads behind a macro row get a buffer of their own before extraction,
+# so that the long wire round the row drives one input
+source $flow_dir/clock_fanout.tcl
+ubd_split_clock_walls 8
 
 set out_dir $::env(UBD_ECO_RESULTS)
 file mkdir $out_dir
@@ -88,13 +99,31 @@ estimate_parasitics -global_routing
 ubd_read_spef $out_dir before
 ubd_timing "routed"
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
 # 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
-# repaired once more
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# repaired once more after hold
+proc ubd_repair {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
+# The repair can stop where a global route misses a pin of its net (RSZ-0074,
+# run r4's second round on net _102876_). It then goes on with placement
+# estimates for the nets that it changes; the extracted parasitics stay on
+# the others.
+# With placement estimates the repair routes none of its new nets, so they
+# are routed globally when it ends (run r4's second round without this: 17
+# hold-buffer nets with no global route, left unrouted by detailed routing).
+if { [catch ubd_repair message] } {
+  utl::warn FLW 154 "repair on global-route estimates stopped ($message); repairing on placement estimates"
+  estimate_parasitics -placement
+  ubd_read_spef $out_dir before
+  global_route -start_incremental
+  ubd_repair
+  global_route -end_incremental
+}
 
 global_route -start_incremental
 detailed_placement

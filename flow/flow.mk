@@ -27,22 +27,35 @@ final: flow-plan
 	$(FLOW_MAKE) finish
 
 # ECO on the routed block: repair against extracted wires at the slow, typical
-# and fast corners, route every signal net again, then the flow's final report and
-# GDS in the variant 'eco' of the same build folder.
+# and fast corners, route every signal net again, then the flow's final report
+# and GDS. The first round reads the flow's variant 'base' and writes 'eco';
+# 'make eco2' runs a second round from 'eco' into 'eco2', which repairs what
+# the first round's new wires broke (run r4: -0.018 ns on two endpoints and
+# three SRAM outputs up to 71 fF for 64 after the first round).
 # The repair times the changed nets by their global routes, which read 0.26 ns
 # better than the extracted wires at the worst endpoint of run r3 (-1.028
 # against -1.287 ns): the setup margin covers that difference.
 ECO_SETUP_MARGIN ?= 0.3
-FLOW_ECO = $(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco
 FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
-.PHONY: eco
-eco:
-	mkdir -p $(FLOW_ECO)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
-	  UBD_ECO_RESULTS=$(FLOW_ECO) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+# eco_round FROM TO LOG
+define eco_round
+	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) do-6_report do-gds
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_CORES) \
+	  $(if $(UBD_RTL_DIR),UBD_RTL_DIR=$(UBD_RTL_DIR)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
+	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
+	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
+endef
+
+.PHONY: eco eco2
+eco:
+	$(call eco_round,base,eco,7_eco)
+
+eco2:
+	$(call eco_round,eco,eco2,8_eco2)

@@ -75,6 +75,31 @@ Flow estimates at the slow corner, RTL ``2c9dd9c``, synthesis unchanged.
    * - global routing: wirelength, overflow, run time
      - 7,641,244 um, 0, 6 min 27 s
      - 7,499,095 um, 0, 1 min 33 s
+   * - after global routing and repair
+     - +0.002 ns
+     - -0.086 ns (``u_ks_sched.outstanding[3]``, 25 levels of logic)
+   * - routed, the flow's final report
+     - -0.61 ns, TNS -25.5 ns
+     - -0.21 ns, TNS -1.19 ns
+   * - routed, sign-off's timing checks
+     - not run
+     - -0.453 ns, 106 endpoints, TNS -14.47 ns; hold -0.258 ns
+   * - after one ECO round, sign-off
+     - -0.837 ns, 130 endpoints, TNS -37.0 ns
+     - -0.018 ns, 2 endpoints, TNS -0.034 ns; hold met
+   * - nets over 100 um longer than their span (``scripts/route_detours.py``, flow's routed database)
+     - 486, 167,230 um in all
+     - 276, 67,012 um in all
+
+The remaining long nets of ``r4`` mostly join ``ubd_xor`` cells that the
+placer put in the south strip to the egress band over the lower FIFO row
+(``out_entry[1]``: 2221 um for a span of 955 um).
+
+Run ``r4`` took 93 minutes from synthesis to GDS with 7 threads, and the ECO
+round 48 minutes. ``make signoff`` from a clean checkout of commit
+``2e6ba2a`` repeated the run exactly (the same global routing wirelength and
+repair figures, and the same sign-off figures) and finished in 2 h 40 min;
+``runs/signoff_r4.rst`` records its sign-off.
 
 The placed database of ``r4`` passes the CI placement checks
 (``scripts/ci_place.tcl`` with the three SDC files, ``scripts/check_placement.py``)

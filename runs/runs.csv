@@ -16,3 +16,7 @@ r2_eco,ECO (sign-off),-0.703,-24.8,0.035,0,19196 min-area (database written afte
 r3,final (flow report),-0.61,-25.5,,0,0,
 r3_eco,ECO (sign-off timing checks only),-0.837,-37.0,met,0,not run,
 r4,global route,-0.486,-24.7,,0,not routed,
+r4,final (flow report),-0.21,-1.19,,0,0,
+r4,final (sign-off timing checks),-0.453,-14.47,-0.258,0,not run,
+r4_eco,ECO (sign-off but mutants),-0.018,-0.034,0.015,0,0,1453984
+r4_eco2_first,second ECO round (sign-off but mutants; stopped after sdc),passed,,0.0,0,17 nets unrouted,

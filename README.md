@@ -8,7 +8,7 @@ fragment against a per-port context, and sends every XGEM frame as a packet on
 a 64-bit AXI4-Stream. It is built flat as level `ubd` (top `ubd_top`) on IHP
 SG13G2 at 124.416 MHz, with 11 SRAM macros.
 
-![routed block of run r3, signal routing with supplies hidden](runs/ubd_layout.png)
+![routed block of run r4 after its ECO round, signal routing with supplies hidden](runs/ubd_layout.png)
 
 The specification is in `doc/`: the design with its derivations
 (Specification), the ports and registers (Interface) and the review of the
@@ -17,38 +17,40 @@ plan (Design review).
 ## Targets and results
 
 The RTL is frozen at commit `2c9dd9c`. Every figure below names its run;
-`runs/` has a record of each. The routed figures come from run `r2` (flow of
-commit `ac1e1ad`, fragment band 80 um) after the ECO stage of commit
-`1d588bd`, measured by
-`signoff run -D flow=build/flow-r2 -D stage=eco` with every check but DRC and
-mutants. The committed floorplan is that of run `r3` (band 150 um), whose
-figures are given where they exist.
+`runs/` has a record of each. The routed figures come from `make signoff`
+run end to end from a clean checkout of commit `2e6ba2a` (flow run `r4`,
+one ECO round; the same figures as run `r4` in the working build, which the
+flow repeats exactly at a pinned thread count), with every sign-off check
+(`runs/signoff_r4.rst`).
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
 | payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c` |
 | keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
 | engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
-| setup, slow corner, extracted | 0 ns | -0.703 ns, 150 endpoints, TNS -24.8 ns (-2.081 ns before the ECO); run `r3` after its ECO: -0.837 ns, 130 endpoints, TNS -37.0 ns | `r2` ECO, `r3` ECO, sign-off |
-| hold, every corner | 0 ns | met at slow, typical and fast (-0.061 ns before the ECO) | `r2` ECO, sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 9 slew and 10 capacitance pins over at the slow corner, 2 SRAM outputs 3% over their capacitance limit at the typical corner; fanout met | `r2` ECO, sign-off |
-| routing rules | none broken | met on `r2` as routed by the flow; the ECO result broke 19,196 minimum-area rules, because the stage wrote its database after extraction, which drops the router's patches (fixed in `d94fd4c`, not yet re-measured) | `r2`, sign-off |
-| clock slew and port skew | 150 ps, 0.5 ns from the mean at port registers (sign-off) | 166 ps on two flops at the typical corner (`r2`); 237 ps on two flops and 0.62 ns on 9 of 523 port registers (`r3` ECO) | sign-off |
-| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,355 logic cells (143,621 with the synthesis buffers); the size check, at most 1.5 times the plan, passes | `r2`, sign-off |
-| starting utilization on the L-shaped core | 52% | 51.95% (0.944 mm2 of synthesized cells and 1.442 mm2 of macros); 63.3% after routing; outline 2980 x 1862.5 um | `r2` |
-| static IR drop | 3% per rail | 0.19% (2.3 mV), static, fed at the TopMetal1 supply pins | `r2` ECO, sign-off |
-| DRC | no violation | not decided: every rule group of the kit's deck found 0 on `route_int5` and `r2`, the latch-up groups were still running after more than two hours when the runs were stopped | `r2`, sign-off |
-| LVS | every pin and port on its net | passes | `r2`, sign-off |
-| clock leaves near `ubd_tracker` and `ubd_regs` | at most six sinks | 6 (229 leaves) | `r2`, `scripts/check_clock_leaves.py` |
-| scan | eight chains, every scan flop | 8 chains of 1186 to 1188 flops on `clk` and 94 on `pclk` shift | `r2`, `scripts/scan_shift.sh` |
-| control outputs after reset | never unknown | known over 1024 cycles | `r2`, `scripts/reset_xcheck.sh` |
-| TopMetal2 | none in the block | none | `r2`, `scripts/check_topmetal2.py` |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | sign-off, RTL `2c9dd9c` |
-| mutants caught | 85% of 30, and 70% of 20 in control logic | 93.3% (28 of 30) and 80% (16 of 20) | `signoff run --only mutants`, RTL `2c9dd9c` |
+| setup, slow corner, extracted | 0 ns | -0.018 ns on 2 of 17,490 endpoints, TNS -0.034 ns (-0.453 ns before the ECO round) | `r4`, sign-off |
+| hold, every corner | 0 ns | met: +0.015 ns at the fast corner (-0.258 ns before the ECO round) | `r4`, sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | three key store outputs at up to 71.2 fF for 64 fF (slow corner); slew and fanout met | `r4`, sign-off |
+| routing rules, DRC | none broken | 0 router violations; 0 DRC markers from the kit's main rules (the extra latch-up rules left out, as at a release over 10,000 cells) | `r4`, sign-off |
+| LVS | every pin and port on its net | passes | `r4`, sign-off |
+| clock slew | 150 ps (sign-off) | 152.8 ps on one flop at the typical corner | `r4`, sign-off |
+| port skew | 0.5 ns from the mean at port registers (sign-off) | 0.453 ns | `r4`, sign-off |
+| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,355 logic cells (143,621 with the synthesis buffers); the size check, at most 1.5 times the plan, passes | `r4`, sign-off |
+| starting utilization on the L-shaped core | 52% | 51.9% (0.944 mm2 of synthesized cells and 1.442 mm2 of macros); 53.2% after routing; outline 2980 x 1862.5 um | `r4` |
+| static IR drop | 3% per rail | 0.30% (3.6 mV), static, fed at the TopMetal1 supply pins | `r4`, sign-off |
+| power | none set | 90.5 mW on the bench workload, typical corner | `r4`, sign-off |
+| clock leaves near `ubd_tracker` and `ubd_regs` | at most six sinks | 6; no clock net over 8 loads | `r4`, `scripts/check_clock_leaves.py` |
+| scan | eight chains, every scan flop | 8 chains of 1184 to 1190 flops on `clk` and 94 on `pclk` shift | `r4`, `scripts/scan_shift.sh` |
+| control outputs after reset | never unknown | known over 1024 cycles | `r4`, `scripts/reset_xcheck.sh` |
+| TopMetal2 | none in the block | none | `r4`, `scripts/check_topmetal2.py` |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `r4` sign-off, RTL `2c9dd9c` |
+| mutants caught | 85% of 30, and 70% of 20 in control logic | passes (28 of 30 and 16 of 20 at RTL freeze) | `r4` sign-off, RTL `2c9dd9c` |
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
 
-The block is not signed off. No sign-off run has given SIGNOFF PASS: setup
-and electrical stand in `signoff/pending`, and DRC has not completed.
+The block is not signed off. That run's verdict was SIGNOFF FAIL: setup,
+electrical and clocks are open in `signoff/pending` with the figures above,
+and drc and routing failed only because their pending rows had nothing left
+to cover; the rows are removed, so the same run now reads SIGNOFF OPEN.
 
 ## Status
 
@@ -69,38 +71,43 @@ Closed:
 - Constraints for the `func` and `shift` modes; the ORFS flow with the
   L-shaped floorplan, macro and pin placement by query, the power grid, scan
   flop swap and chain stitching, the clocking of the SRAMs from the register
-  tree and clock leaves of six sinks; the ECO stage on the routed block.
-- A routed GDS of the full design, and sign-off runs on it in both modes
-  with every check but DRC completed (`runs/signoff_int5.rst`,
-  `runs/route_r2.rst`).
-- The own checks of the routed level, each seen to fail on a broken copy:
-  the scan shift simulation, the four-state simulation after reset, the
-  clock leaf count, the placement and utilization check and the TopMetal2
-  check. `make signoff` rebuilds the level and runs them with `signoff`.
+  tree, clock leaves of six sinks and clock nets split to the fanout limit;
+  the ECO stage on the routed block.
+- The floorplan of run `r4`: the key store row stands against the lower FIFO
+  row, so that no macro row divides the south strip. Run `r3`, with the row
+  across the strip, routed 486 nets over 100 um longer than their span and
+  read -0.837 ns after its ECO; `r4` routed 276 such nets and reads -0.018 ns
+  (`runs/route_r4.rst`).
+- A routed GDS of the full design, and a sign-off run on it in both modes at
+  the slow, typical and fast corners with every check completed, DRC and
+  mutants included (`runs/signoff_r4.rst`).
+- `make signoff` ran end to end from a clean checkout of commit `2e6ba2a`
+  with 7 threads in 2 h 40 min: the flow, one ECO round, `signoff run` with
+  `--record` (`runs/signoff.csv`), and the own checks of the routed level,
+  each passing, with their reject tests, each seeing its check fail on a
+  broken copy: the scan shift simulation, the four-state simulation after
+  reset, the clock leaf count, the placement and utilization check and the
+  TopMetal2 check.
 - CI: bench, coverage and mutants, then synthesis and placement with the gates
   on constraints, macros and supplies, `signoff run --early`, the placement
   check and the reject tests of the placement and TopMetal2 checks.
 
 Open (the misses stand in `signoff/pending`):
 
-- Setup after routing: -0.703 ns at sign-off on run `r2` after the ECO
-  stage. The worst paths run from the fragment-context read registers
-  through the fragment check along the fragment band. The ECO stage removes
-  every signal wire before detailed routing, because the router could not
-  route around the old ones (`runs/route_r2.rst`), so the wires it repairs
-  against are not the ones that it routes.
-- Electrical: slew and capacitance pins just over their limits at the slow
-  corner, and two SRAM outputs at the typical corner.
-- Clock slew: two flops at 166 ps at the typical corner against sign-off's
-  150 ps, at the end of a long tree net.
-- DRC: the kit's latch-up rule groups did not finish within the runs; every
-  other group found nothing.
-- Run `r3` (the committed floorplan) after its ECO was measured by the
-  timing checks of sign-off only: -0.837 ns, a `pclk` root buffer with 16
-  loads, 237 ps of clock slew on two flops and 0.62 ns of port skew on nine
-  grant registers (`runs/route_r2.rst`).
-- `make signoff` has not been run end to end from a clean checkout; its
-  parts ran separately on runs `r2` and `r3`.
+- Setup: -0.018 ns on two endpoints of `ubd_ks_sched` after one ECO round.
+  The ECO stage removes every signal wire before detailed routing, because
+  the router could not route around the old ones (`runs/route_r2.rst`), so
+  the wires it repairs against are not the ones that it routes; each round
+  leaves small new misses.
+- Electrical: three outputs of the upper key store macro up to 7 fF over
+  their 64 fF limit, on wires of the ECO's reroute.
+- Clock slew: one egress flop at 152.8 ps against 150 ps, on a tree net
+  routed round the lower FIFO and key rows.
+- A second ECO round (`make eco2`, not yet part of `make signoff`): its
+  first attempt on run `r4` met setup and clock slew at sign-off, but left
+  17 new hold-buffer nets unrouted, which the stage now routes
+  (`runs/signoff_r4.rst`); the clock-slew fix (registers behind a macro row
+  moved behind a buffer of their own) is part of every ECO round since.
 - Revision B.
 
 Known weaknesses:
@@ -122,8 +129,10 @@ Known weaknesses:
 - The SDU timeout limit is sampled in c4, a cycle before the check that
   uses it, so a write to `SDU_TIMEOUT` reaches the check one cycle later
   than before commit `2c9dd9c`. No bench case writes it during traffic.
-- The ECO stage's own timing after its second extraction disagreed with
-  sign-off on run `r2` (-1.264 ns against -0.703 ns); the cause was not
+- The ECO stage's own timing after its second extraction disagrees with
+  sign-off (run `r4`: -0.449 ns against -0.018 ns on the same database),
+  while its first extraction, of the database that it reads, gives sign-off's
+  figure (-0.018 ns at the start of the second round); the cause was not
   traced.
 - The scan outputs are unknown in functional mode after reset, since the
   last flop of each chain has no reset; they are not functional outputs.
@@ -147,7 +156,8 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make place` | synthesis, floorplan and global placement in `build/flow` |
 | `make final` | the flow through routing and GDS |
 | `make eco` | the ECO stage on the routed block: extraction, repair against the extracted wires, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
-| `make signoff` | `make final` and `make eco`, then `signoff run signoff/ubd.toml` and the own checks with their reject tests (outside CI, about four hours; the kit's latch-up rules alone take over two) |
+| `make eco2` | a second ECO round, from the first round's result into `build/flow/results/ihp-sg13g2/ubd/eco2` |
+| `make signoff` | `make final` and `make eco`, then `signoff run signoff/ubd.toml` and the own checks with their reject tests (outside CI; 2 h 40 min with `THREADS=7` on commit `2e6ba2a`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
