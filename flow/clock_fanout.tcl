@@ -1,12 +1,9 @@
-# Clock nets over the Liberty fanout limit
-# The tree builder can leave a root or a trunk buffer driving more loads than
-# Liberty's fanout limit of 8 (run r3: the pclk root drove 16 leaf buffers).
-# Each such net keeps its driver, and its loads are split by place into groups
-# of at most the limit, each behind a new buffer of the driver's cell at the
-# group's centre. The caller legalizes the new buffers.
-proc ubd_split_clock_fanout { limit } {
-  set block [ord::get_db_block]
-  set added 0
+# Clock tree nets split after the tree is built: sourced by flow/cts.tcl and flow/eco.tcl
+
+# Clock nets driven by a tree buffer, each as {net driver-cell loads}, where
+# every load is {x y iterm} of an input pin on the net
+proc ubd_buffered_clock_nets { block } {
+  set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
       continue
@@ -22,10 +19,49 @@ proc ubd_split_clock_fanout { limit } {
     set loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
-        set location [[$iterm getInst] getLocation]
-        lappend loads [list [lindex $location 0] [lindex $location 1] $iterm]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
       }
     }
+    lappend nets [list $net $master $loads]
+  }
+  return $nets
+}
+
+# A new buffer of cell master at the centre of the loads, which move from
+# net onto the buffer's output; the caller legalizes it
+proc ubd_clock_buffer { block net master name loads } {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+}
+
+# Clock nets over the Liberty fanout limit
+# The tree builder can leave a root or a trunk buffer driving more loads than
+# Liberty's fanout limit of 8 (run r3: the pclk root drove 16 leaf buffers).
+# Each such net keeps its driver, and its loads are split by place into groups
+# of at most the limit, each behind a new buffer of the driver's cell at the
+# group's centre. The caller legalizes the new buffers.
+proc ubd_split_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set added 0
+  foreach entry [ubd_buffered_clock_nets $block] {
+    lassign $entry net master loads
     set count [llength $loads]
     if { $count <= $limit } {
       continue
@@ -41,25 +77,7 @@ proc ubd_split_clock_fanout { limit } {
     set size [expr {($count + $groups - 1) / $groups}]
     for {set first 0} {$first < $count} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        incr sum_x [lindex $load 0]
-        incr sum_y [lindex $load 1]
-      }
-      set name "clkbuf_split_${added}_[$net getName]"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block "${name}_net"]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $branch
-      }
+      ubd_clock_buffer $block $net $master "clkbuf_split_${added}_[$net getName]" $group
       incr added
     }
     utl::info FLW 131 "[$net getName]: $count loads split into $groups groups"
@@ -101,57 +119,25 @@ proc ubd_split_clock_walls { limit } {
     }
   }
   set added 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    if { ![string match sg13g2_buf_* [$master getName]] } {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
+  foreach entry [ubd_buffered_clock_nets $block] {
+    lassign $entry net master loads
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
     set behind {}
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] lx ly
-      if { [ubd_upright_blocked $lx $dy $ly $macros] && [ubd_upright_blocked $dx $dy $ly $macros] } {
-        lappend behind [list $lx $ly $iterm]
-      }
-    }
     set registers 0
-    foreach load $behind {
-      if { [[[[lindex $load 2] getInst] getMaster] isSequential] } {
-        incr registers
+    foreach load $loads {
+      lassign $load lx ly iterm
+      if { [ubd_upright_blocked $lx $dy $ly $macros] && [ubd_upright_blocked $dx $dy $ly $macros] } {
+        lappend behind $load
+        if { [[[$iterm getInst] getMaster] isSequential] } {
+          incr registers
+        }
       }
     }
     if { $registers == 0 || [llength $behind] > $limit } {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach load $behind {
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
     set name "clkbuf_wall_${added}_[$net getName]"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {$sum_x / [llength $behind]}] [expr {$sum_y / [llength $behind]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach load $behind {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $branch
-    }
+    ubd_clock_buffer $block $net $master $name $behind
     incr added
     utl::info FLW 132 "[$net getName]: [llength $behind] loads behind a macro row moved behind $name"
   }
