@@ -19,7 +19,7 @@ function:
 vectors:
 	python3 model/gen_vectors.py
 
-# routed level, ECO, signoff and the own layout checks (outside CI); RECORD=1 records the run
+# routed level, two ECO rounds, signoff and the own layout checks (outside CI); RECORD=1 records the run
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 

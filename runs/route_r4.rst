@@ -87,6 +87,9 @@ Flow estimates at the slow corner, RTL ``2c9dd9c``, synthesis unchanged.
    * - after one ECO round, sign-off
      - -0.837 ns, 130 endpoints, TNS -37.0 ns
      - -0.018 ns, 2 endpoints, TNS -0.034 ns; hold met
+   * - after two ECO rounds, sign-off
+     - not run
+     - +0.101 ns; hold +0.039 ns
    * - nets over 100 um longer than their span (``scripts/route_detours.py``, flow's routed database)
      - 486, 167,230 um in all
      - 276, 67,012 um in all

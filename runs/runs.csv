@@ -19,4 +19,5 @@ r4,global route,-0.486,-24.7,,0,not routed,
 r4,final (flow report),-0.21,-1.19,,0,0,
 r4,final (sign-off timing checks),-0.453,-14.47,-0.258,0,not run,
 r4_eco,ECO (sign-off but mutants),-0.018,-0.034,0.015,0,0,1453984
-r4_eco2_first,second ECO round (sign-off but mutants; stopped after sdc),passed,,0.0,0,17 nets unrouted,
+r4_eco2_first,second ECO round (sign-off but mutants; stopped in drc),met,,met,0,17 nets unrouted,
+r4_eco2b,second ECO round (sign-off),0.101,0.0,0.039,0,0,1454755

@@ -72,3 +72,44 @@ all new hold-buffer nets (``net64085`` to ``net64089`` and 12 more), which had
 no global route and so no detailed route. With placement estimates the
 repair routes none of its new nets; the stage now routes them globally when
 the repair ends. The three key store outputs stayed at up to 71.26 fF.
+
+Second ECO round
+----------------
+
+The same round again with the fallback's global routing (ECO stage of
+commit ``996742e``, the recipe of ``make eco2`` into the build's variant
+``eco2b``, 7 threads, 45 minutes): the same two clock nets split, the same
+RSZ-0074 stop and fallback, 345 nets changed, every signal net routed again.
+``signoff run signoff/ubd.toml -D flow=build/flow-r4 -D stage=eco2b
+--record``, every check:
+
+::
+
+    FAIL  slack        39 of 40 items passed, 357 s
+            fail pending/*: nothing fails under the pending row ubd:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 530 s
+            fail pending/*: nothing fails under the pending row ubd:clocks: remove the row
+    OPEN  electrical   13 of 19 items passed, 345 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_onu_table.u_macro/A_DIN[11] 0.5972 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_key_store_hi.u_macro/A_DOUT[31] 71.27 fF (at most 64), u_key_store_hi.u_macro/A_DOUT[14] 71.17 fF (at most 64)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_key_store_hi.u_macro/A_DOUT[14] 64.16 fF (at most 64)
+    SIGNOFF FAIL ubd (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, mutants, DRC, LVS, routing and parasitics
+included. Figures: setup +0.101 ns at the slow corner, hold +0.039 ns
+(fast), clock slew 76.5 ps at worst, port skew 0.434 ns, clock skew
+0.673 ns; IR drop 0.29% (3.5 mV); power 90.6 mW; 102,848 placed cells,
+53.2% utilization; 5,650,063 um of wire; 0 DRC markers and 0 router
+violations. ``runs/signoff.csv`` holds this run's record. The pending rows of
+slack and clocks are removed; the electrical row stands with these figures.
+
+The key store outputs drive their capture registers over wires that neither
+round shortened: the repair does not buffer them, and placing the capture
+registers at the macro pins before global placement would. The ONU table
+input is 2 ps over, on a wire of this round's reroute.
+
+The own checks on this database: placement and utilization, clock leaves
+(at most 6 sinks near ``ubd_tracker`` and ``ubd_regs``, no clock net over 8
+loads), TopMetal2 (none), scan shift (8 chains, 1184 to 1190 flops on
+``clk``, 94 on ``pclk``) and four-state reset (control outputs known over
+1024 cycles) all pass.

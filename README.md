@@ -8,7 +8,7 @@ fragment against a per-port context, and sends every XGEM frame as a packet on
 a 64-bit AXI4-Stream. It is built flat as level `ubd` (top `ubd_top`) on IHP
 SG13G2 at 124.416 MHz, with 11 SRAM macros.
 
-![routed block of run r4 after its ECO round, signal routing with supplies hidden](runs/ubd_layout.png)
+![routed block of run r4 after its second ECO round, signal routing with supplies hidden](runs/ubd_layout.png)
 
 The specification is in `doc/`: the design with its derivations
 (Specification), the ports and registers (Interface) and the review of the
@@ -17,40 +17,43 @@ plan (Design review).
 ## Targets and results
 
 The RTL is frozen at commit `2c9dd9c`. Every figure below names its run;
-`runs/` has a record of each. The routed figures come from `make signoff`
-run end to end from a clean checkout of commit `2e6ba2a` (flow run `r4`,
-one ECO round; the same figures as run `r4` in the working build, which the
-flow repeats exactly at a pinned thread count), with every sign-off check
-(`runs/signoff_r4.rst`).
+`runs/` has a record of each. The routed figures come from run `r4` (flow
+and first ECO round of commit `2e6ba2a`) after a second ECO round run with
+the recipe of `make eco2` and the ECO stage of commit `996742e` (in the
+build's variant `eco2b`), measured by `signoff run -D flow=build/flow-r4
+-D stage=eco2b --record` with every check (`runs/signoff_r4.rst`). The
+first round alone is what `make signoff` of commit `2e6ba2a` rebuilt from a
+clean checkout, with the same figures as `r4`; its result is in the last
+column where it differs.
 
-| target | specification | result | run |
-| --- | --- | --- | --- |
-| payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c` |
-| keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
-| engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
-| setup, slow corner, extracted | 0 ns | -0.018 ns on 2 of 17,490 endpoints, TNS -0.034 ns (-0.453 ns before the ECO round) | `r4`, sign-off |
-| hold, every corner | 0 ns | met: +0.015 ns at the fast corner (-0.258 ns before the ECO round) | `r4`, sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | three key store outputs at up to 71.2 fF for 64 fF (slow corner); slew and fanout met | `r4`, sign-off |
-| routing rules, DRC | none broken | 0 router violations; 0 DRC markers from the kit's main rules (the extra latch-up rules left out, as at a release over 10,000 cells) | `r4`, sign-off |
-| LVS | every pin and port on its net | passes | `r4`, sign-off |
-| clock slew | 150 ps (sign-off) | 152.8 ps on one flop at the typical corner | `r4`, sign-off |
-| port skew | 0.5 ns from the mean at port registers (sign-off) | 0.453 ns | `r4`, sign-off |
-| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,355 logic cells (143,621 with the synthesis buffers); the size check, at most 1.5 times the plan, passes | `r4`, sign-off |
-| starting utilization on the L-shaped core | 52% | 51.9% (0.944 mm2 of synthesized cells and 1.442 mm2 of macros); 53.2% after routing; outline 2980 x 1862.5 um | `r4` |
-| static IR drop | 3% per rail | 0.30% (3.6 mV), static, fed at the TopMetal1 supply pins | `r4`, sign-off |
-| power | none set | 90.5 mW on the bench workload, typical corner | `r4`, sign-off |
-| clock leaves near `ubd_tracker` and `ubd_regs` | at most six sinks | 6; no clock net over 8 loads | `r4`, `scripts/check_clock_leaves.py` |
-| scan | eight chains, every scan flop | 8 chains of 1184 to 1190 flops on `clk` and 94 on `pclk` shift | `r4`, `scripts/scan_shift.sh` |
-| control outputs after reset | never unknown | known over 1024 cycles | `r4`, `scripts/reset_xcheck.sh` |
-| TopMetal2 | none in the block | none | `r4`, `scripts/check_topmetal2.py` |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `r4` sign-off, RTL `2c9dd9c` |
-| mutants caught | 85% of 30, and 70% of 20 in control logic | passes (28 of 30 and 16 of 20 at RTL freeze) | `r4` sign-off, RTL `2c9dd9c` |
-| fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
+| target | specification | result after two ECO rounds | run | after one round (`make signoff`, `2e6ba2a`) |
+| --- | --- | --- | --- | --- |
+| payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c` | |
+| keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) | |
+| engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` | |
+| setup, slow corner, extracted | 0 ns | +0.101 ns | `r4`, sign-off | -0.018 ns on 2 endpoints (-0.453 ns before the ECO) |
+| hold, every corner | 0 ns | +0.039 ns (fast corner) | `r4`, sign-off | +0.015 ns (-0.258 ns before the ECO) |
+| slew, capacitance, fanout | Liberty and SDC limits | two key store outputs at 71.27 and 71.17 fF for 64 fF, and one ONU table input at 0.5972 ns of slew for 0.5952 (slow corner); fanout met | `r4`, sign-off | three key store outputs, up to 71.22 fF |
+| routing rules, DRC | none broken | 0 router violations; 0 DRC markers from the kit's main rules (the extra latch-up rules left out, as at a release over 10,000 cells) | `r4`, sign-off | the same |
+| LVS | every pin and port on its net | passes | `r4`, sign-off | passes |
+| clock slew | 150 ps (sign-off) | 76.5 ps at worst | `r4`, sign-off | 152.8 ps on one flop |
+| port skew | 0.5 ns from the mean at port registers (sign-off) | 0.434 ns | `r4`, sign-off | 0.453 ns |
+| size | about 32,000 cells (specification's limit: 64,000 planned) | 68,355 logic cells (143,621 with the synthesis buffers); the size check, at most 1.5 times the plan, passes | `r4`, sign-off | |
+| starting utilization on the L-shaped core | 52% | 51.9% (0.944 mm2 of synthesized cells and 1.442 mm2 of macros); 53.2% after routing; outline 2980 x 1862.5 um | `r4` | |
+| static IR drop | 3% per rail | 0.29% (3.5 mV), static, fed at the TopMetal1 supply pins | `r4`, sign-off | 0.30% |
+| power | none set | 90.6 mW on the bench workload, typical corner | `r4`, sign-off | 90.5 mW |
+| clock leaves near `ubd_tracker` and `ubd_regs` | at most six sinks | 6; no clock net over 8 loads | `r4`, `scripts/check_clock_leaves.py` | the same |
+| scan | eight chains, every scan flop | 8 chains of 1184 to 1190 flops on `clk` and 94 on `pclk` shift | `r4`, `scripts/scan_shift.sh` | the same |
+| control outputs after reset | never unknown | known over 1024 cycles | `r4`, `scripts/reset_xcheck.sh` | the same |
+| TopMetal2 | none in the block | none | `r4`, `scripts/check_topmetal2.py` | none |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `r4` sign-off, RTL `2c9dd9c` | |
+| mutants caught | 85% of 30, and 70% of 20 in control logic | passes (28 of 30 and 16 of 20 at RTL freeze) | `r4` sign-off, RTL `2c9dd9c` | |
+| fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` | |
 
-The block is not signed off. That run's verdict was SIGNOFF FAIL: setup,
-electrical and clocks are open in `signoff/pending` with the figures above,
-and drc and routing failed only because their pending rows had nothing left
-to cover; the rows are removed, so the same run now reads SIGNOFF OPEN.
+The block is not signed off. The run's verdict was SIGNOFF FAIL: electrical
+is open in `signoff/pending`, and slack and clocks failed only because their
+pending rows had nothing left to cover. Those rows are removed, so the same
+run now reads SIGNOFF OPEN, with the three electrical pins above.
 
 ## Status
 
@@ -76,14 +79,19 @@ Closed:
 - The floorplan of run `r4`: the key store row stands against the lower FIFO
   row, so that no macro row divides the south strip. Run `r3`, with the row
   across the strip, routed 486 nets over 100 um longer than their span and
-  read -0.837 ns after its ECO; `r4` routed 276 such nets and reads -0.018 ns
+  read -0.837 ns after its ECO; `r4` routed 276 such nets and read
+  -0.018 ns after one ECO round and +0.101 ns after two
   (`runs/route_r4.rst`).
 - A routed GDS of the full design, and a sign-off run on it in both modes at
   the slow, typical and fast corners with every check completed, DRC and
   mutants included (`runs/signoff_r4.rst`).
+- Two ECO rounds: the second repairs what the first round's new wires
+  broke, and each moves registers that hang on a clock net across a macro
+  row behind a buffer of their own. After the second round setup, hold,
+  clock slew and port skew pass at sign-off (`runs/signoff_r4.rst`).
 - `make signoff` ran end to end from a clean checkout of commit `2e6ba2a`
-  with 7 threads in 2 h 40 min: the flow, one ECO round, `signoff run` with
-  `--record` (`runs/signoff.csv`), and the own checks of the routed level,
+  (then with one ECO round) with 7 threads in 2 h 40 min: the flow, the ECO,
+  `signoff run` with `--record`, and the own checks of the routed level,
   each passing, with their reject tests, each seeing its check fail on a
   broken copy: the scan shift simulation, the four-state simulation after
   reset, the clock leaf count, the placement and utilization check and the
@@ -94,20 +102,15 @@ Closed:
 
 Open (the misses stand in `signoff/pending`):
 
-- Setup: -0.018 ns on two endpoints of `ubd_ks_sched` after one ECO round.
+- Electrical: two outputs of the upper key store macro 7 fF over their
+  64 fF limit, on the wires to their capture registers, and one ONU table
+  input 2 ps over its slew limit, on a wire of the second round's reroute.
   The ECO stage removes every signal wire before detailed routing, because
   the router could not route around the old ones (`runs/route_r2.rst`), so
-  the wires it repairs against are not the ones that it routes; each round
-  leaves small new misses.
-- Electrical: three outputs of the upper key store macro up to 7 fF over
-  their 64 fF limit, on wires of the ECO's reroute.
-- Clock slew: one egress flop at 152.8 ps against 150 ps, on a tree net
-  routed round the lower FIFO and key rows.
-- A second ECO round (`make eco2`, not yet part of `make signoff`): its
-  first attempt on run `r4` met setup and clock slew at sign-off, but left
-  17 new hold-buffer nets unrouted, which the stage now routes
-  (`runs/signoff_r4.rst`); the clock-slew fix (registers behind a macro row
-  moved behind a buffer of their own) is part of every ECO round since.
+  the wires it repairs against are not the ones that it routes, and each
+  round leaves small new misses.
+- `make signoff` as it now stands, with the second ECO round, has not
+  been run from a clean checkout; its parts ran on run `r4`.
 - Revision B.
 
 Known weaknesses:
@@ -157,7 +160,7 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make final` | the flow through routing and GDS |
 | `make eco` | the ECO stage on the routed block: extraction, repair against the extracted wires, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a second ECO round, from the first round's result into `build/flow/results/ihp-sg13g2/ubd/eco2` |
-| `make signoff` | `make final` and `make eco`, then `signoff run signoff/ubd.toml` and the own checks with their reject tests (outside CI; 2 h 40 min with `THREADS=7` on commit `2e6ba2a`) |
+| `make signoff` | `make final`, `make eco` and `make eco2`, then `signoff run signoff/ubd.toml` and the own checks with their reject tests (outside CI; 2 h 40 min with `THREADS=7` on commit `2e6ba2a`, before the second round was added, which takes about 50 minutes more) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
