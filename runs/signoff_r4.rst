@@ -113,3 +113,10 @@ The own checks on this database: placement and utilization, clock leaves
 loads), TopMetal2 (none), scan shift (8 chains, 1184 to 1190 flops on
 ``clk``, 94 on ``pclk``) and four-state reset (control outputs known over
 1024 cycles) all pass.
+
+The same run again on the same database, at commit ``3797723`` with those
+rows removed (every check, no ``--record``; the record check compares):
+
+::
+
+    SIGNOFF OPEN ubd (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults

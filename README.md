@@ -52,8 +52,9 @@ column where it differs.
 
 The block is not signed off. The run's verdict was SIGNOFF FAIL: electrical
 is open in `signoff/pending`, and slack and clocks failed only because their
-pending rows had nothing left to cover. Those rows are removed, so the same
-run now reads SIGNOFF OPEN, with the three electrical pins above.
+pending rows had nothing left to cover. With those rows removed, the same run
+again on the same database (commit `3797723`, every check) read
+`SIGNOFF OPEN ubd (not signed off): 29 passed; open: electrical`.
 
 ## Status
 
