@@ -81,3 +81,7 @@ max = 5.5
 [[goal]]
 figure = "bench_payload_latency"
 max = 22
+
+[[goal]]
+figure = "die_area_um2"
+max = 5551000
