@@ -19,12 +19,33 @@ function:
 vectors:
 	python3 model/gen_vectors.py
 
+# output ports of build B against build A, cycle by cycle over the bench runs: each build is an RTL
+# folder (default rtl) or a gate netlist with kit cells, DEFINES_x adds defines, DESIGN_x names the
+# design file that lists an RTL build's files, TRACE_RUNS a file of plusargs entries (default the
+# bench's), TRACE_IGNORE ports left out (scan_out for a netlist with stitched chains)
+BUILD_A ?= rtl
+BUILD_B ?= rtl
+DEFINES_A ?=
+DEFINES_B ?=
+DESIGN_A ?= design.json
+DESIGN_B ?= design.json
+TRACE_RUNS ?=
+TRACE_IGNORE ?=
+
+.PHONY: trace
+trace:
+	python3 scripts/trace/trace.py $(BUILD_A) $(BUILD_B) --defines-a "$(DEFINES_A)" --defines-b "$(DEFINES_B)" \
+		--design-a $(DESIGN_A) --design-b $(DESIGN_B) --runs "$(TRACE_RUNS)" --ignore "$(TRACE_IGNORE)" \
+		--work $(BUILD)/verif/trace --jobs 3
+
 # routed level, two ECO rounds, signoff and the own layout checks (outside CI); RECORD=1 records the run
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
+-include eco/revb.mk
 
 clean:
 	rm -rf $(BUILD)/*

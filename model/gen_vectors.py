@@ -1640,6 +1640,25 @@ def test_starts(seed):
         test.run(seg, latency="legal")
         test.check_counters()
         frame_c += 2
+
+    # An encrypted frame is cut on word 0 of a block by the next allocation of its burst, which has no
+    # burst header and opens with header-only frames before a short encrypted one. The cut frame's
+    # last block and the blocks issued after it must leave the keystream fifo while headers pass,
+    # or the first payload word of the new frame misses the latency bound.
+    for present, gap, empty in ((33, 0, 0), (45, 2, 2)):
+        seg = test.segment(start=slot_of(frame_c, 50))
+        base = slot_of(frame_c, 0)
+        cut, _ = seg.allocation(base + 100, 90, body_of(rng, [(2000, 1, 0x2450)]), size=300, burst=True,
+                                present=present)
+        frames = [(0, 0, 0x2451 + n) for n in range(empty)] + [(8, 1, 0x2454)]
+        grant, _ = seg.allocation(base + 100 + present + gap, 90, body_of(rng, frames), tag="strict")
+        seg.bwmap(frame_c, [cut])
+        seg.bwmap(frame_c, [grant])
+        _, packets = test.run(seg, latency="legal")
+        busiest = um.busiest_window(um.block_requests(packets))
+        assert busiest <= 8, "starts asks for %d blocks in 44 cycles" % busiest
+        test.check_counters()
+        frame_c += 2
     test.finish()
     return test
 
