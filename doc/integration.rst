@@ -1,0 +1,440 @@
+Integration
+===========
+
+Wanganui-UBD is delivered as a hard block, cell ``ubd_top``, to be placed
+once for each OLT port. It is routed on Metal1 to Metal5 with supply pins on
+TopMetal1, and TopMetal2 is left to the chip. Every figure below names the
+run it comes from. The layout figures come from run ``r4`` after its second
+ECO round (the build's variant ``eco2b``), and "sign-off on r4" is the
+sign-off run on that database. Timing, power and drop figures will change
+with the final database of revision A. The outline, the pin regions and the
+grid will not, because the floorplan follows from the specification's ratios
+and the frozen RTL.
+
+Outline and placement
+---------------------
+
+The outline is 2980 x 1862.5 um (5.550 mm2). The cells and macros fill an L:
+the box less a notch of 1043 x 838.125 um at the north-east corner, from
+(1937, 1024.375) to (2980, 1862.5). The notch holds the port's burst-mode
+receiver, which belongs to the chip. Inside the block it carries no cell, no
+wire and no strap. The LEF leaves it free of obstructions on every layer, and
+gives the L as two rectangles on the OVERLAP layer, so that a placer that
+honours OVERLAP accepts the receiver inside the block's box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - outline
+     - 2980 x 1862.5 um
+     - floorplan of ``r4``
+   * - core
+     - 4.593 mm2, the box from (10.08, 11.34) to (2969.76, 1852.2) less the
+       notch
+     - floorplan of ``r4``
+   * - notch
+     - (1937, 1024.375) to (2980, 1862.5)
+     - floorplan of ``r4``
+   * - macros
+     - 11 SRAMs, 1.442 mm2, all inside the L
+     - floorplan of ``r4``
+   * - utilization
+     - 53.2% after routing
+     - sign-off on ``r4``
+
+The block must be placed in R0 or a mirror of it (MX, MY, R180), never turned
+by 90 degrees, so that its TopMetal1 straps stay vertical under the chip's
+horizontal TopMetal2.
+
+Pins
+----
+
+Every signal pin is on the block's edge or on the floor of the notch, on
+Metal2 or Metal3. The spans are those of the LEF of ``r4``. The flow places
+each group inside a fixed stretch of its edge (APB, for example, between
+y = 323.1 and 611.1 um), so a pin of the final database can only move within
+that stretch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 10 42
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``phy_*`` (58)
+     - notch floor, y = 1024.375, facing north
+     - Metal2
+     - x 1957.0 to 2950.1
+   * - ``clk``, ``rst_n``
+     - south
+     - Metal2
+     - x 1480.8 and 1499.0
+   * - ``grant_*`` (126)
+     - south
+     - Metal2
+     - x 1510.6 to 2273.8
+   * - ``m_axis_*`` (91)
+     - west
+     - Metal3
+     - y 1440.2 to 1594.7
+   * - ``apb_*``, ``pclk``, ``presetn`` (87)
+     - west
+     - Metal3
+     - y 509.5 to 611.1
+   * - ``scan_*`` (18)
+     - west
+     - Metal3
+     - y 241.5 to 312.9
+   * - ``VDD`` (41 straps), ``VSS`` (42 straps)
+     - over the core
+     - TopMetal1
+     - 2.2 um wide and 75.6 um apart for each net, VSS at x = 22.58 + 75.6 k
+       and VDD at x = 60.38 + 75.6 k
+
+The PHY pins face the notch, so the receiver's outputs reach them without
+leaving the notch.
+
+Supplies
+--------
+
+The grid is Metal1 rails, Metal5 straps over the core and the macros, and
+vertical TopMetal1 straps, which are the supply pins. They run the height of
+the L and stop 1.6 um below the notch floor. The chip joins them from its own
+TopMetal2 grid by TopVia2 where the two cross, with no other connection.
+The block draws nothing on TopMetal2, and the chip may route over it there.
+
+The specification allows 3% static drop on each rail. Sign-off on ``r4``
+measured the block's own share, with ideal supplies at its TopMetal1 pins,
+so the chip's grid may take the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - static drop inside the block
+     - 0.23% (2.8 mV)
+     - 0.29% (3.5 mV)
+     - sign-off on ``r4``
+   * - left to the chip's grid, down to the pins
+     - 2.77%
+     - 2.71%
+     -
+   * - power
+     - 90.6 mW (about 75 mA at 1.2 V)
+     -
+     - sign-off on ``r4``, bench workload, typical corner
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion, slow corner
+     - insertion, fast corner
+     - mean register arrival, slow / typical / fast
+   * - ``clk``
+     - 8.037 ns
+     - 2.09 to 2.92 ns
+     - 0.96 to 1.38 ns
+     - 2.504 / 1.610 / 1.123 ns
+   * - ``pclk``
+     - 20 ns
+     - 0.34 to 0.37 ns
+     - 0.15 to 0.17 ns
+     - 0.392 / 0.251 / 0.173 ns
+
+The insertion ranges are the clock tree arcs of the models of ``r4`` (early
+and late, rise and fall). The mean arrivals are those of sign-off on ``r4``.
+The two clocks are asynchronous. The block runs the clock tree of each from
+its pin, and the SRAMs are clocked from the register tree.
+
+The chip's clock tree must reach the block's ``clk`` pin earlier than its own
+registers by the block's insertion delay, as it does for an SRAM's clock pin.
+OpenROAD's tree builder takes that delay from the models' clock tree arcs
+unless it is run with ``-no_insertion_delay``. Time the block with propagated
+clocks. With ideal clocks OpenSTA takes the model's clock tree delay off every
+arc, which holds only until the chip's tree is built.
+
+Port budgets
+------------
+
+The constraints count every port's external delay from the mean clock
+arrival at the block's registers, not from the clock pin. The budget below
+is what the block leaves to the chip. The minimum of 0 means the block meets
+hold with data that changes right at that arrival. The budgets assume an
+``sg13g2_buf_2`` driving each input and an ``sg13g2_buf_8`` each clock, and
+20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+   * - ``phy_*``
+     - ``clk``
+     - 0 and 3.0 ns
+     -
+   * - ``grant_*``
+     - ``clk``
+     - 0 and 4.0 ns
+     - 0 and 4.0 ns
+   * - ``m_axis_*``
+     - ``clk``
+     - 0 and 3.6 ns
+     - 0 and 3.6 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 0 and 8.0 ns
+     - 0 and 8.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 0 and 2.0 ns (``func``), 0 and 10.0 ns (``shift``)
+     - the same
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 0 and 5.0 ns (``func``), 0 and 10.0 ns (``shift``)
+     - the same
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 8.0 ns from the pin to every register, no hold check
+     -
+
+Seen from the clock pins, as the models give it, the worst arcs of each
+interface are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - hold, slow
+     - hold, fast
+     - clock to output at 20 fF, slow
+     - clock to output at 20 fF, fast
+   * - ``phy_*``
+     - 0.07 ns
+     - 1.47 ns
+     - 0.76 ns
+     -
+     -
+   * - ``grant_*`` (out: ``grant_ready``)
+     - -0.14 ns
+     - 2.00 ns
+     - 0.93 ns
+     - 2.94 to 2.96 ns
+     - 1.31 to 1.32 ns
+   * - ``m_axis_*`` (in: ``m_axis_tready``)
+     - 0.83 ns
+     - 1.38 ns
+     - 0.76 ns
+     - 3.00 to 3.68 ns
+     - 1.36 to 1.65 ns
+   * - ``apb_*`` (``pclk``)
+     - 1.59 ns
+     - -0.10 ns
+     - -0.03 ns
+     - 0.87 to 1.02 ns
+     - 0.37 to 0.43 ns
+
+These are nominal, from the models of ``r4`` (see `Views`_). The hold
+figures are large because the block's registers see the clock an insertion
+delay after the pin. A chip whose tree balances the ``clk`` pin early by that
+delay gets most of it back.
+
+Resets
+------
+
+Both resets are low active and asserted asynchronously. Each is released
+through a two-stage synchronizer in its own domain and passed into the other
+domain through another, so both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 5 ``pclk`` cycles (128.6 ns at the nominal
+       clocks)
+     - The 512 port contexts are cleared, one a cycle. ``grant_ready`` rises
+       after 2 + 512 = 514 ``clk`` cycles, and APB transfers complete without
+       ``apb_pslverr`` at most 3 ``pclk`` cycles later.
+   * - ``presetn``
+     - 16 ``clk`` cycles and 5 ``pclk`` cycles
+     - The first APB transfer is accepted 2 ``pclk`` cycles after release.
+
+Until the contexts are clear, ``grant_ready`` and ``m_axis_tvalid`` are low,
+PHY words are discarded without being counted and APB transfers complete at
+once with ``apb_pslverr``. The key store and the ONU table keep their
+contents over a reset. Software writes the ONU table and the keys, and then
+sets ``CTRL.enable``.
+
+Test
+----
+
+``scan_en`` and ``scan_mode`` must be held low in functional operation. In
+the ``shift`` mode both are high: ``scan_en`` selects the chain inputs and
+opens every clock gate, and ``scan_mode`` bypasses the reset synchronizers,
+so that the resets come straight from the pins, and holds every SRAM enable
+low. Both clocks then run at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input, output
+     - clock
+     - flops on ``r4``
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1187, 1190, 1184, 1187, 1187, 1187, 1187
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 94
+
+The chains are stitched by location and never mix clocks, so they need no
+lockup latch. The SRAMs are on no chain. The lengths were traced on the
+netlist of ``r4`` by ``scripts/scan_shift.sh``, which shifts a pattern
+through every chain.
+
+Revisions
+---------
+
+Revision B accepts an allocation up to three words late against its grant
+plus equalization delay. It is an ECO on revision A's routed database, with
+macros, pins, grid and clock tree frozen, so its views drop into the same
+place in the chip with the same outline, pins and supply connection. Its
+timing models and netlist replace revision A's, and its insertion delay and
+arcs must be read from its own views, because its new flops join the
+existing clock leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - field
+     - revision A
+     - revision B
+   * - ``CTRL`` (0x0004)
+     - bits 5:4 ``late_tolerance``
+     - reserved, reads zero and ignores writes
+     - accepted lateness in words, 0 to 3
+
+With ``late_tolerance`` at zero, revision B behaves as revision A cycle for
+cycle, so one driver serves both. Software can tell them apart by writing a
+non-zero ``late_tolerance`` and reading ``CTRL`` back. Revision B is for
+networks whose ONUs may start an allocation up to three words late, and its
+use waits for the operator's interoperability sign-off with those ONUs.
+Every other chip takes revision A.
+
+Views
+-----
+
+``make views`` writes the views of a routed database into
+``build/views/LEVEL/``. The database is named by ``VIEWS_RESULTS`` (default
+the revision A final, ``build/flow/results/ihp-sg13g2/ubd/eco2``) and the
+level by ``VIEWS_LEVEL`` (default ``ubd``), so that revision B uses the same
+target. With ``VIEWS_SIGNOFF`` set to a sign-off folder, the SPEF files are
+copied from that run instead of extracted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``ubd_top.gds``
+     - layout, the flow's ``6_final.gds``
+   * - ``ubd_top.lef``
+     - abstract: pins, obstructions on Metal1 to TopMetal1, the L outline on
+       the OVERLAP layer, supply pins on TopMetal1
+   * - ``ubd_top_slow_1p08V_125C.lib``, ``ubd_top_fast_1p32V_m40C.lib``
+     - timing models, each written in a session with only its corner's
+       libraries and SPEF loaded
+   * - ``ubd_top.v``
+     - netlist without fill, tap and antenna cells
+   * - ``ubd_top_CORNER.spef``
+     - parasitics at the slow, typical and fast corners, scaled by 1.12, 1
+       and 0.88 as in sign-off
+   * - ``ubd_func.sdc``, ``ubd_shift.sdc``
+     - the block's constraints for the two modes, as sign-off reads them
+   * - ``model.sdc``
+     - the database's SDC without ``set_driving_cell`` and derates, from
+       which the models are written
+
+``scripts/check_views.py FOLDER`` reads the views back. It loads the LEF and
+the slow model as a macro in a new session and compares a setup arc
+(``phy_data[0]``), a hold arc and the clock-to-output delay of
+``m_axis_tdata[0]`` with the block's own timing at the same corner and SPEF,
+within 10 ps. It also checks the LEF pins against the ports, the supply pins,
+the notch, the GDS outline and top cell, the absence of TopMetal2, and the
+netlist against the database. ``make check-views`` builds the views and runs
+it, and ``tests/check_views_rejects.sh`` shows it rejecting a LEF with a pin
+removed and a model with a 5% longer clock-to-output arc.
+
+On the views of ``r4`` the models matched the block within 0.4 ps on all four
+figures, at the slow and at the fast corner. The models are nominal, because
+``write_timing_model`` leaves the SDC's 5% derates out. The block's derated
+timing differs from them as follows (``scripts/check_views.py``, views of
+``r4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - setup arc, ``phy_data[0]``
+     - +0.18 ns
+     - +0.08 ns
+   * - hold arc, ``phy_data[0]``
+     - +0.17 ns
+     - +0.07 ns
+   * - clock to ``m_axis_tdata[0]``, late
+     - +0.18 ns
+     - +0.08 ns
+   * - clock to ``m_axis_tdata[0]``, early
+     - -0.18 ns
+     - -0.08 ns
+
+The chip must therefore apply its derates to the block's instance as to a
+cell, and keep that margin on the setup and hold arcs, which a derate on
+delays does not reach. For the chip's sign-off the block is timed flat from
+its netlist and SPEF, as in the block's own sign-off.
+
+The Liberty models list ``VDD`` and ``VSS`` as input pins without arcs. They
+need no connection in a netlist.
+
+Known weaknesses
+----------------
+
+- The block is not signed off. Sign-off on ``r4`` reads SIGNOFF OPEN, with
+  two outputs of the upper key store macro at 71.27 and 71.17 fF against
+  their 64 fF limit and one ONU table input at 0.5972 ns of slew against
+  0.5952 ns, at the slow corner. Setup (+0.101 ns) and hold (+0.039 ns) pass.
+- The timing models carry no derate (see `Views`_).
+- The scan outputs are unknown in functional mode after reset, because the
+  last flop of each chain has no reset. The chip must not use them outside
+  test.
+- Two lost fragments of one port in a row can join two SDUs without a flag.
+  Allocations of over 16,383 words would alias block numbers, which a grant
+  never reaches within one frame.
+- The SDU timeout limit is sampled a cycle before the check that uses it,
+  so a new ``SDU_TIMEOUT`` reaches the check one cycle late. No bench case
+  writes it during traffic.
