@@ -289,6 +289,36 @@ The XGEM frames follow each other without gaps. A frame is two header words
 and ``ceil(PLI / 4)`` payload words. Where fewer than two words of the
 allocation remain, they are padding and are discarded.
 
+Late allocations (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B accepts an allocation that arrives up to ``CTRL.late_tolerance``
+words after its opening time. The lag of an allocation is the word time of
+its first word minus the grant's opening time. Offsets count from the first
+word, so block k of the keystream still covers offsets 4k to 4k+3, and the
+counter block keeps the grant's own StartTime.
+
+The tracker works with a tolerance t. In a cycle in which no allocation is
+open (``STATUS`` bit 2 low), t is the value of ``CTRL.late_tolerance`` in
+that cycle. Once an allocation opens, t keeps that value for as long as
+allocations stay open, so a write never changes the tolerance within a burst.
+L is the lag of the open allocation, and 0 while none is open. For the head
+grant with opening time O, at word time T, the rules above become:
+
+* In a cycle with ``phy_valid`` high, a word with ``phy_burst_start`` opens
+  the grant when O <= T <= O + t, with lag T - O. Any other word opens it when
+  T = O + L, with lag L. An allocation still open ends.
+* A grant with O + t below the word time, or equal to it in a cycle in which
+  no word opens it, is retired as missed.
+* A word that opens nothing belongs to the open allocation if its word time
+  is below the opening time of that allocation's grant plus GrantSize plus L.
+  Its offset is the word time minus that opening time minus L.
+
+The later allocations of a burst carry no ``phy_burst_start`` and follow each
+other without gaps, so each opens at the lag of the first, in the cycle in
+which the one before it ends. With t = 0, L is always 0 and these are the
+rules of revision A.
+
 XGEM header
 -----------
 
@@ -471,7 +501,8 @@ ignore writes. An access to an address not listed completes with
      - RW
      - 0
      - bit 0 ``enable``: the tracker accepts words and grants; bits 5:4
-       ``late_tolerance``, reserved in revision A (reads zero)
+       ``late_tolerance``: words an allocation may arrive late, 0 to 3
+       (revision B; reserved in revision A, reads zero)
    * - 0x0008
      - ``STATUS``
      - RO
@@ -513,6 +544,12 @@ ignore writes. An access to an address not listed completes with
 taken in and windows walked. Reads of ``KEY_WRITE`` complete with
 ``apb_pslverr`` high. The ONU table is not cleared by a reset and must be
 written before ``enable`` is set.
+
+``CTRL.late_tolerance`` is read back as written at once. The tracker samples
+it in every cycle in which no allocation is open, so a write takes effect
+from the first such cycle after the register is written (see `Late
+allocations (revision B)`_). ``ID`` is the same in both revisions. Software
+tells them apart by writing ``late_tolerance`` and reading it back.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -584,6 +621,37 @@ Where requests meet
      - Completes at once with ``apb_pslverr`` high and no effect.
    * - counter write against an increment in the same cycle
      - The counter is cleared and the increment is lost.
+   * - revision B: ``CTRL.late_tolerance`` written while an allocation is
+       open
+     - The tracker keeps the old tolerance until no allocation is open, so
+       the later allocations of the burst open at its lag. The new value
+       applies from the next burst. A read returns the new value at once.
+   * - revision B: a later grant whose opening lies within the tolerance of
+       the grant before it
+     - Grants are tested in order. While the earlier grant waits, a burst
+       that starts within its tolerance opens it, with the lag counted from
+       its own opening, and the later grant is then tested with that lag
+       like a later allocation of the burst. If the earlier ONU was silent,
+       the later ONU's burst is decoded against the wrong grant. This needs
+       two openings at most t words apart, which the guard time and burst
+       preamble between two ONUs normally rule out.
+   * - revision B: a late allocation across the window swap
+     - The word time of a window runs on past slot 9719, so the last
+       allocation of a frame may arrive up to t words into the next frame
+       and opens in its own window. The next window's grants are tested
+       after it has opened or been retired, so a burst in the next frame
+       that starts within its tolerance opens it, as in the row above.
+   * - revision B: a grant retired at the edge of the tolerance
+     - A grant whose slot O + t brings no word that opens it is retired in
+       that cycle. A burst that starts one word later opens nothing, and its
+       words are discarded unless they open a later grant.
+   * - revision B: a burst that starts later than the tolerance
+     - Its first grant is retired as missed, and its words up to the next
+       opening are discarded. No allocation is open, so L is 0, and each
+       later grant of the burst opens on the word at exactly its opening
+       time, as in revision A. Its words are then shifted against the
+       grant, and the parser normally finds an uncorrectable header and
+       discards the rest of the allocation.
 
 Resets
 ------

@@ -785,17 +785,147 @@ Revision B
 Revision B accepts an allocation up to three words late against its grant
 plus equalization delay, and keeps the grant's counter base. The tolerance is
 ``CTRL.late_tolerance`` (bits 5:4), which revision A reserves and reads as
-zero. Later allocations of a burst arrive exactly as late as its first, so
-revision B latches the lateness of the first allocation at
-``phy_burst_start`` and opens and ends the other allocations of that burst at
-the same lateness. With the field at zero, revision B matches revision A cycle
-for cycle.
+zero. Later allocations of a burst arrive exactly as late as its first, so the
+tracker keeps the lag of the open allocation, opens the next allocation of the
+burst at the same lag and ends each allocation that much later. The rules and
+the outcome wherever grants and bursts meet are given in Interface, Late
+allocations (revision B), and Where requests meet.
+
+Three registers are added, 6 flip-flops in all: ``late_tolerance`` in
+``ubd_regs``, and in ``ubd_tracker`` the tolerance in force and the lag of the
+open allocation. The tolerance in force follows the field while no allocation
+is open and holds while one is, so that a write never reaches into a burst.
+
+In place of revision A's equality, the verdict finds the lag of the word time
+behind the head grant's opening, 0 to 3. It does so without a carry chain, so
+that an opening is decided almost as early as before. The upper 14 bits of
+the two are equal, or one apart when the lower two bits borrow. One apart is
+tested as the word time plus the inverted opening wrapping to zero, which
+holds exactly when each bit of their exclusive or equals the or of the bits
+below it. The test is one bit wider than the operands, so that an opening
+near 65535 cannot wrap onto a word time near 0. Revision A's magnitude
+compare stays and decides retirement. An allocation stores the word time of
+its first word as its opening, so offsets are found as before, and the end
+compare adds the lag to the stored end, outside the verdict loop.
+
+With the field at zero, revision B matches revision A cycle for cycle.
+``make revb-equiv`` proves it for ``ubd_tracker`` with ``late_tolerance`` at
+0: a PDR model check of both revisions side by side finds every output equal
+in every cycle after reset. Of the registers, only the readback of bits 5:4
+differs. Revision A's twelve bench runs give the same port trace, cycle for
+cycle, on both revisions, except for that readback in ``apb``.
 
 The change is an ECO on revision A's routed database. Macros, pins, grid and
 clock tree stay frozen, at most 250 cells are added or moved, and new flops
 join existing clock leaves and scan chains. Revision A prepares for it with at
 least 1.2 ns of slack on the verdict loop and at most six sinks on each clock
-leaf near ``ubd_tracker`` and ``ubd_regs``.
+leaf near ``ubd_tracker`` and ``ubd_regs``. The RTL and testbench change is
+``eco/revb.patch``. ``make revb`` applies it to a copy in ``build/revb``,
+writes the revision B bench cases there and a design file that names them,
+for the sign-off configuration ``ubd_revb``.
+
+The size comes from Yosys with the slow-corner Liberty. The new logic alone,
+synthesized as its own module, is 176 cells in ``ubd_tracker`` (the head
+grant's word-time mux, the lag test, the two registers and the end adder)
+and 7 in ``ubd_regs``. A synthesis of a whole module maps the unchanged
+logic around the change afresh, so its difference is not the size of the
+change:
+
+.. list-table:: Synthesis, revision A against revision B
+   :header-rows: 1
+
+   * - scope
+     - revision A
+     - revision B
+   * - ``ubd_tracker`` alone, cells (flip-flops)
+     - 1,679 (454)
+     - 1,816 (458)
+   * - ``ubd_regs`` alone, cells (flip-flops)
+     - 1,628 (365)
+     - 1,603 (367)
+   * - flow synthesis of the block, cells without ABC's buffers (flip-flops)
+     - 68,366 (8,403)
+     - 68,588 (8,409)
+
+The timing is an estimate. ``ubd_tracker`` was synthesized alone with ABC's
+buffering and timed at the slow corner without wires, and the loss of each
+endpoint group was taken from run ``r4``'s sign-off figures after the second
+ECO round:
+
+.. list-table:: Setup slack at the slow corner (ns)
+   :header-rows: 1
+
+   * - endpoints
+     - tracker alone, A
+     - tracker alone, B
+     - run ``r4``, A
+     - estimate, B
+   * - ``head_slot`` (verdict loop)
+     - 4.52
+     - 3.94
+     - 1.93
+     - 1.34
+   * - ``queue_valid``
+     - 4.60
+     - 4.04
+     - 1.78
+     - 1.21
+   * - allocation registers (``track_onu``)
+     - 4.11
+     - 3.87
+     - 0.83
+     - 0.59
+   * - ``alloc_end``
+     - 4.32
+     - 3.92
+     - 1.17
+     - 0.77
+   * - ``track_offset``
+     - 3.90
+     - 3.72
+     - 1.15
+     - 0.97
+
+The verdict loop itself keeps more than 1.2 ns. The allocation registers,
+which ``open`` enables, were already below that in revision A.
+
+The bench runs revision B through the twelve runs of revision A. Every case is
+generated again with revision B's register file in the model, which changes
+only ``apb``, whose write of all ones to ``CTRL`` now reads back 0x31 and
+sets the tolerance to 3 for the rest of that run. ``tracker`` continues after
+revision A's segments with these:
+
+.. list-table:: Bench cases of revision B, in ``tracker``
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome checked
+   * - tolerance 0 to 3, five bursts 0 to 4 words late, with and without
+       DBRu
+     - bursts up to the tolerance decrypted, later ones missed and their
+       words discarded
+   * - tolerance 3, bursts of four allocations 1, 2 and 3 words late, the
+       second a single DBRu word, the fourth with PLOAMu
+     - every allocation opened at the burst's lag and decrypted
+   * - tolerance written from 3 to 0 during a burst 3 words late, and from 0
+       to 2 during one on time
+     - the burst keeps its tolerance, the next burst sees the new one
+   * - a silent grant of two words, the next ONU's burst on time 2 words
+       later, at tolerance 3 and at tolerance 1
+     - at 3 the silent grant takes the burst, at 1 the burst opens its own
+       grant
+   * - a burst 3 words late at the end of the frame, then the next window
+     - opened in its own window in the next frame
+   * - a silent last grant of a window and the next window's burst within
+       its tolerance
+     - the silent grant takes the burst
+   * - tolerance 2, bursts 3 words late with and without a word at the edge,
+       and one 2 words late
+     - the first two retired at the edge, the third opened
+   * - tolerance 1, a burst of two allocations 2 words late
+     - the first missed, the second opened on its own word and its headers
+       found uncorrectable
 
 Estimates
 ---------

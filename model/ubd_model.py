@@ -247,10 +247,11 @@ class Packet:
 
 
 class Allocation:
-    def __init__(self, grant, window_sfc, cycle):
+    def __init__(self, grant, window_sfc, cycle, lag=0):
         self.grant = grant
         self.window_sfc = window_sfc
         self.cycle = cycle
+        self.lag = lag
         self.words = {}
         self.burst = False
 
@@ -286,6 +287,9 @@ class Model:
         self.contexts = [None] * CONTEXTS
         self.max_sdu = MAX_SDU_RESET
         self.sdu_timeout = SDU_TIMEOUT_RESET
+        self.tolerance = 0
+        self.tolerance_held = 0
+        self.tolerance_writes = []
         self.clear_counters()
 
     def clear_counters(self):
@@ -327,17 +331,26 @@ class Model:
         return Window(bwmap.sfc, stored)
 
     # tracker, one step per clk cycle
+    # tolerance_writes holds (cycle, value) pairs of CTRL.late_tolerance for the next run
 
     def track(self, cycles, bwmaps, key_events=(), stop=None):
         windows = [self.intake(bwmap) for bwmap in bwmaps]
         self.discarded = []
         allocations = []
         current = None
+        active = False
+        writes = sorted(self.tolerance_writes)
+        self.tolerance_writes = []
         walked = 0
         head = 0
         for index, cycle in enumerate(cycles):
             if stop is not None and index >= stop:
                 break
+            while writes and writes[0][0] <= index:
+                self.tolerance = writes.pop(0)[1] & 3
+            if not active:
+                self.tolerance_held = self.tolerance
+            follow_lag = current.lag if active else 0
             distance = None
             while walked < len(windows):
                 window = windows[walked]
@@ -361,33 +374,42 @@ class Model:
                     window.first_cycle = index
                 word_time = cycle.time + FRAME_SLOTS * distance
                 grant = window.grants[head]
+                lag = word_time - grant.opening
+                reach = self.tolerance_held
+                if cycle.burst:
+                    opens = 0 <= lag <= reach
+                else:
+                    opens = lag == follow_lag
                 acted = True
-                if cycle.valid and word_time == grant.opening:
-                    current = Allocation(grant, window.sfc, index)
+                if cycle.valid and opens:
+                    current = Allocation(grant, window.sfc, index, lag)
                     allocations.append(current)
                     head += 1
                     opened = True
-                elif grant.opening < word_time or (grant.opening == word_time and not cycle.valid):
+                elif lag >= reach:
                     self.count("GRANTS_MISSED")
                     head += 1
                 else:
                     acted = False
                 if acted and window.first_action is None:
                     window.first_action = index
+            within = False
+            if current is not None:
+                own = (cycle.sfc - current.window_sfc) & 0xFF
+                if own <= 1:
+                    word_time = cycle.time + FRAME_SLOTS * own
+                    offset = word_time - current.grant.opening - current.lag
+                    within = offset < current.grant.size
+            active = opened or (active and within)
             if not cycle.valid:
                 continue
             if opened:
                 current.words[0] = (index, cycle.data)
                 current.burst = cycle.burst
                 continue
-            if current is not None:
-                own = (cycle.sfc - current.window_sfc) & 0xFF
-                if own <= 1:
-                    word_time = cycle.time + FRAME_SLOTS * own
-                    offset = word_time - current.grant.opening
-                    if 0 <= offset < current.grant.size:
-                        current.words[offset] = (index, cycle.data)
-                        continue
+            if within and offset >= 0:
+                current.words[offset] = (index, cycle.data)
+                continue
             self.count("WORDS_DISCARDED")
             self.discarded.append((index, cycle.time))
         return windows, allocations
