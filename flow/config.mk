@@ -41,7 +41,7 @@ export PDN_TCL = $(UBD_ROOT)/flow/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UBD_ROOT)/flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(UBD_ROOT)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(UBD_ROOT)/flow/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(UBD_ROOT)/flow/macro_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(UBD_ROOT)/flow/connect.tcl
 export PLACE_DENSITY = 0.55
 # Repair leaves headroom on slew and capacitance: the extracted wires of the

@@ -14,8 +14,7 @@ foreach site $::ubd_plan(macros) {
     }
   }
   if { [llength $found] == 0 } {
-    utl::warn FLW 104 "no macro under $wrapper in the netlist, its site stays empty"
-    continue
+    utl::error FLW 104 "no macro under $wrapper in the netlist"
   }
   if { [llength $found] > 1 } {
     utl::error FLW 101 "expected one macro under $wrapper, found [llength $found]"
