@@ -185,3 +185,146 @@ where it needs revision B or a routed database that has not been measured.
        The same case then stays at 22 cycles.
      - ``runs/engines_sweep.txt``; ``review`` (the 9-word case, latency checked at 22)
      - run
+
+Revision B
+----------
+
+The revision B plan (Specification, Revision B, and Interface, Late
+allocations (revision B), with its rows in Where requests meet) was reviewed in
+the same way. The review was given the requirements and the plan only. Each
+finding was then worked through the patched RTL as a case in ``tracker`` on
+revision B, and the plan, the RTL and the model were fixed where the case
+failed. Where a limit stays, Interface states it in Where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 17 10
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - B1
+     - Tolerance 3, a burst 2 words late with A (1020, 10 words), B (1030,
+       1 word) and C (1031, 20 words). If an allocation stops being open
+       when its GrantSize is used up, L is 0 in the cycle of slot 1032, so B
+       and C are missed and 21 words discarded. The same gap lets a write of
+       the tolerance reach into a burst.
+     - serious
+     - Interface defines an allocation as open up to and including the first
+       cycle whose word time reaches its lagged end, shown in ``STATUS`` bit
+       2, and judges the head grant against that allocation's lag while it
+       is open. The RTL already kept L in that cycle.
+     - ``tracker``: bursts of two and three allocations 1 to 3 words late
+       with each opening at another phase of ``11111000``, ``STATUS`` in and
+       after a burst, a write of 0 as a burst ends
+     - run
+   * - B2
+     - A silent ONU's grant A and an on-time burst of another ONU whose grant
+       opens k words later, k at most the tolerance. A takes the burst's first
+       word. With GrantSize k every allocation of the burst is shifted by k
+       words, with a shorter A only the first is lost, and the plan gave one
+       outcome for both.
+     - minor
+     - Limit. Interface gives both outcomes and requires the grant source to
+       leave at least t words between the end of a grant and the opening of
+       a grant that starts another burst. Clipping the head grant's window to
+       the next opening (about 50 cells) does not fit the budget beside B3.
+     - ``tracker``: k from 1 to 3 with A of k words and of 1 word at
+       tolerance 0 to 3, and once across the window swap
+     - run
+   * - B3
+     - The first word of a later allocation of a burst is lost. The grant
+       waits up to O + t, so on time the next grant is lost when the lost one
+       is at most t words long, and in a late burst every later allocation
+       opens with lag 0 on the wrong word.
+     - minor
+     - While an allocation is open the head grant waits only up to O + L. In
+       a burst with L above 0 a grant retired there keeps its span (one more
+       flip-flop), so the next grant still opens at the lag.
+       Two lost words in a row on time, and a lost first word of a burst,
+       stay as limits.
+     - ``tracker``: a lost word of a DBRu grant, of a 10-word grant and of
+       both in a row, on time and 1 to 3 words late, at tolerance 1 and 3
+       (fails on the plan's RTL)
+     - run
+   * - B4
+     - A burst later than the tolerance. Its later grants open on their own
+       words and read shifted headers, and one passes the HEC check with
+       probability 65/8192, which sends a packet with a random Port-ID that
+       can take over that port's context.
+     - minor
+     - Limit, stated with its probability. Opening later grants only while
+       an allocation is open would lose the rest of an on-time burst whose
+       first word is lost, which revision A decodes.
+     - ``tracker``: tolerance 1, two allocations 2 words late, the second's
+       shifted header made correctable, one cut packet
+     - run
+   * - B5
+     - The lag test runs only at tolerance 0 in the equivalence, and the bench
+       cases fix a few openings, so the borrow path and the guard bit may
+       never be exercised.
+     - minor
+     - A second proof task checks opening, retirement, the kept span and the
+       lag against Interface at any tolerance for every opening and word
+       time. Five broken trackers must fail the proofs.
+     - ``make revb-equiv``; ``eco/check_equiv_rejects.sh`` (5 of 5 fail);
+       ``tracker``: each residue of the opening modulo 4, 0 to 4 words late,
+       at tolerance 1 to 3, and an opening of 65534
+     - run
+   * - B6
+     - A write between bursts acts on a grant that already waits, and the
+       cycle in which the field is read was given two ways.
+     - note
+     - Interface gives the cycle and says that a waiting grant is judged with
+       the new value. The register for the tolerance in force is removed.
+     - ``tracker``: writes from 3 to 0 and from 1 to 3 while the next grant
+       waits
+     - run
+   * - B7
+     - A late allocation that crosses the frame end could lose its window to
+       the BWmap two frames on, and one that reaches word time 19440 loses
+       its late words.
+     - note
+     - None for the first, because a window is not filled again while its
+       allocation is open. The second is a limit row in Interface.
+     - ``tracker``: a late allocation past the frame end with that BWmap
+       offered at once, and one that reaches word time 19440
+     - run
+   * - B8
+     - The lagged end must reach the parser's frame limit, padding and close
+       token, or the last L words are cut or stall.
+     - note
+     - None. Offsets count from the first word and these work from offsets
+       and GrantSize, so only the tracker's end compare needed the lag.
+     - ``tracker``: lag 3 and 1, a frame ending on the last word, a frame
+       longer than its allocation, the next allocation's first frame
+     - run
+   * - B9
+     - An ONU that sends one word too many in an allocation shifts the next
+       allocation of its burst by one word.
+     - note
+     - Limit, stated in Interface. Later allocations carry no marker, so the
+       lag can only come from the first word.
+     - ``tracker``: a burst 1 word late with one extra word
+     - run
+   * - B10
+     - The equivalence holds the field at 0 from reset, so a return to 0
+       after use is not covered.
+     - note
+     - None. The lag is used only while its allocation is open, and the bench
+       covers the return.
+     - ``tracker``: tolerance 3 with a burst 3 words late, then 0 and
+       revision A's cases
+     - run
+   * - B11
+     - ``ID`` is the same in both revisions, so software must write
+       ``late_tolerance`` to tell them apart, on a live port if it is late.
+     - note
+     - Interface calls ``ID`` a block identifier and has software probe at
+       bring-up with ``enable`` low. A new ``ID`` would change the trace of
+       every bench run, each of which reads it after reset.
+     - ``apb`` (``CTRL`` reads 0x31 after a write of all ones)
+     - run

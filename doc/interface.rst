@@ -296,28 +296,49 @@ Revision B accepts an allocation that arrives up to ``CTRL.late_tolerance``
 words after its opening time. The lag of an allocation is the word time of
 its first word minus the grant's opening time. Offsets count from the first
 word, so block k of the keystream still covers offsets 4k to 4k+3, and the
-counter block keeps the grant's own StartTime.
+counter block keeps the grant's own StartTime. An allocation with lag L ends
+L words after its grant's opening time plus GrantSize. The parser's frame
+limit, the padding and the close token work from offsets and GrantSize, so
+they follow the lagged end.
 
-The tracker works with a tolerance t. In a cycle in which no allocation is
-open (``STATUS`` bit 2 low), t is the value of ``CTRL.late_tolerance`` in
-that cycle. Once an allocation opens, t keeps that value for as long as
-allocations stay open, so a write never changes the tolerance within a burst.
-L is the lag of the open allocation, and 0 while none is open. For the head
-grant with opening time O, at word time T, the rules above become:
+An allocation is open from the cycle after its first word up to and
+including the first cycle whose word time reaches its end, or until another
+allocation opens or its window is no longer current (d of 2 or more).
+``STATUS`` bit 2 shows this state. L is the lag of the open allocation, and 0
+while none is open. The tracker judges the head grant against a limit t.
+While an allocation is open, t is its lag L. While none is open, t is the
+value that ``CTRL.late_tolerance`` holds in that cycle. A write therefore
+never reaches into a burst, and a grant that waits between bursts is judged
+in each cycle with the value written last. For the head grant with opening
+time O, at word time T, the rules of `Allocations`_ become:
 
 * In a cycle with ``phy_valid`` high, a word with ``phy_burst_start`` opens
   the grant when O <= T <= O + t, with lag T - O. Any other word opens it when
   T = O + L, with lag L. An allocation still open ends.
 * A grant with O + t below the word time, or equal to it in a cycle in which
   no word opens it, is retired as missed.
+* A grant retired at O + L while an allocation with L above 0 is open keeps
+  its span. The allocation stays open with that grant's opening time,
+  GrantSize and lag L, and its words are discarded, so the next grant of the
+  burst still opens at its own O + L.
 * A word that opens nothing belongs to the open allocation if its word time
   is below the opening time of that allocation's grant plus GrantSize plus L.
   Its offset is the word time minus that opening time minus L.
 
-The later allocations of a burst carry no ``phy_burst_start`` and follow each
-other without gaps, so each opens at the lag of the first, in the cycle in
-which the one before it ends. With t = 0, L is always 0 and these are the
+T and O are compared as integers, so an opening near 65535 never meets a
+word time near 0. The later allocations of a burst carry no
+``phy_burst_start`` and follow each other without gaps, so each opens at the
+lag of the first, in the cycle in which the one before it ends. With the
+field at 0, every burst opens with lag 0, no span is kept, and these are the
 rules of revision A.
+
+With a tolerance t above 0, the grant source must leave at least t words
+between the end of a grant (its opening time plus GrantSize) and the opening
+of a grant that starts another burst. The gap counts in opening times, after
+the equalization delays are added. The guard time and burst overhead between
+two ONUs normally provide it. Where the gap is shorter, the grant of a silent
+ONU can take the next burst, as given in `Where requests meet`_, together
+with the other limits of revision B.
 
 XGEM header
 -----------
@@ -495,7 +516,7 @@ ignore writes. An access to an address not listed completes with
      - ``ID``
      - RO
      - 0x55BD0A01
-     - block identifier and revision
+     - block identifier, the same in both revisions
    * - 0x0004
      - ``CTRL``
      - RW
@@ -545,11 +566,12 @@ taken in and windows walked. Reads of ``KEY_WRITE`` complete with
 ``apb_pslverr`` high. The ONU table is not cleared by a reset and must be
 written before ``enable`` is set.
 
-``CTRL.late_tolerance`` is read back as written at once. The tracker samples
-it in every cycle in which no allocation is open, so a write takes effect
-from the first such cycle after the register is written (see `Late
-allocations (revision B)`_). ``ID`` is the same in both revisions. Software
-tells them apart by writing ``late_tolerance`` and reading it back.
+``CTRL.late_tolerance`` is read back as written at once. The tracker reads
+it in every cycle in which no allocation is open, so a write takes effect in
+the first such cycle after the register is written (see `Late allocations
+(revision B)`_). Software tells the revisions apart at bring-up, while
+``enable`` is low, by writing ``late_tolerance`` and reading it back, and
+then writes it to the value it wants.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -623,35 +645,64 @@ Where requests meet
      - The counter is cleared and the increment is lost.
    * - revision B: ``CTRL.late_tolerance`` written while an allocation is
        open
-     - The tracker keeps the old tolerance until no allocation is open, so
-       the later allocations of the burst open at its lag. The new value
-       applies from the next burst. A read returns the new value at once.
-   * - revision B: a later grant whose opening lies within the tolerance of
-       the grant before it
-     - Grants are tested in order. While the earlier grant waits, a burst
-       that starts within its tolerance opens it, with the lag counted from
-       its own opening, and the later grant is then tested with that lag
-       like a later allocation of the burst. If the earlier ONU was silent,
-       the later ONU's burst is decoded against the wrong grant. This needs
-       two openings at most t words apart, which the guard time and burst
-       preamble between two ONUs normally rule out.
+     - The tracker does not read the field while an allocation is open, so
+       the rest of the burst keeps its lag. The value applies from the first
+       cycle in which no allocation is open. A read returns it at once.
+   * - revision B: ``CTRL.late_tolerance`` written while a grant waits
+       between bursts
+     - The waiting grant is judged with the new value from the cycle after
+       the write, so a lower value can retire it at once. A higher value
+       brings back no grant that was already retired.
+   * - revision B: a silent ONU's grant A and an on-time burst of another ONU
+       whose grant B opens k words later, with k at most t
+     - A waits until its opening time plus t, so the burst's first word
+       opens A with lag k. Where GrantSize of A is k, A ends where B opens,
+       so B and the later grants of the burst open k words late and their
+       frames are parsed from the wrong words. Where GrantSize of A is below
+       k, B is retired at its opening time plus t and the later grants open
+       on their own words, so only B is lost. With k above t, A is retired
+       and the burst opens B. The last grant of a window and the first of
+       the next behave the same. The gap in `Late allocations (revision B)`_
+       rules this out.
    * - revision B: a late allocation across the window swap
      - The word time of a window runs on past slot 9719, so the last
        allocation of a frame may arrive up to t words into the next frame
-       and opens in its own window. The next window's grants are tested
-       after it has opened or been retired, so a burst in the next frame
-       that starts within its tolerance opens it, as in the row above.
+       and opens in its own window. The window is not filled again while its
+       allocation is open, so the allocation keeps its superframe count. A
+       grant of the next window that opens within the tolerance of a silent
+       last grant is taken as in the row above.
+   * - revision B: a late allocation that reaches word time 19440 of its
+       window
+     - Its window becomes stale there, so its last L words are discarded and
+       its last frame is cut, as in revision A for an allocation that runs
+       past word time 19439.
    * - revision B: a grant retired at the edge of the tolerance
      - A grant whose slot O + t brings no word that opens it is retired in
        that cycle. A burst that starts one word later opens nothing, and its
        words are discarded unless they open a later grant.
-   * - revision B: a burst that starts later than the tolerance
-     - Its first grant is retired as missed, and its words up to the next
-       opening are discarded. No allocation is open, so L is 0, and each
-       later grant of the burst opens on the word at exactly its opening
-       time, as in revision A. Its words are then shifted against the
-       grant, and the parser normally finds an uncorrectable header and
-       discards the rest of the allocation.
+   * - revision B: the first word of a later allocation of a burst is lost
+     - In a burst with lag L above 0, the grant is retired at O + L, keeps
+       its span, and the next grant opens at its own O + L. In a burst on
+       time it is retired at O, as in revision A. The next grant then finds
+       no allocation open and waits up to O + t, so where its first word is
+       lost too and it is at most t words long, the grant after it is lost
+       as well.
+   * - revision B: the first word of a burst is lost, or the burst starts
+       later than the tolerance
+     - The first grant is retired as missed, and the words up to the next
+       opening are discarded. No allocation is open, so each later grant of
+       the burst opens with lag 0 on the word at its opening time. In a late
+       burst its words are then shifted against the grant. The header read
+       from them passes the HEC check by chance with probability 65/8192
+       (0.8%), and a packet with a random Port-ID, PLI and key index is then
+       sent, cut at the allocation's end, and checked against the context of
+       that port. Otherwise the header is uncorrectable and the rest of the
+       allocation is discarded.
+   * - revision B: an ONU sends one word more or fewer than its allocation
+     - The lag is taken from the first word of the burst and kept for the
+       rest of it, because later allocations carry no marker. The next
+       allocation opens one word early or late against the ONU's words, and
+       its frames are parsed from the wrong words.
 
 Resets
 ------

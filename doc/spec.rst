@@ -791,10 +791,17 @@ burst at the same lag and ends each allocation that much later. The rules and
 the outcome wherever grants and bursts meet are given in Interface, Late
 allocations (revision B), and Where requests meet.
 
-Three registers are added, 6 flip-flops in all: ``late_tolerance`` in
-``ubd_regs``, and in ``ubd_tracker`` the tolerance in force and the lag of the
-open allocation. The tolerance in force follows the field while no allocation
-is open and holds while one is, so that a write never reaches into a burst.
+Three registers are added, 5 flip-flops in all: ``late_tolerance`` in
+``ubd_regs``, and in ``ubd_tracker`` the lag of the open allocation and a flag
+that marks a kept span. The field is read only while no allocation is open.
+While one is, the head grant is judged against the allocation's lag, so that a
+write never reaches into a burst. A grant of a late burst whose first word is
+lost is then retired at its opening time plus the lag and loaded into the
+allocation registers as if it had opened, with the flag set. Its words are
+discarded, and the next grant of the burst opens at the same lag. The load
+enable of the allocation registers becomes the opening or this retirement.
+With a lag of 0 no span is kept, so the field at 0 leaves revision A's
+behaviour unchanged.
 
 In place of revision A's equality, the verdict finds the lag of the word time
 behind the head grant's opening, 0 to 3. It does so without a carry chain, so
@@ -809,11 +816,18 @@ its first word as its opening, so offsets are found as before, and the end
 compare adds the lag to the stored end, outside the verdict loop.
 
 With the field at zero, revision B matches revision A cycle for cycle.
-``make revb-equiv`` proves it for ``ubd_tracker`` with ``late_tolerance`` at
-0: a PDR model check of both revisions side by side finds every output equal
-in every cycle after reset. Of the registers, only the readback of bits 5:4
-differs. Revision A's twelve bench runs give the same port trace, cycle for
-cycle, on both revisions, except for that readback in ``apb``.
+``make revb-equiv`` proves it for ``ubd_tracker`` with ``late_tolerance`` at 0: a PDR
+model check of both revisions side by side finds every output equal in every
+cycle after reset. A second task of the same proof checks revision B's verdict
+with the field free against the rules in Interface, Late allocations (revision
+B): opening, retirement, the kept span and the lag, with the word time minus
+the opening as a 17-bit difference, for every opening and word time.
+``eco/check_equiv_rejects.sh`` breaks the tracker in five ways, two for the
+equivalence and three for the verdict, and requires each proof to fail. The
+equivalence does not cover a return to 0 after use, which the bench covers
+instead. Of the registers, only the readback of bits 5:4 differs. Revision A's
+twelve bench runs give the same port trace, cycle for cycle, on both
+revisions, except for that readback in ``apb``.
 
 The change is an ECO on revision A's routed database. Macros, pins, grid and
 clock tree stay frozen, at most 250 cells are added or moved, and new flops
@@ -826,10 +840,12 @@ for the sign-off configuration ``ubd_revb``.
 
 The size comes from Yosys with the slow-corner Liberty. The new logic alone,
 synthesized as its own module, is 176 cells in ``ubd_tracker`` (the head
-grant's word-time mux, the lag test, the two registers and the end adder)
-and 7 in ``ubd_regs``. A synthesis of a whole module maps the unchanged
-logic around the change afresh, so its difference is not the size of the
-change:
+grant's word-time mux, the lag test, the lag and flag registers, the load
+enable, the gate that keeps a kept span's words out, and the end adder) and 7
+in ``ubd_regs``, 183 cells against the limit of 250. ABC's mapping of such a
+small module varies by about 15 cells with the form of the logic. A synthesis
+of a whole module maps the unchanged logic around the change afresh, so its
+difference is not the size of the change:
 
 .. list-table:: Synthesis, revision A against revision B
    :header-rows: 1
@@ -839,13 +855,10 @@ change:
      - revision B
    * - ``ubd_tracker`` alone, cells (flip-flops)
      - 1,679 (454)
-     - 1,816 (458)
+     - 1,828 (457)
    * - ``ubd_regs`` alone, cells (flip-flops)
      - 1,628 (365)
      - 1,603 (367)
-   * - flow synthesis of the block, cells without ABC's buffers (flip-flops)
-     - 68,366 (8,403)
-     - 68,588 (8,409)
 
 The timing is an estimate. ``ubd_tracker`` was synthesized alone with ABC's
 buffering and timed at the slow corner without wires, and the loss of each
@@ -862,32 +875,35 @@ ECO round:
      - estimate, B
    * - ``head_slot`` (verdict loop)
      - 4.52
-     - 3.94
+     - 3.79
      - 1.93
-     - 1.34
+     - 1.20
    * - ``queue_valid``
      - 4.60
-     - 4.04
+     - 3.88
      - 1.78
-     - 1.21
+     - 1.06
    * - allocation registers (``track_onu``)
      - 4.11
-     - 3.87
+     - 3.61
      - 0.83
-     - 0.59
+     - 0.33
    * - ``alloc_end``
      - 4.32
-     - 3.92
+     - 3.61
      - 1.17
-     - 0.77
+     - 0.46
    * - ``track_offset``
      - 3.90
-     - 3.72
+     - 4.04
      - 1.15
-     - 0.97
+     - 1.29
 
-The verdict loop itself keeps more than 1.2 ns. The allocation registers,
-which ``open`` enables, were already below that in revision A.
+The verdict stays in one cycle, and the estimate for its loop is at the
+1.2 ns that revision A set aside. The allocation registers, whose load enable
+now includes the retirement that keeps a span, were already below that in
+revision A. Equivalent forms of the same logic move the synthesis-alone
+figures by up to 0.3 ns either way, so the routed ECO decides.
 
 The bench runs revision B through the twelve runs of revision A. Every case is
 generated again with revision B's register file in the model, which changes
@@ -910,9 +926,9 @@ revision A's segments with these:
      - every allocation opened at the burst's lag and decrypted
    * - tolerance written from 3 to 0 during a burst 3 words late, and from 0
        to 2 during one on time
-     - the burst keeps its tolerance, the next burst sees the new one
-   * - a silent grant of two words, the next ONU's burst on time 2 words
-       later, at tolerance 3 and at tolerance 1
+     - the burst keeps its lag, the next burst sees the new tolerance
+   * - a silent grant of two words and the next ONU's burst on time, their
+       openings 2 words apart, at tolerance 3 and at tolerance 1
      - at 3 the silent grant takes the burst, at 1 the burst opens its own
        grant
    * - a burst 3 words late at the end of the frame, then the next window
@@ -926,6 +942,42 @@ revision A's segments with these:
    * - tolerance 1, a burst of two allocations 2 words late
      - the first missed, the second opened on its own word and its headers
        found uncorrectable
+   * - the same, with the second's shifted header built to be correctable
+     - the first missed, the second opened on its own word, and one packet
+       of the shifted header sent and cut
+   * - tolerance 1 to 3, openings of each residue modulo 4, 0 to 4 words late
+     - bursts up to the tolerance opened with their lag, the rest missed
+   * - tolerance 3, an opening of 65534 and a late burst of the window
+       before it in the first slots of its frame
+     - never opened, retired when its window is stale
+   * - tolerance 3, bursts of two and three allocations 1 to 3 words late,
+       each opening at another phase of ``11111000``, and ``STATUS`` read in
+       a burst and between bursts
+     - every allocation opened at the burst's lag, bit 2 high only in the
+       burst
+   * - tolerance written from 3 to 0 as a burst 3 words late ends
+     - the burst decoded, a burst 2 words late after it missed
+   * - a silent grant A of k words or of 1 word, and an on-time burst whose
+       first grant opens k words later, k from 1 to 3, at tolerance 0 to 3,
+       and once across the window swap
+     - the outcomes of the silent-grant row in Interface, Where requests meet
+   * - the first word lost of a one-word DBRu grant, of a 10-word grant, and
+       of both in a row, inside bursts on time and 1 to 3 words late
+     - only the grant of that word missed, except two in a row on time
+   * - tolerance written from 3 to 0 and from 1 to 3 while the next grant
+       waits between bursts
+     - the waiting grant judged with the new value
+   * - a late allocation past the frame end with the BWmap two frames on
+       offered at once, and one that reaches word time 19440
+     - the first decrypted with its own window's count, the second cut
+   * - lag 3 and 1, a frame that ends on the allocation's last word, a frame
+       longer than its allocation, and the next allocation's first frame
+     - complete, cut at the lagged end, complete
+   * - an allocation of a burst 1 word late that carries one word too many
+     - the next allocation opened on that word
+   * - tolerance 3 and a burst 3 words late, then 0 and revision A's cases
+       (late bursts, a lost word, a silent grant one word before a burst)
+     - revision A's outcomes
 
 Estimates
 ---------

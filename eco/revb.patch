@@ -8,7 +8,7 @@
  
    input  logic             in_valid,
    input  logic [31:0]      in_data,
-@@ -62,17 +63,43 @@
+@@ -62,17 +63,44 @@
    assign head_valid = queue_valid[head_slot];
    assign head_window = queue_window[head_slot];
  
@@ -18,6 +18,7 @@
 +  grant_t      alloc;
 +  logic [16:0] alloc_end;
 +  logic [1:0]  alloc_lag;
++  logic        alloc_skipped;
 +  logic [15:0] alloc_time;
 +  logic        before_end;
 +  logic        continuing;
@@ -51,24 +52,23 @@
 +  logic        at_edge;
 +  logic        beyond;
 +  logic        opening_word;
-+  logic [1:0]  tolerance;
-+  logic [1:0]  tolerance_now;
++  logic [1:0]  threshold;
 +  logic [1:0]  follow_lag;
 +  logic        current;
 +  logic        stale;
 +  logic        open;
 +  logic        retire;
++  logic        skip;
 +  logic        pop;
  
    assign word = in_valid & enable;
  
-@@ -89,22 +116,36 @@
+@@ -89,38 +117,63 @@
    assign current = ~in_relation[head_window][1];
    assign stale = in_relation[head_window] == 2'd2;
  
 -  assign open = head_valid & current & at_opening & word;
 -  assign retire = head_valid & (stale | (current & (passed | (at_opening & ~word))));
--  assign pop = open | retire;
 +  // Lag 0 to 3 without a carry chain, so that the opening is decided about as early as an
 +  // equality: the upper bits are equal, or one apart when the lower two borrow. One apart
 +  // means time + ~opening wraps to zero, tested bit by bit one bit wider than the operands
@@ -82,15 +82,20 @@
 +  assign next_upper = (time_upper ^ ~opening_upper) == {time_upper[13:0] | ~opening_upper[13:0], 1'b0};
 +  assign near = borrow ? next_upper : same_upper;
 +
-+  // The tolerance follows CTRL only while no allocation is open, so that a write never
-+  // changes it inside a burst. Later allocations of a burst open at the first one's lag.
-+  assign tolerance_now = active ? tolerance : late_tolerance;
++  // Inside a burst a grant waits only as long as the burst's lag, and CTRL is read only
++  // between bursts, so that a write never reaches into one. Later allocations of a burst
++  // open at the first one's lag.
++  assign threshold = active ? alloc_lag : late_tolerance;
 +  assign follow_lag = active ? alloc_lag : 2'd0;
 +
-+  assign in_reach = near & (lag <= tolerance_now);
-+  assign at_edge = near & (lag == tolerance_now);
++  assign in_reach = near & (lag <= threshold);
++  assign at_edge = near & (lag == threshold);
 +  assign beyond = (passed | at_opening) & ~in_reach;
 +  assign opening_word = in_burst_start ? in_reach : (near & (lag == follow_lag));
++
++  assign open = head_valid & current & opening_word & word;
++  assign retire = head_valid & (stale | (current & (beyond | (at_edge & ~open))));
+   assign pop = open | retire;
  
 -  // open allocation
 -  logic        active;
@@ -101,46 +106,50 @@
 -  logic        before_end;
 -  logic        continuing;
 -  logic        over;
-+  assign open = head_valid & current & opening_word & word;
-+  assign retire = head_valid & (stale | (current & (beyond | (at_edge & ~open))));
-+  assign pop = open | retire;
++  // A grant inside a late burst whose first word is lost is retired but keeps its span, so
++  // that the next allocation still opens at the burst's lag. Its words are discarded.
++  assign skip = head_valid & current & active & at_edge & (alloc_lag != 2'd0);
  
 +  // open allocation, its end moved by its lag
    assign alloc_time = in_time[alloc_window];
 -  assign before_end = ({1'b0, alloc_time} < alloc_end) & ~in_relation[alloc_window][1];
+-  assign continuing = active & before_end & word;
 +  assign before_end = ({1'b0, alloc_time} < alloc_end + 17'(alloc_lag)) & ~in_relation[alloc_window][1];
-   assign continuing = active & before_end & word;
++  assign continuing = active & ~alloc_skipped & before_end & word;
    assign over = active & (open | ~before_end);
  
-@@ -114,16 +155,28 @@
-       alloc_window <= 1'b0;
-       alloc        <= '0;
-       alloc_end    <= '0;
-+      alloc_lag    <= '0;
-     end else if (open) begin
-       active       <= 1'b1;
-       alloc_window <= head_window;
-       alloc        <= head;
-       alloc_end    <= queue_end[head_slot];
-+      alloc_lag    <= lag;
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      active       <= 1'b0;
+-      alloc_window <= 1'b0;
+-      alloc        <= '0;
+-      alloc_end    <= '0;
+-    end else if (open) begin
+-      active       <= 1'b1;
+-      alloc_window <= head_window;
+-      alloc        <= head;
+-      alloc_end    <= queue_end[head_slot];
++      active        <= 1'b0;
++      alloc_window  <= 1'b0;
++      alloc         <= '0;
++      alloc_end     <= '0;
++      alloc_lag     <= '0;
++      alloc_skipped <= 1'b0;
++    end else if (open | skip) begin
++      active        <= 1'b1;
++      alloc_skipped <= ~open;
++      alloc_window  <= head_window;
++      alloc         <= head;
++      alloc_end     <= queue_end[head_slot];
++      alloc_lag     <= lag;
 +      // offsets count from the word that opened the allocation
 +      alloc.opening <= head_time;
      end else if (over) begin
-       active       <= 1'b0;
+-      active       <= 1'b0;
++      active        <= 1'b0;
      end
    end
  
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      tolerance <= '0;
-+    end else begin
-+      tolerance <= tolerance_now;
-+    end
-+  end
-+
-   // verdict register, c2
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
 --- a/rtl/ubd_regs.sv
 +++ b/rtl/ubd_regs.sv
 @@ -14,6 +14,7 @@

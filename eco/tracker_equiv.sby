@@ -1,3 +1,7 @@
+[tasks]
+equiv
+lag
+
 [options]
 mode prove
 
@@ -5,8 +9,10 @@ mode prove
 abc pdr
 
 [script]
-read_slang ubd_pkg.sv revision_a_tracker.sv ubd_tracker.sv tracker_equiv.sv --top tracker_equiv
-prep -top tracker_equiv
+equiv: read_slang ubd_pkg.sv revision_a_tracker.sv ubd_tracker.sv tracker_equiv.sv --top tracker_equiv
+lag: read_slang ubd_pkg.sv revision_a_tracker.sv ubd_tracker.sv tracker_equiv.sv --top tracker_lag
+equiv: prep -top tracker_equiv
+lag: prep -top tracker_lag
 async2sync
 dffunmap
 

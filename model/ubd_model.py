@@ -252,6 +252,7 @@ class Allocation:
         self.window_sfc = window_sfc
         self.cycle = cycle
         self.lag = lag
+        self.skipped = False
         self.words = {}
         self.burst = False
 
@@ -288,7 +289,6 @@ class Model:
         self.max_sdu = MAX_SDU_RESET
         self.sdu_timeout = SDU_TIMEOUT_RESET
         self.tolerance = 0
-        self.tolerance_held = 0
         self.tolerance_writes = []
         self.clear_counters()
 
@@ -348,9 +348,8 @@ class Model:
                 break
             while writes and writes[0][0] <= index:
                 self.tolerance = writes.pop(0)[1] & 3
-            if not active:
-                self.tolerance_held = self.tolerance
             follow_lag = current.lag if active else 0
+            reach = follow_lag if active else self.tolerance
             distance = None
             while walked < len(windows):
                 window = windows[walked]
@@ -368,6 +367,7 @@ class Model:
                     continue
                 break
             opened = False
+            skipped = False
             if walked < len(windows) and distance is not None and distance <= 1:
                 window = windows[walked]
                 if window.first_cycle is None:
@@ -375,7 +375,6 @@ class Model:
                 word_time = cycle.time + FRAME_SLOTS * distance
                 grant = window.grants[head]
                 lag = word_time - grant.opening
-                reach = self.tolerance_held
                 if cycle.burst:
                     opens = 0 <= lag <= reach
                 else:
@@ -389,6 +388,11 @@ class Model:
                 elif lag >= reach:
                     self.count("GRANTS_MISSED")
                     head += 1
+                    if active and lag == reach and reach:
+                        # a grant whose first word is lost inside a late burst keeps its span
+                        current = Allocation(grant, window.sfc, index, lag)
+                        current.skipped = True
+                        skipped = True
                 else:
                     acted = False
                 if acted and window.first_action is None:
@@ -400,14 +404,14 @@ class Model:
                     word_time = cycle.time + FRAME_SLOTS * own
                     offset = word_time - current.grant.opening - current.lag
                     within = offset < current.grant.size
-            active = opened or (active and within)
+            active = opened or skipped or (active and within)
             if not cycle.valid:
                 continue
             if opened:
                 current.words[0] = (index, cycle.data)
                 current.burst = cycle.burst
                 continue
-            if within and offset >= 0:
+            if within and offset >= 0 and not current.skipped:
                 current.words[offset] = (index, cycle.data)
                 continue
             self.count("WORDS_DISCARDED")
