@@ -1,17 +1,10 @@
 # Timing and electrical ECO on the routed block
 #
-# Run by 'make eco' through the flow's 'run' target, so that the flow's
-# variables are set. Reads the routed and filled database (6_final.odb),
-# extracts it, repairs slew, capacitance, setup and hold against the extracted
-# wires, routes the changed nets again and writes 6_1_fill.odb of the variant
-# UBD_ECO_VARIANT, from which the flow's final report and GDS steps make
-# 6_final.odb and 6_final.gds.
-#
-# Extraction uses the kit's OpenRCX rules, as the final report does. Sign-off
-# times the slow corner with 1.12 times the extracted capacitance and the fast
-# corner with 0.88 times; the ECO does the same, so that it repairs what
-# sign-off would read. Placement-based estimates serve only for the nets that
-# the repair itself creates or changes, until they are routed.
+# Run by 'make eco' through the flow's 'run' target. Reads a routed and
+# filled database (6_final.odb) and sign-off's parasitics of it, repairs
+# slew, capacitance, setup and hold, routes only the nets whose pins changed
+# or moved and writes 6_1_fill.odb of the next variant, from which the flow's
+# final report and GDS steps make 6_final.odb and 6_final.gds.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,14 +17,8 @@ if { ![file exists $::env(RESULTS_DIR)/$sdc_file] } {
 load_design 6_final.odb $sdc_file
 set_propagated_clock [all_clocks]
 
-# clock loads behind a macro row get a buffer of their own before extraction,
-# so that the long wire round the row drives one input
-source $flow_dir/clock_fanout.tcl
-ubd_split_clock_walls 8
-
 set out_dir $::env(UBD_ECO_RESULTS)
 file mkdir $out_dir
-set threads $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 proc ubd_timing { label } {
@@ -42,30 +29,7 @@ proc ubd_timing { label } {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# parasitics of every corner from one extraction
-proc ubd_extract { out_dir tag } {
-  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  set scale 1.0
-  foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
-    if { [lsearch -exact $::env(CORNERS) $corner] < 0 } {
-      continue
-    }
-    set step [expr {$factor / $scale}]
-    adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-    set scale $factor
-    write_spef $out_dir/eco_${tag}_${corner}.spef
-  }
-}
-
-proc ubd_read_spef { out_dir tag } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out_dir/eco_${tag}_${corner}.spef
-  }
-}
-
-# net -> its pins and their cells' places, to find the nets the repair touched
+# net -> its pins and their cells' places, to find the nets that changed
 proc ubd_net_pins { block } {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -85,97 +49,243 @@ proc ubd_net_pins { block } {
   return $pins
 }
 
-# extracted parasitics, read after the global routes so that they take
-# precedence on every net that the repair leaves alone; the nets it makes or
-# changes are estimated from their global routes
-ubd_extract $out_dir before
+proc ubd_cells { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  return $cells
+}
 
+# nets named in the router's violation report, which escapes the brackets
+# of some names and not of others
+proc ubd_violation_nets { block report } {
+  set nets [dict create]
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if { [$block findNet $name] eq "NULL" } {
+        set name [string map [list "\\" ""] $name]
+      }
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 159 "net $name of the violation report is not in the database"
+      }
+      if { ![$net isSpecial] } {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc ubd_route_count { report } {
+  set count 0
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# fillers go before the parasitics are read: a cell removed after them
+# leaves the estimator in a state that stops the repair (EST-0104)
 remove_fillers
+set nets_before [ubd_net_pins $block]
+set cells_before [ubd_cells $block]
+
+# The incremental global router follows every change from here on. It
+# starts from routes of its own: those that it rebuilds from the stored
+# guides miss pins of some nets, and the repair then stops (GRT-0703, or
+# RSZ-0074 on the net _102876_ in run r4).
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-set before [ubd_net_pins $block]
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-estimate_parasitics -global_routing
-ubd_read_spef $out_dir before
+global_route -start_incremental
+
+# clock loads behind a macro row get a buffer of their own, so that the long
+# wire round the row drives one input
+source $flow_dir/clock_fanout.tcl
+ubd_split_clock_walls 8
+
+# Sign-off's extraction of this database at each corner. The placement
+# estimates serve only the nets that the repair makes or changes. A second
+# extraction in one session reads about 12% more capacitance (run r4: -0.449
+# against -0.018 ns at sign-off on the same database), so the ECO extracts
+# nothing itself.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set spef [glob -nocomplain $::env(UBD_ECO_PARASITICS)/${corner}_*.spef]
+  if { [llength $spef] != 1 } {
+    utl::error FLW 155 "no sign-off parasitics for corner $corner in $::env(UBD_ECO_PARASITICS)"
+  }
+  read_spef -corner $corner $spef
+}
 ubd_timing "routed"
 
 # hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
 # 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
 # repaired once more after hold
-proc ubd_repair {} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# The repair can stop where a global route misses a pin of its net (RSZ-0074,
-# run r4's second round on net _102876_). It then goes on with placement
-# estimates for the nets that it changes; the extracted parasitics stay on
-# the others.
-# With placement estimates the repair routes none of its new nets, so they
-# are routed globally when it ends (run r4's second round without this: 17
-# hold-buffer nets with no global route, left unrouted by detailed routing).
-if { [catch ubd_repair message] } {
-  utl::warn FLW 154 "repair on global-route estimates stopped ($message); repairing on placement estimates"
-  estimate_parasitics -placement
-  ubd_read_spef $out_dir before
-  global_route -start_incremental
-  ubd_repair
-  global_route -end_incremental
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] eq "[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-
-global_route -start_incremental
+# a macro pin buffer that the repair resized may move to make room
+set released {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] ne "[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]" } {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
-set after [ubd_net_pins $block]
-set touched 0
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    incr touched
+set added 0
+set moved 0
+dict for {name cell} [ubd_cells $block] {
+  if { ![dict exists $cells_before $name] } {
+    incr added
+  } elseif { [dict get $cells_before $name] ne $cell } {
+    incr moved
   }
 }
-utl::info FLW 152 "$touched nets changed by the repair"
+utl::info FLW 156 "$added cells added, $moved cells resized or moved"
 
+# guides of every net as {layer via-layer x1 y1 x2 y2 congested}
+proc ubd_save_guides { block } {
+  set saved [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+# The detailed router routes every net that has a global route, over its own
+# wires, so only the nets to route keep theirs, and lose their wires.
+proc ubd_route_nets { block saved names report } {
+  set tech [ord::get_db_tech]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      $net clearGuides
+    }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [dict get $saved $name] {
+      lassign $guide layer via x1 y1 x2 y2 congested
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested
+    }
+  }
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 6
+  return [ubd_route_count $report]
+}
+
+# Nets whose pins changed or moved are routed again: globally by the
+# incremental router, then in detail.
+set reroute [dict create]
+dict for {name pins} [ubd_net_pins $block] {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+    dict set reroute $name 1
+  }
+}
 global_route -end_incremental
-
-# Every signal net is routed again from the new guides. The router reads back
-# its own wires that end in an extended point (at the SRAM pins and the ports)
-# as non-orthogonal segments (DRT-1010) and stops. With those and the changed
-# nets removed, and the global routes of all other nets cleared, it still
-# began from about 830,000 violations and did not converge (run r2).
-set wires 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr wires
+set saved [ubd_save_guides $block]
+dict for {name pins} $reroute {
+  if { [llength $pins] > 1 && [llength [dict get $saved $name]] == 0 } {
+    utl::error FLW 160 "net $name changed but has no global route"
   }
 }
-utl::info FLW 153 "$wires signal wires removed for detailed routing"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The router cannot move the wires of nets that it does not route, and the
+# violations against them stop falling after a few iterations (run r4: 1,896
+# after the first, 159 after six). The nets named in the violations are
+# routed again, the old ones with them, from their own global routes.
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set routed $reroute
+set pass 1
+set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
+while { $violations > 0 && $pass < 4 } {
+  incr pass
+  set reroute [ubd_violation_nets $block $report]
+  set routed [dict merge $routed $reroute]
+  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
+}
+utl::info FLW 153 "nets_rerouted [dict size $routed], $violations violations after $pass routing passes"
+
 set rounds 0
-while { [check_antennas] && $rounds < 5 } {
+while { [check_antennas] && $rounds < 3 } {
+  set nets_before [ubd_net_pins $block]
+  global_route -start_incremental
   repair_antennas
-  detailed_route {*}$route_args
+  global_route -end_incremental
+  set reroute [dict create]
+  dict for {name pins} [ubd_net_pins $block] {
+    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+      dict set reroute $name 1
+    }
+  }
+  set saved [ubd_save_guides $block]
+  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
+  utl::info FLW 158 "antenna repair: [dict size $reroute] nets routed again, $violations violations"
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  utl::error FLW 161 "$unrouted nets have no wires"
+}
+
 filler_placement $::env(FILL_CELLS)
 source $flow_dir/connect.tcl
 
-# extraction drops the router's minimum-area patches, so the database is
-# written first (run r2: 19,196 minimum-area violations at sign-off)
 orfs_write_db $out_dir/6_1_fill.odb
 write_sdc $out_dir/6_1_fill.sdc
-
-ubd_extract $out_dir after
-ubd_read_spef $out_dir after
-ubd_timing "after ECO"

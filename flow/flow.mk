@@ -26,15 +26,15 @@ route: flow-plan
 final: flow-plan
 	$(FLOW_MAKE) finish
 
-# ECO on the routed block: repair against extracted wires at the slow, typical
-# and fast corners, route every signal net again, then the flow's final report
-# and GDS. The first round reads the flow's variant 'base' and writes 'eco';
+# ECO on the routed block: sign-off extracts the database, the ECO repairs
+# against those parasitics at the slow, typical and fast corners and routes
+# only the nets whose pins changed or moved, then the flow's final report and
+# GDS. The first round reads the flow's variant 'base' and writes 'eco';
 # 'make eco2' runs a second round from 'eco' into 'eco2', which repairs what
-# the first round's new wires broke (run r4: -0.018 ns on two endpoints and
-# three SRAM outputs up to 71 fF for 64 after the first round).
-# The repair times the changed nets by their global routes, which read 0.26 ns
-# better than the extracted wires at the worst endpoint of run r3 (-1.028
-# against -1.287 ns): the setup margin covers that difference.
+# the first round's new wires broke.
+# The repair times the nets that it changes by placement estimates, which
+# read 0.26 ns better than the extracted wires at the worst endpoint of run
+# r3 (-1.028 against -1.287 ns): the setup margin covers that difference.
 ECO_SETUP_MARGIN ?= 0.3
 FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
@@ -43,12 +43,15 @@ FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
 # eco_round FROM TO LOG
 define eco_round
 	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2)
+	signoff run signoff/ubd.toml --only parasitics -D flow=$(FLOW_BUILD) -D stage=$(1) -j $(FLOW_CORES) \
+	  --out $(FLOW_BUILD)/parasitics-$(1)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_CORES) \
 	  $(if $(UBD_RTL_DIR),UBD_RTL_DIR=$(UBD_RTL_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
 	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
-	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-$(1)/parasitics
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
 endef
