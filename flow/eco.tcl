@@ -2,9 +2,10 @@
 #
 # Run by 'make eco' through the flow's 'run' target. Reads a routed and
 # filled database (6_final.odb) and sign-off's parasitics of it, repairs
-# slew, capacitance, setup and hold, routes only the nets whose pins changed
-# or moved and writes 6_1_fill.odb of the next variant, from which the flow's
-# final report and GDS steps make 6_final.odb and 6_final.gds.
+# slew, capacitance, setup and hold, routes the changed nets alone for
+# UBD_ECO_PASSES passes and then, if violations remain, every net, and writes
+# 6_1_fill.odb of the next variant, from which the flow's final report and
+# GDS steps make 6_final.odb and 6_final.gds.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -101,15 +102,6 @@ remove_fillers
 set nets_before [ubd_net_pins $block]
 set cells_before [ubd_cells $block]
 
-# The incremental global router follows every change from here on. It
-# starts from routes of its own: those that it rebuilds from the stored
-# guides miss pins of some nets, and the repair then stops (GRT-0703, or
-# RSZ-0074 on the net _102876_ in run r4).
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-global_route -start_incremental
-
 # clock loads behind a macro row get a buffer of their own, so that the long
 # wire round the row drives one input
 source $flow_dir/clock_fanout.tcl
@@ -199,7 +191,7 @@ proc ubd_save_guides { block } {
 
 # The detailed router routes every net that has a global route, over its own
 # wires, so only the nets to route keep theirs, and lose their wires.
-proc ubd_route_nets { block saved names report } {
+proc ubd_route_nets { block saved names report args } {
   set tech [ord::get_db_tech]
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
@@ -219,19 +211,23 @@ proc ubd_route_nets { block saved names report } {
       odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested
     }
   }
-  detailed_route -output_drc $report -verbose 1 -droute_end_iter 6
+  detailed_route -output_drc $report -verbose 1 {*}$args
   return [ubd_route_count $report]
 }
 
-# Nets whose pins changed or moved are routed again: globally by the
-# incremental router, then in detail.
+# Nets whose pins changed or moved are routed again, from a global route of
+# the whole block. The incremental global router, started before the repair,
+# stopped it (GRT-0703 in run r6, or RSZ-0074 on the net _102876_ in run r4,
+# where the repair timed nets by their global routes).
 set reroute [dict create]
 dict for {name pins} [ubd_net_pins $block] {
   if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
     dict set reroute $name 1
   }
 }
-global_route -end_incremental
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set saved [ubd_save_guides $block]
 dict for {name pins} $reroute {
   if { [llength $pins] > 1 && [llength [dict get $saved $name]] == 0 } {
@@ -244,23 +240,39 @@ dict for {name pins} $reroute {
 # after the first, 159 after six). The nets named in the violations are
 # routed again, the old ones with them, from their own global routes.
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set routed $reroute
-set pass 1
-set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
-while { $violations > 0 && $pass < 4 } {
+set routed [dict create]
+set pass 0
+set violations 1
+while { $violations > 0 && $pass < $::env(UBD_ECO_PASSES) } {
   incr pass
-  set reroute [ubd_violation_nets $block $report]
+  if { $pass > 1 } {
+    set reroute [ubd_violation_nets $block $report]
+  }
   set routed [dict merge $routed $reroute]
-  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
+  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report -droute_end_iter 6]
 }
 utl::info FLW 153 "nets_rerouted [dict size $routed], $violations violations after $pass routing passes"
+
+# What the passes leave is routed with every other net from the global route.
+# On run r6 the passes stopped at 137 violations, the same after a second
+# pass over the 1,185 nets that they named (runs/eco_r6.rst), so revision A's
+# rounds route every net (UBD_ECO_PASSES = 0).
+if { $violations > 0 } {
+  set names {}
+  dict for {name guides} $saved {
+    if { [llength $guides] > 0 } {
+      lappend names $name
+    }
+  }
+  set violations [ubd_route_nets $block $saved $names $report]
+  utl::info FLW 162 "nets_rerouted [llength $names] (every net), $violations violations"
+}
 
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   set nets_before [ubd_net_pins $block]
-  global_route -start_incremental
   repair_antennas
-  global_route -end_incremental
+  global_route
   set reroute [dict create]
   dict for {name pins} [ubd_net_pins $block] {
     if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
@@ -268,7 +280,7 @@ while { [check_antennas] && $rounds < 3 } {
     }
   }
   set saved [ubd_save_guides $block]
-  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report]
+  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report -droute_end_iter 6]
   utl::info FLW 158 "antenna repair: [dict size $reroute] nets routed again, $violations violations"
   incr rounds
 }

@@ -28,14 +28,16 @@ final: flow-plan
 
 # ECO on the routed block: sign-off extracts the database, the ECO repairs
 # against those parasitics at the slow, typical and fast corners and routes
-# only the nets whose pins changed or moved, then the flow's final report and
-# GDS. The first round reads the flow's variant 'base' and writes 'eco';
+# the block again, then the flow's final report and GDS. The first round reads the flow's variant 'base' and writes 'eco';
 # 'make eco2' runs a second round from 'eco' into 'eco2', which repairs what
 # the first round's new wires broke.
 # The repair times the nets that it changes by placement estimates, which
 # read 0.26 ns better than the extracted wires at the worst endpoint of run
 # r3 (-1.028 against -1.287 ns): the setup margin covers that difference.
 ECO_SETUP_MARGIN ?= 0.3
+# Passes that route only the changed nets before every net is routed: they
+# left 137 violations that further passes did not reduce on run r6.
+ECO_PASSES ?= 0
 FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
@@ -50,7 +52,7 @@ define eco_round
 	  $(if $(UBD_RTL_DIR),UBD_RTL_DIR=$(UBD_RTL_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
 	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
-	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UBD_ECO_PASSES=$(ECO_PASSES) \
 	  UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-$(1)/parasitics
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
