@@ -38,7 +38,7 @@ trace:
 		--design-a $(DESIGN_A) --design-b $(DESIGN_B) --runs "$(TRACE_RUNS)" --ignore "$(TRACE_IGNORE)" \
 		--work $(BUILD)/verif/trace --jobs 3
 
-# routed level, two ECO rounds, signoff and the own layout checks (outside CI); RECORD=1 records the run
+# routed level, one ECO round, signoff and the own layout checks (outside CI); RECORD=1 records the run
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 

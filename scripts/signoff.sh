@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 flow=${FLOW:-build/flow}
-final=$flow/results/ihp-sg13g2/ubd/eco2
+final=$flow/results/ihp-sg13g2/ubd/eco
 record=${RECORD:-}
 
 passed=0
@@ -30,7 +30,6 @@ step() {
 if [[ -z ${SKIP_BUILD:-} ]]; then
   make final FLOW_CORES="$threads" || { echo "signoff: the flow stopped"; exit 1; }
   make eco FLOW_CORES="$threads" || { echo "signoff: the ECO stopped"; exit 1; }
-  make eco2 FLOW_CORES="$threads" || { echo "signoff: the second ECO round stopped"; exit 1; }
 fi
 for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v"; do
   [[ -f $file ]] || { echo "signoff: $file is missing"; exit 1; }
