@@ -675,6 +675,17 @@ The macros take 1.442 mm2:
 
 All macro pins are on one long edge (the south edge in R0).
 
+Every signal pin of every macro, clock and tied pins aside, has a buffer of
+its own (1,124 in all), fixed in the first row in front of the pin edge once
+the cells are placed globally. A ``DOUT`` pin then drives one buffer input
+about 12 um away, and every input pin is driven from as close. Without them
+the placer puts capture registers where the rest of their logic pulls them:
+in run ``r4`` two ``u_key_store_hi`` outputs loaded 71 fF against the macro's
+64 fF limit. The output buffers are ``sg13g2_buf_4`` and the input buffers
+``sg13g2_buf_2``, and the net between buffer and pin is marked dont-touch so
+that no repair splits it. Placed before global placement instead, the same
+buffers led the placer to another result, 3.2 ns worse at placement.
+
 Floorplan
 ---------
 
