@@ -225,6 +225,15 @@ dict for {name pins} [ubd_net_pins $block] {
     dict set reroute $name 1
   }
 }
+# The global router leaves out nets that still have wires, and writes no
+# guides for them (58 nets without wires in the first clean run), so the
+# changed nets lose theirs first.
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -288,15 +297,29 @@ while { [check_antennas] && $rounds < 3 } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
-# Nets of two or more pins without wires are listed. Pins that touch need no
-# wire, and sign-off's trace of wires and pins finds any open.
-set unrouted {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
-    lappend unrouted "[$net getName] ([llength [$net getITerms]] pins, [llength [$net getGuides]] guides)"
+# nets of two or more pins left without wires get a global and a detailed
+# route of their own
+proc ubd_unrouted { block } {
+  set names {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set unrouted [ubd_unrouted $block]
+if { [llength $unrouted] > 0 } {
+  utl::info FLW 161 "[llength $unrouted] nets without wires are routed: [lrange $unrouted 0 19]"
+  global_route
+  set saved [ubd_save_guides $block]
+  set violations [ubd_route_nets $block $saved $unrouted $report]
+  set unrouted [ubd_unrouted $block]
+  if { [llength $unrouted] > 0 || $violations > 0 } {
+    utl::error FLW 163 "[llength $unrouted] nets without wires and $violations violations remain"
   }
 }
-utl::info FLW 161 "[llength $unrouted] nets without wires: [lrange $unrouted 0 19]"
 
 filler_placement $::env(FILL_CELLS)
 source $flow_dir/connect.tcl

@@ -113,6 +113,27 @@ attempt, which a later round or revision B can enable, and routes every net
 when violations remain. The ECO stops if any net of two or more pins has no
 wire.
 
+Agreement with sign-off
+-----------------------
+
+Run ``r6``'s flow database, which the clean run of ``make signoff`` rebuilt
+with the same global-route and repair figures, timed by the ECO at the start
+of its round and by sign-off (``signoff run --only slack,electrical,clocks
+-D flow=build/flow-r6 -D stage=base``):
+
+::
+
+    ECO       --- routed
+              worst slack max -0.341
+              worst slack min -0.130
+              tns max -2.79
+    sign-off  fail setup/func/slow_1p08V_125C: -0.34081 ns (at least 0), ... 25 of 17490 endpoints miss, by 2.789 ns in all
+              fail hold/func/slow_1p08V_125C: -0.12991 ns (at least 0), u_egress.fifo_wr_data[4]$_DFF_P_/Q to u_fifo_1_lo.u_macro/A_DIN[4]
+
+The ECO reads the flow's constraints and sign-off the ``func`` mode's, and the
+ECO times after moving the clock loads behind macro rows; the worst setup and
+hold slacks and the total agree to the reported digits.
+
 Round results
 -------------
 
