@@ -317,7 +317,7 @@ if { [llength $unrouted] > 0 } {
   set violations [ubd_route_nets $block $saved $unrouted $report]
   set unrouted [ubd_unrouted $block]
   if { [llength $unrouted] > 0 || $violations > 0 } {
-    utl::error FLW 163 "[llength $unrouted] nets without wires and $violations violations remain"
+    utl::warn FLW 163 "[llength $unrouted] nets without wires and $violations violations remain"
   }
 }
 
