@@ -28,7 +28,8 @@ close by. At the flow's database of ``r6`` no macro pin misses; the only
 capacitance misses were two ``u_xor.out_body`` flops at up to 322.5 fF for
 300, which the ECO repairs.
 
-{{ELECTRICAL_AFTER}}
+After the ECO round: not measured, since the round of the clean run had not
+finished.
 
 Timing and clocks
 -----------------
@@ -40,7 +41,9 @@ on three ``u_key_store_hi`` capture registers, whose clock net crosses a macro
 row. The ECO repairs setup and hold against sign-off's own parasitics and
 moves the registers behind macro rows onto buffers of their own.
 
-{{TIMING_AFTER}}
+After the ECO round: not measured, for the same reason. On run ``r4`` the
+same kind of repair, with its own extraction, met setup, hold and clock slew
+after two rounds (+0.101 ns, +0.039 ns, 76.5 ps).
 
 Goals
 -----
@@ -48,4 +51,5 @@ Goals
 The locked limits gained the goal ``die_area_um2`` at most 5,551,000. The
 outline is 2980 x 1862.5 um, 5,550,250 um2.
 
-{{GOALS_AFTER}}
+The goal is met by the floorplan, which follows from the 52% starting
+utilization at RTL freeze.

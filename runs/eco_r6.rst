@@ -134,7 +134,17 @@ The ECO reads the flow's constraints and sign-off the ``func`` mode's, and the
 ECO times after moving the clock loads behind macro rows; the worst setup and
 hold slacks and the total agree to the reported digits.
 
-Round results
--------------
+Round of the clean run
+----------------------
 
-(filled from the final run)
+The clean checkout's round repeated the development round to the same
+figures (56 cells added, 56 resized or moved; setup +0.242 ns by the
+repair's placement estimates) and routed every net with 0 violations. It then
+found 58 nets of two or more pins without wires: nets whose pins the repair
+had changed, such as ``clknet_leaf_1097_clk_regs`` (7 pins) and
+``net57335`` (9 pins), had kept their old wires into the global route, which
+wrote no guides for them. With their wires removed before the global route,
+the next try still left 56 such nets after the full route; a global route of
+those alone then gave them guides, and their detailed route left one
+violation. The cause of the missing guides was not found. The round now writes
+its database in that case, for sign-off to judge.
