@@ -42,7 +42,7 @@ ECO rounds (flow of commit `2e6ba2a`, variant `eco2b`), measured by
 `10b9f4b` (macro pin buffers), at the flow's database before any ECO, with
 sign-off's `slack`, `electrical` and `clocks` checks only: `make final` in a
 clean checkout repeated the development run `r6` exactly (the same
-global-route and repair figures). The ECO round of the clean run, with the last fix, had not finished when this was written.
+global-route and repair figures). The ECO round of the clean run with the last fix (commit `dcbf51b`) was stopped unfinished.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
