@@ -279,26 +279,7 @@ if { $violations != 0 } {
   utl::info FLW 162 "nets_rerouted [llength $names] (every net), $violations violations"
 }
 
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  set nets_before [ubd_net_pins $block]
-  repair_antennas
-  global_route
-  set reroute [dict create]
-  dict for {name pins} [ubd_net_pins $block] {
-    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
-      dict set reroute $name 1
-    }
-  }
-  set saved [ubd_save_guides $block]
-  set violations [ubd_route_nets $block $saved [dict keys $reroute] $report -droute_end_iter 6]
-  utl::info FLW 158 "antenna repair: [dict size $reroute] nets routed again, $violations violations"
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
-
-# nets of two or more pins left without wires get a global and a detailed
-# route of their own
+# nets of two or more pins that have no wires
 proc ubd_unrouted { block } {
   set names {}
   foreach net [$block getNets] {
@@ -308,7 +289,33 @@ proc ubd_unrouted { block } {
   }
   return $names
 }
+set unrouted [ubd_unrouted $block]
+utl::info FLW 164 "[llength $unrouted] nets without wires after the route: [lrange $unrouted 0 19]"
 
+# Antenna repair as the flow's own route step does it: diodes, then the
+# detailed router over the wires as they stand, every net keeping its guides.
+# A round that first routed the block globally again and kept only the
+# changed nets' guides left 56 other nets without wires on the clean run of
+# r6: the detailed router rips up a neighbour that has no guides and cannot
+# route it again.
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  set nets_before [ubd_net_pins $block]
+  repair_antennas
+  set changed 0
+  dict for {name pins} [ubd_net_pins $block] {
+    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+      incr changed
+    }
+  }
+  detailed_route -output_drc $report -verbose 1
+  set violations [ubd_route_count $report]
+  utl::info FLW 158 "antenna repair: $changed nets changed, $violations violations"
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+
+# nets still without wires get a global and a detailed route of their own
 set unrouted [ubd_unrouted $block]
 if { [llength $unrouted] > 0 } {
   utl::info FLW 161 "[llength $unrouted] nets without wires are routed: [lrange $unrouted 0 19]"
