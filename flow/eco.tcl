@@ -125,6 +125,69 @@ ubd_timing "routed"
 # hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
 # 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
 # repaired once more after hold
+# The resizer judges a net's load by its own estimate, which on some long
+# nets is a third of the extracted load (run r6: out_entry[44] 0.105 pF
+# estimated, 0.313 pF extracted, left over the limit of 0.3 pF by
+# repair_design). A driver whose extracted load is over its Liberty limit
+# less the margin gets the next drive strength.
+proc ubd_cap_limits { liberty } {
+  set limits [dict create]
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  foreach cell [lrange [regexp -all -inline -indices {\n\s*cell\s*\(} $text] 0 end] {
+    lappend starts [lindex $cell 0]
+  }
+  lappend starts [string length $text]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set body [string range $text [lindex $starts $i] [lindex $starts [expr {$i + 1}]]]
+    if { [regexp {cell\s*\(\s*"?([^")\s]+)"?\s*\)} $body -> name] } {
+      set caps [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $body]
+      set values {}
+      foreach {match value} $caps {
+        lappend values $value
+      }
+      if { [llength $values] > 0 } {
+        dict set limits $name [tcl::mathfunc::min {*}$values]
+      }
+    }
+  }
+  return $limits
+}
+
+proc ubd_upsize_loaded { block limits scene margin } {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $limits $master] || ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+      continue
+    }
+    set bigger ${family}_[expr {2 * $size}]
+    if { [$db findMaster $bigger] eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set load [[sta::find_net [$net getName]] capacitance $scene max]
+      if { $load > (1.0 - $margin / 100.0) * [dict get $limits $master] * 1e-12 } {
+        utl::info FLW 165 "[$inst getName] ($master) drives [format %.1f [expr {$load * 1e15}]] fF on [$net getName], now $bigger"
+        replace_cell [$inst getName] $bigger
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
+set slow_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+set resized [ubd_upsize_loaded $block [ubd_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]] $slow_scene $::env(CAP_MARGIN)]
+utl::info FLW 166 "$resized drivers over their load limit by sign-off's parasitics given the next drive strength"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
