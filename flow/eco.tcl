@@ -107,6 +107,93 @@ set cells_before [ubd_cells $block]
 source $flow_dir/clock_fanout.tcl
 ubd_split_clock_walls 8
 
+# The resizer judges a net's load by its own estimate, which on some long
+# nets is a third of the extracted load (run r6: out_entry[44] 0.105 pF
+# estimated, 0.313 pF extracted, left over the limit of 0.3 pF by
+# repair_design). A driver whose extracted load is over its Liberty limit
+# less the margin gets the next drive strength. The cells are swapped before
+# any parasitics are loaded, since a cell changed after read_spef stops the
+# next repair (EST-0104).
+proc ubd_cap_limits { liberty } {
+  set limits [dict create]
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  foreach cell [regexp -all -inline -indices {\n\s*cell\s*\(} $text] {
+    lappend starts [lindex $cell 0]
+  }
+  lappend starts [string length $text]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set body [string range $text [lindex $starts $i] [lindex $starts [expr {$i + 1}]]]
+    if { [regexp {cell\s*\(\s*"?([^")\s]+)"?\s*\)} $body -> name] } {
+      set values {}
+      foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $body] {
+        lappend values $value
+      }
+      if { [llength $values] > 0 } {
+        dict set limits $name [tcl::mathfunc::min {*}$values]
+      }
+    }
+  }
+  return $limits
+}
+
+proc ubd_upsize_loaded { block limits wires scene margin } {
+  set db [ord::get_db]
+  set resized 0
+  dict for {spef_name wire} $wires {
+    # the SPEF escapes every bracket and dot, the database only those inside a name
+    set net [$block findNet $spef_name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {"\\." "."} $spef_name]]
+    }
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {"\\" ""} $spef_name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 167 "net $spef_name of the sign-off parasitics is not in the database"
+    }
+    set name [$net getName]
+    if { [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![dict exists $limits $master] || ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+        continue
+      }
+      set bigger ${family}_[expr {2 * $size}]
+      if { [$db findMaster $bigger] eq "NULL" } {
+        continue
+      }
+      set load [expr {$wire + [[sta::find_net $name] pin_capacitance $scene max] * 1e15}]
+      if { $load > (1.0 - $margin / 100.0) * [dict get $limits $master] * 1e3 } {
+        utl::info FLW 165 "[$inst getName] ($master) drives [format %.1f $load] fF on $name, now $bigger"
+        replace_cell [$inst getName] $bigger
+        incr resized
+      }
+    }
+  }
+  return $resized
+}
+
+set slow_spef [glob -nocomplain $::env(UBD_ECO_PARASITICS)/[lindex $::env(CORNERS) 0]_*.spef]
+if { [llength $slow_spef] != 1 } {
+  utl::error FLW 168 "no sign-off parasitics for corner [lindex $::env(CORNERS) 0] in $::env(UBD_ECO_PARASITICS)"
+}
+set wires [dict create]
+foreach line [split [exec python3 $flow_dir/spef_loads.py $slow_spef --min-ff 100] "\n"] {
+  lassign [split $line " "] name wire
+  dict set wires $name $wire
+}
+set resized [ubd_upsize_loaded $block [ubd_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]] $wires \
+  [sta::find_scene [lindex $::env(CORNERS) 0]] $::env(CAP_MARGIN)]
+utl::info FLW 166 "$resized drivers over their load limit by sign-off's parasitics given the next drive strength"
+
 # Sign-off's extraction of this database at each corner. The placement
 # estimates serve only the nets that the repair makes or changes. A second
 # extraction in one session reads about 12% more capacitance (run r4: -0.449
@@ -125,68 +212,6 @@ ubd_timing "routed"
 # hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
 # 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
 # repaired once more after hold
-# The resizer judges a net's load by its own estimate, which on some long
-# nets is a third of the extracted load (run r6: out_entry[44] 0.105 pF
-# estimated, 0.313 pF extracted, left over the limit of 0.3 pF by
-# repair_design). A driver whose extracted load is over its Liberty limit
-# less the margin gets the next drive strength.
-proc ubd_cap_limits { liberty } {
-  set limits [dict create]
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  foreach cell [lrange [regexp -all -inline -indices {\n\s*cell\s*\(} $text] 0 end] {
-    lappend starts [lindex $cell 0]
-  }
-  lappend starts [string length $text]
-  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
-    set body [string range $text [lindex $starts $i] [lindex $starts [expr {$i + 1}]]]
-    if { [regexp {cell\s*\(\s*"?([^")\s]+)"?\s*\)} $body -> name] } {
-      set caps [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $body]
-      set values {}
-      foreach {match value} $caps {
-        lappend values $value
-      }
-      if { [llength $values] > 0 } {
-        dict set limits $name [tcl::mathfunc::min {*}$values]
-      }
-    }
-  }
-  return $limits
-}
-
-proc ubd_upsize_loaded { block limits scene margin } {
-  set db [ord::get_db]
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![dict exists $limits $master] || ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
-      continue
-    }
-    set bigger ${family}_[expr {2 * $size}]
-    if { [$db findMaster $bigger] eq "NULL" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
-        continue
-      }
-      set load [[sta::find_net [$net getName]] capacitance $scene max]
-      if { $load > (1.0 - $margin / 100.0) * [dict get $limits $master] * 1e-12 } {
-        utl::info FLW 165 "[$inst getName] ($master) drives [format %.1f [expr {$load * 1e15}]] fF on [$net getName], now $bigger"
-        replace_cell [$inst getName] $bigger
-        incr resized
-        break
-      }
-    }
-  }
-  return $resized
-}
-
-set slow_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
-set resized [ubd_upsize_loaded $block [ubd_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]] $slow_scene $::env(CAP_MARGIN)]
-utl::info FLW 166 "$resized drivers over their load limit by sign-off's parasitics given the next drive strength"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose

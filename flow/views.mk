@@ -1,13 +1,13 @@
 # hand-off views of a routed level
 VIEWS_LEVEL ?= ubd
 VIEWS_TOP ?= ubd_top
-VIEWS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/ubd/eco2
+VIEWS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/ubd/eco
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SDC ?= $(VIEWS_RESULTS)/6_1_fill.sdc
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
 # a sign-off folder whose parasitics/*.spef are copied instead of extracted
-VIEWS_SIGNOFF ?=
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/ubd
 VIEWS_BUILD ?= $(BUILD)/views
 VIEWS_DIR = $(VIEWS_BUILD)/$(VIEWS_LEVEL)
 VIEWS_THREADS ?= 2
