@@ -18,31 +18,57 @@ revb-equiv: revb
 	cp rtl/ubd_pkg.sv $(REVB)/rtl/ubd_tracker.sv eco/tracker_equiv.sv eco/tracker_equiv.sby $(REVB)/equiv/
 	cd $(REVB)/equiv && sby -f tracker_equiv.sby
 
-# Revision B on revision A's routed block. The patched RTL is synthesized by
-# the flow in its own folder; eco/revb_eco.tcl copies the changed register
-# cones from it into revision A's final database and writes the variant
-# REVB_VARIANT beside it, for which the flow makes the final report and GDS.
+# Revision B on revision A's routed block. Both revisions are synthesized
+# again with the verdict signals kept as nets (eco/revb_cuts.py), mapped for
+# few cells; eco/revb_eco.tcl rectifies revision A's final database at those
+# nets, proves the patch against the flow's own synthesis of revision B, and
+# writes the variant REVB_VARIANT beside the start, for which the flow makes
+# the final report and GDS.
 REVB_SYNTH = $(CURDIR)/$(BUILD)/flow-revb-synth
+REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
 REVB_FROM_STAGE ?= eco
 REVB_VARIANT ?= revb
-REVB_CORES ?= 4
+REVB_CORES ?= 3
 REVB_HOME = $(abspath $(REVB_FROM_HOME))
 REVB_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(REVB_HOME) NUM_CORES=$(REVB_CORES) FLOW_VARIANT=$(REVB_VARIANT)
+REVB_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+REVB_SRAM_LIBS = $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+REVB_SLOW_LIB = $(REVB_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: revb-synth revb-eco
+.PHONY: revb-synth revb-cuts revb-eco
 
 revb-synth:
 	test -d $(REVB)/rtl || { echo "run 'make revb' first"; exit 1; }
-	$(MAKE) --no-print-directory synth VARIANT=revb-synth UBD_RTL_DIR=$(CURDIR)/$(REVB)/rtl FLOW_CORES=$(REVB_CORES)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(REVB_SYNTH) FLOW_VARIANT=base NUM_CORES=$(REVB_CORES) UBD_RTL_DIR=$(CURDIR)/$(REVB)/rtl synth
 
-revb-eco: revb-synth
+# revision A (a) and B (b) with cut points, each synthesized by eco/revb_synth.tcl
+revb-cuts: revb
+	mkdir -p $(REVB_CUTS)
+	python3 eco/revb_unit_area.py $(REVB_SLOW_LIB) $(REVB_CUTS)/unit_area.lib
+	python3 eco/revb_cuts.py rtl $(REVB_CUTS)/a
+	python3 eco/revb_cuts.py $(REVB)/rtl $(REVB_CUTS)/b
+	rm -f $(REVB_CUTS)/a.v $(REVB_CUTS)/b.v
+	for side in a b; do \
+	  UBD_SYNTH_FILES="$(REVB_CUTS)/$$side/ubd_pkg.sv $$(ls $(REVB_CUTS)/$$side/*.sv | grep -v /ubd_pkg.sv | sort)" \
+	  UBD_SYNTH_LIBS="$(REVB_SLOW_LIB) $(REVB_SRAM_LIBS)" UBD_SYNTH_MAP_LIB=$(REVB_CUTS)/unit_area.lib \
+	  UBD_SYNTH_ABC=$(CURDIR)/eco/revb_area.abc UBD_SYNTH_OUT=$(REVB_CUTS)/$$side.v \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  LATCH_MAP_FILE=$(REVB_PLATFORM)/cells_latch.v \
+	  TIEHI_CELL_AND_PORT="sg13g2_tiehi L_HI" TIELO_CELL_AND_PORT="sg13g2_tielo L_LO" \
+	  yosys -q -l $(REVB_CUTS)/$$side.log -c $(CURDIR)/eco/revb_synth.tcl & \
+	done; wait
+	test -s $(REVB_CUTS)/a.v && test -s $(REVB_CUTS)/b.v
+
+revb-eco: revb-synth revb-cuts
 	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
 	  CORNERS="slow fast" \
 	  UBD_REVB_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
-	  UBD_REVB_BEFORE=$(REVB_HOME)/results/ihp-sg13g2/ubd/base/1_2_yosys.v \
-	  UBD_REVB_AFTER=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
+	  UBD_REVB_BEFORE=$(REVB_CUTS)/a.v UBD_REVB_AFTER=$(REVB_CUTS)/b.v \
+	  UBD_REVB_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
 	$(REVB_FLOW) do-6_report do-gds
 
 .PHONY: revb-equiv-rejects

@@ -1,5 +1,5 @@
-# Revision B on revision A's routed block: the changed register cones of the
-# resynthesized netlist, placed in free sites and routed on their own nets
+# Revision B on revision A's routed block: the patch of eco/revb_cones.py,
+# placed in free sites, with only the nets whose pins changed routed again
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file normalize $eco_dir/../flow]
@@ -41,49 +41,35 @@ proc revb_net_pins { block } {
   return $pins
 }
 
-# changed cones
-set dump [open $work_dir/database.txt w]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] eq "CORE_SPACER" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set line [list inst [$inst getName] [$master getName] \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
+proc revb_route_count { report } {
+  set count 0
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
     }
-    set mterm [$iterm getMTerm]
-    lappend line [$mterm getName] [$mterm getIoType] [$net getName]
   }
-  puts $dump [join $line "\t"]
+  close $file
+  return $count
 }
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net ne "NULL" && ![$net isSpecial] } {
-    puts $dump [join [list port [$bterm getName] [$bterm getIoType] [$net getName]] "\t"]
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" } {
-    puts $dump [join [list clock [$net getName]] "\t"]
-  }
-}
-close $dump
 
-exec python3 $eco_dir/revb_cones.py --before $::env(UBD_REVB_BEFORE) --after $::env(UBD_REVB_AFTER) \
-  --database $work_dir/database.txt --edits $work_dir/edits.txt --report $::env(REPORTS_DIR)/revb_cones.txt \
-  --jobs $::env(NUM_CORES) --liberty [lindex $::env(LIB_FILES) 0] \
-  >@ stdout 2>@ stderr
+# patch
+set dump_file $work_dir/database.txt
+source $eco_dir/revb_dump.tcl
+set cones [list python3 $eco_dir/revb_cones.py --before $::env(UBD_REVB_BEFORE) --after $::env(UBD_REVB_AFTER) \
+  --database $dump_file --edits $work_dir/edits.txt --report $::env(REPORTS_DIR)/revb_cones.txt \
+  --jobs $::env(NUM_CORES)]
+if { [info exists ::env(UBD_REVB_REFERENCE)] && [file exists $::env(UBD_REVB_REFERENCE)] } {
+  lappend cones --reference $::env(UBD_REVB_REFERENCE)
+}
+exec {*}$cones >@ stdout 2>@ stderr
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 set before [revb_net_pins $block]
-global_route -start_incremental
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getLocation]
+}
 
 # edits
 set added {}
@@ -126,7 +112,7 @@ foreach net [$block getNets] {
     incr orphans
   }
 }
-utl::info FLW 160 "[llength $added] cells added, $removed removed, $orphans nets left without pins removed"
+utl::info FLW 170 "[llength $added] cells added, $removed removed, $orphans nets left without pins removed"
 
 # placement
 # Each new cell starts at the centre of the cells it connects to, on nets of
@@ -174,7 +160,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# changed nets only
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_cells $name] && [dict get $start_cells $name] ne [$inst getLocation] } {
+    incr moved
+  }
+}
+utl::info FLW 171 "cells_added [llength $added], cells_moved $moved"
+
+# changed nets
+# The global router writes no guides for a net that still has wires, so the
+# changed nets lose theirs first. Every other net keeps its wires and its
+# guides: the detailed router rips up a neighbour that has no guides and
+# cannot route it again (56 nets lost their wires so on a trial run).
 set after [revb_net_pins $block]
 set changed [dict create]
 dict for {name pins} $after {
@@ -182,93 +181,65 @@ dict for {name pins} $after {
     dict set changed $name 1
   }
 }
-
-# The new cells sit in sites that old wires may cross on Metal1 and Metal2,
-# and the router cannot move a wire that it does not route (run revb-dev: 358
-# Metal2 shorts left after five passes, and with clock nets left out 70 more,
-# most of them on clock nets). Short nets whose pins surround a new cell, clock
-# nets too, are routed again with the changed ones; reconnecting a pin marks
-# each for the incremental global route.
-set bin 10000
-set covered [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - 2000) / $bin}]} {$x <= ([$box xMax] + 2000) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - 2000) / $bin}]} {$y <= ([$box yMax] + 2000) / $bin} {incr y} {
-      dict set covered $x,$y 1
-    }
-  }
-}
-set neighbours 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
-    continue
-  }
-  set iterms [$net getITerms]
-  if { [llength $iterms] == 0 || [llength $iterms] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set x0 [expr {[tcl::mathfunc::min {*}$xs] / $bin}]
-  set x1 [expr {[tcl::mathfunc::max {*}$xs] / $bin}]
-  set y0 [expr {[tcl::mathfunc::min {*}$ys] / $bin}]
-  set y1 [expr {[tcl::mathfunc::max {*}$ys] / $bin}]
-  if { ($x1 - $x0 + 1) * ($y1 - $y0 + 1) > 400 } {
-    continue
-  }
-  set near 0
-  for {set x $x0} {$x <= $x1 && !$near} {incr x} {
-    for {set y $y0} {$y <= $y1} {incr y} {
-      if { [dict exists $covered $x,$y] } {
-        set near 1
-        break
-      }
-    }
-  }
-  if { $near } {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    dict set changed [$net getName] 1
-    incr neighbours
-  }
-}
-
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 161 "[dict size $changed] nets to route again, $neighbours of them beside new cells"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/revb_congestion.rpt
+utl::info FLW 172 "nets_rerouted [dict size $changed]"
 
-# The detailed router takes every net with a global route as its work, so the
-# guides of all nets but the changed ones are cleared; their wires stay.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![dict exists $changed [$net getName]] } {
-    $net clearGuides
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/revb_congestion.rpt
+set missing {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+    lappend missing $name
   }
 }
+if { [llength $missing] > 0 } {
+  utl::error FLW 173 "[llength $missing] changed nets have no global route: [lrange $missing 0 19]"
+}
 
-# Violations that involve wires the router does not route stay from pass to
-# pass, and later passes only search wider (a test on 83 nets held 107 from the
-# fifth pass to the eleventh, each pass slower), so the passes are capped.
-set route_args [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -verbose 1 -droute_end_iter 10]
+# Antenna repair as the flow's route step does it: diodes, then the detailed
+# router again over the wires as they stand.
+set report $::env(REPORTS_DIR)/revb_route_drc.rpt
+set route_args [list -output_drc $report -verbose 1]
 detailed_route {*}$route_args
+set violations [revb_route_count $report]
+utl::info FLW 174 "detailed route: $violations violations"
+# repair_antennas stopped on signal 11 in its diode placement after this
+# route (setDiodeLoc), so the routed block is written before the loop
+orfs_write_db $::env(RESULTS_DIR)/7_revb_route.odb
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas
   detailed_route {*}$route_args
+  set violations [revb_route_count $report]
   incr rounds
+  utl::info FLW 175 "antenna repair $rounds: $violations violations"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/revb_antenna.log
+
+# nets of two or more pins without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+    lappend unrouted [$net getName]
+  }
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_cells [$inst getName]] && ![dict exists $new_cells [$inst getName]] } {
+    incr diodes
+  }
+}
+utl::info FLW 176 "router violations $violations, [llength $unrouted] nets without wires, $diodes antenna diodes added"
+if { [llength $unrouted] > 0 } {
+  utl::error FLW 177 "nets without wires: [lrange $unrouted 0 19]"
+}
 
 filler_placement $::env(FILL_CELLS)
 source $flow_dir/connect.tcl

@@ -1,62 +1,114 @@
-Revision B ECO on run r4: first trial
-=====================================
+Revision B ECO at cut points on run r6
+======================================
 
-``make revb-eco REVB_FROM_HOME=build/flow-r4 REVB_FROM_STAGE=eco2b
-REVB_VARIANT=revb-dev`` with 4 threads, on run ``r4``'s database after its
-second ECO round, with the patch of commit ``6a62966`` (five new registers:
-``u_regs.late_tolerance[1:0]``, ``u_tracker.alloc_lag[1:0]`` and
-``u_tracker.alloc_skipped``).
+Revision B changes the tracker's verdict on the head grant and adds five
+registers (``u_regs.late_tolerance[1:0]``, ``u_tracker.alloc_lag[1:0]``,
+``u_tracker.alloc_skipped``). The ECO rectifies revision A's routed database
+at the internal signals that the change rewrites and keeps revision A's gates
+for everything else.
 
-The script synthesizes the patched RTL with the flow's synthesis, matches the
-registers of the two netlists by name and finds the registers whose fan-in
-cone changed. A structural hash alone marks about 5,900 cones all over the
-block, because ABC restructures them on every run, so a cone counts as
-changed only where simulation or a SAT proof shows another function. One
-register was renamed by synthesis (``u_egress.packet_flags`` for
-``beat_flags``) and is matched by function. The changed cones are copied into
-the routed database, reusing its nets only where they are equal by structure
-or by proof, dead gates are swept, each new flop joins a clock leaf with room
-and a scan chain next to a neighbour, and unchanged cells are locked around
-detailed placement.
+Method
+------
 
-============================================  ==========================
-item                                          result
-============================================  ==========================
-changed register cones                        104 (102 in ``u_tracker``,
-                                              ``u_regs.bus_rdata[4,5]``);
-                                              98 found only by proof
-new registers                                 5
-cells added                                   648 (607 logic, 5 flops,
-                                              36 fanout buffers)
-cells moved                                   0
-cells removed                                 384
-nets routed again                             3,610
-routing after 10 iterations                   165 violations
-after antenna repair and routing again        328 violations (stopped)
-============================================  ==========================
+``make revb-cuts`` copies both revisions' RTL and marks the verdict signals
+``(* keep *)`` (``eco/revb_cuts.py``): ``head``, ``head_valid``,
+``head_window``, ``word``, ``current``, ``stale``, ``at_opening``,
+``passed`` and ``alloc_time`` as inputs of the change, ``open``, ``retire``,
+``pop``, ``before_end``, ``continuing`` and ``over`` as its outputs, and
+``read_data`` in ``ubd_regs``. Revision B's copy also names the allocation
+registers' load enable (``load = open | skip``) and ``head_time``, and states
+``retire`` from revision A's pop and the CTRL read-back as revision A's read
+data with the two tolerance bits added, with the same function. Both copies
+are synthesized by ``eco/revb_synth.tcl``: the flow's synthesis steps, each
+kept net cut into a port pair so that ABC cannot copy logic across it, and ABC
+mapping for area against a Liberty copy in which every cell costs about one
+(``eco/revb_unit_area.py``).
 
-On a patched copy of the database without placement or routing, sign-off's
-``equiv`` (6 of 6), ``structure`` and ``crossings`` passed, and
-``scripts/scan_shift.sh`` shifted all eight chains. ``goals`` failed on
-648 cells for the goal of 250.
+``eco/revb_cones.py`` matches each of revision A's cut points to a database
+net by simulation and a SAT proof, follows it through buffers and inverters
+to the pins that read it, and lets each pin read one of revision B's cut
+points of the same name or role (``load`` for ``open``, ``head_time`` for
+``head.opening``). The choice per pin is made on simulated sink values and
+every sink that the moves touch is then proved against revision B; a failed
+proof adds its inputs as patterns and the choice is made again. Revision B's
+cut points are built from database nets wherever a net of the same function
+exists, sinks that no cut point mends are copied whole, dead gates are swept,
+and nets past the fanout limit of 8 get buffers. ``eco/revb_eco.tcl`` applies
+the edits, places the new cells with every other cell locked, destroys the
+wires of the nets whose pins changed, routes the block globally, checks that
+each changed net has guides, and runs the detailed router and the antenna
+loop with every net's guides and wires kept.
+
+Run
+---
+
+``make revb-eco BUILD=build/revb-eco-dev REVB_FROM_HOME=build/revb-eco-dev/home
+REVB_FROM_STAGE=base REVB_CORES=3``, with the home linked to the flow
+database of run r6 (``base/6_final.odb``, before its ECO round). The first
+attempt stopped at the edits (``ODB-0373``): the patch had reused
+``u_onu_table.pin_net_A_DIN_4``, a dont_touch net of the macro pin buffers.
+The dump now lists dont_touch nets and cells, which the patch neither reuses
+nor removes, and the ECO step was run again through the flow's ``run``
+target with the same arguments and the same cut netlists.
+
+==========================================  ===================  ==================
+item                                        trial on r4          cut points on r6
+==========================================  ===================  ==================
+changed register cones                      104                  104
+cut points found in the database            (none used)          49 of 118
+cells added                                 648                  340
+cells moved                                 0                    0
+cells removed                               384                  103
+nets whose wires were destroyed             3,610                610
+router violations at the end                328                  0 (before antennas)
+sinks proved against revision B             (not run)            114 of 114
+==========================================  ===================  ==================
+
+The 340 cells are 5 flops, 11 fanout buffers and 324 gates, 52 of them
+inverters. The rectified points are 67 pins of ``open`` (the allocation
+registers' selects now read ``load``), 7 of ``pop``, 2 of ``retire``, 2 of
+``before_end``, 1 of ``over``, the 16 data pins of ``alloc.opening`` (now
+``head_time``) and the read-back bits 4 and 5. ``track_alloc`` is copied
+whole, because revision A's ``continuing`` is not a net of the database.
+Every touched sink was proved equal to the cut netlist of revision B and to
+the flow's own synthesis of revision B (114 of 114 each).
+
+The detailed router took 15 min 43 s on 3 threads and worked over every net,
+keeping the wires of the unchanged ones::
+
+    [INFO DRT-0199]   Number of violations = 1550.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 613.
+    [INFO DRT-0199]   Number of violations = 608.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.    (iteration 4)
+    [INFO ANT-0002] Found 8 net violations.
+
+The first ``repair_antennas`` then stopped OpenROAD with signal 11 in
+``grt::RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), so no
+variant database, report or GDS was written. The script now writes the routed
+block (``7_revb_route.odb``) before the antenna loop; that version has not
+been run.
 
 Causes
 ------
 
-- Cell count: ABC maps the tracker's logic afresh, so few of revision B's
-  internal nets exist in revision A's database and most of each changed cone
-  is copied whole. Moving loads onto the new control nets saved 6 of the 104
-  cones. A patch that stays within 250 cells needs the cone copy to start
-  from revision A's own gates (a logic difference computed against the
-  database's netlist rather than a second synthesis).
-- Routing: the router cannot move wires of nets that it does not route, the
-  same limit that left 137 violations in revision A's ECO
-  (``runs/eco_r6.rst``), and the first trial's choice of neighbouring nets
-  left out clock nets. The script now includes clock and port nets; that
-  version has not been run.
+- Cell count: the goal is 250 and the patch is 340. In a cut netlist of
+  revision B without the port cuts, the logic between the cut points was 241
+  cells, 86 of them for ``before_end`` and its adder (``alloc_end +
+  alloc_lag``) and most of the rest for the new opening test (``near``,
+  ``lag``, the thresholds). The database lacks ``stale``, ``at_opening``,
+  ``passed`` and ``continuing`` as nets, and nets whose function the moves
+  change may not be reused, which costs further copies.
+- First attempt: the dont_touch nets of the macro pin buffers, see above.
+- Antenna repair: the crash came after 103 cells had been destroyed with
+  ``odb::dbInst_destroy``, which the flow's own ECO round never does; the
+  cause is not known.
 
-Not done: a routed revision B database, its report and GDS, ``signoff run
-signoff/ubd_revb.toml``, the verdict loop's routed slack, the netlist trace
-comparison, and revision B's hand-off views. The patch also puts a ninth load
-on one existing net (``in_time[17]``), over Liberty's fanout limit of 8,
-which the ECO's repair must buffer.
+Not done or not checked: the patch is over the goal of 250 cells, and the
+run ended without a routed database, so revision B is not delivered. The 8
+antenna violations are not repaired, the count of nets without wires at the
+end was not reached, and sign-off (``signoff run signoff/ubd_revb.toml``:
+equiv, frozen, goals) was not run, nor timing, the scan chains with the new
+flops, or the netlist trace comparison. Cells added and moved are the
+script's own count (instances absent from the start, and start instances
+whose place changed, after detailed placement), not sign-off's figure.

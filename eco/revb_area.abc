@@ -1,0 +1,4 @@
+strash
+dch -f
+map -a
+topo

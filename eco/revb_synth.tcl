@@ -1,0 +1,38 @@
+# Area synthesis of a cut-point copy for the ECO: the flow's steps, with
+# ABC mapping for area and no delay target, because the patch logic is
+# copied from this netlist and every cell counts against the ECO's budget.
+yosys -import
+
+set libs $::env(UBD_SYNTH_LIBS)
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $cell
+}
+
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libs
+read_liberty -overwrite -setattr liberty_cell -unit_delay -wb -ignore_miss_func -ignore_buses {*}$libs
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top ubd_top {*}$::env(UBD_SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top ubd_top
+opt_clean -purge
+
+synth -flatten -run :fine
+synth -top ubd_top -run fine:
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap -liberty [lindex $libs 0] {*}$dont_use
+opt
+setundef -zero
+# ABC copies logic across a kept net unless the net is cut into a port pair;
+# eco/revb_cones.py joins each pair again
+expose -cut w:u_tracker.* w:u_regs.* %u a:keep %i
+abc -script $::env(UBD_SYNTH_ABC) -liberty $::env(UBD_SYNTH_MAP_LIB) {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+tee -o $::env(UBD_SYNTH_OUT).stat stat
+write_verilog -nohex -nodec $::env(UBD_SYNTH_OUT)
