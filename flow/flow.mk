@@ -58,9 +58,25 @@ define eco_round
 	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
 endef
 
-.PHONY: eco eco2
+.PHONY: eco eco2 eco-fix
 eco:
 	$(call eco_round,base,eco,7_eco)
 
 eco2:
 	$(call eco_round,eco,eco2,8_eco2)
+
+# Drivers that the round's full reroute took over their load limit, from
+# sign-off's parasitics of the round, into the variant 'eco_fix', with only
+# their nets routed again.
+eco-fix:
+	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco_fix
+	signoff run signoff/ubd.toml --only parasitics -D flow=$(FLOW_BUILD) -D stage=eco -j $(FLOW_CORES) \
+	  --out $(FLOW_BUILD)/parasitics-eco
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) \
+	  $(if $(UBD_RTL_DIR),UBD_RTL_DIR=$(UBD_RTL_DIR)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_eco_fix \
+	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
+	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco_fix UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-eco/parasitics
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco_fix NUM_CORES=$(FLOW_CORES) do-6_report do-gds

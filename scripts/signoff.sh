@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 flow=${FLOW:-build/flow}
-final=$flow/results/ihp-sg13g2/ubd/eco
+final=$flow/results/ihp-sg13g2/ubd/eco_fix
 record=${RECORD:-}
 
 passed=0
@@ -30,6 +30,7 @@ step() {
 if [[ -z ${SKIP_BUILD:-} ]]; then
   make final FLOW_CORES="$threads" || { echo "signoff: the flow stopped"; exit 1; }
   make eco FLOW_CORES="$threads" || { echo "signoff: the ECO stopped"; exit 1; }
+  make eco-fix FLOW_CORES="$threads" || { echo "signoff: the load fix stopped"; exit 1; }
 fi
 for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v"; do
   [[ -f $file ]] || { echo "signoff: $file is missing"; exit 1; }

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-routed=${1:-build/flow/results/ihp-sg13g2/ubd/eco/6_final.odb}
+routed=${1:-build/flow/results/ihp-sg13g2/ubd/eco_fix/6_final.odb}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0

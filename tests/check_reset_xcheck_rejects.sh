@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-source_netlist=$(realpath -m "${1:-build/flow/results/ihp-sg13g2/ubd/eco/6_final.v}")
+source_netlist=$(realpath -m "${1:-build/flow/results/ihp-sg13g2/ubd/eco_fix/6_final.v}")
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
