@@ -3,8 +3,8 @@ Burn-down of the sign-off misses of revision A
 
 Where each class stood at the start (run ``r4`` after two ECO rounds,
 variant ``eco2b``, ``runs/signoff_r4.rst``), what caused each miss, the fix,
-and where it stands in the clean run of ``make signoff`` (run ``r6``,
-``runs/signoff_r6.rst``). Classes that passed at the start and still pass
+and where it stands in the clean run of ``make signoff`` (run ``r6``, variant
+``eco_fix``, ``runs/signoff_r6.rst``), which passed every check. Classes that passed at the start and still pass
 are not listed.
 
 Electrical
@@ -28,8 +28,14 @@ close by. At the flow's database of ``r6`` no macro pin misses; the only
 capacitance misses were two ``u_xor.out_body`` flops at up to 322.5 fF for
 300, which the ECO repairs.
 
-After the ECO round: not measured, since the round of the clean run had not
-finished.
+After the ECO round: the round's full reroute took one output buffer to
+302.3 fF (``output8132``, ``m_axis_tdata[57]``), since a reroute moves a
+net's extracted load by up to a factor of two. The ECO now sizes drivers
+from sign-off's loads before it repairs (28 drivers), and the load fix that
+follows it sizes those that the reroute took near their limit (8 drivers)
+and routes only their nets (``runs/eco_r6.rst``). Sign-off of ``r6``:
+``electrical`` passed, 19 of 19 items; no macro pin within 90% of its limit
+(``runs/macro_pins_r6.rst``).
 
 Timing and clocks
 -----------------
@@ -41,9 +47,19 @@ on three ``u_key_store_hi`` capture registers, whose clock net crosses a macro
 row. The ECO repairs setup and hold against sign-off's own parasitics and
 moves the registers behind macro rows onto buffers of their own.
 
-After the ECO round: not measured, for the same reason. On run ``r4`` the
-same kind of repair, with its own extraction, met setup, hold and clock slew
-after two rounds (+0.101 ns, +0.039 ns, 76.5 ps).
+After one ECO round and the load fix: setup +0.202 ns, hold +0.058 ns (fast
+corner), clock slew 63.7 ps, port skew 0.344 ns; ``slack`` and ``clocks``
+passed.
+
+========================  ===============  ===============  ===============
+figure                    r4 ``eco2b``     r6 flow          r6 ``eco_fix``
+========================  ===============  ===============  ===============
+setup, slow corner        +0.101 ns        -0.341 ns        +0.202 ns
+hold, worst corner        +0.039 ns        -0.130 ns        +0.058 ns
+worst capacitance share   111%             108%             inside
+clock slew                76.5 ps          167.3 ps         63.7 ps
+verdict                   OPEN             not run in full  PASS
+========================  ===============  ===============  ===============
 
 Goals
 -----

@@ -134,17 +134,100 @@ The ECO reads the flow's constraints and sign-off the ``func`` mode's, and the
 ECO times after moving the clock loads behind macro rows; the worst setup and
 hold slacks and the total agree to the reported digits.
 
-Round of the clean run
-----------------------
+Nets left without wires
+-----------------------
 
-The clean checkout's round repeated the development round to the same
-figures (56 cells added, 56 resized or moved; setup +0.242 ns by the
-repair's placement estimates) and routed every net with 0 violations. It then
-found 58 nets of two or more pins without wires: nets whose pins the repair
-had changed, such as ``clknet_leaf_1097_clk_regs`` (7 pins) and
-``net57335`` (9 pins), had kept their old wires into the global route, which
-wrote no guides for them. With their wires removed before the global route,
-the next try still left 56 such nets after the full route; a global route of
-those alone then gave them guides, and their detailed route left one
-violation. The cause of the missing guides was not found. The round now writes
-its database in that case, for sign-off to judge.
+The first clean rounds found 58 and then 56 nets of two or more pins without
+wires (``clknet_leaf_1097_clk_regs``, ``net58853`` and others), which were
+blamed on the global route. A development round of commit ``e56d6b0`` on the
+same flow database, with a count after each step, placed the loss in the
+antenna repair that follows the full route:
+
+::
+
+    [INFO FLW-0162] nets_rerouted 104047 (every net), 0 violations
+    [INFO FLW-0164] 0 nets without wires after the route:
+    [INFO GRT-0012] Found 8 antenna violations.
+    [INFO GRT-0015] Inserted 20 diodes.
+
+That repair used to route the block globally again and give guides back only
+to the eight nets with new diodes. The detailed router then ripped up
+neighbours that had no guides and could not route them again. The round now
+repairs antennas as the flow's own route step does, with the guides of every
+net kept and every wire left but the changed ones, and the router went from
+204 violations to 0 in four iterations:
+
+::
+
+    [INFO DRT-0157] Number of guides:     872202
+    [INFO DRT-0199]   Number of violations = 204.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0158] antenna repair: 8 nets changed, 0 violations
+
+The same mechanism explains the 137 violations of the third keep-wires
+attempt above, in which every unchanged net had lost its guides too.
+
+Loads that the resizer underestimates
+-------------------------------------
+
+Sign-off of that development round (``build/so-s5trial``) passed every check
+but ``electrical`` (and ``record``, against the figures recorded for ``r4``):
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_xor.out_body[44]$_DFF_P_/Q 314.6 fF (at most 300), place57412/X 311.2 fF (at most 300)
+
+``repair_design`` had found both on sign-off's parasitics and left them. It
+sizes by its own estimate of the wire: for ``out_entry[44]`` that is
+0.105 pF, against 0.313 pF extracted, since the routed net runs about three
+times the length of its Steiner tree. The ECO now gives every driver whose
+extracted load is over its Liberty limit less ``CAP_MARGIN`` (20%) the next
+drive strength before the repair: 28 drivers on ``r6``'s flow database, 16
+``u_xor.out_body`` flops, seven output buffers of ``m_axis_tdata`` and five
+placement buffers (``FLW-0165``).
+
+The clean run's round (commit ``757529e``) sized 28 drivers so, added 56
+cells and resized or moved 82, routed every net with 0 violations and left
+no net without wires. Its sign-off still found one driver over:
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output8132/X 302.3 fF (at most 300)
+
+A full reroute moves each net's extracted load by up to a factor of two
+(``m_axis_tdata[43]`` 125.6 to 246.6 fF between the sign-off SPEF files
+before and after the round, 317 nets over 200 fF afterwards), so no margin at
+the start of a round covers every net. The output buffer of
+``m_axis_tdata[57]`` stands 1.08 mm from its port.
+
+Load fix on the routed block
+----------------------------
+
+``make eco-fix`` (``flow/eco_fix.tcl``) follows the round. It reads
+sign-off's parasitics of the round's database, gives each driver whose load
+(the port's load included) is over its Liberty limit less ``CAP_MARGIN`` the
+next drive strength, legalizes only those cells, and routes only the nets
+whose pins changed: the incremental global router gives them guides, every
+other net keeps its guides and wires, and the detailed router works over the
+wires as they stand. It writes the variant ``eco_fix``, which ``make
+signoff`` signs off. On the clean run:
+
+::
+
+    [INFO FLW-0173] 8 drivers resized, nets_rerouted 24
+    [INFO DRT-0157] Number of guides:     872065
+    [INFO DRT-0199]   Number of violations = 183.
+    [INFO DRT-0199]   Number of violations = 107.
+    [INFO DRT-0199]   Number of violations = 110.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 0.
+
+This is the ECO that keeps wires which the three attempts above did not
+reach: with the guides of every net kept, the router converges from the
+wires as they stand. The ECO round itself still routes every net; making its
+passes keep every guide, as this stage does, is the next step, and was not
+run.

@@ -50,5 +50,23 @@ On run ``r4`` without the buffers the same script read 111.4% on
 100.3% on ``u_onu_table`` ``A_DIN[11]``, and 19 pins within 90% of their
 limit. The worst output of ``r6`` loads 7.3 fF (``u_onu_table`` ``A_DOUT[47]``, 11.3%) and every data input is under 18% of its limit; the worst figure
 is a clock pin's slew (``u_fifo_1_lo`` ``B_CLK``, 0.283 ns, 47.5%), which the
-clock tree drives. The figures after the ECO round are not measured: the
-round of the clean run did not finish (``runs/eco_r6.rst``).
+clock tree drives. After the ECO round and the load fix
+------------------------------------
+
+The same script on the signed-off database (variant ``eco_fix`` of the clean
+run of commit ``a36da9d``) with sign-off's slow-corner parasitics of it:
+
+::
+
+    u_fifo_1_lo.u_macro    B_CLK              in   clknet_7_38_0_clk_regs               1277.9  0.2836 ns  0.5952 ns   47.6%
+    u_grant_hist_lo.u_macro B_DOUT[28]         out  u_grant_hist_lo.pin_net_B_DOUT_28      30.8  0.0212 pF  0.0640 pF   33.2%
+    u_grant_hist_lo.u_macro B_DOUT[30]         out  u_grant_hist_lo.pin_net_B_DOUT_30      29.0  0.0194 pF  0.0640 pF   30.3%
+    u_onu_table.u_macro    A_CLK              in   clknet_7_91_0_clk_regs                712.6  0.1399 ns  0.5952 ns   23.5%
+    u_grant_hist_lo.u_macro B_DOUT[27]         out  u_grant_hist_lo.pin_net_B_DOUT_27      22.5  0.0120 pF  0.0640 pF   18.8%
+    u_onu_table.u_macro    A_ADDR[3]          in   u_onu_table.pin_net_A_ADDR_3           17.1  0.1058 ns  0.5952 ns   17.8%
+
+No macro pin is within 90% of its limit. Three outputs of
+``u_grant_hist_lo`` load more than before the round (21.2 fF at most, 33.2%),
+since the ECO's setup repair sized their pin buffers from ``sg13g2_buf_4``
+up to ``sg13g2_buf_16`` and legalization moved them one row further from the
+macro; every data input stays under 18%.

@@ -16,14 +16,20 @@ and the registers that feed the open flag.
     u_tracker.track_size[*]$_DFFE_PN0P_             0      16        0.812
     worst setup slack through the loop (loop inputs to loop results): 0.812 ns (short of 1.2 ns)
 
-================================  ==========  ==========
-endpoint                          r4 (ns)     r6 (ns)
-================================  ==========  ==========
-open flag ``track_open``          1.373       1.371
-head pointer ``head_slot``        1.923       1.894
-allocation field ``track_size``   0.854       0.812
-allocation field ``track_onu``    0.829       0.973
-================================  ==========  ==========
+================================  ==========  ==========  ==============
+endpoint                          r4 (ns)     r6 (ns)     r6 eco_fix (ns)
+================================  ==========  ==========  ==============
+open flag ``track_open``          1.373       1.371       1.373
+head pointer ``head_slot``        1.923       1.894       1.768
+allocation field ``track_size``   0.854       0.812       0.853
+allocation field ``track_onu``    0.829       0.973       0.953
+================================  ==========  ==========  ==============
+
+The column "r6 eco_fix" is the signed-off database (the clean run of commit
+``a36da9d`` after its ECO round and load fix), with sign-off's slow-corner
+parasitics of it; the script read +0.202 ns setup and +0.093 ns hold there.
+The leaves and free sites below are of the flow's database; on the
+signed-off one the script found the same 234 leaves, none over six sinks.
 
 The compare and the open flag keep the plan's 1.2 ns; the allocation fields
 that an opening loads do not. Their paths run from the head pointer through

@@ -21,3 +21,6 @@ r4,final (sign-off timing checks),-0.453,-14.47,-0.258,0,not run,
 r4_eco,ECO (sign-off but mutants),-0.018,-0.034,0.015,0,0,1453984
 r4_eco2_first,second ECO round (sign-off but mutants; stopped in drc),met,,met,0,17 nets unrouted,
 r4_eco2b,second ECO round (sign-off),0.101,0.0,0.039,0,0,1454755
+r6,final (sign-off slack electrical clocks),-0.341,-2.789,-0.130,0,0,
+r6_eco,ECO round (sign-off through lvs; drc stopped),met,0.0,met,0,0,
+r6_eco_fix,load fix (sign-off PASS),0.202,0.0,0.058,0,0,1467048
