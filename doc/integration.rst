@@ -6,8 +6,9 @@ once for each OLT port. It is routed on Metal1 to Metal5 with supply pins on
 TopMetal1, and TopMetal2 is left to the chip. Every figure below names the
 run it comes from. The layout figures come from run ``r4`` after its second
 ECO round (the build's variant ``eco2b``), and "sign-off on r4" is the
-sign-off run on that database. Timing, power and drop figures will change
-with the final database of revision A. The outline, the pin regions and the
+sign-off run on that database. Revision A was signed off on run ``r6`` (variant ``eco_fix``), whose
+figures are in the project's sign-off record; the timing, power and drop
+figures below have not yet been updated to it. The outline, the pin regions and the
 grid will not, because the floorplan follows from the specification's ratios
 and the frozen RTL.
 
@@ -389,7 +390,11 @@ it, and ``tests/check_views_rejects.sh`` shows it rejecting a LEF with a pin
 removed and a model with a 5% longer clock-to-output arc.
 
 On the views of ``r4`` the models matched the block within 0.4 ps on all four
-figures, at the slow and at the fast corner. The models are nominal, because
+figures, at the slow and at the fast corner. On the views of the signed-off
+database (run ``r6``, variant ``eco_fix``) the slow model matched within
+0.2 ps: setup arc -0.2945 ns, hold arc 0.5913 ns, clock to
+``m_axis_tdata[0]`` 3.4323 ns late and 3.3784 ns early, each figure without
+the derates. The models are nominal, because
 ``write_timing_model`` leaves the SDC's 5% derates out. The block's derated
 timing differs from them as follows (``scripts/check_views.py``, views of
 ``r4``):
