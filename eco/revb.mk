@@ -27,7 +27,7 @@ revb-equiv: revb
 REVB_SYNTH = $(CURDIR)/$(BUILD)/flow-revb-synth
 REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
-REVB_FROM_STAGE ?= eco
+REVB_FROM_STAGE ?= eco_fix
 REVB_VARIANT ?= revb
 REVB_CORES ?= 3
 REVB_HOME = $(abspath $(REVB_FROM_HOME))
@@ -67,7 +67,7 @@ revb-eco: revb-synth revb-cuts
 	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
 	  CORNERS="slow fast" \
 	  UBD_REVB_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
-	  UBD_REVB_BEFORE=$(REVB_CUTS)/a.v UBD_REVB_AFTER=$(REVB_CUTS)/b.v \
+	  UBD_REVB_BEFORE=$(REVB_CUTS)/a.v UBD_REVB_AFTER=$(REVB_CUTS)/b.v UBD_REVB_LIBERTY=$(REVB_CUTS)/unit_area.lib \
 	  UBD_REVB_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
 	$(REVB_FLOW) do-6_report do-gds
 

@@ -62,6 +62,9 @@ set cones [list python3 $eco_dir/revb_cones.py --before $::env(UBD_REVB_BEFORE) 
 if { [info exists ::env(UBD_REVB_REFERENCE)] && [file exists $::env(UBD_REVB_REFERENCE)] } {
   lappend cones --reference $::env(UBD_REVB_REFERENCE)
 }
+if { [info exists ::env(UBD_REVB_LIBERTY)] } {
+  lappend cones --liberty $::env(UBD_REVB_LIBERTY)
+}
 exec {*}$cones >@ stdout 2>@ stderr
 
 remove_fillers
@@ -189,6 +192,38 @@ foreach name [dict keys $changed] {
 }
 utl::info FLW 172 "nets_rerouted [dict size $changed]"
 
+# repair_antennas names its diodes ANTENNA_<n> from the first free index
+# upwards without looking further. A diode that the patch removed leaves a gap
+# that ends in a name that exists: the diode is not made, and OpenROAD stops
+# with signal 11 in setDiodeLoc. The start's diodes then carry other names
+# from before the first detailed route to after the last, and the new ones
+# are numbered after them. Renamed around each repair alone, they were
+# followed by DRT-1231 in the next route, on a pin of an old diode whose name
+# a new one had held during the repair.
+set held {}
+set last_diode 0
+foreach name [dict keys $start_cells] {
+  if { [regexp {^ANTENNA_(\d+)$} $name -> index] } {
+    set last_diode [expr {max($last_diode, $index)}]
+  }
+}
+set gaps 0
+for {set index 1} {$index <= $last_diode} {incr index} {
+  if { [$block findInst ANTENNA_$index] eq "NULL" } {
+    incr gaps
+  }
+}
+if { $gaps > 0 } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^ANTENNA_\d+$} $name] } {
+      $inst rename revb_held_$name
+      lappend held $inst $name
+    }
+  }
+  utl::info FLW 178 "$gaps diode names free below ANTENNA_$last_diode, [expr {[llength $held] / 2}] diodes renamed for the route"
+}
+
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/revb_congestion.rpt
@@ -204,24 +239,47 @@ if { [llength $missing] > 0 } {
 }
 
 # Antenna repair as the flow's route step does it: diodes, then the detailed
-# router again over the wires as they stand.
+# router again over the wires as they stand, every net keeping its guides.
 set report $::env(REPORTS_DIR)/revb_route_drc.rpt
 set route_args [list -output_drc $report -verbose 1]
 detailed_route {*}$route_args
 set violations [revb_route_count $report]
 utl::info FLW 174 "detailed route: $violations violations"
-# repair_antennas stopped on signal 11 in its diode placement after this
-# route (setDiodeLoc), so the routed block is written before the loop
 orfs_write_db $::env(RESULTS_DIR)/7_revb_route.odb
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
+  set nets_before [revb_net_pins $block]
   repair_antennas
+  set touched 0
+  dict for {name pins} [revb_net_pins $block] {
+    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+      incr touched
+    }
+  }
   detailed_route {*}$route_args
   set violations [revb_route_count $report]
   incr rounds
-  utl::info FLW 175 "antenna repair $rounds: $violations violations"
+  utl::info FLW 175 "antenna repair $rounds: $touched nets changed, $violations violations"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/revb_antenna.log
+
+if { [llength $held] > 0 } {
+  set made {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^ANTENNA_\d+$} $name] } {
+      $inst rename revb_made_$name
+      lappend made $inst
+    }
+  }
+  foreach {inst name} $held {
+    $inst rename $name
+  }
+  foreach inst $made {
+    incr last_diode
+    $inst rename ANTENNA_$last_diode
+  }
+}
 
 # nets of two or more pins without wires
 set unrouted {}

@@ -1,11 +1,11 @@
-Revision B ECO at cut points on run r6
-======================================
+Revision B ECO at cut points
+============================
 
 Revision B changes the tracker's verdict on the head grant and adds five
 registers (``u_regs.late_tolerance[1:0]``, ``u_tracker.alloc_lag[1:0]``,
 ``u_tracker.alloc_skipped``). The ECO rectifies revision A's routed database
 at the internal signals that the change rewrites and keeps revision A's gates
-for everything else.
+for everything else. The goal is at most 250 cells added or moved.
 
 Method
 ------
@@ -16,99 +16,217 @@ Method
 ``passed`` and ``alloc_time`` as inputs of the change, ``open``, ``retire``,
 ``pop``, ``before_end``, ``continuing`` and ``over`` as its outputs, and
 ``read_data`` in ``ubd_regs``. Revision B's copy also names the allocation
-registers' load enable (``load = open | skip``) and ``head_time``, and states
-``retire`` from revision A's pop and the CTRL read-back as revision A's read
-data with the two tolerance bits added, with the same function. Both copies
-are synthesized by ``eco/revb_synth.tcl``: the flow's synthesis steps, each
-kept net cut into a port pair so that ABC cannot copy logic across it, and ABC
-mapping for area against a Liberty copy in which every cell costs about one
-(``eco/revb_unit_area.py``).
+registers' load enable (``load = open | skip``), ``head_time`` and revision
+A's pop (``pop_a``), and states ``retire`` from ``pop_a`` and the CTRL
+read-back as revision A's read data with the two tolerance bits added, with
+the same function. Both copies are synthesized by ``eco/revb_synth.tcl`` with
+each kept net cut into a port pair and ABC mapping against a Liberty copy in
+which every cell costs about one (``eco/revb_unit_area.py``).
 
 ``eco/revb_cones.py`` matches each of revision A's cut points to a database
-net by simulation and a SAT proof, follows it through buffers and inverters
-to the pins that read it, and lets each pin read one of revision B's cut
-points of the same name or role (``load`` for ``open``, ``head_time`` for
-``head.opening``). The choice per pin is made on simulated sink values and
-every sink that the moves touch is then proved against revision B; a failed
-proof adds its inputs as patterns and the choice is made again. Revision B's
-cut points are built from database nets wherever a net of the same function
-exists, sinks that no cut point mends are copied whole, dead gates are swept,
-and nets past the fanout limit of 8 get buffers. ``eco/revb_eco.tcl`` applies
-the edits, places the new cells with every other cell locked, destroys the
-wires of the nets whose pins changed, routes the block globally, checks that
-each changed net has guides, and runs the detailed router and the antenna
-loop with every net's guides and wires kept.
+net by simulation and a SAT proof and follows it through buffers and
+inverters to the pins that read it. Each pin then reads one of revision B's
+cut points of the same name or role (``load`` for ``open``, ``head_time`` for
+``head.opening``), chosen on simulated sink values. The choice is refined in
+three ways:
 
-Run
----
+- pins in front of a database net that revision B reads unchanged keep their
+  nets, so that revision A's ``pop`` stays in the database as ``pop_a``
+  instead of being built again from the comparators behind it,
+- a buffer of the database's trees is reconnected to the net that most of
+  its pins take, and only the other pins below it move, so that the 67
+  enable pins of the allocation registers cost a few buffer inputs rather
+  than a net of 67 loads with fanout buffers,
+- a net of revision B whose complement is in the database is taken as an
+  inverter of that net, proved by SAT like every reused net.
 
-``make revb-eco BUILD=build/revb-eco-dev REVB_FROM_HOME=build/revb-eco-dev/home
-REVB_FROM_STAGE=base REVB_CORES=3``, with the home linked to the flow
-database of run r6 (``base/6_final.odb``, before its ECO round). The first
-attempt stopped at the edits (``ODB-0373``): the patch had reused
-``u_onu_table.pin_net_A_DIN_4``, a dont_touch net of the macro pin buffers.
-The dump now lists dont_touch nets and cells, which the patch neither reuses
-nor removes, and the ECO step was run again through the flow's ``run``
-target with the same arguments and the same cut netlists.
+Revision B's cut points are built from database nets wherever a net of the
+same function exists, sinks that no cut point mends are copied whole, and the
+new logic is then mapped again by ABC as one region whose inputs are the
+database nets it reads, with three scripts of which the smallest result is
+kept. Dead gates are swept and nets past the fanout limit of 8 get buffers.
+Every sink that the edits touch is proved equal to revision B's cut netlist
+and to the flow's own synthesis of revision B.
 
-==========================================  ===================  ==================
-item                                        trial on r4          cut points on r6
-==========================================  ===================  ==================
-changed register cones                      104                  104
-cut points found in the database            (none used)          49 of 118
-cells added                                 648                  340
-cells moved                                 0                    0
-cells removed                               384                  103
-nets whose wires were destroyed             3,610                610
-router violations at the end                328                  0 (before antennas)
-sinks proved against revision B             (not run)            114 of 114
-==========================================  ===================  ==================
+``eco/revb_eco.tcl`` applies the edits, places the new cells with every other
+cell locked, destroys the wires of the nets whose pins changed, routes the
+block globally, and runs the detailed router and the antenna loop as the
+flow's route step does it, every net keeping its guides and wires. It writes
+the routed block before the loop (``7_revb_route.odb``) and stops with an
+error if any net of two or more pins is left without wires.
 
-The 340 cells are 5 flops, 11 fanout buffers and 324 gates, 52 of them
-inverters. The rectified points are 67 pins of ``open`` (the allocation
-registers' selects now read ``load``), 7 of ``pop``, 2 of ``retire``, 2 of
-``before_end``, 1 of ``over``, the 16 data pins of ``alloc.opening`` (now
-``head_time``) and the read-back bits 4 and 5. ``track_alloc`` is copied
-whole, because revision A's ``continuing`` is not a net of the database.
-Every touched sink was proved equal to the cut netlist of revision B and to
-the flow's own synthesis of revision B (114 of 114 each).
+Antenna repair crash
+--------------------
 
-The detailed router took 15 min 43 s on 3 threads and worked over every net,
-keeping the wires of the unchanged ones::
+The first run on run r6's flow database stopped in the first
+``repair_antennas`` with signal 11 in ``grt::RepairAntennas::setDiodeLoc``.
+It was reproduced in a few minutes without the detailed route, by a global
+route of the changed nets and ``repair_antennas -ratio_margin 90``, and again
+in a fresh session from a database written after the global route, so a
+fresh session is no fix. Under gdb, the diode instance that ``setDiodeLoc``
+received was null at the third diode::
 
-    [INFO DRT-0199]   Number of violations = 1550.   (iteration 0)
-    [INFO DRT-0199]   Number of violations = 613.
-    [INFO DRT-0199]   Number of violations = 608.
-    [INFO DRT-0199]   Number of violations = 6.
-    [INFO DRT-0199]   Number of violations = 0.    (iteration 4)
-    [INFO ANT-0002] Found 8 net violations.
+    SETDIODE this=0x55557f5068a0 diode=0x555566432ce0 gate=0x555563f58000
+    SETDIODE this=0x55557f5068a0 diode=0x555566432e48 gate=0x555563f56848
+    SETDIODE this=0x55557f5068a0 diode=(nil) gate=0x555563f57660
 
-The first ``repair_antennas`` then stopped OpenROAD with signal 11 in
-``grt::RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), so no
-variant database, report or GDS was written. The script now writes the routed
-block (``7_revb_route.odb``) before the antenna loop; that version has not
-been run.
+The repair names its diodes ``ANTENNA_<n>`` from the first free index
+upwards and does not check the names after it. That patch had swept
+``ANTENNA_115`` and ``ANTENNA_116`` with the dead gates whose outputs they
+protected, so the third new diode was to be ``ANTENNA_117``, which exists,
+and ``dbInst::create`` returned null. With the start's diodes renamed for the
+repair, the same database took 18 diodes without a fault.
 
-Causes
-------
+Renaming the diodes around each repair alone was followed, on the next
+trial run, by ``DRT-1231`` in the detailed route after the repair, on a pin
+of the old ``ANTENNA_5``, a name that a new diode had held during the
+repair. When the patch leaves a gap in the diode names, the script now
+renames the start's diodes before the first detailed route and gives them
+their names back after the last one, and the new diodes are numbered after
+the start's highest. The patches of the runs below remove no diode, so no
+name is changed and that part has not run.
 
-- Cell count: the goal is 250 and the patch is 340. In a cut netlist of
-  revision B without the port cuts, the logic between the cut points was 241
-  cells, 86 of them for ``before_end`` and its adder (``alloc_end +
-  alloc_lag``) and most of the rest for the new opening test (``near``,
-  ``lag``, the thresholds). The database lacks ``stale``, ``at_opening``,
-  ``passed`` and ``continuing`` as nets, and nets whose function the moves
-  change may not be reused, which costs further copies.
-- First attempt: the dont_touch nets of the macro pin buffers, see above.
-- Antenna repair: the crash came after 103 cells had been destroyed with
-  ``odb::dbInst_destroy``, which the flow's own ECO round never does; the
-  cause is not known.
+Cell count
+----------
 
-Not done or not checked: the patch is over the goal of 250 cells, and the
-run ended without a routed database, so revision B is not delivered. The 8
-antenna violations are not repaired, the count of nets without wires at the
-end was not reached, and sign-off (``signoff run signoff/ubd_revb.toml``:
-equiv, frozen, goals) was not run, nor timing, the scan chains with the new
-flops, or the netlist trace comparison. Cells added and moved are the
-script's own count (instances absent from the start, and start instances
-whose place changed, after detailed placement), not sign-off's figure.
+The 340 cells of the first run had three causes besides the logic itself.
+Pins of the ``open`` tree in front of revision A's ``pop`` had moved to
+revision B's nets, so ``pop_a`` was built again (44 cells, with parts of the
+comparators behind ``at_opening`` and ``passed``). The enable pins moved one
+by one, and their new net needed 11 fanout buffers. The cells were copied
+from revision B's cut netlist one net at a time, and 52 of them were
+inverters, most for pins that read a cut point's complement. On the clean
+run's ``eco`` database the patch's logic was 252 cells as copied and 205
+after ABC mapped it again as one region.
+
+``before_end`` is left as revision B synthesizes it (the adder
+``alloc_end + alloc_lag`` and a comparator, about 70 cells after the
+mapping). The database has no net for ``alloc_time < alloc_end`` alone,
+because the ``~in_relation`` term sits inside its comparator, and an exact
+form from such a comparator needs tests of the upper bits for equal and one
+apart, and the wrap of the 17-bit sum, which cost about as many cells again.
+
+Runs
+----
+
+``make revb-eco`` runs ``revb-synth`` and ``revb-cuts`` and then the ECO. The
+runs below called the flow's ``run`` target with the arguments of that rule
+and the cut netlists of ``make revb-cuts``, on 4 threads on run r6's flow
+database and on 8 on revision A's ``eco`` database of the clean run (home
+folder linked to it, ``REVB_FROM_STAGE=eco``), each followed by
+``do-6_report do-gds``.
+
+==========================================  ============  ============  ==============
+item                                        r6, first     r6, trial     revision A eco
+==========================================  ============  ============  ==============
+cells added by the patch                    340           221           213
+of them inverters                           52            22            21
+fanout buffers                              11            4             3
+cells removed                               103           52            48
+cells moved                                 0             0             0
+nets whose wires were destroyed             610           393           373
+router violations, first route              1550 to 0     861 to 0      856 to 0
+antenna violations after it (nets)          8             2             2
+diodes added                                (crashed)     7             10
+router violations after the antenna round   (not run)     (DRT-1231)    0
+nets without wires at the end               (not run)     (not run)     0
+sinks proved against revision B             114 of 114    114 of 114    114 of 114
+==========================================  ============  ============  ==============
+
+The trial on run r6 still renamed the diodes around each repair and stopped
+in the route after it, as described above. The first run on the ``eco``
+database stopped after its antenna route with ``invalid command name
+"utl:count"``, because the script had been edited while it ran and the flow
+reads it a command at a time. It was run again unchanged and gave the same
+patch and routes. The detailed route and the antenna round took about 9
+minutes each on 8 threads::
+
+    [INFO FLW-0171] cells_added 213, cells_moved 0
+    [INFO FLW-0172] nets_rerouted 373
+    [INFO FLW-0174] detailed route: 0 violations
+    [INFO ANT-0002] Found 2 net violations.
+    [INFO GRT-0015] Inserted 10 diodes.
+    [INFO FLW-0175] antenna repair 1: 2 nets changed, 0 violations
+    [INFO FLW-0176] router violations 0, 0 nets without wires, 10 antenna diodes added
+
+The flow's final report of the variant reads a worst setup slack of
+-0.80 ns and a total of -34.11 ns, where revision A's reads +0.24 ns and 0.
+The worst path runs from ``u_tracker.head_slot[0]`` through a new fanout
+buffer, the ``head_time`` mux and the opening test of the patch to
+``u_tracker.track_size[4]``. The ECO places the new cells at the centre of
+their neighbours and repairs no timing.
+
+Sign-off
+--------
+
+``signoff run signoff/ubd_revb.toml -D flow=build/revb-eco-dev/home-sa3 -D
+stage=eco -D variant=revb -j 6`` judged the variant against the ``eco``
+database of the clean run. The revision B synthesis that ``[files].synth``
+names (``build/flow-revb-synth``) is the one equiv compared with, and the
+patch had been proved against it too.
+
+The verdict was ``SIGNOFF FAIL`` with 28 checks passed, three not
+applicable (rebuilt, levels, faults) and three failed, in 28 minutes on 6
+threads.
+
+============  =======  ==============================================================
+check         verdict  figures and findings
+============  =======  ==============================================================
+slack         fail     setup func slow -1.364 ns, 80 of 17,500 endpoints miss (-53.59 ns)
+electrical    fail     ``output8132/X`` 302.3 fF at the slow corner (at most 300)
+record        error    ``runs/signoff.csv`` has no row for ``ubd_revb``
+equiv         pass     8408 of 8408 registers' next states, 125 of 125 outputs
+rtl           pass     6 of 6, functional mode
+frozen        pass     pins, pin order, outline, clock tree and top layers unchanged
+goals         pass     eco_cells 213 (at most 250)
+routing       pass     6 of 6
+antenna       pass     no violation
+drc           pass     3 of 3, the kit's extra rules left out as the configuration says
+lvs           pass     12 of 12
+placement     pass     3 of 3
+power, ir     pass     91.09 mW
+clocks        pass     16 of 16
+============  =======  ==============================================================
+
+The other checks (lock, design, bench, coverage, mutants, gatesim, size,
+structure, crossings, macros, grid, corners, parasitics, sdc, constrained,
+exceptions) passed as well.
+
+Sign-off's own figures: cells_added 213, cells_removed 48, cells_resized 0,
+cells_moved 0, nets_rerouted 595. The 10 antenna diodes are not counted
+among the added cells.
+
+The worst setup path runs from ``u_cdc.bus_addr[2]`` through the new
+read-back logic of CTRL bit 5 to ``u_regs.bus_rdata[5]``. Its last cell, an
+``a21oi_1`` of the patch, drives 164.6 fF with a 2.1 ns slew (1.85 ns of
+delay). The next worst endpoints are ``u_tracker.track_size`` and
+``u_tracker.track_onu`` bits (-1.20 to -1.22 ns), behind the new opening
+test. Hold is met (+0.058 ns). The capacitance failure is revision A's
+own. ``output8132`` drives ``m_axis_tdata[57]``, the ECO does not touch it,
+and the clean run's ``eco_fix`` round gave that driver the next drive
+strength for the same 302.3 fF.
+
+Not done or not checked
+-----------------------
+
+Revision B is not signed off, since setup misses by up to 1.36 ns at the
+slow corner. The ECO repairs no timing. The patch's cells are placed by the
+centre of their neighbours, and the cells that ABC mapped again all start at
+one point, so some drive long wires with the smallest cells. Placing them
+from their own pins and a timing repair of the new nets (sizes, and buffers
+counted against the goal) were not done.
+
+The ECO started from the clean run's ``eco`` database once its GDS existed,
+before any sign-off report of the clean run. While it ran, the clean run made
+an ``eco_fix`` round (8 drivers given the next drive strength) and now signs
+off ``eco_fix``, so revision B carries the capacitance failure of
+``eco``. The same ECO on ``eco_fix`` (home folder linked to it, ``-D
+stage=eco_fix``) was not run. ``eco/6_final.odb`` had the same MD5 at the end
+as when the ECO started.
+
+The diode renaming for a patch that removes diodes has not run, since none
+of the patches above removed one. The trial on run r6 ended without a routed
+database. Scan shift through the five new flops was not checked here, and
+sign-off's equivalence covers only the functional mode.
+The run was not recorded (``--record``), so ``runs/signoff.csv`` has no row
+for ``ubd_revb`` and the record check fails.
