@@ -25,11 +25,15 @@ steps ran in that clone at the commits named in the record, none of which
 changed an earlier step's inputs. The release run (`signoff run signoff/ubd.toml --release`) on the same database had not finished at this commit: a first try was stopped by the machine running out of memory beside other runs.
 
 Release 1.0 is not made. Revision B is specified, patched, verified on the
-RTL and proved equal to revision A at tolerance 0, but its ECO on the routed
-database is not finished: the latest script added 340 cells for a goal of
-250 on run `r6`'s flow database and stopped in antenna repair
-(`runs/revb_eco.rst`), so `ubd_revb` has no sign-off run and no hand-off
-views.
+RTL and proved equal to revision A at tolerance 0. Its ECO now stays within
+its goal: on the clean run's `eco` database (before the load fix) it added
+213 cells and moved none, and routed clean. Its sign-off there
+(`signoff run signoff/ubd_revb.toml`) failed setup by 1.364 ns at the slow
+corner, since the ECO repairs no timing of its new cells, and carried
+revision A's load miss of `eco` that the load fix removed; equivalence,
+frozen pins, outline and clock tree, the cell goal, routing, DRC and LVS
+passed (`runs/revb_eco.rst`). It has not been run on the signed-off
+`eco_fix` database, and has no views or netlist trace.
 
 ## Targets and results
 
@@ -121,9 +125,11 @@ Open:
 - The clock tree's skew is set by two tree nets that detour round the FIFO
   rows into the egress band and by the early keystream gate branch
   (`runs/clock_tree.rst`, measured on `r4`); nothing was changed.
-- Revision B's ECO on the routed database (340 cells added for a goal of
-  250 on `r6`'s flow database, antenna repair crashed after a clean route),
-  its sign-off, its views, its netlist trace and release 1.0.
+- Revision B: timing repair of the ECO's new cells (setup -1.364 ns, worst
+  through the CTRL read-back logic into `u_regs.bus_rdata[5]`, then the
+  opening test into `track_size`), the ECO on `eco_fix`, the scan shift
+  through its five new flops, its sign-off, views and netlist trace, and
+  release 1.0.
 - The integration document's figures are those of run `r4`.
 
 Known weaknesses:
@@ -162,7 +168,11 @@ Known weaknesses:
   gap; lateness is taken per burst (Design review, revision B).
 - Limit against requirement: the locked limits give `cells = 64000` as the
   planned size where the requirements say about 32,000 cells; the block has
-  68,355 (run `r4`) logic cells, inside the 1.5 times size check.
+  68,355 logic cells (runs `r4` and `r6`), inside the 1.5 times size check.
+- The output buffers of `m_axis_tdata` stand up to 1.1 mm from their ports
+  (placed near the egress logic), so those port nets load their drivers
+  with up to 300 fF; the ECO and the load fix size the drivers, but the
+  ports' slew at the chip depends on these long wires.
 
 ## Building
 
@@ -190,7 +200,7 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
-| `make revb-eco` | revision B's ECO on revision A's signed-off database (not yet within its goal) |
+| `make revb-eco` | revision B's ECO on revision A's signed-off database (no timing repair yet) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
