@@ -95,3 +95,7 @@ reject tests (4)            each check fails on its broken copy
 SPEF from the sign-off run): ``check_views: build/views/ubd, all passed``,
 the slow model within 0.2 ps of the block on the setup, hold and
 clock-to-output arcs.
+
+``make trace BUILD_B=<the routed netlist 6_final.v> TRACE_IGNORE=scan_out``:
+``trace: EQUAL: 12 runs, 277242 clk cycles and 111423 pclk cycles compared,
+scan_out not compared``.

@@ -84,8 +84,8 @@ Closed:
 - `make trace`: every output port of two builds compared cycle by cycle over
   every bench run (RTL against RTL, the synthesized or a routed netlist),
   with its reject cases in CI. The RTL equals the synthesized netlist of `r4`
-  and its routed netlist (scan outputs aside) on all twelve runs; the
-  netlists of `r6` were not traced.
+  and its routed netlist, and the signed-off netlist of `r6` (`eco_fix`),
+  scan outputs aside, on all twelve runs (277,242 `clk` cycles).
 - Revision A's layout and sign-off (above). Every macro signal pin has its
   own buffer, fixed in front of the pin edge after global placement. The ECO
   round repairs against sign-off's own parasitics of the database it starts
