@@ -63,11 +63,19 @@ after routing.
 Release run
 -----------
 
-``signoff run signoff/ubd.toml --release`` on the same database: the first
-try was stopped by the machine running out of memory beside other runs
-(the kernel's OOM report names the sign-off process, 8.4 GB), after its
-checks up to ``sdc`` had passed; the second try had not finished at this
-commit.
+``signoff run signoff/ubd.toml --release -j 10`` on the same database, after
+the recording run:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1395 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ubd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A first try beside other runs was stopped when the machine ran out of
+memory (the kernel's report names the sign-off process, 8.4 GB).
 
 Own checks
 ----------

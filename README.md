@@ -22,7 +22,11 @@ ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
 and every own check passed, on run `r6` after its ECO round and load fix
 (variant `eco_fix`, commit `a36da9d`; `runs/signoff_r6.rst`). The layout
 steps ran in that clone at the commits named in the record, none of which
-changed an earlier step's inputs. The release run (`signoff run signoff/ubd.toml --release`) on the same database had not finished at this commit: a first try was stopped by the machine running out of memory beside other runs.
+changed an earlier step's inputs.
+`signoff run signoff/ubd.toml --release` on the same database gave `SIGNOFF
+PASS ubd: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
+the recorded figures compared (the kit's latch-up rules and density are not
+run at a release of over 10,000 cells).
 
 Release 1.0 is not made. Revision B is specified, patched, verified on the
 RTL and proved equal to revision A at tolerance 0. Its ECO now stays within
