@@ -22,8 +22,8 @@ ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
 and every own check passed, on run `r6` after its ECO round and load fix
 (variant `eco_fix`, commit `a36da9d`; `runs/signoff_r6.rst`). The layout
 steps ran in that clone at the commits named in the record, none of which
-changed an earlier step's inputs.
-`signoff run signoff/ubd.toml --release` on the same database gave `SIGNOFF
+changed an earlier step's inputs; one uninterrupted `make signoff` of a
+single commit has not been run. `signoff run signoff/ubd.toml --release` on the same database gave `SIGNOFF
 PASS ubd: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
 the recorded figures compared (the kit's latch-up rules and density are not
 run at a release of over 10,000 cells).
