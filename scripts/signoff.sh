@@ -26,11 +26,50 @@ step() {
   fi
 }
 
-# layout
+# Layout, each stage with the thread count of the signed-off run r6: the
+# routers' results repeat exactly only with the same count. A stage is skipped
+# when its stamp shows that it was built from the same content of its inputs
+# (files and tool versions), so a later commit that changes none of them
+# reuses the database; any other stage and every later one is built again.
+final_cores=${FINAL_CORES:-7}
+eco_cores=${ECO_CORES:-14}
+fix_cores=${FIX_CORES:-8}
+stamps=$flow/stamps
+layout_inputs=(rtl constraints flow signoff/ubd.toml signoff/ubd.limits.toml)
+
+content_hash() {
+  { git ls-files -z -- "$@" | xargs -0 sha1sum
+    openroad -version 2>&1 | head -1
+    yosys -V 2>&1 | head -1
+    signoff --version 2>&1 | head -1
+  } | sha1sum | cut -d' ' -f1
+}
+
+# layout_stage NAME CORES VARIANT TARGET: runs make TARGET unless the stamp matches
+previous_stamp=$(content_hash "${layout_inputs[@]}")
+rebuilt=
+layout_stage() {
+  local name=$1 cores=$2 variant=$3 target=$4
+  local want
+  want=$(echo "$previous_stamp $name $cores" | sha1sum | cut -d' ' -f1)
+  local results=$flow/results/ihp-sg13g2/ubd/$variant
+  if [[ -z $rebuilt && -f $stamps/$name && $(cat "$stamps/$name") == "$want" && -f $results/6_final.odb && -f $results/6_final.gds ]]; then
+    echo "signoff: layout stage $name is up to date (stamp $want)"
+  else
+    rm -f "$stamps/$name"
+    echo "signoff: layout stage $name, make $target FLOW_CORES=$cores"
+    rebuilt=1
+    make "$target" FLOW_CORES="$cores" || return 1
+    mkdir -p "$stamps"
+    echo "$want" > "$stamps/$name"
+  fi
+  previous_stamp=$want
+}
+
 if [[ -z ${SKIP_BUILD:-} ]]; then
-  make final FLOW_CORES="$threads" || { echo "signoff: the flow stopped"; exit 1; }
-  make eco FLOW_CORES="$threads" || { echo "signoff: the ECO stopped"; exit 1; }
-  make eco-fix FLOW_CORES="$threads" || { echo "signoff: the load fix stopped"; exit 1; }
+  layout_stage final "$final_cores" base final || { echo "signoff: the flow stopped"; exit 1; }
+  layout_stage eco "$eco_cores" eco eco || { echo "signoff: the ECO stopped"; exit 1; }
+  layout_stage eco_fix "$fix_cores" eco_fix eco-fix || { echo "signoff: the load fix stopped"; exit 1; }
 fi
 for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v"; do
   [[ -f $file ]] || { echo "signoff: $file is missing"; exit 1; }
