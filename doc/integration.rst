@@ -4,12 +4,12 @@ Integration
 Wanganui-UBD is delivered as a hard block, cell ``ubd_top``, to be placed
 once for each OLT port. It is routed on Metal1 to Metal5 with supply pins on
 TopMetal1, and TopMetal2 is left to the chip. Every figure below names the
-run it comes from. The layout figures come from run ``r4`` after its second
-ECO round (the build's variant ``eco2b``), and "sign-off on r4" is the
-sign-off run on that database. Revision A was signed off on run ``r6`` (variant ``eco_fix``), whose
-figures are in the project's sign-off record; the timing, power and drop
-figures below have not yet been updated to it. The outline, the pin regions and the
-grid will not, because the floorplan follows from the specification's ratios
+run it comes from. Revision A is signed off on run ``r6`` after its ECO
+round and load fix (the build's variant ``eco_fix``). "Sign-off on r6" is
+the sign-off run on that database, which reads SIGNOFF PASS with 29 checks
+passed, and the release run on the same database reads SIGNOFF PASS with 30
+passed. The views of ``r6`` are those that ``make views`` writes from it. The
+outline, the pin regions and the grid follow from the specification's ratios
 and the frozen RTL.
 
 Outline and placement
@@ -31,20 +31,20 @@ honours OVERLAP accepts the receiver inside the block's box.
      - run
    * - outline
      - 2980 x 1862.5 um
-     - floorplan of ``r4``
+     - sign-off on ``r6``
    * - core
      - 4.593 mm2, the box from (10.08, 11.34) to (2969.76, 1852.2) less the
        notch
-     - floorplan of ``r4``
+     - database of ``r6``
    * - notch
      - (1937, 1024.375) to (2980, 1862.5)
-     - floorplan of ``r4``
+     - database and LEF of ``r6``
    * - macros
      - 11 SRAMs, 1.442 mm2, all inside the L
-     - floorplan of ``r4``
+     - sign-off on ``r6``
    * - utilization
-     - 53.2% after routing
-     - sign-off on ``r4``
+     - 53.4% of the core box after routing, 63.3% of the L
+     - sign-off on ``r6``
 
 The block must be placed in R0 or a mirror of it (MX, MY, R180), never turned
 by 90 degrees, so that its TopMetal1 straps stay vertical under the chip's
@@ -54,7 +54,7 @@ Pins
 ----
 
 Every signal pin is on the block's edge or on the floor of the notch, on
-Metal2 or Metal3. The spans are those of the LEF of ``r4``. The flow places
+Metal2 or Metal3. The spans are those of the LEF of ``r6``. The flow places
 each group inside a fixed stretch of its edge (APB, for example, between
 y = 323.1 and 611.1 um), so a pin of the final database can only move within
 that stretch.
@@ -91,11 +91,14 @@ that stretch.
      - west
      - Metal3
      - y 241.5 to 312.9
-   * - ``VDD`` (41 straps), ``VSS`` (42 straps)
+   * - ``VDD`` (42 shapes), ``VSS`` (43 shapes)
      - over the core
      - TopMetal1
-     - 2.2 um wide and 75.6 um apart for each net, VSS at x = 22.58 + 75.6 k
-       and VDD at x = 60.38 + 75.6 k
+     - 2.2 um wide. 39 straps of each net 75.6 um apart, VSS at
+       x = 22.58 + 75.6 k and VDD at x = 60.38 + 75.6 k (k = 0 to 38).
+       Between the macro columns a VDD strap at x = 716.28 and a VSS strap
+       at x = 711.72, each in three pieces, and a VSS strap at x = 809.76
+       between the key stores
 
 The PHY pins face the notch, so the receiver's outputs reach them without
 leaving the notch.
@@ -104,12 +107,13 @@ Supplies
 --------
 
 The grid is Metal1 rails, Metal5 straps over the core and the macros, and
-vertical TopMetal1 straps, which are the supply pins. They run the height of
-the L and stop 1.6 um below the notch floor. The chip joins them from its own
-TopMetal2 grid by TopVia2 where the two cross, with no other connection.
-The block draws nothing on TopMetal2, and the chip may route over it there.
+vertical TopMetal1 straps, which are the supply pins. The straps on the
+75.6 um pitch run the height of the L and stop 1.6 um below the notch floor.
+The chip joins them from its own TopMetal2 grid by TopVia2 where the two
+cross, with no other connection. The block draws nothing on TopMetal2, and
+the chip may route over it there.
 
-The specification allows 3% static drop on each rail. Sign-off on ``r4``
+The specification allows 3% static drop on each rail. Sign-off on ``r6``
 measured the block's own share, with ideal supplies at its TopMetal1 pins,
 so the chip's grid may take the rest.
 
@@ -121,17 +125,17 @@ so the chip's grid may take the rest.
      - VSS
      - run
    * - static drop inside the block
-     - 0.23% (2.8 mV)
-     - 0.29% (3.5 mV)
-     - sign-off on ``r4``
+     - 0.137% (1.64 mV)
+     - 0.117% (1.4 mV)
+     - sign-off on ``r6``
    * - left to the chip's grid, down to the pins
-     - 2.77%
-     - 2.71%
+     - 2.86%
+     - 2.88%
      -
    * - power
-     - 90.6 mW (about 75 mA at 1.2 V)
+     - 91.0 mW (about 76 mA at 1.2 V)
      -
-     - sign-off on ``r4``, bench workload, typical corner
+     - sign-off on ``r6``, bench workload, typical corner
 
 Clocks
 ------
@@ -146,17 +150,17 @@ Clocks
      - mean register arrival, slow / typical / fast
    * - ``clk``
      - 8.037 ns
-     - 2.09 to 2.92 ns
-     - 0.96 to 1.38 ns
-     - 2.504 / 1.610 / 1.123 ns
+     - 2.08 to 2.84 ns
+     - 0.96 to 1.33 ns
+     - 2.510 / 1.619 / 1.133 ns
    * - ``pclk``
      - 20 ns
      - 0.34 to 0.37 ns
      - 0.15 to 0.17 ns
-     - 0.392 / 0.251 / 0.173 ns
+     - 0.390 / 0.248 / 0.171 ns
 
-The insertion ranges are the clock tree arcs of the models of ``r4`` (early
-and late, rise and fall). The mean arrivals are those of sign-off on ``r4``.
+The insertion ranges are the clock tree arcs of the models of ``r6`` (early
+and late, rise and fall). The mean arrivals are those of sign-off on ``r6``.
 The two clocks are asynchronous. The block runs the clock tree of each from
 its pin, and the SRAMs are clocked from the register tree.
 
@@ -226,31 +230,31 @@ interface are:
      - clock to output at 20 fF, slow
      - clock to output at 20 fF, fast
    * - ``phy_*``
-     - 0.07 ns
+     - 0.01 ns
      - 1.47 ns
-     - 0.76 ns
+     - 0.78 ns
      -
      -
    * - ``grant_*`` (out: ``grant_ready``)
-     - -0.14 ns
-     - 2.00 ns
-     - 0.93 ns
-     - 2.94 to 2.96 ns
-     - 1.31 to 1.32 ns
+     - -0.32 ns
+     - 1.87 ns
+     - 0.91 ns
+     - 2.99 to 3.01 ns
+     - 1.34 to 1.35 ns
    * - ``m_axis_*`` (in: ``m_axis_tready``)
-     - 0.83 ns
-     - 1.38 ns
-     - 0.76 ns
-     - 3.00 to 3.68 ns
-     - 1.36 to 1.65 ns
+     - 0.65 ns
+     - 1.70 ns
+     - 0.81 ns
+     - 2.94 to 3.60 ns
+     - 1.34 to 1.57 ns
    * - ``apb_*`` (``pclk``)
      - 1.59 ns
      - -0.10 ns
      - -0.03 ns
-     - 0.87 to 1.02 ns
-     - 0.37 to 0.43 ns
+     - 0.87 to 1.01 ns
+     - 0.37 to 0.42 ns
 
-These are nominal, from the models of ``r4`` (see `Views`_). The hold
+These are nominal, from the models of ``r6`` (see `Views`_). The hold
 figures are large because the block's registers see the clock an insertion
 delay after the pin. A chip whose tree balances the ``clk`` pin early by that
 delay gets most of it back.
@@ -299,7 +303,7 @@ low. Both clocks then run at 40 ns.
    * - chain
      - input, output
      - clock
-     - flops on ``r4``
+     - flops on ``r6``
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
@@ -311,7 +315,7 @@ low. Both clocks then run at 40 ns.
 
 The chains are stitched by location and never mix clocks, so they need no
 lockup latch. The SRAMs are on no chain. The lengths were traced on the
-netlist of ``r4`` by ``scripts/scan_shift.sh``, which shifts a pattern
+netlist of ``r6`` by ``scripts/scan_shift.sh``, which shifts a pattern
 through every chain.
 
 Revisions
@@ -349,10 +353,11 @@ Views
 
 ``make views`` writes the views of a routed database into
 ``build/views/LEVEL/``. The database is named by ``VIEWS_RESULTS`` (default
-the revision A final, ``build/flow/results/ihp-sg13g2/ubd/eco2``) and the
-level by ``VIEWS_LEVEL`` (default ``ubd``), so that revision B uses the same
-target. With ``VIEWS_SIGNOFF`` set to a sign-off folder, the SPEF files are
-copied from that run instead of extracted.
+the signed-off revision A, ``build/flow/results/ihp-sg13g2/ubd/eco_fix``)
+and the level by ``VIEWS_LEVEL`` (default ``ubd``), so that revision B uses
+the same target. The SPEF files are copied from the sign-off folder named by
+``VIEWS_SIGNOFF`` (default ``build/signoff/ubd``), and are extracted from the
+database when ``VIEWS_SIGNOFF`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +385,8 @@ copied from that run instead of extracted.
        which the models are written
 
 ``scripts/check_views.py FOLDER`` reads the views back. It loads the LEF and
-the slow model as a macro in a new session and compares a setup arc
+the slow model (another corner's with ``--corner``) as a macro in a new
+session and compares a setup arc
 (``phy_data[0]``), a hold arc and the clock-to-output delay of
 ``m_axis_tdata[0]`` with the block's own timing at the same corner and SPEF,
 within 10 ps. It also checks the LEF pins against the ports, the supply pins,
@@ -389,15 +395,14 @@ netlist against the database. ``make check-views`` builds the views and runs
 it, and ``tests/check_views_rejects.sh`` shows it rejecting a LEF with a pin
 removed and a model with a 5% longer clock-to-output arc.
 
-On the views of ``r4`` the models matched the block within 0.4 ps on all four
-figures, at the slow and at the fast corner. On the views of the signed-off
-database (run ``r6``, variant ``eco_fix``) the slow model matched within
-0.2 ps: setup arc -0.2945 ns, hold arc 0.5913 ns, clock to
-``m_axis_tdata[0]`` 3.4323 ns late and 3.3784 ns early, each figure without
-the derates. The models are nominal, because
-``write_timing_model`` leaves the SDC's 5% derates out. The block's derated
-timing differs from them as follows (``scripts/check_views.py``, views of
-``r4``):
+On the views of ``r6`` the models matched the block within 0.2 ps on all
+four figures at the slow corner and within 0.4 ps at the fast corner. The
+slow model gives a setup arc of -0.2945 ns, a hold arc of 0.5913 ns, and
+3.4323 ns late and 3.3784 ns early from the clock to ``m_axis_tdata[0]``.
+The fast model gives -0.3800, 0.4865, 1.5254 and 1.5084 ns. The models are
+nominal, because ``write_timing_model`` leaves the SDC's 5% derates out. The
+block's derated timing differs from them as follows
+(``scripts/check_views.py``, views of ``r6``):
 
 .. list-table::
    :header-rows: 1
@@ -406,16 +411,16 @@ timing differs from them as follows (``scripts/check_views.py``, views of
      - slow corner
      - fast corner
    * - setup arc, ``phy_data[0]``
-     - +0.18 ns
+     - +0.20 ns
      - +0.08 ns
    * - hold arc, ``phy_data[0]``
-     - +0.17 ns
-     - +0.07 ns
+     - +0.19 ns
+     - +0.08 ns
    * - clock to ``m_axis_tdata[0]``, late
-     - +0.18 ns
+     - +0.17 ns
      - +0.08 ns
    * - clock to ``m_axis_tdata[0]``, early
-     - -0.18 ns
+     - -0.17 ns
      - -0.08 ns
 
 The chip must therefore apply its derates to the block's instance as to a
@@ -429,10 +434,10 @@ need no connection in a netlist.
 Known weaknesses
 ----------------
 
-- The block is not signed off. Sign-off on ``r4`` reads SIGNOFF OPEN, with
-  two outputs of the upper key store macro at 71.27 and 71.17 fF against
-  their 64 fF limit and one ONU table input at 0.5972 ns of slew against
-  0.5952 ns, at the slow corner. Setup (+0.101 ns) and hold (+0.039 ns) pass.
+- Sign-off on ``r6`` ran the kit's main DRC rules on the block and found no
+  marker. The kit's extra rules, which sign-off leaves out for a block of
+  over 10,000 cells, and its density rules were not run on it, so the chip's
+  DRC must cover them inside the block.
 - The timing models carry no derate (see `Views`_).
 - The scan outputs are unknown in functional mode after reset, because the
   last flop of each chain has no reset. The chip must not use them outside
