@@ -38,7 +38,9 @@ trace:
 		--design-a $(DESIGN_A) --design-b $(DESIGN_B) --runs "$(TRACE_RUNS)" --ignore "$(TRACE_IGNORE)" \
 		--work $(BUILD)/verif/trace --jobs 3
 
-# routed level, one ECO round, signoff and the own layout checks (outside CI); RECORD=1 records the run
+# both levels (revision A, then revision B's ECO on it), their sign-off and release runs, the own
+# layout checks, views and revision B's netlist trace (outside CI); RECORD=1 records the sign-off
+# runs, RELEASE=0 leaves the release runs out
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 

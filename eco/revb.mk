@@ -29,7 +29,7 @@ REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
 REVB_FROM_STAGE ?= eco_fix
 REVB_VARIANT ?= revb
-REVB_CORES ?= 3
+REVB_CORES ?= 4
 REVB_HOME = $(abspath $(REVB_FROM_HOME))
 REVB_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(REVB_HOME) NUM_CORES=$(REVB_CORES) FLOW_VARIANT=$(REVB_VARIANT)
@@ -40,8 +40,7 @@ REVB_SLOW_LIB = $(REVB_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: revb-synth revb-cuts revb-eco
 
-revb-synth:
-	test -d $(REVB)/rtl || { echo "run 'make revb' first"; exit 1; }
+revb-synth: revb
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(REVB_SYNTH) FLOW_VARIANT=base NUM_CORES=$(REVB_CORES) UBD_RTL_DIR=$(CURDIR)/$(REVB)/rtl synth
 
@@ -63,9 +62,19 @@ revb-cuts: revb
 	done; wait
 	test -s $(REVB_CUTS)/a.v && test -s $(REVB_CUTS)/b.v
 
+# setup margins of the repair of the patch's nets, and of the sizing of the
+# paths through the patch, which covers the coupling of its new wires
+REVB_SETUP_MARGIN ?= 0.15
+REVB_SIZE_MARGIN ?= 0.8
+REVB_PARASITICS = $(REVB_HOME)/parasitics-$(REVB_FROM_STAGE)
+
 revb-eco: revb-synth revb-cuts
+	signoff run signoff/ubd.toml --only parasitics -D flow=$(REVB_HOME) -D stage=$(REVB_FROM_STAGE) -j $(REVB_CORES) \
+	  --out $(REVB_PARASITICS)
 	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
 	  CORNERS="slow fast" \
+	  UBD_REVB_PARASITICS=$(REVB_PARASITICS)/parasitics UBD_REVB_SETUP_MARGIN=$(REVB_SETUP_MARGIN) \
+	  UBD_REVB_SIZE_MARGIN=$(REVB_SIZE_MARGIN) \
 	  UBD_REVB_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
 	  UBD_REVB_BEFORE=$(REVB_CUTS)/a.v UBD_REVB_AFTER=$(REVB_CUTS)/b.v UBD_REVB_LIBERTY=$(REVB_CUTS)/unit_area.lib \
 	  UBD_REVB_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v

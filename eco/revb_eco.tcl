@@ -31,7 +31,7 @@ proc revb_net_pins { block } {
     set key {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend key "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]"
+      lappend key "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend key [$bterm getName]
@@ -70,8 +70,10 @@ exec {*}$cones >@ stdout 2>@ stderr
 remove_fillers
 set before [revb_net_pins $block]
 set start_cells [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getLocation]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # edits
@@ -120,8 +122,11 @@ utl::info FLW 170 "[llength $added] cells added, $removed removed, $orphans nets
 # placement
 # Each new cell starts at the centre of the cells it connects to, on nets of
 # at most the fanout limit so that the clock, reset and scan enable trees do
-# not pull it away, and the legalizer then moves only the new cells.
-for {set pass 0} {$pass < 8} {incr pass} {
+# not pull it away; cells that connect only to new cells settle between the
+# old cells that anchor them after enough passes (eight left the cells that
+# ABC mapped again near their common start). The legalizer then moves only
+# the new cells.
+for {set pass 0} {$pass < 60} {incr pass} {
   foreach inst $added {
     set sum_x 0
     set sum_y 0
@@ -150,27 +155,194 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
   }
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+# legalizes the cells that are new or have another master, every other cell locked
+proc revb_legalize { block start_cells start_masters } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $start_masters $name]
+         && [dict get $start_masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+revb_legalize $block $start_cells $start_masters
+
+# cells between registers on the paths through the given cells
+proc revb_sequential { inst } {
+  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
 }
-check_placement -verbose
+proc revb_cones { block names } {
+  set cone [dict create]
+  set seeds {}
+  foreach name $names {
+    lappend seeds [$block findInst $name]
+    dict set cone $name 1
+  }
+  foreach direction {fanout fanin} {
+    set queue $seeds
+    while { [llength $queue] > 0 } {
+      set next {}
+      foreach inst $queue {
+        foreach iterm [$inst getITerms] {
+          if { $direction eq "fanout" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal] } {
+            continue
+          }
+          if { [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD} } {
+            continue
+          }
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if { $cell eq $inst || [[$cell getMaster] isBlock] || [dict exists $cone [$cell getName]] } {
+              continue
+            }
+            if { $direction eq "fanout" ? ![$other isInputSignal] : ![$other isOutputSignal] } {
+              continue
+            }
+            if { [[$other getMTerm] getName] in {CLK RESET_B SCE SCD} } {
+              continue
+            }
+            dict set cone [$cell getName] 1
+            if { ![revb_sequential $cell] } {
+              lappend next $cell
+            }
+          }
+        }
+      }
+      set queue $next
+    }
+  }
+  return $cone
+}
+
+proc revb_timing { label } {
+  puts "--- $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Timing of the patch. The nets that the patch left as they were keep
+# sign-off's extraction of the start, read from a copy of its SPEF without
+# the changed nets, which are estimated from placement. The repair may size
+# any cell (a new size is not counted as a moved cell unless the legalizer
+# moves it), but buffers only the changed nets, since each buffer counts
+# against the goal.
+if { [info exists ::env(UBD_REVB_PARASITICS)] } {
+  set pending [revb_net_pins $block]
+  set changed_file $work_dir/changed_nets.txt
+  set file [open $changed_file w]
+  set repairable [dict create]
+  dict for {name pins} $pending {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      puts $file $name
+      dict set repairable $name 1
+    }
+  }
+  foreach name [dict keys $before] {
+    if { ![dict exists $pending $name] } {
+      puts $file $name
+    }
+  }
+  close $file
+  # the functional mode, as sign-off times it; the flow's constraints leave
+  # the scan controls free, and their paths into held cells cannot be repaired
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(UBD_REVB_PARASITICS)/${corner}_*.spef]
+    if { [llength $spef] != 1 } {
+      utl::error FLW 179 "no sign-off parasitics for corner $corner in $::env(UBD_REVB_PARASITICS)"
+    }
+    exec python3 $eco_dir/revb_spef_filter.py [lindex $spef 0] $changed_file $work_dir/$corner.spef >@ stdout
+    read_spef -corner $corner $work_dir/$corner.spef
+  }
+  revb_timing "patch placed, before repair"
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+  # Pin swaps and clones are left out: a swap on a cell whose other net is
+  # held stops the run (ODB-0372 at a setup margin of 0.3 ns on run r6).
+  set held_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && ![dict exists $repairable [$net getName]] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(UBD_REVB_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  revb_timing "after the repair of the patch's nets"
+
+  # The patch's wires add coupling to the old wires beside them, which the
+  # start's extraction cannot show (run r6: the allocation registers' load
+  # enable chain read 18.6 fF on a net that the patch left alone and 25.3 fF
+  # after it, and the verdict loop 0.48 ns slower at sign-off than here).
+  # Cells on the paths through the patch are therefore sized again against a
+  # larger margin, every cell elsewhere held and no buffer added.
+  set cone [revb_cones $block [dict keys $new_cells]]
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $cone [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  utl::info FLW 181 "[dict size $cone] cells on paths through the patch may be sized"
+  repair_timing -setup -setup_margin $::env(UBD_REVB_SIZE_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  revb_timing "after sizing the paths through the patch"
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+  set added {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_cells [$inst getName]] } {
+      lappend added $inst
+      dict set new_cells [$inst getName] 1
+    }
+  }
+  revb_legalize $block $start_cells $start_masters
+}
 
 set moved 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $start_cells $name] && [dict get $start_cells $name] ne [$inst getLocation] } {
-    incr moved
+  if { [dict exists $start_cells $name] } {
+    if { [dict get $start_cells $name] ne [$inst getLocation] } {
+      incr moved
+    }
+    if { [dict get $start_masters $name] ne [[$inst getMaster] getName] } {
+      incr resized
+    }
   }
 }
-utl::info FLW 171 "cells_added [llength $added], cells_moved $moved"
+utl::info FLW 171 "cells_added [llength $added], cells_moved $moved, cells_resized $resized"
+if { [info exists ::env(UBD_REVB_STOP)] && $::env(UBD_REVB_STOP) eq "repair" } {
+  orfs_write_db $::env(RESULTS_DIR)/7_revb_repair.odb
+  utl::info FLW 180 "stopped after the repair (UBD_REVB_STOP)"
+  exit
+}
 
 # changed nets
 # The global router writes no guides for a net that still has wires, so the

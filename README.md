@@ -134,7 +134,6 @@ Open:
   opening test into `track_size`), the ECO on `eco_fix`, the scan shift
   through its five new flops, its sign-off, views and netlist trace, and
   release 1.0.
-- The integration document's figures are those of run `r4`.
 
 Known weaknesses:
 
@@ -165,8 +164,8 @@ Known weaknesses:
 - The scan outputs are unknown in functional mode after reset, since the
   last flop of each chain has no reset; they are not functional outputs.
 - The Liberty models of the views carry no derate: the block's own timing
-  with the constraints' 5% derates is about 0.18 ns worse at the slow corner
-  and 0.08 ns at the fast one (Integration, Views).
+  with the constraints' 5% derates is 0.17 to 0.20 ns worse at the slow
+  corner and 0.08 ns at the fast one on run `r6` (Integration, Views).
 - Revision B: a silent ONU's grant that opens at most `late_tolerance` words
   before another burst's takes that burst unless the grant source leaves the
   gap; lateness is taken per burst (Design review, revision B).
@@ -200,11 +199,11 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make eco` | the ECO round on the routed block: sign-off's parasitics of it, repair against them, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a further round, from `eco` into `eco2` |
 | `make eco-fix` | the load fix on the ECO round's database: sign-off's parasitics of it, drivers near their load limit sized up, only their nets routed again, into `eco_fix` |
-| `make signoff` | `make final`, `make eco` and `make eco-fix`, then `signoff run signoff/ubd.toml` on `eco_fix` and the own checks with their reject tests (outside CI; with 7 to 8 threads the flow takes about 100 minutes, the ECO round about 60, the load fix 40 and sign-off 30; `SKIP_BUILD=1` signs off what is built) |
+| `make signoff` | both levels and their sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), then revision B's ECO (`make revb-eco`) beside `signoff run signoff/ubd.toml`; the own checks with their reject tests and `make check-views` on revision A; `signoff run signoff/ubd_revb.toml`, the own checks and `make check-views` on revision B; revision B's netlist traced against revision A's RTL; `signoff run --release` on both levels. With the thread counts of run `r6` (7, 14 and 8) the flow takes about 100 minutes, the ECO round 70, the load fix 40 and sign-off 30; `RECORD=1` records the sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built |
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
-| `make revb-eco` | revision B's ECO on revision A's signed-off database (no timing repair yet) |
+| `make revb-eco` | revision B's ECO on revision A's signed-off database into the variant `revb`: the patch, a timing repair against sign-off's parasitics of the start, and a route of the changed nets only |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
