@@ -156,8 +156,8 @@ buffer, the ``head_time`` mux and the opening test of the patch to
 ``u_tracker.track_size[4]``. The ECO places the new cells at the centre of
 their neighbours and repairs no timing.
 
-Sign-off
---------
+Sign-off without timing repair
+------------------------------
 
 ``signoff run signoff/ubd_revb.toml -D flow=build/revb-eco-dev/home-sa3 -D
 stage=eco -D variant=revb -j 6`` judged the variant against the ``eco``
@@ -206,27 +206,101 @@ own. ``output8132`` drives ``m_axis_tdata[57]``, the ECO does not touch it,
 and the clean run's ``eco_fix`` round gave that driver the next drive
 strength for the same 302.3 fF.
 
+Timing repair
+-------------
+
+The ECO now repairs its own timing between the placement of the patch and
+the route (``eco/revb_eco.tcl``). Every net that the patch left as it was
+keeps sign-off's extraction of the start, read from a copy of its SPEF
+without the changed nets (``eco/revb_spef_filter.py``), and the changed nets
+are estimated from placement. The cells start at the centre of the cells
+they connect to, over 60 passes instead of 8, so that the cells that ABC
+mapped again settle between the old cells that anchor them.
+
+A first repair held every old net and let ``repair_timing`` buffer and size
+only on the patch's nets, at a setup margin of 0.15 ns. It read +0.097 ns at
+the repair, but sign-off of the routed result (``revb`` of the development
+home below) read -0.334 ns on 17 endpoints, every one a field of the
+allocation registers behind ``u_tracker.head_slot``. The same path timed in
+the repair's own way read 9.831 ns of arrival and 10.310 ns at sign-off. The
+old nets beside the patch's new wires gain coupling that the start's
+extraction cannot show: the load enable chain of the allocation registers,
+which the patch does not touch, read 18.57 fF on ``net48564`` in the start's
+extraction and 25.32 fF after the ECO, and each of its five ``buf_1``
+stages became 20 to 30 ps slower. The wire estimates of the patch's own
+nets were close (372 nets, median ratio 1.16 of extracted to estimated
+capacitance, of which 1.12 is the extraction's slow-corner scale).
+
+The repair therefore has a second step. The cells on the paths through the
+patch (the fan-in and fan-out cones of its cells up to registers, 1,154
+cells) may be sized, with no buffer added and every other cell held, against
+a margin of 0.8 ns (``REVB_SIZE_MARGIN``). Both steps time the functional
+mode, with ``scan_en`` and ``scan_mode`` held low as sign-off does; without
+that, a shift path into a held synchronizer stayed the worst endpoint of the
+repair. Pin swaps and gate clones are left out, since a swap on a cell whose
+other net is held stopped a trial at a 0.3 ns margin with ``ODB-0372``.
+
+==========================================  ============  ============  ============
+item                                        nets only     sized, 0.5    sized, 0.8
+==========================================  ============  ============  ============
+cells added (patch and repair buffers)      216           216           215
+cells moved by the legalizer                4             9             20
+cells given another size                    10            21            39
+nets whose wires were destroyed             393           419           453
+antenna diodes added                        4             5             19
+router violations at the end                0             0             0
+setup at sign-off, slow corner (ns)         -0.334        +0.065        +0.192
+hold at sign-off (ns)                       n/a           +0.058        +0.058
+==========================================  ============  ============  ============
+
+The second column's figures come from a sign-off run of the parasitics,
+slack and electrical checks alone. The third is the ECO as committed: the
+development run on run r6's ``eco_fix`` (home folder
+``build/revb-t/home`` with ``eco_fix`` linked to the clean run's results,
+variant ``revb_y``, 4 threads), from the cut netlists and revision B
+synthesis of ``make revb-cuts`` and ``make revb-synth``.
+
+Sign-off of the repaired ECO
+----------------------------
+
+``signoff run signoff/ubd_revb.toml -D flow=build/revb-t/home -D
+stage=eco_fix -D variant=revb_y -j 6 --record`` on that variant:
+``SIGNOFF PASS ubd_revb: 30 passed; not applicable: rebuilt, levels, faults,
+record`` in 35 minutes. Its figures: setup +0.192 ns, hold +0.058 ns,
+eco_cells 235 (at most 250), power 91.1 mW, 41,119 timed endpoints. Every
+other check passed as well, among them frozen (pins, pin order, outline,
+clock tree with the five new flops on existing leaves, top layers), equiv,
+rtl, gatesim, DRC, LVS, routing, antenna, IR and electrical. The rows are
+in ``runs/signoff.csv``.
+
+The own checks on the same netlist and database passed:
+``scripts/scan_shift.sh`` (chains of 1190, 1190, 1184, 1189, 1187, 1187,
+1187 and 94 flops, so chains 0 and 3 hold the five new flops, three and
+two) and ``scripts/reset_xcheck.sh`` (control outputs known over 1024
+cycles after reset). ``make trace`` of its netlist against revision A's RTL,
+``apb_prdata`` and ``scan_out`` left out, read ``EQUAL: 12 runs, 277242 clk
+cycles and 111423 pclk cycles compared`` (see the port trace record).
+
+The verdict loop of revision B, measured by ``scripts/revb_reserve.tcl``
+with sign-off's slow-corner parasitics of the variant, keeps the tracker in
+one cycle:
+
+================================  ==================  ==================
+endpoint                          revision A (ns)     revision B (ns)
+================================  ==================  ==================
+open flag ``track_open``          1.373               1.595
+head pointer ``head_slot``        1.768               1.529
+allocation field ``track_size``   0.853               0.432
+allocation field ``track_onu``    0.953               0.418
+================================  ==================  ==================
+
+Revision A's column is its signed-off database (``runs/revb_reserve_r6.rst``).
+
 Not done or not checked
 -----------------------
 
-Revision B is not signed off, since setup misses by up to 1.36 ns at the
-slow corner. The ECO repairs no timing. The patch's cells are placed by the
-centre of their neighbours, and the cells that ABC mapped again all start at
-one point, so some drive long wires with the smallest cells. Placing them
-from their own pins and a timing repair of the new nets (sizes, and buffers
-counted against the goal) were not done.
-
-The ECO started from the clean run's ``eco`` database once its GDS existed,
-before any sign-off report of the clean run. While it ran, the clean run made
-an ``eco_fix`` round (8 drivers given the next drive strength) and now signs
-off ``eco_fix``, so revision B carries the capacitance failure of
-``eco``. The same ECO on ``eco_fix`` (home folder linked to it, ``-D
-stage=eco_fix``) was not run. ``eco/6_final.odb`` had the same MD5 at the end
-as when the ECO started.
-
-The diode renaming for a patch that removes diodes has not run, since none
-of the patches above removed one. The trial on run r6 ended without a routed
-database. Scan shift through the five new flops was not checked here, and
-sign-off's equivalence covers only the functional mode.
-The run was not recorded (``--record``), so ``runs/signoff.csv`` has no row
-for ``ubd_revb`` and the record check fails.
+The sign-off above ran on a development home whose start is the clean run's
+``eco_fix``, not from ``make signoff``. The ECO cost 235 of the 250 cells
+that the goal allows. The diode renaming for a patch that removes diodes
+has not run, since no patch removed one. Sign-off's equivalence covers only
+the functional mode; the scan shift simulation covers the shift mode.
