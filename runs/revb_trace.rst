@@ -35,5 +35,18 @@ of the full testbench. At tolerances 1 to 3, revision B's own bench
 ``tracker``) passes against the reference model; the revision A vectors of
 that run are not late, and revision A fails the late segments, as expected.
 
-Not done: the comparison of revision A's and revision B's final netlists,
-which needs revision B's routed database.
+Revision B's routed netlist
+---------------------------
+
+``make trace BUILD_A=rtl BUILD_B=<revision B's 6_final.v>
+TRACE_IGNORE="scan_out apb_prdata"`` on the netlist of revision B's ECO of
+run r6 (development run ``revb_y``, commit ``9caf220``, signed off as
+recorded in the ECO record), against revision A's RTL, took 6 minutes::
+
+    trace: run test=apb,seed=7: equal over 8358 clk and 3359 pclk cycles
+    trace: EQUAL: 12 runs, 277242 clk cycles and 111423 pclk cycles compared, apb_prdata, scan_out not compared
+
+Revision A's own signed-off netlist equals its RTL over the same runs
+(sign-off record of r6), so the two final netlists are equal on every port
+that the comparison reads. ``make signoff`` runs this comparison on the
+netlist that it builds.

@@ -26,6 +26,33 @@ fix was run by the flow's ``run`` target with the arguments of ``make
 eco-fix`` and the sign-off run's parasitics of the ``eco`` variant, which is
 what ``make eco-fix`` extracts first.
 
+One run from start to end
+-------------------------
+
+``make signoff THREADS=8 RECORD=1`` was then run once, from start to end,
+in a clean clone of commit ``4db41bc``, in which ``make signoff`` runs each
+layout stage with the thread count above (7 for the flow, 14 for the ECO
+round, 8 for the load fix) and records a stamp of its inputs. It took 4 h
+34 min: the sign-off step ended 4 h 13 min after the start, and the own
+checks with their reject tests took the rest. It repeated
+the run exactly: the DEF (dates aside) and the netlist of the flow's
+database and of ``eco_fix`` have the same MD5 sums as those of the clean
+run above.
+
+::
+
+    signoff: layout stage final, make final FLOW_CORES=7
+    signoff: layout stage eco, make eco FLOW_CORES=14
+    signoff: layout stage eco_fix, make eco-fix FLOW_CORES=8
+    SIGNOFF PASS ubd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff: 10 passed, 0 failed
+
+Its record left ``runs/signoff.csv`` as it was: every figure equal. The lock check was not applicable in that clone because no copy of the
+locked limits stood beside it. In a clone of commit ``4faffd0`` whose
+``build/flow`` was the first clone's, where ``make signoff`` found the three
+layout stages up to date by their stamps, sign-off of the same database
+passed the lock check too (``PASS lock 2 of 2``).
+
 Verdict
 -------
 

@@ -17,27 +17,27 @@ and of revision B (Design review), and how a chip places and uses the block
 
 ## Release state
 
-Revision A is signed off: `make signoff` in a clean clone gave `SIGNOFF PASS
-ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
-and every own check passed, on run `r6` after its ECO round and load fix
-(variant `eco_fix`, commit `a36da9d`; `runs/signoff_r6.rst`). The layout
-steps ran in that clone at the commits named in the record, none of which
-changed an earlier step's inputs; one uninterrupted `make signoff` of a
-single commit has not been run. `signoff run signoff/ubd.toml --release` on the same database gave `SIGNOFF
-PASS ubd: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
-the recorded figures compared (the kit's latch-up rules and density are not
-run at a release of over 10,000 cells).
+Revision A is signed off. `make signoff THREADS=8 RECORD=1` from a clean
+clone of commit `4db41bc`, run once from start to end, built the flow, the
+ECO round and the load fix and repeated run `r6` exactly (the DEF and netlist
+of both the flow's and the final database equal those of `r6`'s clean run),
+then gave `SIGNOFF PASS ubd: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record` and passed every own check with its reject
+test. The lock check was not applicable there only because that clone had
+no copy of the locked limits beside it; it passed on the same database at
+commit `4faffd0`. `signoff run signoff/ubd.toml --release` on `r6` gave
+`SIGNOFF PASS ubd: 30 passed` with the recorded figures compared
+(`runs/signoff_r6.rst`).
 
-Release 1.0 is not made. Revision B is specified, patched, verified on the
-RTL and proved equal to revision A at tolerance 0. Its ECO now stays within
-its goal: on the clean run's `eco` database (before the load fix) it added
-213 cells and moved none, and routed clean. Its sign-off there
-(`signoff run signoff/ubd_revb.toml`) failed setup by 1.364 ns at the slow
-corner, since the ECO repairs no timing of its new cells, and carried
-revision A's load miss of `eco` that the load fix removed; equivalence,
-frozen pins, outline and clock tree, the cell goal, routing, DRC and LVS
-passed (`runs/revb_eco.rst`). It has not been run on the signed-off
-`eco_fix` database, and has no views or netlist trace.
+Revision B passes sign-off in a development run: its ECO on `r6`'s final
+database, with the timing repair of commit `9caf220`, gave `SIGNOFF PASS
+ubd_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
+(`runs/revb_eco.rst`), with 235 of the 250 cells that its goal allows, and
+its netlist equals revision A's RTL on every port in every cycle of the
+bench at tolerance 0. `make signoff` of both levels (commit `4faffd0`, with
+revision A's layout stages up to date by their stamps) had not finished
+when these figures were written, so revision B's views and release run
+and release 1.0 are not yet made.
 
 ## Targets and results
 
@@ -71,6 +71,21 @@ another tool.
 | coverage | 90% of lines and branches | 99.86% of lines, 99.02% of branches | sign-off, r6 |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 17 of 20 | sign-off, r6 |
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
+
+Revision B, on its ECO of `r6` (development run `revb_y`, commit
+`9caf220`), measured by `signoff run signoff/ubd_revb.toml --record`
+unless the run column names another tool:
+
+| target | specification | result | run |
+| --- | --- | --- | --- |
+| cells added or moved by the ECO | at most 250 | 235 (215 added, 20 moved by the legalizer; 48 removed, 39 resized) | sign-off, `revb_y` |
+| frozen pins, pin order, outline, clock tree, top layers | unchanged from `r6` | unchanged; the five new flops on existing leaves | sign-off, `revb_y` |
+| setup, slow corner, extracted | 0 ns | +0.192 ns | sign-off, `revb_y` |
+| hold, every corner | 0 ns | +0.058 ns | sign-off, `revb_y` |
+| verdict loop in one cycle | slack of 0 ns or more at the slow corner | +0.418 ns (`track_onu`; revision A 0.853 ns on `track_size`) | `scripts/revb_reserve.tcl`, `revb_y` |
+| routing rules, DRC, LVS | none broken | 0 router violations, 0 DRC markers (main rules), LVS passes | sign-off, `revb_y` |
+| tolerance 0 against revision A | equal on every port in every cycle | netlist equal to revision A's RTL over all twelve runs (`apb_prdata`, which reads the tolerance back, and `scan_out` left out) | `make trace`, `revb_y` |
+| scan | new flops in existing chains | chains of 1190, 1190, 1184, 1189, 1187, 1187, 1187 and 94 flops shift | `scripts/scan_shift.sh`, `revb_y` |
 
 ## Status
 
@@ -114,26 +129,33 @@ Closed:
   RTL and bench patch (`make revb`), the reference model, a bench of twelve
   runs that passes on the patched copy, formal proofs of the tracker at
   tolerance 0 against revision A and of the lag test at tolerances 1 to 3,
-  each with a reject script, and the port trace against revision A
-  (`runs/revb_trace.rst`).
+  each with a reject script, and the port trace against revision A on the
+  RTL (`runs/revb_trace.rst`).
+- Revision B's ECO (`make revb-eco`): the patch at cut points, placed in
+  free sites with every old cell held, a timing repair against sign-off's
+  parasitics of the start and then a sizing of the paths through the patch
+  for the coupling its new wires add, and a route of the changed nets only.
+  Its development run on `r6` passes sign-off, the scan shift, the reset
+  check and the netlist trace (above; `runs/revb_eco.rst`).
+- `make signoff` of revision A, run once from start to end in a clean clone
+  (commit `4db41bc`), repeats `r6` and passes (above).
 
 Open:
 
-- The ECO round itself still routes every net. Only the load fix keeps
-  every other wire; a round that keeps the guides of every net, as the load
-  fix does, was not run (`runs/eco_r6.rst`).
-- The verdict loop's reserve for revision B is short: 0.853 ns at the slow
-  corner on the allocation fields that an opening loads, against the plan's
-  1.2 ns, while the open flag keeps 1.373 ns (`runs/revb_reserve_r6.rst`).
+- `make signoff` of both levels, with revision B's views, netlist trace and
+  both release runs, was started at commit `4faffd0` and had not finished
+  when these figures were written; release 1.0 waits for it.
+- The ECO round of revision A still routes every net. Only the load fix and
+  revision B's ECO keep every other wire (`runs/eco_r6.rst`).
+- The verdict loop's reserve that the plan asks of revision A, 1.2 ns at
+  the slow corner, is short: 0.853 ns on the allocation fields that an
+  opening loads, while the open flag keeps 1.373 ns
+  (`runs/revb_reserve_r6.rst`). Revision B meets timing with +0.418 ns on
+  that loop all the same, after its ECO sized the paths through the patch.
   Not raised, since a placement group needs a new flow run.
 - The clock tree's skew is set by two tree nets that detour round the FIFO
   rows into the egress band and by the early keystream gate branch
   (`runs/clock_tree.rst`, measured on `r4`); nothing was changed.
-- Revision B: timing repair of the ECO's new cells (setup -1.364 ns, worst
-  through the CTRL read-back logic into `u_regs.bus_rdata[5]`, then the
-  opening test into `track_size`), the ECO on `eco_fix`, the scan shift
-  through its five new flops, its sign-off, views and netlist trace, and
-  release 1.0.
 
 Known weaknesses:
 
