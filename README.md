@@ -41,10 +41,11 @@ and release 1.0 are not yet made.
 
 ## Targets and results
 
-The RTL is frozen at commit `2c9dd9c`. "r6" is the signed-off database
-described above, measured by `signoff run signoff/ubd.toml --record`
-(`runs/signoff_r6.rst`, `runs/signoff.csv`) unless the run column names
-another tool.
+The RTL is frozen at commit `2c9dd9c`. "r6" is revision A's signed-off
+database, which `make signoff` built again, equal in every figure, in one
+run of commit `4db41bc` (above); its figures are those of `signoff run
+signoff/ubd.toml --record` (`runs/signoff_r6.rst`, `runs/signoff.csv`)
+unless the run column names another tool.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
