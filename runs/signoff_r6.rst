@@ -51,7 +51,8 @@ Its record left ``runs/signoff.csv`` as it was: every figure equal. The lock che
 locked limits stood beside it. In a clone of commit ``4faffd0`` whose
 ``build/flow`` was the first clone's, where ``make signoff`` found the three
 layout stages up to date by their stamps, sign-off of the same database
-passed the lock check too (``PASS lock 2 of 2``).
+passed the lock check too: ``SIGNOFF PASS ubd: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``.
 
 Verdict
 -------

@@ -24,8 +24,10 @@ of both the flow's and the final database equal those of `r6`'s clean run),
 then gave `SIGNOFF PASS ubd: 28 passed; not applicable: lock, frozen,
 rebuilt, levels, faults, record` and passed every own check with its reject
 test. The lock check was not applicable there only because that clone had
-no copy of the locked limits beside it; it passed on the same database at
-commit `4faffd0`. `signoff run signoff/ubd.toml --release` on `r6` gave
+no copy of the locked limits beside it. At commit `4faffd0`, with those
+layout stages up to date by their stamps, `make signoff` gave `SIGNOFF PASS
+ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on
+the same database, lock included. `signoff run signoff/ubd.toml --release` on `r6` gave
 `SIGNOFF PASS ubd: 30 passed` with the recorded figures compared
 (`runs/signoff_r6.rst`).
 
