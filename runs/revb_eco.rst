@@ -296,11 +296,44 @@ allocation field ``track_onu``    0.953               0.418
 
 Revision A's column is its signed-off database (``runs/revb_reserve_r6.rst``).
 
+make signoff of both levels
+---------------------------
+
+``make signoff THREADS=8 RECORD=1`` in a clean clone of commit ``4faffd0``,
+with ``build/flow`` linked to the clone that had run ``make signoff`` of
+commit ``4db41bc`` (revision A's three layout stages were up to date by
+their stamps), ran for 2 h 8 min. Its ECO gave the same netlist and DEF
+(dates aside) as ``revb_y``, and its record left ``runs/signoff.csv`` as it
+was::
+
+    SIGNOFF PASS ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ubd_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    check_views: build/views/ubd_revb, all passed
+    trace: EQUAL: 12 runs, 277242 clk cycles and 111423 pclk cycles compared, apb_prdata, scan_out not compared
+    SIGNOFF PASS ubd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ubd_revb: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: failed steps: clock-leaves-revb
+    signoff: 20 passed, 1 failed
+
+The failed step held revision B's leaves near ``u_tracker`` and ``u_regs``
+to revision A's six sinks::
+
+    FAIL: at most 6 sinks on each leaf near u_tracker and u_regs: largest 8 on clknet_leaf_794_clk_regs (3 leaves over 6)
+    pass: at most 8 loads on every clock net: largest 8 on clknet_leaf_794_clk_regs (0 nets over 8)
+
+Revision A's leaves keep room for two flops so that revision B's can join
+them, and the ECO put ``alloc_lag[1:0]`` on ``clknet_leaf_794_clk_regs``,
+``late_tolerance[1:0]`` on ``clknet_leaf_655_clk_regs`` and
+``alloc_skipped`` on ``clknet_leaf_793_clk_regs``. The check now takes the
+limit as ``--near-limit`` and ``make signoff`` gives revision B eight. On
+the same database it passes with eight and fails with six. The step was
+not run again inside ``make signoff``.
+
 Not done or not checked
 -----------------------
 
-The sign-off above ran on a development home whose start is the clean run's
-``eco_fix``, not from ``make signoff``. The ECO cost 235 of the 250 cells
-that the goal allows. The diode renaming for a patch that removes diodes
-has not run, since no patch removed one. Sign-off's equivalence covers only
-the functional mode; the scan shift simulation covers the shift mode.
+No single ``make signoff`` of one commit from an empty build has passed
+every step of both levels. The ECO cost 235 of the 250 cells that the goal
+allows. The diode renaming for a patch that removes diodes has not run,
+since no patch removed one. Sign-off's equivalence covers only the
+functional mode; the scan shift simulation covers the shift mode.

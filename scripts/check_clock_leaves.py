@@ -138,6 +138,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "ubd_flow.sdc"))
+    # revision B's ECO fills the room of two that revision A leaves on these leaves
+    parser.add_argument("--near-limit", type=int, default=NEAR_LIMIT)
     args = parser.parse_args()
 
     for path in (args.database, args.sdc):
@@ -199,9 +201,10 @@ def main():
 
     if near:
         worst = max(near, key=lambda name: (len(near[name]), name))
-        over = [name for name, loads in near.items() if len(loads) > NEAR_LIMIT]
-        report.check(not over, f"at most {NEAR_LIMIT} sinks on each leaf near {units}: "
-                     f"largest {len(near[worst])} on {worst} ({len(over)} leaves over {NEAR_LIMIT})")
+        limit = args.near_limit
+        over = [name for name, loads in near.items() if len(loads) > limit]
+        report.check(not over, f"at most {limit} sinks on each leaf near {units}: "
+                     f"largest {len(near[worst])} on {worst} ({len(over)} leaves over {limit})")
 
     # fanout limit
     if nets:

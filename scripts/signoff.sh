@@ -149,7 +149,7 @@ done
 background signoff-revb signoff run signoff/ubd_revb.toml -D flow="$flow" -j "$threads" ${record:+--record} \
   --out build/signoff/ubd_revb
 step placement-revb openroad -python -exit scripts/check_placement.py "$revb/6_final.odb"
-step clock-leaves-revb openroad -python -exit scripts/check_clock_leaves.py "$revb/6_final.odb"
+step clock-leaves-revb openroad -python -exit scripts/check_clock_leaves.py "$revb/6_final.odb" --near-limit 8
 step topmetal2-revb "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$revb/6_final.gds"
 step scan-shift-revb bash scripts/scan_shift.sh "$revb/6_final.v" build/netsim/scan_shift_revb
 step reset-xcheck-revb bash scripts/reset_xcheck.sh "$revb/6_final.v" build/netsim/reset_xcheck_revb

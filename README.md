@@ -31,15 +31,30 @@ the same database, lock included. `signoff run signoff/ubd.toml --release` on `r
 `SIGNOFF PASS ubd: 30 passed` with the recorded figures compared
 (`runs/signoff_r6.rst`).
 
-Revision B passes sign-off in a development run: its ECO on `r6`'s final
-database, with the timing repair of commit `9caf220`, gave `SIGNOFF PASS
-ubd_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
-(`runs/revb_eco.rst`), with 235 of the 250 cells that its goal allows, and
-its netlist equals revision A's RTL on every port in every cycle of the
-bench at tolerance 0. `make signoff` of both levels (commit `4faffd0`, with
-revision A's layout stages up to date by their stamps) had not finished
-when these figures were written, so revision B's views and release run
-and release 1.0 are not yet made.
+Revision B passes sign-off. `make signoff THREADS=8 RECORD=1` of both
+levels, in a clean clone of commit `4faffd0` whose `build/flow` was the
+revision A run's (so revision A's three layout stages were up to date by
+their stamps), took 2 h 8 min and gave:
+
+- revision A: `SIGNOFF PASS ubd: 29 passed`, the own checks and their reject
+  tests, `make check-views`, and `--release`: `SIGNOFF PASS ubd: 30
+  passed` with the recorded figures compared;
+- revision B: its ECO (the same netlist and DEF as the development run
+  `revb_y`, `runs/revb_eco.rst`), `SIGNOFF PASS ubd_revb: 30 passed`,
+  `make check-views` of its views, its netlist equal to revision A's RTL on
+  every port in every cycle of the bench at tolerance 0, and `--release`:
+  `SIGNOFF PASS ubd_revb: 31 passed` with the recorded figures compared;
+- `signoff: 20 passed, 1 failed`. The failed step held revision B's clock
+  leaves near `u_tracker` and `u_regs` to revision A's limit of six sinks,
+  where revision B's ECO fills the room of two that revision A leaves (two
+  leaves at eight, one at seven, every clock net at most eight loads). The
+  check now takes the limit as an argument and `make signoff` gives
+  revision B eight; on the same database it passes
+  with eight and fails with six.
+
+Release 1.0 is not marked: every sign-off and release run passed, but no
+single `make signoff` of one commit, from an empty build, has passed every
+step of both levels (about six and a half hours).
 
 ## Targets and results
 
@@ -76,8 +91,10 @@ unless the run column names another tool.
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
 
 Revision B, on its ECO of `r6` (development run `revb_y`, commit
-`9caf220`), measured by `signoff run signoff/ubd_revb.toml --record`
-unless the run column names another tool:
+`9caf220`, which `make signoff` of commit `4faffd0` built again with the
+same netlist and DEF and the same recorded figures), measured by `signoff
+run signoff/ubd_revb.toml --record` unless the run column names another
+tool:
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
@@ -88,6 +105,9 @@ unless the run column names another tool:
 | verdict loop in one cycle | slack of 0 ns or more at the slow corner | +0.418 ns (`track_onu`; revision A 0.853 ns on `track_size`) | `scripts/revb_reserve.tcl`, `revb_y` |
 | routing rules, DRC, LVS | none broken | 0 router violations, 0 DRC markers (main rules), LVS passes | sign-off, `revb_y` |
 | tolerance 0 against revision A | equal on every port in every cycle | netlist equal to revision A's RTL over all twelve runs (`apb_prdata`, which reads the tolerance back, and `scan_out` left out) | `make trace`, `revb_y` |
+| clock leaves near `ubd_tracker` and `ubd_regs` | at most eight sinks (six of revision A and room for two) | 8 on two leaves, 7 on one; no clock net over 8 loads | `scripts/check_clock_leaves.py --near-limit 8`, `make signoff` of `4faffd0` |
+| views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `check_views: build/views/ubd_revb, all passed` | `make check-views`, `make signoff` of `4faffd0` |
+| release run | `signoff run --release` | `SIGNOFF PASS ubd_revb: 31 passed` | `make signoff` of `4faffd0` |
 | scan | new flops in existing chains | chains of 1190, 1190, 1184, 1189, 1187, 1187, 1187 and 94 flops shift | `scripts/scan_shift.sh`, `revb_y` |
 
 ## Status
@@ -145,9 +165,10 @@ Closed:
 
 Open:
 
-- `make signoff` of both levels, with revision B's views, netlist trace and
-  both release runs, was started at commit `4faffd0` and had not finished
-  when these figures were written; release 1.0 waits for it.
+- One `make signoff` of a single commit from an empty build, passing every
+  step of both levels, and release 1.0 after it. The run of commit
+  `4faffd0` (above) reused revision A's build and failed one own check,
+  whose limit has since been corrected.
 - The ECO round of revision A still routes every net. Only the load fix and
   revision B's ECO keep every other wire (`runs/eco_r6.rst`).
 - The verdict loop's reserve that the plan asks of revision A, 1.2 ns at
