@@ -348,6 +348,54 @@ networks whose ONUs may start an allocation up to three words late, and its
 use waits for the operator's interoperability sign-off with those ONUs.
 Every other chip takes revision A.
 
+Revision B's database is the ECO of ``r6`` that ``make revb-eco`` builds
+(development run ``revb_y``; ``make signoff`` of commit ``4faffd0`` built
+it again with the same netlist and DEF). Its sign-off reads SIGNOFF PASS
+with 30 checks passed and its release run 31. The figures that differ from
+revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A (``r6``)
+     - revision B (``revb_y``)
+   * - setup slack, slow corner
+     - +0.202 ns
+     - +0.192 ns
+   * - hold slack, every corner
+     - +0.058 ns
+     - +0.058 ns
+   * - instances in the netlist view (no fill, tap or antenna cells)
+     - 103,778
+     - 103,945 (215 added, 48 removed)
+   * - most sinks on a clock leaf near ``u_tracker`` and ``u_regs``
+     - 6
+     - 8 (the five new flops on existing leaves)
+   * - power, typical corner, bench workload
+     - 91.0 mW
+     - 91.1 mW
+
+Outline, pins, supply pins, macros, grid and clock tree are those of
+revision A. The views of revision B passed the same read-back check as
+revision A's (``check_views: build/views/ubd_revb, all passed``), and its
+models give the same port arcs as revision A's within 0.2 ps at both
+corners (slow: setup arc -0.2943 ns, hold arc 0.5912 ns, clock to
+``m_axis_tdata[0]`` 3.4323 ns late and 3.3784 ns early; fast: -0.3800,
+0.4865, 1.5254 and 1.5084 ns; ``scripts/check_views.py`` on the views of
+``make signoff`` of ``4faffd0``).
+
+Revision B's routed netlist was traced against revision A's RTL on every
+output port in every cycle of revision A's full bench (twelve runs,
+277,242 ``clk`` and 111,423 ``pclk`` cycles) and was equal, with
+``apb_prdata`` and ``scan_out`` not compared. ``apb_prdata`` differs only
+where the ``apb`` run writes ``CTRL`` with all ones and reads it back:
+revision B returns the tolerance written. Revision A's signed-off netlist
+equals the same RTL on the same runs with ``scan_out`` not compared. At
+tolerances 1 to 3 the two revisions differ only in the late-allocation
+segments of revision B's own bench, which revision A fails as expected
+(Revision B against revision A: port traces, in the run records).
+
 Views
 -----
 
@@ -445,6 +493,16 @@ Known weaknesses
 - Two lost fragments of one port in a row can join two SDUs without a flag.
   Allocations of over 16,383 words would alias block numbers, which a grant
   never reaches within one frame.
+- A frame cut after silent slots, followed by a new burst that opens with
+  an encrypted frame, can take 23 to 29 cycles from ``phy_data`` to
+  ``m_axis_tdata`` instead of at most 22: the cut frame's stale keystream
+  blocks count against the eight blocks in flight until its close reaches
+  the XOR stage. It was found by a sweep of such cases; no bench run holds
+  it, and both revisions carry it.
+- Revision B: a silent ONU's grant that opens at most ``late_tolerance``
+  words before another burst's takes that burst unless the grant source
+  leaves the gap, and lateness is taken once per burst (Design review,
+  revision B).
 - The SDU timeout limit is sampled a cycle before the check that uses it,
   so a new ``SDU_TIMEOUT`` reaches the check one cycle late. No bench case
   writes it during traffic.
