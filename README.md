@@ -17,50 +17,44 @@ and of revision B (Design review), and how a chip places and uses the block
 
 ## Release state
 
-Revision A is signed off. `make signoff THREADS=8 RECORD=1` from a clean
-clone of commit `4db41bc`, run once from start to end, built the flow, the
-ECO round and the load fix and repeated run `r6` exactly (the DEF and netlist
-of both the flow's and the final database equal those of `r6`'s clean run),
-then gave `SIGNOFF PASS ubd: 28 passed; not applicable: lock, frozen,
-rebuilt, levels, faults, record` and passed every own check with its reject
-test. The lock check was not applicable there only because that clone had
-no copy of the locked limits beside it. At commit `4faffd0`, with those
-layout stages up to date by their stamps, `make signoff` gave `SIGNOFF PASS
-ubd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on
-the same database, lock included. `signoff run signoff/ubd.toml --release` on `r6` gave
-`SIGNOFF PASS ubd: 30 passed` with the recorded figures compared
-(`runs/signoff_r6.rst`).
+Release 1.0 is commit `568a792`: revision A and revision B are both signed
+off by one `make signoff THREADS=8 RECORD=1` of that commit in a clean clone
+with an empty build, run once from start to end (started 07:01 UTC, ended
+12:13 UTC, 5 h 12 min; `runs/release_1_0.rst`). Later commits change only
+documents and run records. The run:
 
-Revision B passes sign-off. `make signoff THREADS=8 RECORD=1` of both
-levels, in a clean clone of commit `4faffd0` whose `build/flow` was the
-revision A run's (so revision A's three layout stages were up to date by
-their stamps), took 2 h 8 min and gave:
+- built revision A (flow, ECO round, load fix) and repeated run `r6`
+  exactly: the netlists of all three stages have the MD5 of `r6`'s clean run;
+- signed off revision A: `SIGNOFF PASS ubd: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`, lock included; its record wrote
+  `runs/signoff.csv` again, unchanged;
+- passed revision A's own checks with their reject tests and `make
+  check-views`;
+- built revision B by its ECO (`make revb-eco`), with the netlist and DEF
+  of the development run `revb_y`, and signed it off: `SIGNOFF PASS
+  ubd_revb: 30 passed; not applicable: rebuilt, levels, faults, record`;
+- passed revision B's own checks (the clock leaves with their limit of
+  eight sinks), `make check-views` of its views, and the trace of its
+  netlist against revision A's RTL: `trace: EQUAL: 12 runs, 277242 clk
+  cycles and 111423 pclk cycles compared, apb_prdata, scan_out not
+  compared`;
+- ran `signoff run --release` on both levels, which compared the recorded
+  figures (17 and 18 items): `SIGNOFF PASS ubd: 30 passed; not applicable:
+  frozen, rebuilt, levels, faults` and `SIGNOFF PASS ubd_revb: 31 passed;
+  not applicable: rebuilt, levels, faults`;
+- ended `signoff: 21 passed, 0 failed`.
 
-- revision A: `SIGNOFF PASS ubd: 29 passed`, the own checks and their reject
-  tests, `make check-views`, and `--release`: `SIGNOFF PASS ubd: 30
-  passed` with the recorded figures compared;
-- revision B: its ECO (the same netlist and DEF as the development run
-  `revb_y`, `runs/revb_eco.rst`), `SIGNOFF PASS ubd_revb: 30 passed`,
-  `make check-views` of its views, its netlist equal to revision A's RTL on
-  every port in every cycle of the bench at tolerance 0, and `--release`:
-  `SIGNOFF PASS ubd_revb: 31 passed` with the recorded figures compared;
-- `signoff: 20 passed, 1 failed`. The failed step held revision B's clock
-  leaves near `u_tracker` and `u_regs` to revision A's limit of six sinks,
-  where revision B's ECO fills the room of two that revision A leaves (two
-  leaves at eight, one at seven, every clock net at most eight loads). The
-  check now takes the limit as an argument and `make signoff` gives
-  revision B eight; on the same database it passes
-  with eight and fails with six.
-
-Release 1.0 is not marked: every sign-off and release run passed, but no
-single `make signoff` of one commit, from an empty build, has passed every
-step of both levels (about six and a half hours).
+Still open are revision A's verdict-loop reserve against the plan's 1.2 ns,
+the ECO round of revision A that routes every net, and the clock tree's
+skew (Status, below); none is a limit of the specification. The known
+weaknesses below hold for both revisions.
 
 ## Targets and results
 
 The RTL is frozen at commit `2c9dd9c`. "r6" is revision A's signed-off
-database, which `make signoff` built again, equal in every figure, in one
-run of commit `4db41bc` (above); its figures are those of `signoff run
+database, which `make signoff` built again, equal in every figure, in the
+release run of commit `568a792` (above) and before that in one run of commit
+`4db41bc`; its figures are those of `signoff run
 signoff/ubd.toml --record` (`runs/signoff_r6.rst`, `runs/signoff.csv`)
 unless the run column names another tool.
 
@@ -91,8 +85,8 @@ unless the run column names another tool.
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
 
 Revision B, on its ECO of `r6` (development run `revb_y`, commit
-`9caf220`, which `make signoff` of commit `4faffd0` built again with the
-same netlist and DEF and the same recorded figures), measured by `signoff
+`9caf220`, which `make signoff` of commits `4faffd0` and `568a792` built
+again with the same netlist and the same recorded figures), measured by `signoff
 run signoff/ubd_revb.toml --record` unless the run column names another
 tool:
 
@@ -102,12 +96,12 @@ tool:
 | frozen pins, pin order, outline, clock tree, top layers | unchanged from `r6` | unchanged; the five new flops on existing leaves | sign-off, `revb_y` |
 | setup, slow corner, extracted | 0 ns | +0.192 ns | sign-off, `revb_y` |
 | hold, every corner | 0 ns | +0.058 ns | sign-off, `revb_y` |
-| verdict loop in one cycle | slack of 0 ns or more at the slow corner | +0.418 ns (`track_onu`; revision A 0.853 ns on `track_size`) | `scripts/revb_reserve.tcl`, `revb_y` |
+| verdict loop in one cycle | slack of 0 ns or more at the slow corner | +0.418 ns (`track_onu`; revision A 0.853 ns on `track_size`) | `scripts/revb_reserve.tcl`, `revb_y` and the release run |
 | routing rules, DRC, LVS | none broken | 0 router violations, 0 DRC markers (main rules), LVS passes | sign-off, `revb_y` |
 | tolerance 0 against revision A | equal on every port in every cycle | netlist equal to revision A's RTL over all twelve runs (`apb_prdata`, which reads the tolerance back, and `scan_out` left out) | `make trace`, `revb_y` |
-| clock leaves near `ubd_tracker` and `ubd_regs` | at most eight sinks (six of revision A and room for two) | 8 on two leaves, 7 on one; no clock net over 8 loads | `scripts/check_clock_leaves.py --near-limit 8`, `make signoff` of `4faffd0` |
-| views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `check_views: build/views/ubd_revb, all passed` | `make check-views`, `make signoff` of `4faffd0` |
-| release run | `signoff run --release` | `SIGNOFF PASS ubd_revb: 31 passed` | `make signoff` of `4faffd0` |
+| clock leaves near `ubd_tracker` and `ubd_regs` | at most eight sinks (six of revision A and room for two) | 8 on two leaves, 7 on one; no clock net over 8 loads | `scripts/check_clock_leaves.py --near-limit 8`, release run |
+| views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `check_views: build/views/ubd_revb, all passed` | `make check-views`, release run |
+| release run | `signoff run --release` | SIGNOFF PASS ubd_revb: 31 passed; not applicable: rebuilt, levels, faults | release run |
 | scan | new flops in existing chains | chains of 1190, 1190, 1184, 1189, 1187, 1187, 1187 and 94 flops shift | `scripts/scan_shift.sh`, `revb_y` |
 
 ## Status
@@ -162,13 +156,11 @@ Closed:
   check and the netlist trace (above; `runs/revb_eco.rst`).
 - `make signoff` of revision A, run once from start to end in a clean clone
   (commit `4db41bc`), repeats `r6` and passes (above).
+- Release 1.0: `make signoff` of commit `568a792` from an empty build passed
+  every step of both levels (Release state, above).
 
 Open:
 
-- One `make signoff` of a single commit from an empty build, passing every
-  step of both levels, and release 1.0 after it. The run of commit
-  `4faffd0` (above) reused revision A's build and failed one own check,
-  whose limit has since been corrected.
 - The ECO round of revision A still routes every net. Only the load fix and
   revision B's ECO keep every other wire (`runs/eco_r6.rst`).
 - The verdict loop's reserve that the plan asks of revision A, 1.2 ns at
