@@ -8,9 +8,11 @@ run it comes from. Revision A is signed off on run ``r6`` after its ECO
 round and load fix (the build's variant ``eco_fix``). "Sign-off on r6" is
 the sign-off run on that database, which reads SIGNOFF PASS with 29 checks
 passed, and the release run on the same database reads SIGNOFF PASS with 30
-passed. The views of ``r6`` are those that ``make views`` writes from it. The
-outline, the pin regions and the grid follow from the specification's ratios
-and the frozen RTL.
+passed. The release 1.0 run, ``make signoff`` of commit ``568a792`` from
+an empty build, built ``r6`` again with the same netlist and DEF, and its
+sign-off and release runs read the same. The views of ``r6`` are those that
+``make views`` writes from it. The outline, the pin regions and the grid
+follow from the specification's ratios and the frozen RTL.
 
 Outline and placement
 ---------------------
@@ -349,8 +351,9 @@ use waits for the operator's interoperability sign-off with those ONUs.
 Every other chip takes revision A.
 
 Revision B's database is the ECO of ``r6`` that ``make revb-eco`` builds
-(development run ``revb_y``; ``make signoff`` of commit ``4faffd0`` built
-it again with the same netlist and DEF). Its sign-off reads SIGNOFF PASS
+(development run ``revb_y``; ``make signoff`` of commit ``4faffd0``, and
+the release 1.0 run of commit ``568a792``, built it again with the same
+netlist and DEF). Its sign-off reads SIGNOFF PASS
 with 30 checks passed and its release run 31. The figures that differ from
 revision A:
 

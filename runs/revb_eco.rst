@@ -326,14 +326,15 @@ them, and the ECO put ``alloc_lag[1:0]`` on ``clknet_leaf_794_clk_regs``,
 ``late_tolerance[1:0]`` on ``clknet_leaf_655_clk_regs`` and
 ``alloc_skipped`` on ``clknet_leaf_793_clk_regs``. The check now takes the
 limit as ``--near-limit`` and ``make signoff`` gives revision B eight. On
-the same database it passes with eight and fails with six. The step was
-not run again inside ``make signoff``.
+the same database it passes with eight and fails with six. In the release
+run of commit ``568a792`` (Release 1.0, in the run records) the step passed
+inside ``make signoff``.
 
 Not done or not checked
 -----------------------
 
-No single ``make signoff`` of one commit from an empty build has passed
-every step of both levels. The ECO cost 235 of the 250 cells that the goal
+``make signoff`` of commit ``568a792`` from an empty build passed every
+step of both levels (Release 1.0, in the run records). The ECO cost 235 of the 250 cells that the goal
 allows. The diode renaming for a patch that removes diodes has not run,
 since no patch removed one. Sign-off's equivalence covers only the
 functional mode; the scan shift simulation covers the shift mode.
