@@ -48,6 +48,8 @@ signoff:
 -include flow/flow.mk
 -include flow/views.mk
 -include eco/revb.mk
+-include eco/cut_release.mk
+-include eco/cut_release_verif.mk
 
 clean:
 	rm -rf $(BUILD)/*

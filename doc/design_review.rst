@@ -328,3 +328,97 @@ failed. Where a limit stays, Interface states it in Where requests meet.
        every bench run, each of which reads it after reset.
      - ``apb`` (``CTRL`` reads 0x31 after a write of all ones)
      - run
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (Specification, Keystream and Release 1.1) was
+reviewed in the same way, given the requirements and the plan only, with
+cases worked cycle by cycle: a cut in each cycle around the silent slots, a
+cut that shares a block with a neighbouring frame, a cut during the window
+swap, a cut followed at once by a DBRu word, and two cuts close together.
+Each case is a segment at the end of ``review``, run on every revision. The
+plan and the patch were fixed where a case failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 17 10
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - C1
+     - A cut frame cut right after its H1, whose first block is shared with
+       the frame before: the plan counted the shared block as stale, so the
+       complete frame before it would lose its last block.
+     - serious
+     - The stale range starts at the cut request's first own block. The RTL
+       of release 1.0 already does so, and the plan was corrected.
+     - ``review``: block 11 shared, cut after H1, then a DBRu word and an
+       8-byte frame; the variant whose only new block is shared
+     - run
+   * - C2
+     - A long frame's last block stays at the FIFO head, held by the XOR
+       stage, through silent slots. Seven one-word DBRu allocations later,
+       the allocation with the same 3-bit tag is cut after its only payload
+       word. The block matches the cut, is popped as stale and popped again
+       when spent, and the FIFO occupancy and the count of blocks in flight
+       wrap. Release 1.0 fails it too (23 cycles).
+     - serious
+     - ``ubd_xor`` marks a held head, and the scheduler never takes it for
+       stale, pops it or counts it.
+     - ``review``: tag reuse with ``m_axis_tready`` high, low for 12 cycles,
+       and with the long frame in the previous window
+     - run
+   * - C3
+     - Every FIFO entry stale at the cut: the plan's head pop and the removal
+       could both take the head.
+     - serious
+     - The head pop belongs to the cut's own cycle and is left out of the
+       count, which is taken one cycle later.
+     - ``review``: a frame ending on a block's last word, the close 25 or
+       more cycles later, 8 of 8 entries stale
+     - run
+   * - C4
+     - ``ID`` is unchanged, so software cannot read the release, and the
+       trace of release 1.1 against 1.0 must differ where a cut frame delayed
+       the next load.
+     - note
+     - ``ID`` stays because every bench run reads it. The releases send the
+       same beats, and only the cycle of payload words after a cut moves.
+       The trace comparison reports every moved beat.
+     - ``runs/cut_release_trace.rst``
+     - run
+   * - C5
+     - The plan gives no cell count, and revision B1 is a second ECO.
+     - note
+     - Each ECO has its own goal of 250 cells added or moved, counted
+       against its start.
+     - ``runs/cut_release_eco.rst``
+     - planned
+   * - C6
+     - The next engine in turn can hold a live block loaded up to 3 cycles
+       before the cut, so the next load can slip by up to 4 cycles. The bound
+       holds because the close reaches c3 at least 2 cycles before the next
+       H1.
+     - note
+     - None. The sweep's cases reach 22 cycles and no more.
+     - ``starts`` (215 cut segments)
+     - run
+   * - C7
+     - The plan did not say when blocks of stopped engines leave the count.
+     - note
+     - A stopped engine's block leaves the count in the cycle of the cut, and
+       one in its last round when it is dropped at the FIFO a cycle later.
+     - ``review``: two cuts three and four cycles apart
+     - run
+   * - C8
+     - A DBRu word or 12 PLOAMu words after the cut, a window swap, a full
+       frame queue, a reset or a key change around a cut show no fault.
+     - note
+     - None.
+     - ``review``: window swap, DBRu and PLOAMu cases
+     - run

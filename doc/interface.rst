@@ -497,6 +497,15 @@ its payload latency is j - c0. For payload words of complete frames, with
 asks for at most one keystream block per 5.5 cycles averaged over any 44
 cycles, the payload latency is at most 22 cycles.
 
+Release 1.0 misses this bound in one case of such traffic: an allocation
+ends inside an encrypted frame, a few slots stay silent, and a new burst
+opens with an encrypted frame, whose payload words then take up to 29
+cycles. Release 1.1 (revisions A1 and B1) keeps the bound there. The two
+releases have the same ports, registers and ``ID`` and send the same beats,
+and differ only in the cycle in which those payload words leave, so software
+cannot read the release. A test tells them apart by the bench runs ``starts``
+and ``review``, which release 1.0 fails.
+
 Registers
 ---------
 

@@ -193,14 +193,43 @@ A block shared by two consecutive frames of one allocation with the same key
 slot is computed once. The scheduler compares the ONU and the counter base as
 well as the tag, because the 3-bit allocation tag repeats. The XOR stage uses the head block only when its tag
 matches the word. A head block whose tag does not match belongs to a frame
-that was cut, and it is popped. When a close cuts an encrypted frame, the
-blocks issued for its later words are released at once: engines that hold
-them stop, those that finish are dropped at the FIFO and those in the FIFO are
-popped, so the next allocation's blocks never wait behind them. The scheduler never runs more than 8 blocks
+that was cut, and it is popped. The scheduler never runs more than 8 blocks
 ahead of consumption, counting the blocks in the engines. If the frame queue
 is full when a header is decoded, the frame's payload is dropped and the frame
 is closed as truncated, as for a delay-line overflow. This does not happen for
 traffic within the stated rate.
+
+A close cuts an encrypted frame when it reaches c3 while the newest request is
+still open, that is with only its H1 and payload words since. The cut frame's
+blocks from the one after its last payload word seen at c3 are stale, or from
+its first own block when no payload word was seen (a first block shared with
+the frame before stays live). In the cycle of the cut, the newest queue entry
+is removed or its last block lowered, no block is loaded, engines that hold a
+stale block stop unless they are in their last round, and a stale FIFO head is
+popped. In the next cycle the stale blocks in the FIFO are counted, and one
+cycle later they leave its tail, and the count of blocks in flight drops by
+their number in the same cycle. Stale blocks that finish meanwhile are dropped
+at the FIFO. The stale blocks are always the FIFO's last entries, because
+blocks enter in request order and a later frame's request comes with its H1,
+after the close. Three cycles after the cut no stale block is counted, so the
+next allocation's first block can load at its c5, which is four cycles after
+the cut at the earliest, and the cut frame's live blocks stay for its last
+words. The count is registered to keep the FIFO compare and its sum out of the
+cycle that updates the count of blocks in flight.
+
+A block that the XOR stage has used and still holds at the FIFO head (it can
+serve the next word of its frame) is never stale. The 3-bit allocation tag
+repeats after eight allocations, and a long frame's last block can stay at the
+head through silent slots until the eighth allocation after it is cut, with
+the same tag and a lower block number. Any other block of an allocation with
+the same tag has left the FIFO by then for traffic within the stated rate,
+because its words leave the delay line at c15 and the eight allocations
+between take at least 15 cycles.
+
+Release 1.0 released stale FIFO blocks only from the head, after the cut
+frame's last live block, which leaves when the close reaches c15, and so
+missed the latency bound. It also took a held head block for stale (see
+`Release 1.1`_).
 
 Throughput
 ~~~~~~~~~~
@@ -989,6 +1018,37 @@ revision A's segments with these:
    * - tolerance 3 and a burst 3 words late, then 0 and revision A's cases
        (late bursts, a lost word, a silent grant one word before a burst)
      - revision A's outcomes
+
+Release 1.1
+-----------
+
+Release 1.0 missed the payload latency bound for legal traffic in one case.
+An allocation ends inside an encrypted frame, a few slots stay silent, and a
+new burst opens with an encrypted frame. The cut frame's stale blocks filled
+the count of blocks in flight, and they were popped only from the FIFO's head
+behind the cut frame's last live block, once its close had aged through the
+delay line, one a cycle. The new frame's first block loaded up to 10 cycles
+late, and its payload words took up to 29 cycles. The review of the fix found
+a second fault of release 1.0 in the same test. A block that the XOR stage
+held at the head after a long frame matched the cut of the eighth allocation
+after it, which has the same tag, and was popped twice. The FIFO occupancy and
+the count of blocks in flight wrapped below zero, and the next burst's first
+frame took 23 cycles. Release 1.1 removes stale blocks from the FIFO's tail
+two cycles after the cut and never takes a held head for stale (see
+`Keystream`_), and the same traffic keeps 22 cycles.
+
+The change adds the 4-bit count of stale blocks to ``ubd_ks_sched`` and a
+signal from ``ubd_xor`` that marks a held head. For traffic within the stated
+rate, data, TLAST, TUSER, counters and registers are the same as in release
+1.0 wherever no frame is cut, and only the cycle in which payload words of an
+encrypted frame after a cut leave can be earlier. Beyond the rate, a frame
+that release 1.0 truncated at a full delay line or frame queue after a cut
+can pass whole in release 1.1. Release 1.1 delivers revision A1, which is
+revision A with the change, and revision B1, which is revision B with it.
+``ID`` stays 0x55BD0A01, because every bench run reads it and the hand-off's
+comparison of release 1.1 with release 1.0 must be equal on every run that
+cuts no frame. Software therefore cannot read the release. A test tells them
+apart by the bench runs ``starts`` and ``review``, which release 1.0 fails.
 
 Estimates
 ---------

@@ -808,8 +808,220 @@ def test_review(seed):
     seg.bwmap(seg.start // FRAME_SLOTS, grants)
     test.run(seg, latency="legal")
     test.check_counters()
+
+    shared_first_block(test)
+    tag_reuse(test)
+    stale_fifo(test)
+    close_spacing(test)
+    window_swap_cut(test)
+    overhead_after_cut(test)
+    double_cut(test)
     test.finish()
     return test
+
+
+# cut frames and the frames after them
+
+def cut_segment(test, phase=0):
+    """Segment in a fresh upstream frame; returns it, its frame and the slot at time 100."""
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 50 + phase))
+    return seg, frame, slot_of(frame, 100)
+
+
+def run_cut(test, seg, during=()):
+    _, packets = test.run(seg, latency="legal", during=during)
+    busiest = um.busiest_window(um.block_requests(packets))
+    assert busiest <= 8, "review asks for %d blocks in 44 cycles" % busiest
+    test.check_counters()
+
+
+def close_distance(seg, last, end):
+    """Cycles from the word in slot last to slot end, which carries the close of an allocation ending there."""
+    cycles = seg.cycles()
+    return word_cycle(cycles, end, seg.start) - word_cycle(cycles, last, seg.start)
+
+
+def shared_first_block(test):
+    rng = test.rng
+
+    # A frame cut right after its H1 whose first block, 11, is shared with the frame before it, which
+    # ends on word 0 of that block. Only blocks from 12 are stale, so block 11 must stay for the last
+    # word of the complete frame. In the second case the frame before the cut one has just two payload
+    # words, and its only block of its own is the shared one.
+    for frames in ([fill(rng, 2), (160, 1, 0x2481), (64, 1, 0x2482)],
+                   [(152, 1, 0x2483), (8, 1, 0x2484), (64, 1, 0x2485)]):
+        seg, frame, slot = cut_segment(test)
+        cut, slot = seg.allocation(slot, 3, body_of(rng, frames), size=49, burst=True, present=47)
+        grant, _ = seg.allocation(slot, 3, body_of(rng, [(8, 1, 0x2486)]), dbru=1, tag="strict")
+        seg.bwmap(frame, [cut, grant])
+        run_cut(test, seg)
+
+
+def tag_reuse(test):
+    rng = test.rng
+
+    # Eight allocations after a long encrypted frame, a frame of the allocation with the same 3-bit tag
+    # is cut after one payload word. The seven between are one-word DBRu grants and the frame fills its
+    # allocation, which is as early as the PHY contract lets that cut come. The long frame ends on word 2
+    # of its last block, which can still be in the fifo at the cut. Egress queues beats while
+    # m_axis_tready is low and the pipeline runs on, so the stall leaves the keystream fifo as it is,
+    # and the long frame is then not held to the latency bound. A frame of the next burst shows whether
+    # the fifo kept its count.
+    for ready_low, previous in ((False, False), (True, False), (False, True)):
+        seg, frame, slot = cut_segment(test)
+        first = slot
+        long_frame, slot = seg.allocation(slot, 12, body_of(rng, [(224, 1, 0x2487)]), burst=True,
+                                          window=frame - 1 if previous else frame, tag="plain" if ready_low else None)
+        assert slot - first == 59
+        grants = []
+        for n in range(7):
+            grant, slot = seg.allocation(slot, 12, [], dbru=1)
+            grants.append(grant)
+        grant, slot = seg.allocation(slot, 12, body_of(rng, [(64, 1, 0x2488)]), size=3)
+        grants.append(grant)
+        grant, slot = seg.allocation(slot, 12, [], dbru=1)
+        grants.append(grant)
+        grant, _ = seg.allocation(slot + 8, 12, body_of(rng, [(8, 1, 0x2489)]), burst=True, tag="strict")
+        grants.append(grant)
+        if previous:
+            seg.bwmap(frame - 1, [long_frame])
+            seg.bwmap(frame, grants)
+        else:
+            seg.bwmap(frame, [long_frame] + grants)
+        during = []
+        if ready_low:
+            leaves = word_cycle(seg.cycles(), first + 58, seg.start) + 16
+            during = [(leaves, lambda: test.tready(READY_LOW)), (leaves + 12, lambda: test.tready(READY_HIGH))]
+        run_cut(test, seg, during)
+
+
+def stale_fifo(test):
+    rng = test.rng
+
+    # A frame cut on the last word of block 11 with the close 25 or more cycles later, when every fifo
+    # entry is a stale block and the engines are idle. The close comes from the end of an 80-word and of
+    # a 64-word grant, and from another ONU's burst opening inside a 300-word grant.
+    for size, gap in ((80, 8), (64, 0), (300, 16)):
+        seg, frame, slot = cut_segment(test)
+        first = slot
+        cut, slot = seg.allocation(slot, 3, body_of(rng, [fill(rng, 2), (300, 1, 0x2494)]), size=size, burst=True,
+                                   present=48)
+        opening = first + 48 + gap if size == 300 else slot + gap
+        grant, _ = seg.allocation(opening, 12, body_of(rng, [(8, 1, 0x2495)]), burst=True, tag="strict")
+        assert close_distance(seg, first + 47, min(slot, opening)) >= 25
+        if size == 300:
+            seg.bwmap(frame, [cut])
+            seg.bwmap(frame, [grant])
+        else:
+            seg.bwmap(frame, [cut, grant])
+        run_cut(test, seg)
+
+
+# Cycles from the cut frame's last payload word at c3 to the close, with the silent slots at the end of
+# the cut grant and the phy_valid phase that give them. The close has an entry of its own, so it comes at
+# least one cycle after that word.
+CLOSE_SPACING = ((1, 0, 0), (2, 1, 1), (3, 2, 2), (4, 3, 3), (4, 0, 4), (5, 1, 0), (6, 2, 1))
+
+
+def close_spacing(test):
+    rng = test.rng
+
+    # The cut grant ends after the silent slots and the next burst opens at once, or the cut grant runs on
+    # and the next burst, granted in a BWmap of its own, opens after the silent slots. A request ends at
+    # its allocation's end, so only the second leaves many stale blocks.
+    for inside in (False, True):
+        for distance, silent, phase in CLOSE_SPACING:
+            seg, frame, slot = cut_segment(test, phase)
+            opening = slot + 45 + silent
+            cut, _ = seg.allocation(slot, 90, body_of(rng, [(2000, 1, 0x248B)]), size=300 if inside else 45 + silent,
+                                    burst=True, present=45)
+            assert close_distance(seg, slot + 44, opening) == distance
+            grant, _ = seg.allocation(opening, 90, body_of(rng, [(8, 1, 0x248C)]), burst=True, tag="strict")
+            if inside:
+                seg.bwmap(frame, [cut])
+                seg.bwmap(frame, [grant])
+            else:
+                seg.bwmap(frame, [cut, grant])
+            run_cut(test, seg)
+
+
+def window_swap_cut(test):
+    rng = test.rng
+
+    # The cut allocation is granted in one BWmap and the next burst in the BWmap of the following
+    # upstream frame, from ONU 3, whose zero delay lets it open on slot 0. The cut grant runs over the
+    # frame boundary until the next burst's opening ends it, or it ends on slot 9719, or a silent grant
+    # after it finishes its window in slot 9719.
+    for style, gap in (("over", 0), ("over", 8), ("end", 0), ("end", 8), ("silent", 0), ("silent", 3)):
+        frame = test.now // FRAME_SLOTS + 2
+        seg = test.segment(start=slot_of(frame, 9600))
+        following = slot_of(frame + 1, 0)
+        grants = []
+        if style == "over":
+            cut, slot = seg.allocation(slot_of(frame, 9700), 90, body_of(rng, [(2000, 1, 0x248D)]), size=300,
+                                       burst=True, present=45)
+            opening = slot_of(frame, 9700) + 45 + gap
+        elif style == "end":
+            cut, slot = seg.allocation(following - 45, 90, body_of(rng, [(2000, 1, 0x248D)]), size=45, burst=True)
+            opening = following + gap
+        else:
+            cut, slot = seg.allocation(following - 48, 90, body_of(rng, [(2000, 1, 0x248D)]), size=47, burst=True,
+                                       present=45)
+            grants.append(seg.grant(slot, 37, 1, window=frame))
+            opening = following + gap
+        grant, _ = seg.allocation(opening, 3, body_of(rng, [(8, 1, 0x248E)]), burst=True, window=frame + 1,
+                                  tag="strict")
+        seg.bwmap(frame, [cut] + grants)
+        seg.bwmap(frame + 1, [grant])
+        run_cut(test, seg)
+
+
+def overhead_after_cut(test):
+    rng = test.rng
+
+    # The next allocation of the burst opens at once with a DBRu word, 12 PLOAMu words or both. The cut
+    # grant ends there, or it runs on and the next allocation comes from a BWmap of its own.
+    for dbru, ploam in ((1, 0), (0, 1), (1, 1)):
+        for inside in (False, True):
+            seg, frame, slot = cut_segment(test, 2 if inside else 0)
+            cut, opening = seg.allocation(slot, 90, body_of(rng, [(2000, 1, 0x248F)]), size=300 if inside else 45,
+                                          burst=True, present=45)
+            if inside:
+                opening = slot + 45
+            grant, _ = seg.allocation(opening, 90, body_of(rng, [(8, 1, 0x2490)]), dbru=dbru, ploam=ploam,
+                                      tag="strict")
+            if inside:
+                seg.bwmap(frame, [cut])
+                seg.bwmap(frame, [grant])
+            else:
+                seg.bwmap(frame, [cut, grant])
+            run_cut(test, seg)
+
+
+def double_cut(test):
+    rng = test.rng
+
+    # Two cuts 3 and 4 cycles apart. The allocation between the two closes has 3 or 4 words and holds
+    # H0, H1 and the payload words that fit, or the headers alone. The first cut grant runs on, so that
+    # its stale blocks fill the engines and the fifo, and the allocations after it come from a BWmap of
+    # their own; in the last two cases it ends at the second allocation. Phase 4 puts the second
+    # allocation's first slot on the first of five word cycles in a row.
+    for size, present, inside in ((3, 3, True), (3, 2, True), (4, 4, True), (4, 2, True), (3, 3, False),
+                                  (4, 4, False)):
+        seg, frame, slot = cut_segment(test, 4)
+        middle = slot + 45
+        cut, _ = seg.allocation(slot, 37, body_of(rng, [(2000, 1, 0x2491)]), size=300 if inside else 45,
+                                burst=True, present=45)
+        second, slot = seg.allocation(middle, 37, body_of(rng, [(64, 1, 0x2492)]), size=size, present=present)
+        assert close_distance(seg, middle, slot) == size
+        grant, _ = seg.allocation(slot, 37, body_of(rng, [(8, 1, 0x2493)]), tag="strict")
+        if inside:
+            seg.bwmap(frame, [cut])
+            seg.bwmap(frame, [second, grant])
+        else:
+            seg.bwmap(frame, [cut, second, grant])
+        run_cut(test, seg)
 
 
 def test_hec(seed):
@@ -1619,6 +1831,88 @@ def cut_starts(test):
         frame_c += 2
 
 
+def cut_burst(test, frame_count, present, silent, pli, key, cut_window, new_window, phase, reset=False):
+    """Encrypted frame cut after present words, silent slots, then a new burst; returns the busiest 44-cycle span."""
+    rng = test.rng
+
+    # The sweep runs each case alone after a reset, so a reset here gives the case the same engine and
+    # allocation tag state. The reset clears the counters too, so they are read and not cleared.
+    if reset:
+        test.reset(main=True)
+        test.wait_ready()
+        test.enable()
+
+    # each window is given by its relation d to the upstream frame, 0 current and 1 previous
+    upstream = frame_count + 1
+    seg = test.segment(start=slot_of(upstream, 50 + phase))
+    base = slot_of(upstream, 0)
+    cut, _ = seg.allocation(base + 100, 90, body_of(rng, [(2000, 1, 0x2460)]), size=300, burst=True,
+                            present=present, window=upstream - cut_window)
+    grant, _ = seg.allocation(base + 100 + present + silent, 90, body_of(rng, [(pli, key, 0x2461)]), burst=True,
+                              window=upstream - new_window, tag="strict")
+    seg.bwmap(upstream - cut_window, [cut])
+    seg.bwmap(upstream - new_window, [grant])
+    _, packets = test.run(seg, latency="legal")
+    test.check_counters(clear=not reset)
+    return um.busiest_window(um.block_requests(packets))
+
+
+# The cases of tests/sweep_cuts.py that failed on release 1.0, revision A: 192 of 361 legal cases
+# (revision B fails the same 192).
+# Fields: words present, silent slots, PLI and key index of the new frame, windows of the cut and the new
+# grant (0 current, 1 previous upstream frame), phy_valid phase.
+CUT_SWEEP = (
+    (41, 6, 8, 1, 0, 0, 0), (41, 10, 8, 1, 0, 0, 0), (41, 11, 8, 1, 0, 0, 0), (41, 12, 8, 1, 0, 0, 0),
+    (41, 13, 8, 1, 0, 0, 0), (41, 14, 8, 1, 0, 0, 0), (41, 15, 8, 1, 0, 0, 0), (42, 5, 8, 1, 0, 0, 0),
+    (42, 9, 8, 1, 0, 0, 0), (42, 10, 8, 1, 0, 0, 0), (42, 11, 8, 1, 0, 0, 0), (42, 12, 8, 1, 0, 0, 0),
+    (42, 13, 8, 1, 0, 0, 0), (42, 14, 8, 1, 0, 0, 0), (42, 15, 8, 1, 0, 0, 0), (43, 4, 8, 1, 0, 0, 0),
+    (43, 8, 8, 1, 0, 0, 0), (43, 9, 8, 1, 0, 0, 0), (43, 10, 8, 1, 0, 0, 0), (43, 11, 8, 1, 0, 0, 0),
+    (43, 12, 8, 1, 0, 0, 0), (43, 13, 8, 1, 0, 0, 0), (43, 14, 8, 1, 0, 0, 0), (43, 15, 8, 1, 0, 0, 0),
+    (45, 6, 8, 1, 0, 0, 0), (45, 7, 8, 1, 0, 0, 0), (45, 10, 8, 1, 0, 0, 0), (45, 11, 8, 1, 0, 0, 0),
+    (45, 12, 8, 1, 0, 0, 0), (45, 13, 8, 1, 0, 0, 0), (45, 14, 8, 1, 0, 0, 0), (45, 15, 8, 1, 0, 0, 0),
+    (46, 5, 8, 1, 0, 0, 0), (46, 6, 8, 1, 0, 0, 0), (46, 9, 8, 1, 0, 0, 0), (46, 10, 8, 1, 0, 0, 0),
+    (46, 11, 8, 1, 0, 0, 0), (46, 12, 8, 1, 0, 0, 0), (46, 13, 8, 1, 0, 0, 0), (46, 14, 8, 1, 0, 0, 0),
+    (46, 15, 8, 1, 0, 0, 0), (47, 4, 8, 1, 0, 0, 0), (47, 5, 8, 1, 0, 0, 0), (47, 8, 8, 1, 0, 0, 0),
+    (47, 9, 8, 1, 0, 0, 0), (47, 10, 8, 1, 0, 0, 0), (47, 11, 8, 1, 0, 0, 0), (47, 12, 8, 1, 0, 0, 0),
+    (47, 13, 8, 1, 0, 0, 0), (47, 14, 8, 1, 0, 0, 0), (47, 15, 8, 1, 0, 0, 0), (45, 20, 8, 1, 0, 0, 0),
+    (45, 25, 8, 1, 0, 0, 0), (45, 30, 8, 1, 0, 0, 0), (45, 35, 8, 1, 0, 0, 0), (45, 40, 8, 1, 0, 0, 0),
+    (45, 8, 8, 1, 0, 0, 1), (45, 11, 8, 1, 0, 0, 1), (45, 14, 8, 1, 0, 0, 1), (46, 11, 8, 1, 0, 0, 1),
+    (46, 14, 8, 1, 0, 0, 1), (47, 5, 8, 1, 0, 0, 1), (47, 8, 8, 1, 0, 0, 1), (47, 11, 8, 1, 0, 0, 1),
+    (47, 14, 8, 1, 0, 0, 1), (45, 8, 8, 1, 0, 0, 2), (45, 11, 8, 1, 0, 0, 2), (45, 14, 8, 1, 0, 0, 2),
+    (46, 8, 8, 1, 0, 0, 2), (46, 11, 8, 1, 0, 0, 2), (46, 14, 8, 1, 0, 0, 2), (47, 8, 8, 1, 0, 0, 2),
+    (47, 11, 8, 1, 0, 0, 2), (47, 14, 8, 1, 0, 0, 2), (45, 11, 8, 1, 0, 0, 3), (45, 14, 8, 1, 0, 0, 3),
+    (46, 8, 8, 1, 0, 0, 3), (46, 11, 8, 1, 0, 0, 3), (46, 14, 8, 1, 0, 0, 3), (47, 8, 8, 1, 0, 0, 3),
+    (47, 11, 8, 1, 0, 0, 3), (47, 14, 8, 1, 0, 0, 3), (45, 11, 8, 1, 0, 0, 4), (45, 14, 8, 1, 0, 0, 4),
+    (46, 5, 8, 1, 0, 0, 4), (46, 11, 8, 1, 0, 0, 4), (46, 14, 8, 1, 0, 0, 4), (47, 8, 8, 1, 0, 0, 4),
+    (47, 11, 8, 1, 0, 0, 4), (47, 14, 8, 1, 0, 0, 4), (45, 11, 8, 1, 0, 0, 5), (45, 14, 8, 1, 0, 0, 5),
+    (46, 5, 8, 1, 0, 0, 5), (46, 11, 8, 1, 0, 0, 5), (46, 14, 8, 1, 0, 0, 5), (47, 5, 8, 1, 0, 0, 5),
+    (47, 8, 8, 1, 0, 0, 5), (47, 11, 8, 1, 0, 0, 5), (47, 14, 8, 1, 0, 0, 5), (45, 8, 8, 1, 0, 0, 6),
+    (45, 11, 8, 1, 0, 0, 6), (45, 14, 8, 1, 0, 0, 6), (46, 11, 8, 1, 0, 0, 6), (46, 14, 8, 1, 0, 0, 6),
+    (47, 5, 8, 1, 0, 0, 6), (47, 8, 8, 1, 0, 0, 6), (47, 11, 8, 1, 0, 0, 6), (47, 14, 8, 1, 0, 0, 6),
+    (45, 8, 8, 1, 0, 0, 7), (45, 11, 8, 1, 0, 0, 7), (45, 14, 8, 1, 0, 0, 7), (46, 8, 8, 1, 0, 0, 7),
+    (46, 11, 8, 1, 0, 0, 7), (46, 14, 8, 1, 0, 0, 7), (47, 8, 8, 1, 0, 0, 7), (47, 11, 8, 1, 0, 0, 7),
+    (47, 14, 8, 1, 0, 0, 7), (45, 12, 1, 1, 0, 0, 0), (45, 16, 1, 1, 0, 0, 0), (45, 12, 1, 2, 0, 0, 0),
+    (45, 16, 1, 2, 0, 0, 0), (45, 12, 4, 1, 0, 0, 0), (45, 16, 4, 1, 0, 0, 0), (45, 12, 4, 2, 0, 0, 0),
+    (45, 16, 4, 2, 0, 0, 0), (45, 12, 5, 1, 0, 0, 0), (45, 16, 5, 1, 0, 0, 0), (45, 12, 5, 2, 0, 0, 0),
+    (45, 16, 5, 2, 0, 0, 0), (45, 16, 8, 1, 0, 0, 0), (45, 12, 8, 2, 0, 0, 0), (45, 16, 8, 2, 0, 0, 0),
+    (45, 12, 9, 1, 0, 0, 0), (45, 16, 9, 1, 0, 0, 0), (45, 12, 9, 2, 0, 0, 0), (45, 16, 9, 2, 0, 0, 0),
+    (45, 12, 12, 1, 0, 0, 0), (45, 16, 12, 1, 0, 0, 0), (45, 12, 12, 2, 0, 0, 0), (45, 16, 12, 2, 0, 0, 0),
+    (45, 12, 16, 1, 0, 0, 0), (45, 16, 16, 1, 0, 0, 0), (45, 12, 16, 2, 0, 0, 0), (45, 16, 16, 2, 0, 0, 0),
+    (45, 12, 24, 1, 0, 0, 0), (45, 16, 24, 1, 0, 0, 0), (45, 12, 24, 2, 0, 0, 0), (45, 16, 24, 2, 0, 0, 0),
+    (45, 12, 40, 1, 0, 0, 0), (45, 16, 40, 1, 0, 0, 0), (45, 12, 40, 2, 0, 0, 0), (45, 16, 40, 2, 0, 0, 0),
+    (45, 12, 8, 1, 1, 1, 0), (45, 16, 8, 1, 1, 1, 0), (45, 8, 8, 1, 1, 1, 1), (45, 12, 8, 1, 1, 1, 1),
+    (45, 16, 8, 1, 1, 1, 1), (45, 8, 8, 1, 1, 1, 2), (45, 12, 8, 1, 1, 1, 2), (45, 16, 8, 1, 1, 1, 2),
+    (45, 12, 8, 1, 1, 1, 3), (45, 16, 8, 1, 1, 1, 3), (45, 12, 8, 1, 1, 1, 4), (45, 16, 8, 1, 1, 1, 4),
+    (45, 12, 8, 1, 1, 1, 5), (45, 16, 8, 1, 1, 1, 5), (45, 8, 8, 1, 1, 1, 6), (45, 12, 8, 1, 1, 1, 6),
+    (45, 16, 8, 1, 1, 1, 6), (45, 8, 8, 1, 1, 1, 7), (45, 12, 8, 1, 1, 1, 7), (45, 16, 8, 1, 1, 1, 7),
+    (45, 12, 8, 1, 1, 0, 0), (45, 16, 8, 1, 1, 0, 0), (45, 8, 8, 1, 1, 0, 1), (45, 12, 8, 1, 1, 0, 1),
+    (45, 16, 8, 1, 1, 0, 1), (45, 8, 8, 1, 1, 0, 2), (45, 12, 8, 1, 1, 0, 2), (45, 16, 8, 1, 1, 0, 2),
+    (45, 12, 8, 1, 1, 0, 3), (45, 16, 8, 1, 1, 0, 3), (45, 12, 8, 1, 1, 0, 4), (45, 16, 8, 1, 1, 0, 4),
+    (45, 12, 8, 1, 1, 0, 5), (45, 16, 8, 1, 1, 0, 5), (45, 8, 8, 1, 1, 0, 6), (45, 12, 8, 1, 1, 0, 6),
+    (45, 16, 8, 1, 1, 0, 6), (45, 8, 8, 1, 1, 0, 7), (45, 12, 8, 1, 1, 0, 7), (45, 16, 8, 1, 1, 0, 7),
+)
+
+
 def test_starts(seed):
     test = Test("starts", seed)
     rng = test.rng
@@ -1658,6 +1952,19 @@ def test_starts(seed):
         busiest = um.busiest_window(um.block_requests(packets))
         assert busiest <= 8, "starts asks for %d blocks in 44 cycles" % busiest
         test.check_counters()
+        frame_c += 2
+
+    # an allocation cut after 45 words of a long encrypted frame, 8 to 30 silent slots, then a new burst
+    # of the same ONU whose 8-byte encrypted frame must keep the latency bound
+    for silent in range(8, 31):
+        busiest = cut_burst(test, frame_c, 45, silent, 8, 1, 0, 0, 0)
+        assert busiest <= 8, "starts asks for %d blocks in 44 cycles" % busiest
+        frame_c += 2
+
+    # the sweep's cases that release 1.0 failed, each after a reset
+    for case in CUT_SWEEP:
+        busiest = cut_burst(test, frame_c, *case, reset=True)
+        assert busiest <= 8, "starts %s asks for %d blocks in 44 cycles" % (case, busiest)
         frame_c += 2
     test.finish()
     return test

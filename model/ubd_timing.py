@@ -3,6 +3,7 @@ import argparse
 import random
 import sys
 from dataclasses import dataclass, field
+from multiprocessing import Pool
 
 PATTERN = "11111000"
 
@@ -15,6 +16,11 @@ ROUNDS = 11
 
 XOR_STAGE = 15
 EGRESS_STAGES = 3
+
+ENGINES = 3
+RELEASES = ("1.0", "1.1")
+CUT_GRANT = 300
+CUT_FRAME_BYTES = 2000
 
 
 @dataclass
@@ -29,6 +35,8 @@ class Allocation:
     dbru: bool = False
     frames: list = field(default_factory=list)
     gap: int = 0
+    burst: bool = False
+    sent: int | None = None
 
 
 @dataclass
@@ -40,6 +48,7 @@ class Block:
     load: int | None = None
     done: int | None = None
     users: int = 0
+    engine: int | None = None
 
 
 @dataclass
@@ -52,6 +61,7 @@ class Word:
     beat: int = 0
     block: Block | None = None
     leave: int | None = None
+    closes: Block | None = None
 
 
 @dataclass
@@ -62,6 +72,12 @@ class FrameState:
     h1: Word
     blocks: list = field(default_factory=list)
     truncated: bool = False
+    first_block: int | None = None
+    last_block: int | None = None
+    unsent: dict = field(default_factory=dict)
+    cut: bool = False
+    close: Word | None = None
+    requested: list = field(default_factory=list)
 
 
 def one_frame(size, dbru, slot=0):
@@ -73,6 +89,8 @@ def lay_out(allocations, phase):
     words = []
     frames = []
     cycle = phase
+    cut = None
+    grant_end = None
 
     def next_slot():
         nonlocal cycle
@@ -81,10 +99,28 @@ def lay_out(allocations, phase):
         cycle += 1
         return cycle
 
+    def slot_after(count):
+        nonlocal cycle
+        saved = cycle
+        for _ in range(count):
+            found = next_slot()
+        cycle = saved
+        return found
+
+    # close of a cut frame, made when the tracker ends its allocation
+    def close_at(c0, word=None):
+        frame = frames[cut]
+        if word is None:
+            word = Word(c0, frame.alloc, None, "close", cut)
+            words.append(word)
+        frame.close = word
+
     for alloc_index, alloc in enumerate(allocations):
         for _ in range(alloc.gap):
             next_slot()
         kinds = []
+        if alloc.burst:
+            kinds.append(("burst", -1))
         if alloc.dbru:
             kinds.append(("dbru", -1))
         for frame in alloc.frames:
@@ -94,17 +130,52 @@ def lay_out(allocations, phase):
             kinds.append(("h1", frame_index))
             kinds.extend([("pay", frame_index)] * frame.payload)
         if len(kinds) > alloc.size:
-            raise ValueError(f"allocation {alloc_index} overfilled")
+            if alloc.sent is None:
+                raise ValueError(f"allocation {alloc_index} overfilled")
+            del kinds[alloc.size:]
         kinds.extend([("pad", -1)] * (alloc.size - len(kinds)))
 
+        # block range of each frame, up to the end of the grant
         for offset, (kind, frame_index) in enumerate(kinds):
+            if kind == "pay":
+                frame = frames[frame_index]
+                if frame.first_block is None:
+                    frame.first_block = offset // 4
+                frame.last_block = offset // 4
+
+        sent = alloc.size if alloc.sent is None else min(alloc.sent, alloc.size)
+        for offset, (kind, frame_index) in enumerate(kinds[:sent]):
             c0 = next_slot()
             word = Word(c0, alloc_index, offset, kind, frame_index)
+            if offset == 0 and cut is not None:
+                if grant_end < c0:
+                    close_at(grant_end)
+                elif kind == "h0":
+                    close_at(c0, word)
+                else:
+                    close_at(c0)
+                cut = None
             words.append(word)
             if frame_index >= 0:
                 frames[frame_index].words.append(word)
                 if kind == "h1":
                     frames[frame_index].h1 = word
+
+        # words that the grant allows but the ONU does not send
+        if sent < alloc.size:
+            for offset in range(sent, alloc.size):
+                kind, frame_index = kinds[offset]
+                if kind == "pay":
+                    unsent = frames[frame_index].unsent
+                    unsent[offset // 4] = unsent.get(offset // 4, 0) + 1
+            frame_index = kinds[sent][1]
+            if frame_index >= 0 and frames[frame_index].words:
+                frames[frame_index].cut = True
+                cut = frame_index
+                grant_end = slot_after(alloc.size - sent + 1)
+
+    if cut is not None:
+        close_at(grant_end)
 
     for frame in frames:
         payload_count = 0
@@ -146,10 +217,8 @@ def tracker_misses(words):
 
 def bind_frame(frame, previous):
     payload = [w for w in frame.words if w.kind == "pay"]
-    first = payload[0].offset // 4
-    last = payload[-1].offset // 4
     own = []
-    for index in range(first, last + 1):
+    for index in range(frame.first_block, frame.last_block + 1):
         if previous is not None and previous.slot == frame.slot and previous.index == index:
             block = previous
         else:
@@ -159,7 +228,38 @@ def bind_frame(frame, previous):
             if word.offset // 4 == index:
                 word.block = block
                 block.users += 1
+
+        # words of a cut frame that never come hold their blocks until the cut is seen
+        block.users += frame.unsent.get(index, 0)
     return own, block
+
+
+def cut_blocks(frame, t, release, frame_queue, loaded, engine_free, releases):
+    sent = [w for w in frame.words if w.kind == "pay"]
+    last = sent[-1].block if sent else None
+    if last is not None:
+        last.users += 1 - frame.unsent.get(last.index, 0)
+        frame.close.closes = last
+
+    for block in frame.requested:
+        if last is not None and block.index <= last.index:
+            continue
+        block.users = 0
+
+        # A release takes effect at the end of its cycle, so the count drops for loads one cycle later.
+        # Engines short of their last round stop, later ones are dropped on their way into the fifo.
+        if block.load is None:
+            frame.blocks.remove(block)
+        elif block.done > t + 1:
+            engine_free[block.engine] = t + 1
+            releases.setdefault(t + 1, []).append(block)
+        elif block.done >= t:
+            releases.setdefault(block.done + 1, []).append(block)
+        elif release == "1.1":
+            releases.setdefault(t + 2, []).append(block)
+
+    if not frame.blocks and frame in frame_queue:
+        frame_queue.remove(frame)
 
 
 def request_blocks_per_word(frames):
@@ -183,9 +283,9 @@ def request_blocks_per_word(frames):
     return blocks
 
 
-def simulate(allocations, engines, scheme, phase=0):
+def simulate(allocations, engines, scheme, phase=0, release="1.1"):
     words, frames = lay_out(allocations, phase)
-    pushed = [w for w in words if w.kind in ("h0", "h1", "pay")]
+    pushed = [w for w in words if w.kind in ("h0", "h1", "pay", "close")]
     by_c6 = {}
     for word in pushed:
         by_c6.setdefault(word.c0 + 6, []).append(word)
@@ -193,6 +293,13 @@ def simulate(allocations, engines, scheme, phase=0):
     for frame in frames:
         if frame.h1 is not None:
             h1_at_c2.setdefault(frame.h1.c0 + 2, []).append(frame)
+
+    cuts = {}
+    for frame in frames:
+        if frame.close is not None:
+            cuts.setdefault(frame.close.c0 + 3, []).append(frame)
+    releases = {}
+    spent = {}
 
     by_ready = {}
     if scheme == "word":
@@ -217,19 +324,41 @@ def simulate(allocations, engines, scheme, phase=0):
 
         # xor stage
         if scheme == "frame":
+            for block in releases.pop(t, []):
+                if block in loaded:
+                    loaded.remove(block)
             if loaded and loaded[0].users == 0 and loaded[0].done <= t:
                 loaded.pop(0)
+
+        # A block that a close holds is spent only in the cycle after the close leaves, once an entry
+        # has passed behind its last word, so the count sees it a cycle later than a block ended by word 3.
+        for block in spent.pop(t, []):
+            block.users -= 1
+
         if line_head < len(line):
             word = line[line_head]
             ready = word.c0 + XOR_STAGE <= t
             if ready and word.block is not None:
                 ready = word.block.done is not None and word.block.done <= t
+
+                # only the fifo head serves a word
+                if scheme == "frame" and ready:
+                    ready = loaded[0] is word.block
             if ready:
                 word.leave = t
                 line_head += 1
                 unreleased -= 1
                 if word.block is not None:
                     word.block.users -= 1
+                if word.closes is not None:
+                    spent.setdefault(t + 1, []).append(word.closes)
+
+        # cut seen at c3, no load in that cycle
+        hold = False
+        if scheme == "frame":
+            for frame in cuts.get(t, []):
+                hold = hold or frame in frame_queue
+                cut_blocks(frame, t, release, frame_queue, loaded, engine_free, releases)
 
         # engine load
         if scheme == "word":
@@ -238,12 +367,13 @@ def simulate(allocations, engines, scheme, phase=0):
             while frame_queue and not frame_queue[0].blocks:
                 frame_queue.pop(0)
             outstanding = len(loaded)
-            if frame_queue and outstanding < KS_DEPTH:
+            if frame_queue and outstanding < KS_DEPTH and not hold:
                 frame = frame_queue[0]
                 block = frame.blocks[0]
                 if block.ready <= t and engine_free[next_engine] <= t:
                     block.load = t
                     block.done = t + ROUNDS
+                    block.engine = next_engine
                     engine_free[next_engine] = t + ROUNDS
                     next_engine = (next_engine + 1) % engines
                     loaded.append(block)
@@ -265,6 +395,12 @@ def simulate(allocations, engines, scheme, phase=0):
         for word in by_c6.get(t, []):
             frame = frames[word.frame]
             occupancy = len(line) - line_head
+            if word.kind == "close":
+                if occupancy >= DELAY_DEPTH:
+                    by_c6.setdefault(t + 1, []).append(word)
+                else:
+                    line.append(word)
+                continue
             if frame.truncated or occupancy >= DELAY_DEPTH:
                 if not frame.truncated:
                     drops += 1
@@ -278,7 +414,7 @@ def simulate(allocations, engines, scheme, phase=0):
         # frame request at c2 of the second header word
         if scheme == "frame":
             for frame in h1_at_c2.get(t, []):
-                if frame.slot is None or not any(w.kind == "pay" for w in frame.words):
+                if frame.slot is None or frame.first_block is None:
                     continue
                 if len(frame_queue) >= FRAME_QUEUE_DEPTH:
                     frame.truncated = True
@@ -290,6 +426,7 @@ def simulate(allocations, engines, scheme, phase=0):
                 for block in own:
                     block.ready = t + 3
                 frame.blocks = own
+                frame.requested = list(own)
                 if own:
                     frame_queue.append(frame)
 
@@ -304,7 +441,7 @@ def simulate(allocations, engines, scheme, phase=0):
 def latencies(words, frames):
     result = []
     for frame in frames:
-        if frame.truncated:
+        if frame.truncated or frame.cut:
             continue
         beats = {}
         for word in frame.words:
@@ -317,6 +454,16 @@ def latencies(words, frames):
                 if word.kind == "pay":
                     result.append(shown - word.c0)
     return result
+
+
+def first_payload_latency(frame):
+    payload = [w for w in frame.words if w.kind == "pay"]
+    if frame.truncated or not payload:
+        return None
+    beat = [w for w in frame.words if w.beat == payload[0].beat]
+    if any(w.leave is None for w in beat):
+        return None
+    return max(w.leave for w in beat) + EGRESS_STAGES - payload[0].c0
 
 
 def block_demand(allocations):
@@ -433,13 +580,7 @@ def format_table(rows, engine_counts):
     return lines
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--engines", type=int, nargs="+", default=[2, 3])
-    parser.add_argument("--quick", action="store_true")
-    parser.add_argument("--output")
-    args = parser.parse_args()
-
+def sweep_report(args):
     rows = [run_case(name, allocs, args.engines, deciding) for name, allocs, deciding in build_cases(args.quick)]
 
     lines = ["generated by model/ubd_timing.py", ""]
@@ -479,6 +620,141 @@ def main():
                if all(r["results"][("frame", e)][1] == 0 and r["results"][("frame", e)][3] == 0
                       for r in rows if r["deciding"])]
     lines.append(f"smallest ENGINES with no word over 22 (per-frame requests): {passing[0] if passing else 'none'}")
+    return lines
+
+
+def cut_case(sent, silent, length):
+    words = -(-length // 4)
+    cut = Allocation(CUT_GRANT, False, [Frame(CUT_FRAME_BYTES // 4, 0)], burst=True, sent=sent)
+    following = Allocation(3 + words, False, [Frame(words, 0)], gap=silent, burst=True)
+    return [cut, following]
+
+
+def build_cut_cases(quick=False):
+    sents = range(20, 61) if not quick else (20, 45, 60)
+    silents = range(0, 41) if not quick else range(0, 41, 4)
+    lengths = range(4, 49, 4) if not quick else (4, 8, 48)
+    return [(sent, silent, length) for sent in sents for silent in silents for length in lengths]
+
+
+def run_cut_case(task):
+    sent, silent, length, releases = task
+    allocations = cut_case(sent, silent, length)
+    result = {}
+    for release in releases:
+        worst = 0
+        over = 0
+        total = 0
+        drops = 0
+        stuck = 0
+        first = []
+        for phase in range(len(PATTERN)):
+            words, frames, dropped, unreleased, _ = simulate(allocations, ENGINES, "frame", phase, release)
+            values = latencies(words, frames)
+            if values:
+                worst = max(worst, max(values))
+            over += sum(1 for v in values if v > LATENCY_LIMIT)
+            total += len(values)
+            drops += dropped
+            stuck += unreleased
+            first.append(first_payload_latency(frames[-1]))
+        result[release] = (worst, over, total, drops, stuck, first)
+    return (sent, silent, length), result
+
+
+def cut_report(args):
+    cases = build_cut_cases(args.quick)
+    tasks = [case + (args.release,) for case in cases]
+    if args.jobs > 1:
+        with Pool(args.jobs) as pool:
+            results = dict(pool.imap(run_cut_case, tasks, chunksize=32))
+    else:
+        results = dict(map(run_cut_case, tasks))
+
+    sents = sorted({c[0] for c in cases})
+    silents = sorted({c[1] for c in cases})
+    lengths = sorted({c[2] for c in cases})
+
+    lines = ["generated by model/ubd_timing.py --cut", ""]
+    lines.append(f"Payload latency in cycles after a cut frame, ENGINES {ENGINES}, per-frame requests, phy_valid 11111000,")
+    lines.append("every case run from each of the 8 pattern phases. The cut allocation is a burst header and")
+    lines.append(f"one {CUT_FRAME_BYTES}-byte frame of key index 1 in a {CUT_GRANT}-word grant, of which the first N words are sent")
+    lines.append("(burst header included). S silent slots later a new burst opens with a burst header and one")
+    lines.append("frame of key index 1 and B bytes. Only complete frames are counted, so the cut frame is left out.")
+    lines.append(f"Cases: N {sents[0]} to {sents[-1]} ({len(sents)} values), S {silents[0]} to {silents[-1]} ({len(silents)} values), "
+                 f"B {lengths[0]} to {lengths[-1]} ({len(lengths)} values), {len(cases)} cases.")
+    lines.append("B enters the model only as its payload word count, so B in steps of 4 covers every length.")
+    lines.append("Release 1.0: stale blocks in the keystream FIFO leave from its head, one a cycle, once the cut")
+    lines.append("frame's last block is spent. Release 1.1: they leave in the cycle after the cut.")
+    lines.append(f"A row of the first table holds the {len(cases) // len(silents)} cases of one S.")
+    lines.append("")
+
+    # by silent slots
+    header = f"{'S':>3s}"
+    for release in args.release:
+        header += f" {'release ' + release:>24s}"
+    lines.append(header)
+    lines.append(f"{'':3s}" + f" {'worst/cases over 22':>24s}" * len(args.release))
+    for silent in silents:
+        line = f"{silent:3d}"
+        for release in args.release:
+            rows = [r[release] for c, r in results.items() if c[1] == silent]
+            worst = max(row[0] for row in rows)
+            over_cases = sum(1 for row in rows if row[1])
+            line += f" {f'{worst}/{over_cases}':>24s}"
+        lines.append(line)
+    lines.append("")
+
+    for release in args.release:
+        rows = [r[release] for r in results.values()]
+        worst = max(row[0] for row in rows)
+        over = sum(row[1] for row in rows)
+        total = sum(row[2] for row in rows)
+        over_cases = sum(1 for row in rows if row[1])
+        drops = sum(row[3] for row in rows)
+        stuck = sum(row[4] for row in rows)
+        lines.append(f"release {release}: worst {worst}, {over} of {total} words over 22 in {over_cases} of {len(cases)} cases, "
+                     f"{drops} frames truncated, {stuck} words never left")
+    lines.append("")
+
+    # cases over the bound on the newest release
+    newest = max(args.release)
+    over = sorted(c for c, r in results.items() if r[newest][1])
+    lines.append(f"cases over 22 on release {newest}: {len(over)}")
+    for sent, silent, length in over:
+        worst, count = results[(sent, silent, length)][newest][:2]
+        lines.append(f"  N {sent} S {silent} B {length}: worst {worst}, {count} words over 22")
+    lines.append("")
+
+    # the measured case, first payload word of the new burst
+    sent, length = 45, 8
+    if (sent, silents[0], length) in results:
+        lines.append(f"First payload word of the new burst, N {sent}, B {length}, by phase 0 to 7. Phase 4 places the")
+        lines.append("cut burst's first word on the last slot before the pattern's gap, as the bench's phase 0 does.")
+        header = f"{'S':>3s}"
+        for release in args.release:
+            header += f"  {'release ' + release:<31s}"
+        lines.append(header.rstrip())
+        for silent in silents:
+            line = f"{silent:3d}"
+            for release in args.release:
+                first = results[(sent, silent, length)][release][5]
+                line += "  " + " ".join(f"{v:3d}" if v is not None else "  -" for v in first)
+            lines.append(line.rstrip())
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--engines", type=int, nargs="+", default=[2, 3])
+    parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--cut", action="store_true")
+    parser.add_argument("--release", nargs="+", choices=RELEASES, default=["1.1"])
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--output")
+    args = parser.parse_args()
+
+    lines = cut_report(args) if args.cut else sweep_report(args)
 
     text = "\n".join(lines) + "\n"
     if args.output:

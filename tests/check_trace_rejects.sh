@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the trace comparison must report a changed output path, fail when it cannot run, and find rtl/ equal to itself
+# the trace comparison must report a changed output path, fail when it cannot run, and find an RTL equal to itself
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +7,15 @@ netlist=${1:-}
 work=build/verif/trace-rejects
 rm -rf "$work"
 mkdir -p "$work"
+
+# Release 1.0's RTL fails two bench runs (signoff/pending), and the trace needs a reference that
+# passes the bench, so the RTL of revision A1 stands in for it.
+if ! make --no-print-directory reva1 > "$work/reva1.log" 2>&1; then
+  tail -20 "$work/reva1.log"
+  echo "could not make revision A1's RTL"
+  exit 1
+fi
+reference=build/reva1/rtl
 
 passed=0
 failed=0
@@ -35,27 +44,27 @@ expect() {
 }
 
 # tdata bit 0 inverted while tvalid is low after a last beat, which the bench does not look at
-cp -r rtl "$work/rtl-changed"
+cp -r "$reference" "$work/rtl-changed"
 sed -i 's/^\(  assign m_axis_tdata  = out_data\[0\]\);/\1 ^ {63'"'"'d0, ~out_valid[0] \& out_side[0].last};/' \
   "$work/rtl-changed/ubd_egress.sv"
-if diff -q rtl/ubd_egress.sv "$work/rtl-changed/ubd_egress.sv" > /dev/null; then
+if diff -q "$reference/ubd_egress.sv" "$work/rtl-changed/ubd_egress.sv" > /dev/null; then
   echo "could not make the changed copy of rtl/"
   failed=$((failed + 1))
 else
-  expect changed-output 1 DIFFER rtl "$work/rtl-changed"
+  expect changed-output 1 DIFFER "$reference" "$work/rtl-changed"
 fi
 
 # a build that does not compile, a netlist that does not exist and a run cut short by its time-out
-cp -r rtl "$work/rtl-broken"
+cp -r "$reference" "$work/rtl-broken"
 echo "module" >> "$work/rtl-broken/ubd_xor.sv"
-expect broken-build 2 ERROR rtl "$work/rtl-broken"
-expect missing-netlist 2 ERROR rtl "$work/no_such_netlist.v"
+expect broken-build 2 ERROR "$reference" "$work/rtl-broken"
+expect missing-netlist 2 ERROR "$reference" "$work/no_such_netlist.v"
 echo "+test=resets +seed=2" > "$work/one_run.txt"
-expect timed-out-run 2 ERROR rtl rtl --runs "$work/one_run.txt" --limit 0
+expect timed-out-run 2 ERROR "$reference" "$reference" --runs "$work/one_run.txt" --limit 0
 
-expect rtl-rtl 0 EQUAL rtl rtl
+expect rtl-rtl 0 EQUAL "$reference" "$reference"
 if [[ -n $netlist ]]; then
-  expect rtl-netlist 0 EQUAL rtl "$netlist"
+  expect rtl-netlist 0 EQUAL "$reference" "$netlist"
 fi
 
 echo "$passed passed, $failed failed"

@@ -44,10 +44,35 @@ documents and run records. The run:
   not applicable: rebuilt, levels, faults`;
 - ended `signoff: 21 passed, 0 failed`.
 
-Still open are revision A's verdict-loop reserve against the plan's 1.2 ns,
-the ECO round of revision A that routes every net, and the clock tree's
-skew (Status, below); none is a limit of the specification. The known
-weaknesses below hold for both revisions.
+Release 1.0 misses a target of the specification. Its payload latency
+exceeds 22 cycles, up to 29, when a frame is cut after silent slots and a
+new burst opens with an encrypted frame, and it takes 23 cycles after a cut
+that meets a keystream block held at the FIFO head by an allocation with the
+same 3-bit tag (Specification, Release 1.1). The bench runs `starts` and
+`review` now hold both cases and fail on revisions A and B, so `ubd` and
+`ubd_revb` are open on their bench rows in `signoff/pending` (and on
+coverage and mutants, which the sign-off tool measures only when every run
+passes). Release 1.1 fixes both by a functional ECO on each revision:
+revision A1 and revision B1 (Release 1.1, below). It is not released yet.
+
+Release 1.1 so far: the change (`eco/cut_release.patch`, Specification,
+Release 1.1) is reviewed (Design review, Release 1.1) and applied by `make
+reva1` and `make revb1` to copies of revision A's and revision B's RTL.
+Both copies pass every bench run, `starts` and `review` included, with a
+worst payload latency of 22 cycles, and revision A1 passes coverage and the
+mutants (`signoff run signoff/ubd_reva1.toml --only
+design,bench,coverage,mutants`, which CI runs). The cause of the miss is
+recorded with the scheduler's cycle lines in `runs/cut_release_cause.rst`,
+and the timing model gives both releases' latency over 20,172 cut cases
+(`runs/cut_release_timing.txt`: release 1.0 up to 29 cycles, release 1.1
+at most 22). The ECO of each revision's routed database, the sign-off of
+`ubd_reva1` and `ubd_revb1`, their views and the netlist traces are not
+done yet.
+
+Still open besides are revision A's verdict-loop reserve against the plan's
+1.2 ns, the ECO round of revision A that routes every net, and the clock
+tree's skew (Status, below); none is a limit of the specification. The
+known weaknesses below hold for both revisions.
 
 ## Targets and results
 
@@ -60,7 +85,7 @@ unless the run column names another tool.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| payload latency, no backpressure | at most 22 cycles | 22 cycles | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c` |
+| payload latency, no backpressure | at most 22 cycles | 22 cycles on the workload; missed after a cut frame: up to 29 cycles in `starts` and 23 in `review` (release 1.0) | bench, `+test=workload` (`FIGURE payload_latency`), RTL `2c9dd9c`; `tests/sweep_cuts.py --replay` of `starts` |
 | keystream blocks in the heavy phase | at most 5.5 cycles a block | 4.794 cycles a block | bench, `+test=workload` (`FIGURE block_cycles`) |
 | engines | 2 planned, 2 to 3 accepted | 3: two engines reach 73 cycles | `runs/engines_sweep.txt` |
 | setup, slow corner, extracted | 0 ns | +0.202 ns | sign-off, r6 |
@@ -175,18 +200,23 @@ Open:
 
 Known weaknesses:
 
-- A frame cut after silent slots, followed by a new burst that opens with an
-  encrypted frame, can take 23 to 29 cycles: the cut frame's stale keystream
-  blocks are popped only once its close reaches the XOR stage, and until then
-  they count against the eight blocks in flight. Found by a sweep of such
-  cases (cut after 45 words, 8 to 30 silent slots, then an 8-byte frame); no
-  bench run holds the case, and the frozen RTL is unchanged.
+- Release 1.0: a frame cut after silent slots, followed by a new burst that
+  opens with an encrypted frame, can take up to 29 cycles, because the cut
+  frame's stale keystream blocks are popped only once its close reaches the
+  XOR stage, and until then they count against the eight blocks in flight
+  (`runs/cut_release_cause.rst`). A block held at the FIFO head can be taken
+  for stale by the cut of the eighth allocation after it, and the FIFO count
+  wraps (23 cycles). Both are listed misses of `starts` and `review` in
+  `signoff/pending`, and release 1.1 fixes them.
 - Two lost fragments of one port in a row (for example the last of one SDU
   and the first of the next, both behind an uncorrectable header) join two
   SDUs without a flag; no sequence check can see it.
 - The allocation tag that marks keystream blocks is 3 bits wide. Shared-block
-  detection therefore also compares ONU, counter base and key slot, and the
-  blocks of a cut frame are released when the cut is seen.
+  detection therefore also compares ONU, counter base and key slot. The
+  stale test of a cut compares tag, key slot and block number only; release
+  1.1 keeps a block held at the FIFO head out of it, and the argument that no
+  other block of an older allocation with the same tag can be in the FIFO at
+  a cut holds only within the stated rate (Specification, Keystream).
 - Block numbers are 12 bits, so allocations of over 16,383 words would alias;
   GrantSize never reaches that within one frame.
 - Four mutants survive the draw: three reset mutants of `ubd_egress`
@@ -226,7 +256,7 @@ needs Debian's `rumur`, which it installs when it is missing.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants, the trace comparison's reject cases, then synthesis and placement with the placed-design checks and the early sign-off run |
+| `make ci` | the test command: bench, coverage and mutants on revision A (open on the rows of `signoff/pending`) and on revision A1, the trace comparison's reject cases, then synthesis and placement with the placed-design checks and the early sign-off run |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make vectors` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make trace BUILD_A=rtl BUILD_B=...` | output ports of two builds (RTL folders or netlists) compared cycle by cycle over every bench run; `TRACE_IGNORE` leaves ports out (`scan_out` for a routed netlist) |
@@ -241,6 +271,8 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
+| `make reva1`, `make revb1` | release 1.1's RTL, bench and vectors in `build/reva1` and `build/revb1`: revision A's and revision B's copies with `eco/cut_release.patch` |
+| `make cut_timing` | the timing model's table of cut-frame latency for both releases (`runs/cut_release_timing.txt`) |
 | `make revb-eco` | revision B's ECO on revision A's signed-off database into the variant `revb`: the patch, a timing repair against sign-off's parasitics of the start, and a route of the changed nets only |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
