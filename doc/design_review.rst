@@ -422,3 +422,16 @@ plan and the patch were fixed where a case failed.
      - None.
      - ``review``: window swap, DBRu and PLOAMu cases
      - run
+   * - C9
+     - Found by the search for tests of the XOR stage, not by the review. A
+       frame ends on word 0 of block 3, seven one-word DBRu grants follow,
+       and the eighth allocation, with the same tag, opens with a burst
+       header and PLOAMu, so its first payload word is word 3 of block 3
+       after one header pair. Release 1.0 decrypts it with the held block of
+       the other allocation, which can be another ONU's.
+     - serious
+     - The scheduler bars a held head that an unshared request names by tag,
+       key slot and block, and the XOR stage spends a barred head at once.
+     - ``review``: the same ONU after a burst header or a DBRu word and
+       PLOAMu, and another ONU's burst
+     - run

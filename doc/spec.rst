@@ -218,18 +218,25 @@ words. The count is registered to keep the FIFO compare and its sum out of the
 cycle that updates the count of blocks in flight.
 
 A block that the XOR stage has used and still holds at the FIFO head (it can
-serve the next word of its frame) is never stale. The 3-bit allocation tag
-repeats after eight allocations, and a long frame's last block can stay at the
-head through silent slots until the eighth allocation after it is cut, with
-the same tag and a lower block number. Any other block of an allocation with
+serve the next word of its frame, or after exactly one header pair the first
+payload word of the next frame) is never stale. The 3-bit allocation tag
+repeats after eight allocations, and a frame's last block can stay at the
+head through one-word DBRu grants and silent slots until the eighth
+allocation after it, which has the same tag. If that allocation is cut, the
+held block matches the cut. If its first frame's H0 lands on word 1 of the
+held block's number (a burst header and 12 PLOAMu words ahead of it), its
+first payload word would match the held block after exactly one header pair.
+The scheduler therefore bars a held head when a request that does not share a
+block asks for the head's tag, key slot and block, and the XOR stage spends a
+barred head at once, so the word waits for its own block. Any other block of an allocation with
 the same tag has left the FIFO by then for traffic within the stated rate,
 because its words leave the delay line at c15 and the eight allocations
 between take at least 15 cycles.
 
 Release 1.0 released stale FIFO blocks only from the head, after the cut
 frame's last live block, which leaves when the close reaches c15, and so
-missed the latency bound. It also took a held head block for stale (see
-`Release 1.1`_).
+missed the latency bound. It also took a held head block for stale, and let
+the eighth allocation after it use it (see `Release 1.1`_).
 
 Throughput
 ~~~~~~~~~~
@@ -1033,15 +1040,24 @@ a second fault of release 1.0 in the same test. A block that the XOR stage
 held at the head after a long frame matched the cut of the eighth allocation
 after it, which has the same tag, and was popped twice. The FIFO occupancy and
 the count of blocks in flight wrapped below zero, and the next burst's first
-frame took 23 cycles. Release 1.1 removes stale blocks from the FIFO's tail
-two cycles after the cut and never takes a held head for stale (see
-`Keystream`_), and the same traffic keeps 22 cycles.
+frame took 23 cycles. A search for tests of the XOR stage then found a
+third fault of release 1.0 with the same cause. When the eighth allocation
+after a held block opens with a burst header and PLOAMu words, its first
+payload word can fall on word 3 of the held block's number, and it was
+decrypted with the held block, which belongs to another allocation and can
+belong to another ONU. Release 1.1 removes stale blocks from the FIFO's tail
+two cycles after the cut, never takes a held head for stale, and spends a
+held head that a later allocation's own request names (see `Keystream`_).
+The same traffic then keeps 22 cycles and every word is decrypted with its
+own block.
 
-The change adds the 4-bit count of stale blocks to ``ubd_ks_sched`` and a
-signal from ``ubd_xor`` that marks a held head. For traffic within the stated
+The change adds to ``ubd_ks_sched`` the 4-bit count of stale blocks and the
+flag of a barred head, and to ``ubd_xor`` an output that marks a held head
+and an input that spends a barred one. For traffic within the stated
 rate, data, TLAST, TUSER, counters and registers are the same as in release
-1.0 wherever no frame is cut, and only the cycle in which payload words of an
-encrypted frame after a cut leave can be earlier. Beyond the rate, a frame
+1.0 wherever release 1.0 decrypts correctly and no frame is cut, and only the
+cycle in which payload words of an encrypted frame after a cut leave can be
+earlier. Beyond the rate, a frame
 that release 1.0 truncated at a full delay line or frame queue after a cut
 can pass whole in release 1.1. Release 1.1 delivers revision A1, which is
 revision A with the change, and revision B1, which is revision B with it.

@@ -1,16 +1,17 @@
 --- a/rtl/ubd_ks_sched.sv
 +++ b/rtl/ubd_ks_sched.sv
-@@ -24,7 +24,8 @@
+@@ -24,7 +24,9 @@
    output logic         key_wr_ack,
  
    output ks_block_t    ks_head,
 -  input  logic         ks_pop
 +  input  logic         ks_pop,
-+  input  logic         ks_held
++  input  logic         ks_held,
++  output logic         ks_barred
  );
  
    localparam int QUEUE_BITS = $clog2(FRAME_QUEUE_DEPTH);
-@@ -387,14 +388,18 @@
+@@ -387,14 +389,18 @@
  
    assign push_drop = stale(staged_tag, finished_q.valid, cut, cut_valid, cut_tag_now, cut_from_now, cut_tag, cut_from);
    assign ks_push = finished_q.valid & ~push_drop;
@@ -32,7 +33,7 @@
    end
  
    assign stale_left = (|kept_stale)
-@@ -408,6 +413,30 @@
+@@ -408,6 +414,30 @@
        ks_head = '{ks_push, finished_q.alloc_tag, finished_q.slot, finished_q.block, finished_q.data};
    end
  
@@ -63,7 +64,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ks_write <= '0;
-@@ -415,11 +444,10 @@
+@@ -415,16 +445,32 @@
        ks_count <= '0;
        outstanding <= '0;
      end else begin
@@ -78,45 +79,80 @@
        if (ks_pop | self_pop)
          ks_read <= ks_read + 1'b1;
      end
+   end
+ 
++  // An unshared request with the tag, key slot and block of a held head is from an allocation
++  // eight tags later, so the head is barred from serving it and the XOR stage spends it.
++  logic barred;
++  tag_t request_tag;
++
++  assign request_tag = '{frame_req_c3.alloc_tag, frame_req_c3.slot, frame_req_c3.first_block};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      barred <= 1'b0;
++    else
++      barred <= ~(ks_pop | self_pop)
++              & (barred | (request_accept & ~shared & ks_held & (ks_count != '0) & (read_tag == request_tag)));
++  end
++
++  assign ks_barred = barred;
++
+   ubd_clock_gate u_ks_clock_gate (
+     .clk       (clk),
+     .enable    (ks_push),
 --- a/rtl/ubd_top.sv
 +++ b/rtl/ubd_top.sv
-@@ -341,6 +341,7 @@
+@@ -341,6 +341,8 @@
  
    ks_block_t    ks_head;
    logic         ks_pop;
 +  logic         ks_held;
++  logic         ks_barred;
  
    ubd_ks_sched u_ks_sched (
      .clk             (clk),
-@@ -359,7 +360,8 @@
+@@ -359,7 +361,9 @@
      .key_wr_data     (key_wr_data),
      .key_wr_ack      (key_wr_ack),
      .ks_head         (ks_head),
 -    .ks_pop          (ks_pop)
 +    .ks_pop          (ks_pop),
-+    .ks_held         (ks_held)
++    .ks_held         (ks_held),
++    .ks_barred       (ks_barred)
    );
  
    // delay line and XOR, c6 to c15
-@@ -390,6 +392,7 @@
+@@ -390,6 +394,8 @@
      .line_pop   (line_pop),
      .ks_head    (ks_head),
      .ks_pop     (ks_pop),
 +    .ks_held    (ks_held),
++    .ks_barred  (ks_barred),
      .out_entry  (out_entry)
    );
  
 --- a/rtl/ubd_xor.sv
 +++ b/rtl/ubd_xor.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,8 @@
  
    input  ks_block_t ks_head,
    output logic      ks_pop,
 +  output logic      ks_held,
++  input  logic      ks_barred,
  
    output entry_t    out_entry
  );
-@@ -99,6 +100,9 @@
+@@ -55,7 +57,7 @@
+   // A block that has served a word can still serve the next word of its frame, or, after exactly one
+   // header pair, the first payload word of the next frame. Otherwise it is spent and popped, so it can
+   // never match a later allocation that reuses its tag.
+-  assign waiting = (passed == 2'd0) | ((passed != 2'd3) & headers_only & (last_word == 2'd0));
++  assign waiting = ~ks_barred & ((passed == 2'd0) | ((passed != 2'd3) & headers_only & (last_word == 2'd0)));
+   assign spent = used & ~waiting;
+ 
+   assign reuse = ~used
+@@ -99,6 +101,9 @@
      end
    end
  

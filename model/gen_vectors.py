@@ -816,6 +816,8 @@ def test_review(seed):
     window_swap_cut(test)
     overhead_after_cut(test)
     double_cut(test)
+    alternating_keys(test)
+    held_block_reuse(test)
     test.finish()
     return test
 
@@ -1022,6 +1024,49 @@ def double_cut(test):
         else:
             seg.bwmap(frame, [cut, second, grant])
         run_cut(test, seg)
+
+
+def held_block_reuse(test):
+    rng = test.rng
+
+    # A frame ends on word 0 of block 3, whose block the XOR stage holds through the seven one-word DBRu
+    # grants that follow. The eighth allocation after it has the same 3-bit tag, and its burst header
+    # and PLOAMu put its first frame's H0 on word 1 of block 3, so its first payload word is word 3 of
+    # block 3 after exactly one header pair. It must use its own block, not the held one, whether the
+    # allocation is of the same ONU or of another ONU with another key.
+    for onu, port in ((12, 0x1011), (37, 0x1031), (12, 0x1012)):
+        seg, frame, slot = cut_segment(test)
+        grants = []
+        grant, slot = seg.allocation(slot, 12, body_of(rng, [(40, 1, 0x2501)]), burst=True)
+        grants.append(grant)
+        for _ in range(7):
+            grant, slot = seg.allocation(slot, 12, [], dbru=1)
+            grants.append(grant)
+        if port == 0x1012:
+            grant, slot = seg.allocation(slot, onu, body_of(rng, [(8, 1, port)]), dbru=1, ploam=1, tag="strict")
+        else:
+            grant, slot = seg.allocation(slot + 8, onu, body_of(rng, [(8, 1, port)]), burst=True, ploam=1,
+                                         tag="strict")
+        grants.append(grant)
+        seg.bwmap(frame, grants)
+        run_cut(test, seg)
+
+
+def alternating_keys(test):
+    rng = test.rng
+
+    # Three 8-byte frames in one allocation with alternating key indexes. Each frame ends on word 0 of a
+    # block that the next frame, of the other key slot, cannot use, and the XOR stage holds it. At phases
+    # 1 and 6 the second frame's last block comes three cycles late, so the third frame's headers and first
+    # payload word leave the delay line back to back. The held block must go while that frame's H1 is at
+    # the head, or its first payload word takes 23 cycles.
+    for phase in (1, 6):
+        for keys in ((1, 2, 1), (2, 1, 2)):
+            seg, frame, slot = cut_segment(test, phase)
+            body = body_of(rng, [(8, key, 0x2496 + n) for n, key in enumerate(keys)])
+            grant, _ = seg.allocation(slot, 37, body, burst=True, tag="strict")
+            seg.bwmap(frame, [grant])
+            run_cut(test, seg)
 
 
 def test_hec(seed):

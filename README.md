@@ -44,24 +44,30 @@ documents and run records. The run:
   not applicable: rebuilt, levels, faults`;
 - ended `signoff: 21 passed, 0 failed`.
 
-Release 1.0 misses a target of the specification. Its payload latency
-exceeds 22 cycles, up to 29, when a frame is cut after silent slots and a
-new burst opens with an encrypted frame, and it takes 23 cycles after a cut
-that meets a keystream block held at the FIFO head by an allocation with the
-same 3-bit tag (Specification, Release 1.1). The bench runs `starts` and
-`review` now hold both cases and fail on revisions A and B, so `ubd` and
-`ubd_revb` are open on their bench rows in `signoff/pending` (and on
-coverage and mutants, which the sign-off tool measures only when every run
-passes). Release 1.1 fixes both by a functional ECO on each revision:
-revision A1 and revision B1 (Release 1.1, below). It is not released yet.
+Release 1.0 misses a target of the specification and has a data error.
+Its payload latency exceeds 22 cycles, up to 29, when a frame is cut after
+silent slots and a new burst opens with an encrypted frame. A keystream
+block that the XOR stage holds at the FIFO head can serve the eighth
+allocation after it, which has the same 3-bit tag: when that allocation is
+cut, the FIFO count wraps and the next frame takes 23 cycles, and when its
+first payload word falls on word 3 of the held block's number, that word
+is decrypted with the other allocation's keystream, which can be another
+ONU's (Specification, Release 1.1). The traffic is legal. The bench runs
+`starts` and `review` now hold these cases and fail on revisions A and B,
+so `ubd` and `ubd_revb` are open on their bench rows in `signoff/pending`
+(and on coverage and mutants, which the sign-off tool measures only when
+every run passes). Release 1.1 fixes all three by a functional ECO on each
+revision: revision A1 and revision B1 (below). It is not released yet.
 
 Release 1.1 so far: the change (`eco/cut_release.patch`, Specification,
 Release 1.1) is reviewed (Design review, Release 1.1) and applied by `make
 reva1` and `make revb1` to copies of revision A's and revision B's RTL.
 Both copies pass every bench run, `starts` and `review` included, with a
-worst payload latency of 22 cycles, and revision A1 passes coverage and the
-mutants (`signoff run signoff/ubd_reva1.toml --only
-design,bench,coverage,mutants`, which CI runs). The cause of the miss is
+worst payload latency of 22 cycles and no data error, and revision A1
+passes coverage and the mutants (`signoff run signoff/ubd_reva1.toml
+--only design,bench,coverage,mutants`, which CI runs): 28 of 30 and 17 of
+20 caught, with mutants 9 and 90 of `ubd_xor` and the three reset mutants
+of `ubd_egress` surviving. The cause of the miss is
 recorded with the scheduler's cycle lines in `runs/cut_release_cause.rst`,
 and the timing model gives both releases' latency over 20,172 cut cases
 (`runs/cut_release_timing.txt`: release 1.0 up to 29 cycles, release 1.1
@@ -206,7 +212,8 @@ Known weaknesses:
   XOR stage, and until then they count against the eight blocks in flight
   (`runs/cut_release_cause.rst`). A block held at the FIFO head can be taken
   for stale by the cut of the eighth allocation after it, and the FIFO count
-  wraps (23 cycles). Both are listed misses of `starts` and `review` in
+  wraps (23 cycles), or it can decrypt that allocation's first payload word
+  (data error). These are listed misses of `starts` and `review` in
   `signoff/pending`, and release 1.1 fixes them.
 - Two lost fragments of one port in a row (for example the last of one SDU
   and the first of the next, both behind an uncorrectable header) join two
@@ -219,13 +226,18 @@ Known weaknesses:
   a cut holds only within the stated rate (Specification, Keystream).
 - Block numbers are 12 bits, so allocations of over 16,383 words would alias;
   GrantSize never reaches that within one frame.
-- Four mutants survive the draw: three reset mutants of `ubd_egress`
-  (`beat_keep`, `beat_last`, `full_words`), which change no port behaviour
-  because each register is reloaded before it is read behind a reset valid
-  bit, and one of `ubd_xor`'s look-ahead (`next_tag_match` stuck at 1), which
-  needs the delay line's head to be the second header word of a frame whose
-  next word uses a block of another allocation; no legal stimulus among about
-  600 swept cases gave it.
+- Four mutants survive the draw on release 1.0 and five on revision A1:
+  three reset mutants of `ubd_egress` (`beat_keep`, `beat_last`,
+  `full_words`), which change no port behaviour because each register is
+  reloaded before it is read behind a reset valid bit, and `ubd_xor`'s
+  look-ahead with `next_tag_match` stuck at 1 (90), which needs a head block
+  of another allocation with the next word's slot and block number; no
+  legal stimulus among several thousand swept cases gave it. On revision A1
+  also mutant 9 (`passed` saturating at 2) survives: it delays the spending
+  of a block held through headers, which only a gap of 10 or more cycles
+  inside an allocation, outside the PHY contract, would show. Release 1.0's
+  `starts` caught it through the timing of stale pops, which release 1.1
+  removes. Mutant 109 is caught on A1 by a case of `review` added for it.
 - The SDU timeout limit is sampled in c4, a cycle before the check that
   uses it, so a write to `SDU_TIMEOUT` reaches the check one cycle later
   than before commit `2c9dd9c`. No bench case writes it during traffic.
