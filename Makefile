@@ -31,12 +31,13 @@ DESIGN_A ?= design.json
 DESIGN_B ?= design.json
 TRACE_RUNS ?=
 TRACE_IGNORE ?=
+TRACE_WORK ?= $(BUILD)/verif/trace
 
 .PHONY: trace
 trace:
 	python3 scripts/trace/trace.py $(BUILD_A) $(BUILD_B) --defines-a "$(DEFINES_A)" --defines-b "$(DEFINES_B)" \
 		--design-a $(DESIGN_A) --design-b $(DESIGN_B) --runs "$(TRACE_RUNS)" --ignore "$(TRACE_IGNORE)" \
-		--work $(BUILD)/verif/trace --jobs 3
+		--work $(TRACE_WORK) --jobs 3
 
 # both levels (revision A, then revision B's ECO on it), their sign-off and release runs, the own
 # layout checks, views and revision B's netlist trace (outside CI); RECORD=1 records the sign-off

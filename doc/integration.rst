@@ -496,12 +496,14 @@ Known weaknesses
 - Two lost fragments of one port in a row can join two SDUs without a flag.
   Allocations of over 16,383 words would alias block numbers, which a grant
   never reaches within one frame.
-- A frame cut after silent slots, followed by a new burst that opens with
-  an encrypted frame, can take 23 to 29 cycles from ``phy_data`` to
-  ``m_axis_tdata`` instead of at most 22: the cut frame's stale keystream
-  blocks count against the eight blocks in flight until its close reaches
-  the XOR stage. It was found by a sweep of such cases; no bench run holds
-  it, and both revisions carry it.
+- Release 1.0 (revisions A and B): a frame cut after silent slots,
+  followed by a new burst that opens with an encrypted frame, can take up
+  to 29 cycles from ``phy_data`` to ``m_axis_tdata`` instead of at most 22,
+  and a keystream block held at the FIFO head can serve the eighth
+  allocation after it, which has the same 3-bit tag: the next frame then
+  takes 23 cycles, or that allocation's first payload word is decrypted
+  with the other allocation's keystream. Release 1.1 (revisions A1 and B1)
+  fixes both (see `Revisions`_).
 - Revision B: a silent ONU's grant that opens at most ``late_tolerance``
   words before another burst's takes that burst unless the grant source
   leaves the gap, and lateness is taken once per burst (Design review,
