@@ -33,25 +33,23 @@
    end
  
    assign stale_left = (|kept_stale)
-@@ -408,6 +414,30 @@
+@@ -408,6 +414,28 @@
        ks_head = '{ks_push, finished_q.alloc_tag, finished_q.slot, finished_q.block, finished_q.data};
    end
  
 +  // Stale blocks still in the fifo after a cut are its last entries, because the cut frame was the
 +  // newest request. Their number is taken in the cycle after the cut and registered, and they leave
 +  // the fifo's tail and the count of blocks in flight together one cycle later, so the next
-+  // allocation's blocks never wait for the cut frame's close.
-+  logic [KS_DEPTH-1:0] trimmed;
-+  logic [KS_BITS:0]    trim_count;
-+  logic [KS_BITS:0]    trim;
++  // allocation's blocks never wait for the cut frame's close. A stale head popped in the cut's own
++  // cycle is gone when they are counted, and a cut in the cycles between names another tag, so no
++  // block is counted twice.
++  logic [KS_BITS:0] trim_count;
++  logic [KS_BITS:0] trim;
 +
 +  always_comb begin
-+    trimmed = kept_stale;
-+    if (self_pop)
-+      trimmed[ks_read] = 1'b0;
 +    trim_count = '0;
 +    for (int j = 0; j < KS_DEPTH; j++)
-+      trim_count = trim_count + (KS_BITS + 1)'(trimmed[j]);
++      trim_count = trim_count + (KS_BITS + 1)'(kept_stale[j]);
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -64,7 +62,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ks_write <= '0;
-@@ -415,16 +445,32 @@
+@@ -415,16 +443,32 @@
        ks_count <= '0;
        outstanding <= '0;
      end else begin
