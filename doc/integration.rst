@@ -399,6 +399,31 @@ tolerances 1 to 3 the two revisions differ only in the late-allocation
 segments of revision B's own bench, which revision A fails as expected
 (Revision B against revision A: port traces, in the run records).
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 fixes three faults of release 1.0 in the keystream path
+(Specification, Release 1.1): the latency miss after a cut frame, and the
+two ways in which a keystream block held at the FIFO head served the eighth
+allocation after it. It delivers revision A1, which is revision A with the
+fix, and revision B1, which is revision B with it. Each is a functional ECO
+on its revision's signed-off database, with macros, pins, pin order,
+outline, grid and clock tree kept, so the abstract, the pins and the supply
+pins are those of release 1.0 and the views drop into the same place. The
+timing models and the netlist replace release 1.0's, because the ECO adds
+five flops on existing clock leaves and changes cells near the keystream
+scheduler and the XOR stage.
+
+A chip that takes revision A takes revision A1, and one that takes
+revision B takes revision B1. Release 1.0 should not be used for new
+designs: it decrypts a word with another allocation's keystream in the
+case above, which can be another ONU's. The releases have the same ports,
+registers and ``ID`` and send the same beats wherever release 1.0 decrypts
+correctly, so software cannot tell them apart. A test tells them apart by
+the bench runs ``starts`` and ``review``, which release 1.0 fails. The
+figures and port arcs of revisions A1 and B1 come from their sign-off runs
+and views, which have not been run on the final patch yet.
+
 Views
 -----
 

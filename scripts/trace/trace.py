@@ -24,7 +24,8 @@ class TraceError(Exception):
 
 
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+    # a case folder in the plusargs would otherwise put the run's files in subfolders
+    return ",".join(word.lstrip("+").replace("/", "_") for word in plusargs.split())
 
 
 def sram_files(cells):

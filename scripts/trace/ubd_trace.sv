@@ -10,6 +10,7 @@ module ubd_trace;
   longint unsigned pclk_cycles = 0;
   logic [98:0] clk_last;
   logic [33:0] apb_last;
+  logic ready_last;
 
   initial begin
     if (!$value$plusargs("trace_file=%s", path)) begin
@@ -35,6 +36,11 @@ module ubd_trace;
     clk_cycles++;
     if (file != 0 && (clk_cycles == 1 || ports != clk_last)) $fwrite(file, "c %0d %h\n", clk_cycles, ports);
     clk_last = ports;
+
+    // m_axis_tready is the bench's and is not compared, but a beat needs it under backpressure
+    if (file != 0 && (clk_cycles == 1 || bench.m_axis_tready != ready_last))
+      $fwrite(file, "r %0d %0d\n", clk_cycles, bench.m_axis_tready);
+    ready_last = bench.m_axis_tready;
   end
 
   always @(posedge bench.pclk) begin
