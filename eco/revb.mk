@@ -19,11 +19,11 @@ revb-equiv: revb
 	cd $(REVB)/equiv && sby -f tracker_equiv.sby
 
 # Revision B on revision A's routed block. Both revisions are synthesized
-# again with the verdict signals kept as nets (eco/revb_cuts.py), mapped for
-# few cells; eco/revb_eco.tcl rectifies revision A's final database at those
-# nets, proves the patch against the flow's own synthesis of revision B, and
-# writes the variant REVB_VARIANT beside the start, for which the flow makes
-# the final report and GDS.
+# again with the cut points of eco/revb.toml kept as nets (eco/revb_cuts.py),
+# mapped for few cells; eco/revb_eco.tcl rectifies revision A's final database
+# at those nets, proves the patch against the flow's own synthesis of revision
+# B, and writes the variant REVB_VARIANT beside the start, for which the flow
+# makes the final report and GDS.
 REVB_SYNTH = $(CURDIR)/$(BUILD)/flow-revb-synth
 REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
@@ -38,6 +38,19 @@ REVB_SRAM_LIBS = $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 REVB_SLOW_LIB = $(REVB_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# cut_synth CHANGE SIDE RTL NETLIST: one side of a change with its cut points kept, mapped for area
+define cut_synth
+rm -f $(4) && python3 eco/revb_cuts.py $(1) $(2) $(3) $(basename $(4)) && \
+  UBD_SYNTH_FILES="$(basename $(4))/ubd_pkg.sv $$(ls $(basename $(4))/*.sv | grep -v /ubd_pkg.sv | sort)" \
+  UBD_SYNTH_CUT_INSTANCES="$$(python3 -c 'import sys, tomllib; print(*tomllib.load(open(sys.argv[1], "rb"))["modules"])' $(1))" \
+  UBD_SYNTH_LIBS="$(REVB_SLOW_LIB) $(REVB_SRAM_LIBS)" UBD_SYNTH_MAP_LIB=$(dir $(4))unit_area.lib \
+  UBD_SYNTH_ABC=$(CURDIR)/eco/revb_area.abc UBD_SYNTH_OUT=$(4) \
+  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  LATCH_MAP_FILE=$(REVB_PLATFORM)/cells_latch.v \
+  TIEHI_CELL_AND_PORT="sg13g2_tiehi L_HI" TIELO_CELL_AND_PORT="sg13g2_tielo L_LO" \
+  yosys -q -l $(basename $(4)).log -c $(CURDIR)/eco/revb_synth.tcl
+endef
+
 .PHONY: revb-synth revb-cuts revb-eco
 
 revb-synth: revb
@@ -48,18 +61,8 @@ revb-synth: revb
 revb-cuts: revb
 	mkdir -p $(REVB_CUTS)
 	python3 eco/revb_unit_area.py $(REVB_SLOW_LIB) $(REVB_CUTS)/unit_area.lib
-	python3 eco/revb_cuts.py rtl $(REVB_CUTS)/a
-	python3 eco/revb_cuts.py $(REVB)/rtl $(REVB_CUTS)/b
-	rm -f $(REVB_CUTS)/a.v $(REVB_CUTS)/b.v
-	for side in a b; do \
-	  UBD_SYNTH_FILES="$(REVB_CUTS)/$$side/ubd_pkg.sv $$(ls $(REVB_CUTS)/$$side/*.sv | grep -v /ubd_pkg.sv | sort)" \
-	  UBD_SYNTH_LIBS="$(REVB_SLOW_LIB) $(REVB_SRAM_LIBS)" UBD_SYNTH_MAP_LIB=$(REVB_CUTS)/unit_area.lib \
-	  UBD_SYNTH_ABC=$(CURDIR)/eco/revb_area.abc UBD_SYNTH_OUT=$(REVB_CUTS)/$$side.v \
-	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-	  LATCH_MAP_FILE=$(REVB_PLATFORM)/cells_latch.v \
-	  TIEHI_CELL_AND_PORT="sg13g2_tiehi L_HI" TIELO_CELL_AND_PORT="sg13g2_tielo L_LO" \
-	  yosys -q -l $(REVB_CUTS)/$$side.log -c $(CURDIR)/eco/revb_synth.tcl & \
-	done; wait
+	($(call cut_synth,eco/revb.toml,before,rtl,$(REVB_CUTS)/a.v)) & \
+	($(call cut_synth,eco/revb.toml,after,$(REVB)/rtl,$(REVB_CUTS)/b.v)) & wait
 	test -s $(REVB_CUTS)/a.v && test -s $(REVB_CUTS)/b.v
 
 # setup margins of the repair of the patch's nets, and of the sizing of the
@@ -72,12 +75,12 @@ revb-eco: revb-synth revb-cuts
 	signoff run signoff/ubd.toml --only parasitics -D flow=$(REVB_HOME) -D stage=$(REVB_FROM_STAGE) -j $(REVB_CORES) \
 	  --out $(REVB_PARASITICS)
 	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
-	  CORNERS="slow fast" \
-	  UBD_REVB_PARASITICS=$(REVB_PARASITICS)/parasitics UBD_REVB_SETUP_MARGIN=$(REVB_SETUP_MARGIN) \
-	  UBD_REVB_SIZE_MARGIN=$(REVB_SIZE_MARGIN) \
-	  UBD_REVB_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
-	  UBD_REVB_BEFORE=$(REVB_CUTS)/a.v UBD_REVB_AFTER=$(REVB_CUTS)/b.v UBD_REVB_LIBERTY=$(REVB_CUTS)/unit_area.lib \
-	  UBD_REVB_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
+	  CORNERS="slow fast" UBD_PATCH_NAME=revb UBD_PATCH_CHANGE=$(CURDIR)/eco/revb.toml \
+	  UBD_PATCH_PARASITICS=$(REVB_PARASITICS)/parasitics UBD_PATCH_SETUP_MARGIN=$(REVB_SETUP_MARGIN) \
+	  UBD_PATCH_SIZE_MARGIN=$(REVB_SIZE_MARGIN) \
+	  UBD_PATCH_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
+	  UBD_PATCH_BEFORE=$(REVB_CUTS)/a.v UBD_PATCH_AFTER=$(REVB_CUTS)/b.v UBD_PATCH_LIBERTY=$(REVB_CUTS)/unit_area.lib \
+	  UBD_PATCH_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
 	$(REVB_FLOW) do-6_report do-gds
 
 .PHONY: revb-equiv-rejects

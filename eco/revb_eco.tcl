@@ -1,11 +1,12 @@
-# Revision B on revision A's routed block: the patch of eco/revb_cones.py,
+# A functional change on a routed block: the patch of eco/revb_cones.py,
 # placed in free sites, with only the nets whose pins changed routed again
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file normalize $eco_dir/../flow]
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set start_dir $::env(UBD_REVB_START)
+set start_dir $::env(UBD_PATCH_START)
+set patch_name $::env(UBD_PATCH_NAME)
 set sdc_file 6_final.sdc
 if { ![file exists $start_dir/$sdc_file] } {
   set sdc_file 6_1_fill.sdc
@@ -18,11 +19,11 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set work_dir $::env(OBJECTS_DIR)/revb
+set work_dir $::env(OBJECTS_DIR)/$patch_name
 file mkdir $work_dir
 
 # net -> its pins and their cells' places
-proc revb_net_pins { block } {
+proc patch_net_pins { block } {
   set pins [dict create]
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
@@ -41,7 +42,55 @@ proc revb_net_pins { block } {
   return $pins
 }
 
-proc revb_route_count { report } {
+# Each new cell goes to the centre of the old cells that its outputs reach
+# through new cells, so that a cone of the patch lies at the register it
+# feeds and only its inputs cross the block. Placed between its anchors
+# instead, the cut-frame patch zigzagged over 450 um, and single-drive gates
+# on 38 fF of wire cost 0.8 ns each.
+proc patch_place_at_sinks { block added } {
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  foreach inst $added {
+    set queue [list $inst]
+    set seen [dict create [$inst getName] 1]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    while { [llength $queue] > 0 } {
+      set cell [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          set name [$load getName]
+          if { ![$other isInputSignal] || [dict exists $seen $name] } {
+            continue
+          }
+          dict set seen $name 1
+          if { [dict exists $new $name] } {
+            lappend queue $load
+          } else {
+            lassign [$load getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+          }
+        }
+      }
+    }
+    if { $count > 0 } {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
+
+proc patch_route_count { report } {
   set count 0
   set file [open $report]
   while { [gets $file line] >= 0 } {
@@ -56,19 +105,20 @@ proc revb_route_count { report } {
 # patch
 set dump_file $work_dir/database.txt
 source $eco_dir/revb_dump.tcl
-set cones [list python3 $eco_dir/revb_cones.py --before $::env(UBD_REVB_BEFORE) --after $::env(UBD_REVB_AFTER) \
-  --database $dump_file --edits $work_dir/edits.txt --report $::env(REPORTS_DIR)/revb_cones.txt \
+set cones [list python3 $eco_dir/revb_cones.py --change $::env(UBD_PATCH_CHANGE) \
+  --before $::env(UBD_PATCH_BEFORE) --after $::env(UBD_PATCH_AFTER) \
+  --database $dump_file --edits $work_dir/edits.txt --report $::env(REPORTS_DIR)/${patch_name}_cones.txt \
   --jobs $::env(NUM_CORES)]
-if { [info exists ::env(UBD_REVB_REFERENCE)] && [file exists $::env(UBD_REVB_REFERENCE)] } {
-  lappend cones --reference $::env(UBD_REVB_REFERENCE)
+if { [info exists ::env(UBD_PATCH_REFERENCE)] && [file exists $::env(UBD_PATCH_REFERENCE)] } {
+  lappend cones --reference $::env(UBD_PATCH_REFERENCE)
 }
-if { [info exists ::env(UBD_REVB_LIBERTY)] } {
-  lappend cones --liberty $::env(UBD_REVB_LIBERTY)
+if { [info exists ::env(UBD_PATCH_LIBERTY)] } {
+  lappend cones --liberty $::env(UBD_PATCH_LIBERTY)
 }
 exec {*}$cones >@ stdout 2>@ stderr
 
 remove_fillers
-set before [revb_net_pins $block]
+set before [patch_net_pins $block]
 set start_cells [dict create]
 set start_masters [dict create]
 foreach inst [$block getInsts] {
@@ -126,7 +176,12 @@ utl::info FLW 170 "[llength $added] cells added, $removed removed, $orphans nets
 # old cells that anchor them after enough passes (eight left the cells that
 # ABC mapped again near their common start). The legalizer then moves only
 # the new cells.
-for {set pass 0} {$pass < 60} {incr pass} {
+set passes 60
+if { [info exists ::env(UBD_PATCH_PLACE)] && $::env(UBD_PATCH_PLACE) eq "sinks" } {
+  set passes 0
+  patch_place_at_sinks $block $added
+}
+for {set pass 0} {$pass < $passes} {incr pass} {
   foreach inst $added {
     set sum_x 0
     set sum_y 0
@@ -157,7 +212,7 @@ for {set pass 0} {$pass < 60} {incr pass} {
 }
 
 # legalizes the cells that are new or have another master, every other cell locked
-proc revb_legalize { block start_cells start_masters } {
+proc patch_legalize { block start_cells start_masters } {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -173,13 +228,13 @@ proc revb_legalize { block start_cells start_masters } {
   }
   check_placement -verbose
 }
-revb_legalize $block $start_cells $start_masters
+patch_legalize $block $start_cells $start_masters
 
 # cells between registers on the paths through the given cells
-proc revb_sequential { inst } {
+proc patch_sequential { inst } {
   return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
 }
-proc revb_cones { block names } {
+proc patch_cones { block names } {
   set cone [dict create]
   set seeds {}
   foreach name $names {
@@ -214,7 +269,7 @@ proc revb_cones { block names } {
               continue
             }
             dict set cone [$cell getName] 1
-            if { ![revb_sequential $cell] } {
+            if { ![patch_sequential $cell] } {
               lappend next $cell
             }
           }
@@ -226,7 +281,7 @@ proc revb_cones { block names } {
   return $cone
 }
 
-proc revb_timing { label } {
+proc patch_timing { label } {
   puts "--- $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -240,8 +295,8 @@ proc revb_timing { label } {
 # any cell (a new size is not counted as a moved cell unless the legalizer
 # moves it), but buffers only the changed nets, since each buffer counts
 # against the goal.
-if { [info exists ::env(UBD_REVB_PARASITICS)] } {
-  set pending [revb_net_pins $block]
+if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
+  set pending [patch_net_pins $block]
   set changed_file $work_dir/changed_nets.txt
   set file [open $changed_file w]
   set repairable [dict create]
@@ -263,14 +318,14 @@ if { [info exists ::env(UBD_REVB_PARASITICS)] } {
   set_case_analysis 0 [get_ports scan_mode]
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    set spef [glob -nocomplain $::env(UBD_REVB_PARASITICS)/${corner}_*.spef]
+    set spef [glob -nocomplain $::env(UBD_PATCH_PARASITICS)/${corner}_*.spef]
     if { [llength $spef] != 1 } {
-      utl::error FLW 179 "no sign-off parasitics for corner $corner in $::env(UBD_REVB_PARASITICS)"
+      utl::error FLW 179 "no sign-off parasitics for corner $corner in $::env(UBD_PATCH_PARASITICS)"
     }
     exec python3 $eco_dir/revb_spef_filter.py [lindex $spef 0] $changed_file $work_dir/$corner.spef >@ stdout
     read_spef -corner $corner $work_dir/$corner.spef
   }
-  revb_timing "patch placed, before repair"
+  patch_timing "patch placed, before repair"
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
   # Pin swaps and clones are left out: a swap on a cell whose other net is
@@ -283,11 +338,18 @@ if { [info exists ::env(UBD_REVB_PARASITICS)] } {
     }
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(UBD_REVB_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  # Sizing first, since each buffer counts against the goal and a new size of
+  # the patch's own cells costs nothing.
+  if { [info exists ::env(UBD_PATCH_SIZE_FIRST)] && $::env(UBD_PATCH_SIZE_FIRST) } {
+    repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    patch_timing "after sizing the patch's nets"
+  }
+  repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  revb_timing "after the repair of the patch's nets"
+  patch_timing "after the repair of the patch's nets"
 
   # The patch's wires add coupling to the old wires beside them, which the
   # start's extraction cannot show (run r6: the allocation registers' load
@@ -295,7 +357,7 @@ if { [info exists ::env(UBD_REVB_PARASITICS)] } {
   # after it, and the verdict loop 0.48 ns slower at sign-off than here).
   # Cells on the paths through the patch are therefore sized again against a
   # larger margin, every cell elsewhere held and no buffer added.
-  set cone [revb_cones $block [dict keys $new_cells]]
+  set cone [patch_cones $block [dict keys $new_cells]]
   set held_cells {}
   foreach inst [$block getInsts] {
     if { ![dict exists $cone [$inst getName]] && ![$inst isDoNotTouch] } {
@@ -304,12 +366,12 @@ if { [info exists ::env(UBD_REVB_PARASITICS)] } {
     }
   }
   utl::info FLW 181 "[dict size $cone] cells on paths through the patch may be sized"
-  repair_timing -setup -setup_margin $::env(UBD_REVB_SIZE_MARGIN) -repair_tns 100 -skip_buffering \
+  repair_timing -setup -setup_margin $::env(UBD_PATCH_SIZE_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
-  revb_timing "after sizing the paths through the patch"
+  patch_timing "after sizing the paths through the patch"
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
@@ -321,7 +383,7 @@ if { [info exists ::env(UBD_REVB_PARASITICS)] } {
       dict set new_cells [$inst getName] 1
     }
   }
-  revb_legalize $block $start_cells $start_masters
+  patch_legalize $block $start_cells $start_masters
 }
 
 set moved 0
@@ -338,9 +400,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 171 "cells_added [llength $added], cells_moved $moved, cells_resized $resized"
-if { [info exists ::env(UBD_REVB_STOP)] && $::env(UBD_REVB_STOP) eq "repair" } {
-  orfs_write_db $::env(RESULTS_DIR)/7_revb_repair.odb
-  utl::info FLW 180 "stopped after the repair (UBD_REVB_STOP)"
+if { [info exists ::env(UBD_PATCH_STOP)] && $::env(UBD_PATCH_STOP) eq "repair" } {
+  orfs_write_db $::env(RESULTS_DIR)/7_${patch_name}_repair.odb
+  utl::info FLW 180 "stopped after the repair (UBD_PATCH_STOP)"
   exit
 }
 
@@ -349,7 +411,7 @@ if { [info exists ::env(UBD_REVB_STOP)] && $::env(UBD_REVB_STOP) eq "repair" } {
 # changed nets lose theirs first. Every other net keeps its wires and its
 # guides: the detailed router rips up a neighbour that has no guides and
 # cannot route it again (56 nets lost their wires so on a trial run).
-set after [revb_net_pins $block]
+set after [patch_net_pins $block]
 set changed [dict create]
 dict for {name pins} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
@@ -389,7 +451,7 @@ if { $gaps > 0 } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [regexp {^ANTENNA_\d+$} $name] } {
-      $inst rename revb_held_$name
+      $inst rename ${patch_name}_held_$name
       lappend held $inst $name
     }
   }
@@ -398,7 +460,7 @@ if { $gaps > 0 } {
 
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/revb_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/${patch_name}_congestion.rpt
 set missing {}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -412,35 +474,35 @@ if { [llength $missing] > 0 } {
 
 # Antenna repair as the flow's route step does it: diodes, then the detailed
 # router again over the wires as they stand, every net keeping its guides.
-set report $::env(REPORTS_DIR)/revb_route_drc.rpt
+set report $::env(REPORTS_DIR)/${patch_name}_route_drc.rpt
 set route_args [list -output_drc $report -verbose 1]
 detailed_route {*}$route_args
-set violations [revb_route_count $report]
+set violations [patch_route_count $report]
 utl::info FLW 174 "detailed route: $violations violations"
-orfs_write_db $::env(RESULTS_DIR)/7_revb_route.odb
+orfs_write_db $::env(RESULTS_DIR)/7_${patch_name}_route.odb
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
-  set nets_before [revb_net_pins $block]
+  set nets_before [patch_net_pins $block]
   repair_antennas
   set touched 0
-  dict for {name pins} [revb_net_pins $block] {
+  dict for {name pins} [patch_net_pins $block] {
     if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
       incr touched
     }
   }
   detailed_route {*}$route_args
-  set violations [revb_route_count $report]
+  set violations [patch_route_count $report]
   incr rounds
   utl::info FLW 175 "antenna repair $rounds: $touched nets changed, $violations violations"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/revb_antenna.log
+check_antennas -report_file $::env(REPORTS_DIR)/${patch_name}_antenna.log
 
 if { [llength $held] > 0 } {
   set made {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [regexp {^ANTENNA_\d+$} $name] } {
-      $inst rename revb_made_$name
+      $inst rename ${patch_name}_made_$name
       lappend made $inst
     }
   }

@@ -16,7 +16,28 @@ setattr -unset init
 hierarchy -check -top ubd_top
 opt_clean -purge
 
-synth -flatten -run :fine
+# ABC copies logic across a kept net unless the net is cut into a port pair;
+# eco/revb_cones.py joins each pair again
+set scope {}
+foreach instance $::env(UBD_SYNTH_CUT_INSTANCES) {
+  lappend scope w:$instance.*
+  if { [llength $scope] > 1 } {
+    lappend scope %u
+  }
+}
+
+# An early cut keeps the word-level passes from merging adders across a kept
+# net (alumacc took a counter's kept sum into the sum after it).
+set early [expr {[info exists ::env(UBD_SYNTH_CUT_EARLY)] && $::env(UBD_SYNTH_CUT_EARLY)}]
+if { $early } {
+  synth -flatten -run :coarse
+  yosys proc
+  flatten
+  expose -cut {*}$scope a:keep %i
+  synth -flatten -run coarse:fine
+} else {
+  synth -flatten -run :fine
+}
 synth -top ubd_top -run fine:
 chformal -remove
 delete t:\$print
@@ -27,9 +48,9 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap -liberty [lindex $libs 0] {*}$dont_use
 opt
 setundef -zero
-# ABC copies logic across a kept net unless the net is cut into a port pair;
-# eco/revb_cones.py joins each pair again
-expose -cut w:u_tracker.* w:u_regs.* %u a:keep %i
+if { !$early } {
+  expose -cut {*}$scope a:keep %i
+}
 abc -script $::env(UBD_SYNTH_ABC) -liberty $::env(UBD_SYNTH_MAP_LIB) {*}$dont_use
 splitnets
 opt_clean -purge

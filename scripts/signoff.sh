@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# rebuilds revision A and revision B on it, signs both off, checks them with the
-# project's own checks and writes their views
+# rebuilds revision A, revision B on it, and the fixed revisions A1 and B1 on
+# each, signs all four off, checks them with the project's own checks, writes
+# their views and traces the fixed netlists
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 flow=${FLOW:-build/flow}
 final=$flow/results/ihp-sg13g2/ubd/eco_fix
-revb=$flow/results/ihp-sg13g2/ubd/revb
 record=${RECORD:-}
 revb_cores=${REVB_CORES:-4}
+reva1_cores=${REVA1_CORES:-4}
+revb1_cores=${REVB1_CORES:-4}
 
 passed=0
 failed=0
@@ -105,21 +107,134 @@ if [[ -z ${SKIP_BUILD:-} ]]; then
 fi
 final_stamp=$previous_stamp
 
-# Revision B's ECO on revision A's final database runs beside revision A's
-# sign-off. Its stamp adds the patch, the bench and the ECO scripts.
-revb_log=build/signoff/revb-eco.log
+# The functional ECOs on revision A's final database run beside revision A's
+# sign-off: revision B, then B1 on it as soon as B is written, and A1. Their
+# stamps add the patches, the bench and the ECO scripts. Each writes its
+# status file when it ends.
 mkdir -p build/signoff
+rm -f build/signoff/{revb,revb1,reva1}-eco.status
+eco_stamp=$(echo "$final_stamp $(content_hash eco rtl tb design.json model)" | sha1sum | cut -d' ' -f1)
+eco_job() {
+  local name=$1
+  shift
+  ( "$@" > "build/signoff/$name-eco.log" 2>&1; echo $? > "build/signoff/$name-eco.status" ) &
+}
+eco_wait() {
+  local name=$1
+  while [[ ! -f build/signoff/$name-eco.status ]]; do
+    sleep 20
+  done
+  grep '^signoff: layout stage' "build/signoff/$name-eco.log"
+  if [[ $(cat "build/signoff/$name-eco.status") != 0 ]]; then
+    tail -30 "build/signoff/$name-eco.log"
+    echo "signoff: the ECO of $name stopped (log build/signoff/$name-eco.log)"
+    return 1
+  fi
+}
+# the fixed revisions' RTL copies, made once, which their ECOs and sign-offs read
+fixed=build/cut-eco
+make --no-print-directory cut-eco-copies > build/signoff/cut-eco-copies.log 2>&1 || {
+  tail -20 build/signoff/cut-eco-copies.log; echo "signoff: the fixed revisions' RTL copies failed"; exit 1; }
 if [[ -z ${SKIP_BUILD:-} ]]; then
-  previous_stamp=$(echo "$final_stamp $(content_hash eco rtl tb design.json model)" | sha1sum | cut -d' ' -f1)
-  layout_stage revb "$revb_cores" revb revb-eco REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow" > "$revb_log" 2>&1 &
-  revb_job=$!
+  previous_stamp=$eco_stamp
+  eco_job revb layout_stage revb "$revb_cores" revb revb-eco REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow"
+  eco_job reva1 layout_stage reva1 "$reva1_cores" reva1 reva1-eco -o cut-eco-copies CUT_CORES="$reva1_cores" \
+    CUT_FROM_HOME="$flow"
+  revb1_stage() {
+    eco_wait revb > /dev/null || return 1
+    previous_stamp=$(cat "$stamps/revb")
+    layout_stage revb1 "$revb1_cores" revb1 revb1-eco -o cut-eco-copies CUT_CORES="$revb1_cores" \
+      CUT_FROM_HOME="$flow"
+  }
+  eco_job revb1 revb1_stage
+else
+  for name in revb reva1 revb1; do
+    echo 0 > "build/signoff/$name-eco.status"
+    echo "signoff: layout stage $name not built (SKIP_BUILD)" > "build/signoff/$name-eco.log"
+  done
 fi
-for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v"; do
-  [[ -f $file ]] || { echo "signoff: $file is missing"; exit 1; }
-done
 
-# revision A
-step signoff signoff run signoff/ubd.toml -D flow="$flow" -j "$threads" ${record:+--record} --out build/signoff/ubd
+need_files() {
+  local file
+  for file in "$1/6_final.odb" "$1/6_final.gds" "$1/6_final.v"; do
+    [[ -f $file ]] || { echo "signoff: $file is missing"; return 1; }
+  done
+}
+need_files "$final" || exit 1
+
+# chain_step NAME COMMAND...: a step of a level's chain, which runs in the
+# background; its name goes to build/signoff/chain_steps and its status beside
+# its log
+chain_step() {
+  local name=$1
+  shift
+  echo "$name" >> build/signoff/chain_steps
+  "$@" > "build/signoff/$name.log" 2>&1
+  local code=$?
+  echo "$code" > "build/signoff/$name.status"
+  return "$code"
+}
+
+# level NAME CONFIG LEAVES RELEASE: a level written by an ECO, from the end of
+# its ECO to its views. RELEASE is none, after (the release run once sign-off
+# has passed) or beside (both at once, on the critical path of revision B1).
+level() {
+  local name=$1 config=$2 leaves=$3 release=$4
+  local results=$flow/results/ihp-sg13g2/ubd/$name
+  local options=(-D flow="$flow")
+  if [[ $release != none ]]; then
+    options+=(-D fixed="$fixed/$name")
+  fi
+  chain_step "$name-ready" bash -c "$(declare -f eco_wait need_files); eco_wait $name && need_files $results" || return 1
+  chain_step "signoff-$name" signoff run "$config" "${options[@]}" -j "$threads" \
+    ${record:+$([[ $release != none ]] && echo --record)} --out "build/signoff/$(basename "$config" .toml)" &
+  local signoff_job=$!
+  local release_job=
+  if [[ $release == beside && ${RELEASE:-1} != 0 ]]; then
+    chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
+      --out "build/signoff/$(basename "$config" .toml)-release" &
+    release_job=$!
+  fi
+  local trace_job=
+  if [[ $release != none ]]; then
+    chain_step "trace-$name" make trace BUILD_A="$fixed/$name/rtl" DESIGN_A="$fixed/$name/design.json" \
+      BUILD_B="$results/6_final.v" DESIGN_B="$fixed/$name/design.json" TRACE_IGNORE=scan_out \
+      TRACE_WORK="build/verif/trace-$name" &
+    trace_job=$!
+  fi
+  chain_step "placement-$name" openroad -python -exit scripts/check_placement.py "$results/6_final.odb"
+  chain_step "clock-leaves-$name" openroad -python -exit scripts/check_clock_leaves.py "$results/6_final.odb" \
+    --near-limit "$leaves"
+  chain_step "topmetal2-$name" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$results/6_final.gds"
+  chain_step "scan-shift-$name" bash scripts/scan_shift.sh "$results/6_final.v" "build/netsim/scan_shift_$name"
+  chain_step "reset-xcheck-$name" bash scripts/reset_xcheck.sh "$results/6_final.v" "build/netsim/reset_xcheck_$name"
+  wait "$signoff_job"
+  if [[ $release == after && ${RELEASE:-1} != 0 ]]; then
+    chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
+      --out "build/signoff/$(basename "$config" .toml)-release"
+  fi
+  chain_step "views-$name" make check-views VIEWS_LEVEL="$(basename "$config" .toml)" VIEWS_RESULTS="$results" \
+    VIEWS_SIGNOFF="build/signoff/$(basename "$config" .toml)"
+  [[ -n $release_job ]] && wait "$release_job"
+  [[ -n $trace_job ]] && wait "$trace_job"
+  return 0
+}
+
+# The levels from ECOs run as chains beside revision A's sign-off. Revision B
+# opens on the same rows as revision A and has no release run; revision B1
+# ends the critical path, so its release run goes beside its sign-off.
+rm -f build/signoff/chain_steps
+level revb signoff/ubd_revb.toml 8 none > build/signoff/chain-revb.log 2>&1 &
+revb_chain=$!
+level reva1 signoff/ubd_reva1.toml 6 after > build/signoff/chain-reva1.log 2>&1 &
+reva1_chain=$!
+level revb1 signoff/ubd_revb1.toml 8 beside > build/signoff/chain-revb1.log 2>&1 &
+revb1_chain=$!
+
+# Revision A. Release 1.0's RTL fails the bench runs that hold the cut-frame
+# cases, so its sign-off ends open on the rows of signoff/pending, and its
+# figures stay those that release 1.0 recorded.
+background signoff signoff run signoff/ubd.toml -D flow="$flow" -j "$threads" --out build/signoff/ubd
 step placement openroad -python -exit scripts/check_placement.py "$final/6_final.odb"
 step clock-leaves openroad -python -exit scripts/check_clock_leaves.py "$final/6_final.odb"
 step topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$final/6_final.gds"
@@ -131,42 +246,25 @@ step placement-rejects bash tests/check_placement_final_rejects.sh "$final/6_fin
 step clock-leaves-rejects bash tests/check_clock_leaves_rejects.sh "$final/6_final.odb"
 step scan-shift-rejects bash tests/check_scan_shift_rejects.sh "$final/6_final.v"
 step reset-xcheck-rejects bash tests/check_reset_xcheck_rejects.sh "$final/6_final.v"
-
+join_steps
 step views make check-views
 
-# revision B
-if [[ -n ${revb_job:-} ]]; then
-  if ! wait "$revb_job"; then
-    tail -30 "$revb_log"
-    echo "signoff: revision B's ECO stopped (log $revb_log)"
-    exit 1
+# the chains' steps, counted as steps of this run
+wait "$revb_chain" "$reva1_chain" "$revb1_chain"
+while read -r name; do
+  tail -3 "build/signoff/$name.log"
+  if [[ $(cat "build/signoff/$name.status" 2>/dev/null) == 0 ]]; then
+    passed=$((passed + 1))
+    echo "signoff: step $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: step $name FAILED"
   fi
-  grep '^signoff: layout stage' "$revb_log"
-fi
-for file in "$revb/6_final.odb" "$revb/6_final.gds" "$revb/6_final.v"; do
-  [[ -f $file ]] || { echo "signoff: $file is missing"; exit 1; }
+done < <(cat build/signoff/chain_steps 2>/dev/null)
+for name in revb reva1 revb1; do
+  grep -q "^$name-ready$" build/signoff/chain_steps 2>/dev/null || { failed=$((failed + 1)); failures+=("$name-chain"); }
 done
-background signoff-revb signoff run signoff/ubd_revb.toml -D flow="$flow" -j "$threads" ${record:+--record} \
-  --out build/signoff/ubd_revb
-step placement-revb openroad -python -exit scripts/check_placement.py "$revb/6_final.odb"
-step clock-leaves-revb openroad -python -exit scripts/check_clock_leaves.py "$revb/6_final.odb" --near-limit 8
-step topmetal2-revb "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$revb/6_final.gds"
-step scan-shift-revb bash scripts/scan_shift.sh "$revb/6_final.v" build/netsim/scan_shift_revb
-step reset-xcheck-revb bash scripts/reset_xcheck.sh "$revb/6_final.v" build/netsim/reset_xcheck_revb
-join_steps
-
-# revision B at tolerance 0 against revision A's RTL, every port in every
-# cycle of the bench; the apb run reads back the tolerance that it writes
-background trace-revb make trace BUILD_A=rtl BUILD_B="$revb/6_final.v" TRACE_IGNORE="scan_out apb_prdata"
-
-# release runs, which compare the recorded figures
-if [[ ${RELEASE:-1} != 0 ]]; then
-  background release signoff run signoff/ubd.toml -D flow="$flow" -j "$threads" --release --out build/signoff/ubd-release
-  background release-revb signoff run signoff/ubd_revb.toml -D flow="$flow" -j "$threads" --release \
-    --out build/signoff/ubd_revb-release
-fi
-step views-revb make check-views VIEWS_LEVEL=ubd_revb VIEWS_RESULTS="$revb" VIEWS_SIGNOFF=build/signoff/ubd_revb
-join_steps
 
 if ((failed)); then
   echo "signoff: failed steps: ${failures[*]}"

@@ -1,15 +1,18 @@
 include = "signoff/ubd.limits.toml"
-design = "build/revb1/design.json"
+design = "$fixed/design.json"
 
-# revision B's signed-off level (flow, stage) and the variant that the cut-frame
-# ECO wrote beside it (signoff run ... -D flow=build/flow-x -D variant=revb1)
+# revision B's signed-off level (flow, stage), the variant that the cut-frame ECO
+# wrote beside it, and the copy of the fixed RTL (signoff run ... -D
+# flow=build/flow-x -D variant=revb1 -D fixed=build/cut-eco/revb1). make
+# revb1-eco writes the synthesis of that copy as build/flow-VARIANT-synth.
 [vars]
+fixed = "build/revb1"
 flow = "build/flow"
 stage = "revb"
 variant = "revb1"
 
 [files]
-synth = "build/flow-revb1-synth/results/ihp-sg13g2/ubd/base/1_2_yosys.v"
+synth = "build/flow-$variant-synth/results/ihp-sg13g2/ubd/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/ubd/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/ubd/$variant/6_final.gds"
 
@@ -17,7 +20,10 @@ gds = "$flow/results/ihp-sg13g2/ubd/$variant/6_final.gds"
 start = "$flow/results/ihp-sg13g2/ubd/$stage/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_ks_sched.trim*", "u_ks_sched.ks_barred*"]
+reason = "the stale count and the barred flag that the fix adds to the keystream scheduler join existing clock leaves near it"
 
+# the change may add or move at most 250 cells
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"

@@ -1,0 +1,282 @@
+Release 1.1 cut-frame ECO
+=========================
+
+The cut-frame fix of release 1.1 changes the keystream scheduler and, in its
+later versions, the XOR stage. It was applied as a functional ECO to revision
+A's signed-off block (``eco_fix``, variant ``reva1``) and to revision B's
+(``revb``, variant ``revb1``) with revision B's ECO machinery, made general.
+The trials below are of an intermediate version of the fix
+(``eco/cut_release.patch`` with SHA-1 ``2b39a72``): it adds the ``ks_held``
+port from the XOR stage and registers the trim count in ``trim[3:0]``. The
+final patch (commit ``1c73238``) also bars a held head (``ks_barred``) and
+takes the count without the late self pop. Its ECO is at the end.
+
+Method
+------
+
+``eco/revb_eco.tcl`` is the one ECO script. It takes the start folder
+(``UBD_PATCH_START``), a name for its work folder and reports
+(``UBD_PATCH_NAME``) and a change description (``UBD_PATCH_CHANGE``).
+Revision B's make rule passes ``eco/revb.toml``, the cut release
+``eco/cut_release.toml``. A description gives:
+
+- the prefix of the new cells and nets (``revb``, ``kstrim``), so that a
+  change on a database that an earlier ECO patched makes no name twice,
+- the instances and files that hold cut points, and the cut points of each
+  side (``[before]``, ``[after]``),
+- the old cut point that a new one replaces (``[counterparts]``), with a bit
+  offset,
+- text edits of the fixed side that keep its function and give the database
+  nets to reuse (``[[after_edit]]``), checked to match exactly once,
+- whether the patch is mapped again as one region (``remap``).
+
+``eco/revb_cuts.py`` takes the description and a side, ``eco/revb_synth.tcl``
+cuts the kept nets of the instances that the description names, and the make
+function ``cut_synth`` in ``eco/revb.mk`` runs both for any change.
+``eco/revb_cones.py`` reads the cut points, counterparts and prefix from the
+description. Three changes were needed for the cut release:
+
+- A miter that yices has not decided in 10 s goes to ABC (``iprove`` on a
+  BLIF of both cones), whose sweeping merges the equal nets inside the cones.
+  yices alone had not decided the counters' miters after 15 minutes. ABC's
+  answer is used only where it proves the cones equal, so every other verdict
+  and counterexample is yices' as before.
+- The flow's synthesis of the fixed RTL names merged registers as the fixed
+  cut netlist does (``u_xor.ks_held`` for the database's ``u_xor.used``), so
+  it takes the same register aliases before the proofs against it.
+- ``UBD_PATCH_PLACE=sinks`` places each new cell at the centre of the old
+  cells that its outputs reach through new cells, instead of between all its
+  neighbours. Placed between its anchors, the cut-release patch zigzagged
+  over 450 um, and single-drive gates on 38 fF of wire cost 0.8 ns each.
+
+``eco/cut_release.mk`` makes its own copies of revision B and both fixes
+(``make cut-eco-copies``, under ``build/cut-eco``), so that a ``make reva1``
+elsewhere cannot change them during a run.
+
+===================  ==================================================================
+target               result
+===================  ==================================================================
+``reva1-synth``      ``build/flow-reva1-synth``, the flow's synthesis of A1 (``files.synth``)
+``revb1-synth``      ``build/flow-revb1-synth``, the same for B1
+``reva1-cuts``       ``build/reva1-cuts/a.v`` and ``b.v``, revision A and A1 with cut points
+``revb1-cuts``       ``build/revb1-cuts``, revision B and B1 with cut points
+``reva1-eco``        variant ``reva1`` beside ``eco_fix``, with the final report and GDS
+``revb1-eco``        variant ``revb1`` beside ``revb``, the same
+===================  ==================================================================
+
+``CUT_FROM_HOME`` (default ``build/flow``), ``REVA1_FROM_STAGE``,
+``REVB1_FROM_STAGE``, the variants, ``CUT_CORES``, ``CUT_SETUP_MARGIN`` and
+the size margins ``REVA1_SIZE_MARGIN`` and ``REVB1_SIZE_MARGIN`` can be set.
+Sign-off's extraction of the start is made again only when its database is
+newer than ``parasitics-STAGE/report.json``.
+
+Revision B unchanged
+--------------------
+
+The general scripts give revision B's ECO what it gave before.
+``make revb-cuts`` with the description wrote ``a.v`` and ``b.v`` equal, line
+for line apart from the generator's header, to the cut netlists that the
+release 1.0 run left in ``build/flow/objects/ihp-sg13g2/ubd/revb/revb``. On
+those netlists, the release run's database dump and revision B's synthesis,
+``eco/revb_cones.py --change eco/revb.toml`` wrote the release run's
+``edits.txt`` byte for byte (213 cells added, 48 removed, 114 of 114 sinks
+proved against both netlists), after each change to the script. The ECO
+script itself was not run on revision B again. Its changes there are names
+(environment variables ``UBD_PATCH_*``, procedures ``patch_*``) and the
+placement option, which is off unless set.
+
+Trials
+------
+
+Each trial was stopped once the repair of the patch's nets had settled, and
+its cause read from the worst path. Cells are those of the patch before the
+repair. The slack is the repair's, with its setup margin of 0.15 ns.
+
+=====  =========  ==================================================  ============  ===============
+trial  patch      patch and placement                                 cells A1, B1  repair A1, B1
+=====  =========  ==================================================  ============  ===============
+1      first      trim count as the RTL's chain, mapped again          158, 153      -0.81, n/a
+2      first      trim count as a tree                                 147, 162      -1.18, n/a
+3      first      popped stale head added back, one-bit steps last    153, 167      -0.59, -0.20
+4      2b39a72    old stale flags and head flag named                  194, 225      -0.46, -0.07
+5      2b39a72    one-bit terms summed apart                           241, 247      -0.41, -2.03
+6      2b39a72    as trial 4, placed at the sinks                      194, 225      +0.16, +0.15
+=====  =========  ==================================================  ============  ===============
+
+In the first three trials the self pop, which arrives at 6.3 ns from the
+head's tag compare, went through the trimmed count and the counters' adders,
+twenty levels and 3.8 ns. The patch then changed under the runs: the fourth
+trial's first proofs failed against the flow's synthesis (7 of 43 sinks), on
+the register alias above, and the patch had 333 cells, because the stale
+flags of the new ``ks_held`` were built again with their tag compares. Naming
+the old flags in the fixed copy (``kept_stale_a``, ``head_stale_a``,
+``stale_rest``) let the patch gate the database's flags. In trials 4 and 5
+the worst paths ran through gates of the patch that lay 100 to 200 um apart,
+which placing at the sinks removed.
+
+Runs
+----
+
+Trial 6 ran to the end: ``make cut-eco-copies``, then ``make -o
+cut-eco-copies reva1-eco CUT_CORES=4`` and the same for ``revb1-eco``, side by
+side, with setup margin 0.15 ns and size margin 0.8 ns (logs under
+``build/cut-eco``, work folders ``build/flow/objects/ihp-sg13g2/ubd/reva1``
+and ``revb1``).
+
+==========================================  ============  ============
+figure (the ECO's own count)                A1            B1
+==========================================  ============  ============
+cells added by the patch                    194           225
+fanout buffers among them                   6             6
+cells removed (dead logic)                  126           144
+buffers added by the repair                 34            34
+cells added in all                          228           259
+cells moved by the legalizer                45            45
+cells given another size                    84            94
+new registers (``trim[3:0]``)               4             4
+nets whose wires were destroyed             580           653
+router violations, first route              0             0
+antenna diodes added                        7             2
+router violations at the end                0             0
+setup at the repair, slow (ns)              +0.184        +0.164
+hold at the repair (ns)                     +0.025        +0.030
+==========================================  ============  ============
+
+The four trim registers joined ``clknet_leaf_972_clk_regs`` (three) and
+``clknet_leaf_973_clk_regs`` (one), and the scan chain after
+``u_ks_sched.ks_tag[7][10]``.
+
+Sign-off
+--------
+
+``signoff run signoff/ubd_reva1.toml --out build/so-reva1 -j 4 -D
+fixed=build/cut-eco/reva1`` and the same for ``ubd_revb1`` were stopped
+after 24 and 35 minutes, with no verdict, to free memory and cores for the
+ECO of the final patch. The checks that had ended:
+
+=============  ==========================  ==========================
+check          A1                          B1
+=============  ==========================  ==========================
+slack          fail, -0.388 ns             fail, -0.770 ns
+bench          fail, 15 of 16              pass
+coverage       error                       pass
+mutants        error                       (not reached)
+frozen         pass                        pass
+equiv          pass                        pass
+lvs, routing   (not reached)               pass
+gatesim        (not reached)               pass
+electrical     pass                        pass
+=============  ==========================  ==========================
+
+Lock, design, size, structure, crossings, placement, antenna, parasitics,
+corners, grid, power and, for B1, clocks, constrained, exceptions, sdc,
+macros and IR passed as well. DRC, rtl, goals and record had not ended. The
+goal ``eco_cells`` would fail: 273 for A1 and 304 for B1, against 250.
+
+Setup fails on the trim registers. A1 misses on 3 endpoints (-0.95 ns in
+all), B1 on 6, among them ``trim[1..3]``, ``outstanding[3]`` (-0.165 ns) and
+``ks_count[3]`` (-0.157 ns).
+The path runs from the head's tag compare through the self pop, the clear of
+the head's flag, a chain of four XORs of the count and the register's select::
+
+    6.331 ^ _139120_/Y (sg13g2_a21oi_2)
+    6.722 ^ kstrim_cell_m4/Y (sg13g2_nor2b_2)
+    7.345 ^ kstrim_cell_m163/X (sg13g2_xor2_1)
+    ...
+   10.858 ^ u_ks_sched.trim[1]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   -0.770   slack (VIOLATED)
+
+The ECO timed the same path at +0.170 ns. Each stage of the patch read
+20 to 22 fF at sign-off against 16 to 17 fF at the repair, after the second
+legalization, routing and coupling. The path has four XORs of the count in
+series although the fixed copy states the count as a tree, most likely from
+mapping the patch again as one region. A restatement that counts every
+stale entry and takes a popped stale head off last (``kept_count -
+head_kept``, so that the self pop passes one decrement) was written but not
+run.
+
+A1's bench fails on ``test=review,seed=8``, one of the data-error cases that
+commit ``a331531`` added to ``review``: the intermediate patch does not bar a
+held head, so the case fails on its RTL, and coverage and the mutant search
+stop on the same run. That is the patch's version, not the cases.
+
+Own checks
+----------
+
+Run on the ECO's databases, netlists and GDS (``build/cut-eco/own``).
+
+==================================  ==========================  ==========================
+check                               A1                          B1
+==================================  ==========================  ==========================
+``check_placement.py``              pass                        pass
+``check_clock_leaves.py``           fail (limit 6): 8 sinks     pass (limit 8)
+                                    on leaf 972
+``check_topmetal2.py``              pass                        pass
+``scan_shift.sh``                   pass, 8 chains              pass, 8 chains
+``reset_xcheck.sh``                 pass                        pass
+==================================  ==========================  ==========================
+
+The ECO fills a leaf up to the fanout limit of 8, so A1's leaf 972, which
+the check counts as near the tracker, ends at 8 sinks against 6. A limit per
+level in the leaf choice would keep A1 at 6.
+
+``scripts/revb_reserve.tcl`` on A1 with sign-off's slow-corner parasitics
+reads the tracker's verdict loop at +0.853 ns, as release 1.0 did. On B1 it
+read +0.704 ns (release 1.0: +0.418 ns) with the flow's extraction, since
+sign-off's slow-corner SPEF of B1 was not kept, so that figure is not
+sign-off's.
+
+Final patch
+-----------
+
+The ECO of the final patch (commit ``1c73238``), with the description in
+``eco/cut_release.toml`` as committed beside it (the XOR stage's ``waiting``
+and ``spent`` and the scheduler's request test as further cut points), ran
+as ``make -j2 reva1-eco revb1-eco CUT_ECO=build/cut-eco3
+REVA1_VARIANT=reva1c REVB1_VARIANT=revb1c CUT_CORES=4 REVB1_SIZE_MARGIN=0.3``
+from 21:12 UTC; each ECO, on 4 threads, ended its route at 21:59. The counts are the
+ECO's own (``FLW-0171`` to ``FLW-0176`` in ``7_reva1.log`` and
+``7_revb1.log``):
+
+==========================================  ============  ============
+figure                                      A1            B1
+==========================================  ============  ============
+cells added, antenna diodes aside           166           165
+cells moved by the legalizer                35            18
+added plus moved (goal at most 250)         201           183
+cells given another size                    66            39
+nets whose wires were destroyed             498           425
+router violations at the end                0             0
+antenna diodes added                        9             3
+setup at the ECO, slow corner (ns)          +0.202        +0.192
+hold at the ECO (ns)                        +0.052        +0.047
+==========================================  ============  ============
+
+The ECO's timing reads sign-off's parasitics of the start for the nets it
+keeps and the flow's estimate for the rest, so it is not sign-off's. Under
+``make -j2`` the final report and the GDS step of the same variant ran side
+by side, and B1's GDS step failed on the DEF that the report had not yet
+written. ``make revb1-eco`` now runs the two one after the other.
+
+Revision B through the general scripts
+--------------------------------------
+
+``make revb-eco REVB_FROM_HOME=build/flow-rc REVB_CORES=4``, started at
+21:16 UTC from a copy of release 1.0's ``eco_fix`` results with the scripts
+as committed, wrote revision B again with the netlist and the DEF of the
+release 1.0 run of commit ``568a792``: ``6_final.v`` has MD5
+``639ce57e3d6d4058f4dce19ca3a792b1`` in both, and ``6_final.def`` without
+its date line ``7237b85be0db097c079d432071c934da`` in both.
+
+Not done or not checked
+-----------------------
+
+Neither level of the final patch is signed off, and their own checks, the
+verdict-loop slack, the views and the netlist traces are not run. The
+figures of the sections before it (trials 1 to 6 and their partial
+sign-off) are of the intermediate patch: there both goals were missed,
+``eco_cells`` by 23 (A1) and 54 (B1) and setup by 0.388 and 0.770 ns, and
+A1's leaf near the tracker ended at 8 sinks against the check's 6, because
+the ECO fills a leaf up to the fanout limit of 8. Whether the final patch's
+ECO keeps A1's leaves at 6 is not checked. ``scripts/signoff.sh`` includes
+the new levels but has not been run.

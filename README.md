@@ -59,21 +59,47 @@ so `ubd` and `ubd_revb` are open on their bench rows in `signoff/pending`
 every run passes). Release 1.1 fixes all three by a functional ECO on each
 revision: revision A1 and revision B1 (below). It is not released yet.
 
-Release 1.1 so far: the change (`eco/cut_release.patch`, Specification,
-Release 1.1) is reviewed (Design review, Release 1.1) and applied by `make
-reva1` and `make revb1` to copies of revision A's and revision B's RTL.
-Both copies pass every bench run, `starts` and `review` included, with a
-worst payload latency of 22 cycles and no data error, and revision A1
-passes coverage and the mutants (`signoff run signoff/ubd_reva1.toml
---only design,bench,coverage,mutants`, which CI runs): 28 of 30 and 17 of
-20 caught, with mutants 9 and 90 of `ubd_xor` and the three reset mutants
-of `ubd_egress` surviving. The cause of the miss is
-recorded with the scheduler's cycle lines in `runs/cut_release_cause.rst`,
-and the timing model gives both releases' latency over 20,172 cut cases
-(`runs/cut_release_timing.txt`: release 1.0 up to 29 cycles, release 1.1
-at most 22). The ECO of each revision's routed database, the sign-off of
-`ubd_reva1` and `ubd_revb1`, their views and the netlist traces are not
-done yet.
+Release 1.1 so far:
+
+- The change (`eco/cut_release.patch`, commit `1c73238`; Specification,
+  Keystream and Release 1.1) was reviewed (Design review, Release 1.1),
+  and the faults that the review and the mutant search showed are fixed in
+  it. `make reva1` and `make revb1` apply it to copies of revision A's and
+  revision B's RTL. Both pass every bench run with a worst payload latency
+  of 22 cycles and no data error. Revision A1 passes coverage and the
+  mutants (`signoff run signoff/ubd_reva1.toml --only
+  design,bench,coverage,mutants`, which CI runs): 28 of 30 and 17 of 20
+  caught, with mutants 9 and 90 of `ubd_xor` and the three reset mutants of
+  `ubd_egress` surviving.
+- The cause of the miss is recorded with the scheduler's cycle lines
+  (`runs/cut_release_cause.rst`), and the timing model gives both
+  releases' latency over 20,172 cut cases (`runs/cut_release_timing.txt`:
+  release 1.0 up to 29 cycles, release 1.1 at most 22).
+- RTL traces (`make cut-verif`, `runs/cut_release_trace.rst`): A1 against
+  A, and B1 against B at tolerances 0 to 3, are equal on the ten unchanged
+  runs and on release 1.0's part of `starts` and `review`. In their new
+  segments only beats after a cut move, earlier, and only release 1.0's
+  three wrongly decrypted words differ in data. B and B1 pass or fail the
+  same runs at every tolerance.
+- The ECO: revision B's machinery is made general (`eco/revb_eco.tcl`
+  with a change description, `eco/revb.toml`, `eco/cut_release.toml`;
+  `make reva1-eco`, `make revb1-eco`), and `make signoff` is rewritten for
+  the four levels (not run). Development runs of earlier versions of the
+  patch are recorded in `runs/cut_release_eco.rst`: they routed clean but
+  missed the 250-cell goal (273 and 304) and setup at sign-off (-0.388 and
+  -0.770 ns on the stale count, whose cause the final patch removes).
+  The ECO of the final patch routed both revisions clean within the goal:
+  201 cells added or moved on revision A1 and 183 on revision B1, 0 router
+  violations, and at the ECO's own timing setup +0.202 and +0.192 ns, hold
+  +0.052 and +0.047 ns (development runs `reva1c` and `revb1c`; not signed
+  off, and revision B1's GDS was not written in that run).
+- Revision B's ECO through the general scripts rebuilt release 1.0's
+  revision B exactly: the same netlist and the same DEF, its date aside, as
+  the release 1.0 run (`runs/cut_release_eco.rst`).
+- Open: the sign-off of `ubd_reva1` and `ubd_revb1` on the final patch's
+  ECO, their own checks, views, port-arc changes and netlist traces, the
+  verdict-loop slack on the new databases, and the release 1.1 run of
+  `make signoff` from a clean checkout.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
@@ -279,11 +305,13 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make eco` | the ECO round on the routed block: sign-off's parasitics of it, repair against them, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a further round, from `eco` into `eco2` |
 | `make eco-fix` | the load fix on the ECO round's database: sign-off's parasitics of it, drivers near their load limit sized up, only their nets routed again, into `eco_fix` |
-| `make signoff` | both levels and their sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), then revision B's ECO (`make revb-eco`) beside `signoff run signoff/ubd.toml`; the own checks with their reject tests and `make check-views` on revision A; `signoff run signoff/ubd_revb.toml`, the own checks and `make check-views` on revision B; revision B's netlist traced against revision A's RTL; `signoff run --release` on both levels. With the thread counts of run `r6` (7, 14 and 8) the flow takes about 100 minutes, the ECO round 70, the load fix 40 and sign-off 30; `RECORD=1` records the sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built |
+| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, views and netlist traces of each; `signoff run --release` of `ubd_reva1` and `ubd_revb1`. `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. Not run in this form yet |
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
 | `make reva1`, `make revb1` | release 1.1's RTL, bench and vectors in `build/reva1` and `build/revb1`: revision A's and revision B's copies with `eco/cut_release.patch` |
+| `make reva1-eco`, `make revb1-eco` | the functional ECO of release 1.1 on revision A's and revision B's signed-off databases into the variants `reva1` and `revb1`, by revision B's ECO machinery with the cut points of `eco/cut_release.toml` |
+| `make cut-verif` | release 1.1's benches (A1, and B and B1 at tolerances 0 to 3) and its RTL traces against release 1.0, with the beat check of the moved beats (`runs/cut_release_trace.rst`) |
 | `make cut_timing` | the timing model's table of cut-frame latency for both releases (`runs/cut_release_timing.txt`) |
 | `make revb-eco` | revision B's ECO on revision A's signed-off database into the variant `revb`: the patch, a timing repair against sign-off's parasitics of the start, and a route of the changed nets only |
 
