@@ -20,8 +20,9 @@ and of revision B (Design review), and how a chip places and uses the block
 Release 1.0 is commit `568a792`: revision A and revision B are both signed
 off by one `make signoff THREADS=8 RECORD=1` of that commit in a clean clone
 with an empty build, run once from start to end (started 07:01 UTC, ended
-12:13 UTC, 5 h 12 min; `runs/release_1_0.rst`). Later commits change only
-documents and run records. The run:
+12:13 UTC, 5 h 12 min; `runs/release_1_0.rst`). Later commits add the
+cases that release 1.0 fails and release 1.1's work (below); revision A's
+RTL, constraints and flow are unchanged. The run:
 
 - built revision A (flow, ECO round, load fix) and repeated run `r6`
   exactly: the netlists of all three stages have the MD5 of `r6`'s clean run;
@@ -55,8 +56,8 @@ is decrypted with the other allocation's keystream, which can be another
 ONU's (Specification, Release 1.1). The traffic is legal. The bench runs
 `starts` and `review` now hold these cases and fail on revisions A and B,
 so `ubd` and `ubd_revb` are open on their bench rows in `signoff/pending`
-(and on coverage and mutants, which the sign-off tool measures only when
-every run passes). Release 1.1 fixes all three by a functional ECO on each
+(and on coverage, mutants and gate simulation, which the sign-off tool
+runs only when every run passes). Release 1.1 fixes all three by a functional ECO on each
 revision: revision A1 and revision B1 (below). It is not released yet.
 
 Release 1.1 so far:
