@@ -268,10 +268,25 @@ release 1.0 run of commit ``568a792``: ``6_final.v`` has MD5
 ``639ce57e3d6d4058f4dce19ca3a792b1`` in both, and ``6_final.def`` without
 its date line ``7237b85be0db097c079d432071c934da`` in both.
 
+Own checks on A1 (``reva1c``), run on its final database after the ECO::
+
+    check_placement: all passed
+    scan_shift: PASS: 8 chains shift their traced lengths 1187/1190/1189/1187/1187/1187/1187/94
+    reset_xcheck: PASS: control outputs known over 1024 clk cycles after reset
+    FAIL: at most 6 sinks on each leaf near u_tracker and u_regs: largest 8 on clknet_leaf_972_clk_regs (1 leaves over 6)
+    pass: at most 8 loads on every clock net: largest 8 on clknet_leaf_972_clk_regs (0 nets over 8)
+
+The ECO puts the new scheduler flops on the leaf with room up to the fanout
+limit of 8, and leaf 972 counts as near the tracker, so A1 keeps revision
+A's six-sink reserve on every leaf but this one. Either the ECO keeps a
+limit per level when it picks a leaf, or the check takes revision A1's
+limit with its reason; neither is done.
+
 Not done or not checked
 -----------------------
 
-Neither level of the final patch is signed off, and their own checks, the
+Neither level of the final patch is signed off, and B1's own checks, A1's
+TopMetal2 check (its GDS was not written when the checks ran), the
 verdict-loop slack, the views and the netlist traces are not run. The
 figures of the sections before it (trials 1 to 6 and their partial
 sign-off) are of the intermediate patch: there both goals were missed,

@@ -98,9 +98,11 @@ Release 1.1 so far:
   revision B exactly: the same netlist and the same DEF, its date aside, as
   the release 1.0 run (`runs/cut_release_eco.rst`).
 - Open: the sign-off of `ubd_reva1` and `ubd_revb1` on the final patch's
-  ECO, their own checks, views, port-arc changes and netlist traces, the
-  verdict-loop slack on the new databases, and the release 1.1 run of
-  `make signoff` from a clean checkout.
+  ECO, their own checks (on A1 the clock-leaf check fails: leaf 972 near
+  the tracker took the new flops up to 8 sinks against revision A's reserve
+  of 6; placement, the scan shift and the reset check pass), views, port-arc changes and
+  netlist traces, the verdict-loop slack on the new databases, and the
+  release 1.1 run of `make signoff` from a clean checkout.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
