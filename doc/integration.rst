@@ -420,9 +420,87 @@ designs: it decrypts a word with another allocation's keystream in the
 case above, which can be another ONU's. The releases have the same ports,
 registers and ``ID`` and send the same beats wherever release 1.0 decrypts
 correctly, so software cannot tell them apart. A test tells them apart by
-the bench runs ``starts`` and ``review``, which release 1.0 fails. The
-figures and port arcs of revisions A1 and B1 come from their sign-off runs
-and views, which have not been run on the final patch yet.
+the bench runs ``starts`` and ``review``, which release 1.0 fails.
+
+Each port arc's change from release 1.0, read from the Liberty models of
+the development levels of the final patch (``make views`` on the databases
+that ``signoff run`` passed, against the views of the release 1.0 run;
+``scripts/views/compare_liberty.py``, full table in the run records,
+``runs/cut_release_arcs.txt``). The figure is the largest change over the
+group's ports, arcs and tables, in ps; positive is later or larger. Every
+arc of release 1.0 is in the new models, and no other. The release 1.1 run
+writes the models again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - ports
+     - A1 slow
+     - A1 fast
+     - B1 slow
+     - B1 fast
+     - largest, on
+   * - ``phy_data``
+     - -83.0
+     - +25.7
+     - -41.5
+     - +15.5
+     - setup and hold of ``phy_data[29]`` on A1 (the hold constraint grows
+       by as much as the setup constraint shrinks)
+   * - ``scan_en``
+     - +321.4
+     - +117.9
+     - +29.3
+     - +6.3
+     - hold: a new scan flop's enable; ``scan_en`` is static in
+       functional use
+   * - ``rst_n``
+     - +27.5
+     - +14.0
+     - +45.8
+     - +23.8
+     - recovery
+   * - ``grant_sfc``
+     - -7.4
+     - +2.6
+     - -42.3
+     - +13.2
+     - hold of ``grant_sfc[22]``
+   * - ``scan_out``
+     - +4.3
+     - +4.6
+     - +28.2
+     - +9.3
+     - clock to output
+   * - ``m_axis_*``, ``clk`` tree
+     - +3.0
+     - +3.5
+     - +3.0
+     - +3.5
+     - clock to output and the clock tree path
+   * - ``scan_in``
+     - +2.1
+     - +2.1
+     - +3.9
+     - +2.1
+     - hold
+   * - ``apb_*``, ``pclk`` tree, ``presetn``
+     - -1.6
+     - +0.6
+     - -1.5
+     - +0.7
+     - hold of ``apb_pwdata[11]``
+   * - ``phy_time``, ``phy_sfc``, ``phy_valid``, ``phy_burst_start``,
+       ``grant_*`` but ``grant_sfc``
+     - -0.9
+     - -0.3
+     - -0.8
+     - -0.3
+     - setup and hold of ``phy_time[9]``
+
+Every port budget of Interface, Port budgets still holds with these arcs:
+sign-off times the same budgets on both new levels and passes.
 
 Views
 -----

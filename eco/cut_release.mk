@@ -34,9 +34,19 @@ REVA1_FROM_STAGE ?= eco_fix
 REVB1_FROM_STAGE ?= revb
 REVA1_VARIANT ?= reva1
 REVB1_VARIANT ?= revb1
-CUT_SETUP_MARGIN ?= 0.15
-REVA1_SIZE_MARGIN ?= 0.8
-REVB1_SIZE_MARGIN ?= 0.3
+# Margins of the sizing of the old cells on the patch's nets, of the repair of
+# the patch's own cells, and of the sizing of the paths through the patch,
+# all with the patch derated (UBD_PATCH_DERATE in eco/revb_eco.tcl)
+CUT_FIRST_MARGIN ?= 0.15
+CUT_SETUP_MARGIN ?= 0.2
+REVA1_SIZE_MARGIN ?= 0.2
+REVB1_SIZE_MARGIN ?= 0.2
+# At 1.4, A1's repair added 65 buffers, 9 cells past the goal.
+REVA1_DERATE ?= 1.25
+REVB1_DERATE ?= 1.4
+# sinks on a clock leaf of the tracker or the registers, as make signoff checks each level
+REVA1_NEAR_LIMIT ?= 6
+REVB1_NEAR_LIMIT ?= 8
 
 # cut_eco_copies: revision B and both fixes, from the committed patches
 define cut_eco_copies
@@ -63,10 +73,11 @@ define cut_cuts
 	test -s $(BUILD)/$(3)-cuts/a.v && test -s $(BUILD)/$(3)-cuts/b.v
 endef
 
-# cut_eco NAME START_STAGE VARIANT SIZE_MARGIN
+# cut_eco NAME START_STAGE VARIANT SIZE_MARGIN NEAR_LIMIT DERATE: the patch,
+# placed, repaired and routed, written as the variant VARIANT_eco
 define cut_eco
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3) \
+	UBD_PATCH_NEAR_LIMIT=$(5) UBD_PATCH_FIRST_MARGIN=$(CUT_FIRST_MARGIN) UBD_PATCH_DERATE=$(6) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3)_eco \
 	  run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_$(1) \
 	  CORNERS="slow fast" UBD_PATCH_NAME=$(1) UBD_PATCH_CHANGE=$(CURDIR)/eco/cut_release.toml UBD_PATCH_PLACE=sinks \
 	  UBD_PATCH_PARASITICS=$(CUT_HOME)/parasitics-cut-$(2)/parasitics UBD_PATCH_SETUP_MARGIN=$(CUT_SETUP_MARGIN) \
@@ -74,6 +85,23 @@ define cut_eco
 	  UBD_PATCH_BEFORE=$(CURDIR)/$(BUILD)/$(3)-cuts/a.v UBD_PATCH_AFTER=$(CURDIR)/$(BUILD)/$(3)-cuts/b.v \
 	  UBD_PATCH_LIBERTY=$(CURDIR)/$(BUILD)/$(3)-cuts/unit_area.lib \
 	  UBD_PATCH_REFERENCE=$(CURDIR)/$(BUILD)/flow-$(3)-synth/results/ihp-sg13g2/ubd/base/1_2_yosys.v
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3)_eco do-6_report
+endef
+
+# cut_fix NAME FROM_VARIANT VARIANT: sign-off's extraction of the routed ECO
+# variant, then the setup fix of eco/cut_fix.tcl (sizing only, resized cells
+# alone move, changed nets routed again) into VARIANT, its final report and GDS
+CUT_FIX_MARGIN ?= 0.1
+define cut_fix
+	signoff run signoff/ubd.toml --only parasitics -D flow=$(CUT_HOME) -D stage=$(2) -j $(CUT_CORES) \
+	  --out $(CUT_HOME)/parasitics-$(2)
+	mkdir -p $(CUT_HOME)/results/ihp-sg13g2/ubd/$(3)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(2) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/cut_fix.tcl RUN_LOG_NAME_STEM=8_$(1)_fix CORNERS="slow fast" \
+	  UBD_FIX_RESULTS=$(CUT_HOME)/results/ihp-sg13g2/ubd/$(3) UBD_FIX_PARASITICS=$(CUT_HOME)/parasitics-$(2)/parasitics \
+	  UBD_FIX_SETUP_MARGIN=$(CUT_FIX_MARGIN)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3) do-6_report
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -104,7 +132,15 @@ revb1-cuts: cut-eco-copies
 	$(call cut_cuts,revb1,$(CUT_ECO)/revb/rtl,$(REVB1_VARIANT))
 
 reva1-eco: reva1-synth reva1-cuts $(CUT_HOME)/parasitics-cut-$(REVA1_FROM_STAGE)/report.json
-	$(call cut_eco,reva1,$(REVA1_FROM_STAGE),$(REVA1_VARIANT),$(REVA1_SIZE_MARGIN))
+	$(call cut_eco,reva1,$(REVA1_FROM_STAGE),$(REVA1_VARIANT),$(REVA1_SIZE_MARGIN),$(REVA1_NEAR_LIMIT),$(REVA1_DERATE))
+	$(call cut_fix,reva1,$(REVA1_VARIANT)_eco,$(REVA1_VARIANT))
 
 revb1-eco: revb1-synth revb1-cuts $(CUT_HOME)/parasitics-cut-$(REVB1_FROM_STAGE)/report.json
-	$(call cut_eco,revb1,$(REVB1_FROM_STAGE),$(REVB1_VARIANT),$(REVB1_SIZE_MARGIN))
+	$(call cut_eco,revb1,$(REVB1_FROM_STAGE),$(REVB1_VARIANT),$(REVB1_SIZE_MARGIN),$(REVB1_NEAR_LIMIT),$(REVB1_DERATE))
+	$(call cut_fix,revb1,$(REVB1_VARIANT)_eco,$(REVB1_VARIANT))
+
+# the setup fix alone, from a routed ECO variant CUT_FIX_FROM into CUT_FIX_TO
+.PHONY: cut-fix
+cut-fix:
+	test -n "$(CUT_FIX_FROM)" && test -n "$(CUT_FIX_TO)" && test -n "$(CUT_FIX_NAME)"
+	$(call cut_fix,$(CUT_FIX_NAME),$(CUT_FIX_FROM),$(CUT_FIX_TO))

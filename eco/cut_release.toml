@@ -8,6 +8,10 @@ prefix = "kstrim"
 late_reuse = true
 scan_kept = true
 
+# New registers join clock leaves of these units only up to the level's own
+# limit (UBD_PATCH_NEAR_LIMIT), which scripts/check_clock_leaves.py holds them to.
+near_units = ["u_tracker.", "u_regs."]
+
 [modules]
 u_ks_sched = "ubd_ks_sched.sv"
 u_xor = "ubd_xor.sv"

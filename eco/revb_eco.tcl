@@ -325,6 +325,44 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
     exec python3 $eco_dir/revb_spef_filter.py [lindex $spef 0] $changed_file $work_dir/$corner.spef >@ stdout
     read_spef -corner $corner $work_dir/$corner.spef
   }
+
+  # Sign-off read the patch's paths a third slower than the estimate from
+  # placement (the trim count's popcount: -0.365 ns at sign-off, over +0.19 ns
+  # here), and old drivers of the patch's nets slower too (a request register
+  # on A1 with 190 fF: -0.129 ns), so the repair sees the patch's cells, the
+  # drivers of the changed nets and the changed nets themselves derated by
+  # UBD_PATCH_DERATE. The start's derates come back after it.
+  set derate [expr {[info exists ::env(UBD_PATCH_DERATE)] ? $::env(UBD_PATCH_DERATE) : ""}]
+  if { $derate ne "" } {
+    set names [dict keys $new_cells]
+    foreach name [dict keys $repairable] {
+      set net [$block findNet $name]
+      if { [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend names [[$iterm getInst] getName]
+        }
+      }
+    }
+    set derated {}
+    foreach name [lsort -unique $names] {
+      set inst [sta::find_instance $name]
+      if { $inst ne "" && $inst ne "NULL" } {
+        lappend derated $inst
+      }
+    }
+    set_timing_derate -late -data -cell_delay $derate $derated
+    set derated {}
+    foreach name [dict keys $repairable] {
+      set net [sta::find_net $name]
+      if { $net ne "" && $net ne "NULL" } {
+        lappend derated $net
+      }
+    }
+    set_timing_derate -late -data -net_delay $derate $derated
+  }
   patch_timing "patch placed, before repair"
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
@@ -338,14 +376,35 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
     }
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  # Sizing first, since each buffer counts against the goal and a new size of
-  # the patch's own cells costs nothing.
-  if { [info exists ::env(UBD_PATCH_SIZE_FIRST)] && $::env(UBD_PATCH_SIZE_FIRST) } {
+  # Only the patch's own cells first, sized before any buffer is added: a new
+  # size of a new cell costs nothing, while each buffer counts against the
+  # goal. With the old cells free as well, a margin of 0.6 ns resized 300 of
+  # them and the legalizer could not place them again (DPL-0033).
+  set size_first [expr {[info exists ::env(UBD_PATCH_SIZE_FIRST)] && $::env(UBD_PATCH_SIZE_FIRST)}]
+  set held_first {}
+  # Old cells may first be sized up to a margin of their own. On A1 the
+  # patch's loads on the request accept left queue_start_time 0.8 ns short,
+  # which the patch's nets alone mended with 148 buffers.
+  if { $size_first && [info exists ::env(UBD_PATCH_FIRST_MARGIN)] && $::env(UBD_PATCH_FIRST_MARGIN) ne "" } {
+    repair_timing -setup -setup_margin $::env(UBD_PATCH_FIRST_MARGIN) -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    patch_timing "after sizing the cells on the patch's nets"
+  }
+  if { $size_first } {
+    foreach inst [$block getInsts] {
+      if { [dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend held_first $inst
+      }
+    }
     repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
       -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-    patch_timing "after sizing the patch's nets"
+    patch_timing "after sizing the patch's cells"
   }
   repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  foreach inst $held_first {
+    $inst setDoNotTouch 0
+  }
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
@@ -372,6 +431,17 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
     $inst setDoNotTouch 0
   }
   patch_timing "after sizing the paths through the patch"
+  if { $derate ne "" } {
+    unset_timing_derate
+    set file [open $start_dir/$sdc_file]
+    foreach line [split [read $file] "\n"] {
+      if { [string match "set_timing_derate *" $line] } {
+        eval $line
+      }
+    }
+    close $file
+    patch_timing "after the repair, the patch without its derate"
+  }
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3

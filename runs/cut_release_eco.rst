@@ -60,13 +60,19 @@ target               result
 ``revb1-synth``      ``build/flow-revb1-synth``, the same for B1
 ``reva1-cuts``       ``build/reva1-cuts/a.v`` and ``b.v``, revision A and A1 with cut points
 ``revb1-cuts``       ``build/revb1-cuts``, revision B and B1 with cut points
-``reva1-eco``        variant ``reva1`` beside ``eco_fix``, with the final report and GDS
-``revb1-eco``        variant ``revb1`` beside ``revb``, the same
+``reva1-eco``        the ECO as variant ``reva1_eco`` beside ``eco_fix``, then the setup
+                     fix into variant ``reva1``, with the final report and GDS
+``revb1-eco``        the same from ``revb``: ``revb1_eco``, then ``revb1``
+``cut-fix``          the setup fix alone, from ``CUT_FIX_FROM`` into ``CUT_FIX_TO``
 ===================  ==================================================================
 
 ``CUT_FROM_HOME`` (default ``build/flow``), ``REVA1_FROM_STAGE``,
-``REVB1_FROM_STAGE``, the variants, ``CUT_CORES``, ``CUT_SETUP_MARGIN`` and
-the size margins ``REVA1_SIZE_MARGIN`` and ``REVB1_SIZE_MARGIN`` can be set.
+``REVB1_FROM_STAGE``, the variants, ``CUT_CORES``, the margins
+(``CUT_FIRST_MARGIN``, ``CUT_SETUP_MARGIN``, ``REVA1_SIZE_MARGIN``,
+``REVB1_SIZE_MARGIN``, ``CUT_FIX_MARGIN``), the derates of the patch
+(``REVA1_DERATE``, ``REVB1_DERATE``) and the sinks allowed on a clock leaf
+near the tracker and the registers (``REVA1_NEAR_LIMIT``,
+``REVB1_NEAR_LIMIT``) can be set.
 Sign-off's extraction of the start is made again only when its database is
 newer than ``parasitics-STAGE/report.json``.
 
@@ -282,16 +288,129 @@ A's six-sink reserve on every leaf but this one. Either the ECO keeps a
 limit per level when it picks a leaf, or the check takes revision A1's
 limit with its reason; neither is done.
 
+Setup fix on the routed level
+-----------------------------
+
+``signoff run signoff/ubd_reva1.toml -D variant=reva1c`` on ``reva1c``
+(00:24 UTC) and the same for ``revb1c`` missed setup at the slow corner by
+-0.130 ns on A1 and -0.066 ns on B1, where the ECO's own timing had read
++0.202 and +0.192 ns. A1's worst path starts at
+``u_xgem_parse.frame_req_c3[87]``, a request register that the patch now
+loads: its rerouted net read 190.7 fF behind a single-drive scan flop, and
+the path's last gate drove 74.7 fF of a rerouted net (slews of 0.99 ns). The
+next (-0.126 ns) runs from ``u_ks_sched.ks_count[3]`` through the patch's
+stale count into ``outstanding[3]``. The ECO estimates the changed nets from
+placement; the detailed router took some of them round the dense region of
+the scheduler, and the estimate cannot see that.
+
+Two changes follow from it:
+
+- The ECO's repair sees the patch derated (``UBD_PATCH_DERATE``: the patch's
+  cells, the old drivers of the changed nets and the changed nets, late data
+  delays times 1.25 on A1 and 1.4 on B1), and the start's derates come back
+  after it. Its first sizing touches only the cells on the patch's nets with
+  a margin of its own (``CUT_FIRST_MARGIN`` 0.15 ns), and the next only the
+  patch's own cells, before any buffer is added. At 1.4 on A1 the repair
+  added 65 buffers and the ECO ended 9 cells past the goal, so A1 keeps
+  1.25.
+- A setup fix on the routed level, ``eco/cut_fix.tcl``, as the last stage of
+  ``make reva1-eco`` and ``make revb1-eco``: sign-off's extraction of the
+  routed ECO variant (``signoff run signoff/ubd.toml --only parasitics``),
+  sizing only (no buffer; clock buffers held) to a margin of 0.1 ns
+  (``CUT_FIX_MARGIN``), the resized cells alone legalized, only the nets
+  whose pins changed routed again, then fill, the final report and GDS.
+  With the sign-off SPEF loaded, the fix's timing of ``reva1c`` read
+  -0.129 ns, sign-off's figure. Its first runs stopped with signal 11 in the
+  resizer: with no placement estimate loaded before ``read_spef``, and then
+  in the global router's callback until ``global_route -start_incremental``
+  came before the sizing (as in ``flow/eco_fix.tcl``). On ``reva1c`` it
+  sized 16 cells (among them ``frame_req_c3[87]`` and ``[88]`` to
+  ``sg13g2_sdfrbpq_2``), moved 7, rerouted 45 nets with 0 router violations,
+  and ``signoff run signoff/ubd_reva1.toml -D variant=reva1cf`` then passed
+  every check but the record, which had no row yet: setup +0.103 ns,
+  ``eco_cells`` 196.
+
+The ECO also keeps a limit per level when it chooses a clock leaf for a new
+register (``near_units`` in ``eco/cut_release.toml``, ``REVA1_NEAR_LIMIT`` 6
+and ``REVB1_NEAR_LIMIT`` 8), the same limits that ``make signoff`` gives
+``check_clock_leaves.py`` for each level.
+
+Final patch, signed off
+-----------------------
+
+Development runs of the scripts as committed with this record:
+``make -j2 reva1-eco revb1-eco REVA1_VARIANT=reva1d REVB1_VARIANT=revb1d
+CUT_ECO=build/cut-eco4 CUT_CORES=4`` from 01:23 UTC (the ECO, 4 threads
+each, wrote both variants with their GDS at 02:23), then ``make cut-fix``
+from ``reva1d`` into ``reva1f`` and from ``revb1d`` into ``revb1f`` (4
+threads each, 02:25 to 02:54). The make rules now write the ECO as
+``reva1_eco`` and the fix as ``reva1`` (and ``revb1_eco``, ``revb1``), with
+the same scripts; the variant names of these runs are the development
+ones. ``signoff run signoff/ubd_reva1.toml -D variant=reva1f -D
+fixed=build/cut-eco4/reva1 -j 4 --record`` and the same for ``revb1f`` ran
+side by side from 02:54 to 03:26:
+
+``SIGNOFF PASS ubd_reva1: 30 passed; not applicable: rebuilt, levels, faults, record``
+
+``SIGNOFF PASS ubd_revb1: 30 passed; not applicable: rebuilt, levels, faults, record``
+
+The record was written by these runs (``runs/signoff.csv``); the release run
+records it again.
+
+==========================================  ============  ============
+figure                                      A1            B1
+==========================================  ============  ============
+ECO: cells added, antenna diodes aside      174           191
+ECO: moved by the legalizer                 25            30
+ECO: resized                                55            57
+ECO: nets whose wires were destroyed        454           477
+ECO: antenna diodes added                   11            3
+fix: worst setup by sign-off's SPEF (ns)    +0.159        -0.245
+fix: cells resized, moved                   0, 0          11, 3
+fix: nets routed again                      0             27
+sign-off ``eco_cells`` (goal at most 250)   199           222
+sign-off cells added, moved, removed        174, 25, 48   191, 31, 49
+sign-off setup, slow corner (ns)            +0.159        +0.091
+sign-off hold, every corner (ns)            +0.051        +0.033
+router violations, DRC markers, LVS         0, 0, pass    0, 0, pass
+power, bench workload (mW)                  91.1          91.2
+frozen pins, order, outline, tree, grid     0 changes     0 changes
+mutants caught (all, control)               28/30, 17/20  27/30, 17/20
+lines, branches covered (%)                 100, 99.17    100, 99.18
+==========================================  ============  ============
+
+B1's worst path before the fix ran from ``u_ks_sched.cut_from[1]`` into
+the stale count ``trim[2]``; the fix sized ``cut_from[1]`` and ``[3]`` up,
+two of the patch's gates and seven buffers on the path.
+
+Own checks on ``reva1f`` and ``revb1f`` (as ``make signoff`` runs them):
+
+==================================  ==========================  ==========================
+check                               A1                          B1
+==================================  ==========================  ==========================
+``check_placement.py``              all passed                  all passed
+``check_clock_leaves.py``           pass (limit 6): largest 6   pass (limit 8): largest 8
+``check_topmetal2.py``              no shape on TopMetal2       no shape on TopMetal2
+``scan_shift.sh``                   8 chains: 1187/1190/1189/   8 chains: 1190/1190/1189/
+                                    1187/1187/1187/1187/94      1189/1187/1187/1187/94
+``reset_xcheck.sh``                 known over 1024 cycles      known over 1024 cycles
+==================================  ==========================  ==========================
+
+The tracker's verdict loop, ``scripts/revb_reserve.tcl`` with each level's
+sign-off SPEF of the slow corner: +0.853 ns on A1 (release 1.0's A:
++0.853 ns) and +0.418 ns on B1 (release 1.0's B: +0.418 ns), both through
+the loop and ending at its registers, so the loop stays in one cycle on both
+and the patch did not touch it.
+
+Views: ``make views`` and ``make check-views`` with ``VIEWS_LEVEL=ubd_reva1``
+and ``ubd_revb1`` on these databases and their sign-off folders:
+``check_views: build/views/ubd_reva1, all passed`` and the same for
+``ubd_revb1``. The port arcs against release 1.0's models are in
+``runs/cut_release_arcs.txt`` (Integration, Release 1.1).
+
 Not done or not checked
 -----------------------
 
-Neither level of the final patch is signed off, and B1's own checks, A1's
-TopMetal2 check (its GDS was not written when the checks ran), the
-verdict-loop slack, the views and the netlist traces are not run. The
-figures of the sections before it (trials 1 to 6 and their partial
-sign-off) are of the intermediate patch: there both goals were missed,
-``eco_cells`` by 23 (A1) and 54 (B1) and setup by 0.388 and 0.770 ns, and
-A1's leaf near the tracker ended at 8 sinks against the check's 6, because
-the ECO fills a leaf up to the fanout limit of 8. Whether the final patch's
-ECO keeps A1's leaves at 6 is not checked. ``scripts/signoff.sh`` includes
-the new levels but has not been run.
+These are development runs, not the release run: the release 1.1 run of
+``make signoff`` from a clean checkout, which builds every level again and
+runs ``signoff run --release`` on both new levels, has not been made.

@@ -209,6 +209,10 @@ level() {
   chain_step "scan-shift-$name" bash scripts/scan_shift.sh "$results/6_final.v" "build/netsim/scan_shift_$name"
   chain_step "reset-xcheck-$name" bash scripts/reset_xcheck.sh "$results/6_final.v" "build/netsim/reset_xcheck_$name"
   wait "$signoff_job"
+  # the tracker's verdict loop on the level, with sign-off's slow-corner parasitics
+  chain_step "tracker-$name" bash -c 'spef=(build/signoff/'"$(basename "$config" .toml)"'/parasitics/slow_*.spef)
+    [[ -f ${spef[0]} ]] || { echo "no slow-corner parasitics of the sign-off run"; exit 1; }
+    UBD_DB='"$results/6_final.odb"' UBD_SPEF=${spef[0]} openroad -no_splash -threads 2 -exit scripts/revb_reserve.tcl'
   if [[ $release == after && ${RELEASE:-1} != 0 ]]; then
     chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
       --out "build/signoff/$(basename "$config" .toml)-release"

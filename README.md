@@ -84,25 +84,34 @@ Release 1.1 so far:
   same runs at every tolerance.
 - The ECO: revision B's machinery is made general (`eco/revb_eco.tcl`
   with a change description, `eco/revb.toml`, `eco/cut_release.toml`;
-  `make reva1-eco`, `make revb1-eco`), and `make signoff` is rewritten for
-  the four levels (not run). Development runs of earlier versions of the
-  patch are recorded in `runs/cut_release_eco.rst`: they routed clean but
-  missed the 250-cell goal (273 and 304) and setup at sign-off (-0.388 and
-  -0.770 ns on the stale count, whose cause the final patch removes).
-  The ECO of the final patch routed both revisions clean within the goal:
-  201 cells added or moved on revision A1 and 183 on revision B1, 0 router
-  violations, and at the ECO's own timing setup +0.202 and +0.192 ns, hold
-  +0.052 and +0.047 ns (development runs `reva1c` and `revb1c`; not signed
-  off, and revision B1's GDS was not written in that run).
-- Revision B's ECO through the general scripts rebuilt release 1.0's
-  revision B exactly: the same netlist and the same DEF, its date aside, as
-  the release 1.0 run (`runs/cut_release_eco.rst`).
-- Open: the sign-off of `ubd_reva1` and `ubd_revb1` on the final patch's
-  ECO, their own checks (on A1 the clock-leaf check fails: leaf 972 near
-  the tracker took the new flops up to 8 sinks against revision A's reserve
-  of 6; placement, the scan shift and the reset check pass), views, port-arc changes and
-  netlist traces, the verdict-loop slack on the new databases, and the
-  release 1.1 run of `make signoff` from a clean checkout.
+  `make reva1-eco`, `make revb1-eco`). Revision B's ECO through the general
+  scripts rebuilt release 1.0's revision B exactly: the same netlist and the
+  same DEF, its date aside, as the release 1.0 run. Development runs of
+  earlier versions of the patch missed the 250-cell goal and setup at
+  sign-off; the final patch's first ECO (`reva1c`, `revb1c`) met the goal
+  but missed setup at sign-off by -0.130 ns (A1) and -0.066 ns (B1) on nets
+  that the router took round the scheduler (`runs/cut_release_eco.rst`).
+- The ECO now repairs with the patch derated, keeps each level's limit of
+  sinks on a clock leaf near the tracker (6 on A1, 8 on B1), and ends with a
+  setup fix on the routed level (`eco/cut_fix.tcl`): sign-off's extraction
+  of the routed ECO, sizing only, the resized cells alone moved and only
+  their nets routed again. On development runs of these scripts (`reva1f`,
+  `revb1f`, commit of this record), `signoff run --record` gave
+  `SIGNOFF PASS ubd_reva1: 30 passed; not applicable: rebuilt, levels,
+  faults, record` and `SIGNOFF PASS ubd_revb1: 30 passed; not applicable:
+  rebuilt, levels, faults, record`, and the own checks (placement, clock
+  leaves, TopMetal2, scan shift of all eight chains, reset X-check) pass on
+  both. The tracker's verdict loop reads +0.853 ns on A1 and +0.418 ns on
+  B1, as in release 1.0. `make check-views` passes on both, and the port
+  arcs' changes from release 1.0 are in Integration, Release 1.1. A1's final
+  netlist equals A1's RTL on all twelve runs and revision A's netlist on the
+  ten unchanged runs and release 1.0's segments; in the new segments only
+  beats after a cut move (`make cut-netlist`). Figures in the tables below.
+- Open: the release 1.1 run of `make signoff` from a clean checkout of the
+  release commit, which builds every level again, runs `signoff run
+  --release` on `ubd_reva1` and `ubd_revb1`, and writes the release record
+  with the MD5 sums of each stage's netlist and DEF. Until then release 1.1
+  is not released, and its figures are those of development runs.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
@@ -163,6 +172,31 @@ tool:
 | views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | `check_views: build/views/ubd_revb, all passed` | `make check-views`, release run |
 | release run | `signoff run --release` | SIGNOFF PASS ubd_revb: 31 passed; not applicable: rebuilt, levels, faults | release run |
 | scan | new flops in existing chains | chains of 1190, 1190, 1184, 1189, 1187, 1187, 1187 and 94 flops shift | `scripts/scan_shift.sh`, `revb_y` |
+
+
+Revisions A1 and B1 of release 1.1, on the development runs `reva1f` and
+`revb1f` of the final patch and the scripts of this commit (not yet the
+release run), measured by `signoff run signoff/ubd_reva1.toml --record` and
+`signoff/ubd_revb1.toml --record` unless the run column names another tool
+(`runs/cut_release_eco.rst`):
+
+| target | specification | A1 | B1 | run |
+| --- | --- | --- | --- | --- |
+| payload latency, every bench run | at most 22 cycles | 22 | 22 | sign-off bench |
+| cells added or moved by the ECO | at most 250 | 199 (174 added, 25 moved; 48 removed) | 222 (191 added, 31 moved; 49 removed) | sign-off `eco_cells` |
+| frozen pins, pin order, outline, clock tree, top layers | unchanged from the start | unchanged; new flops on existing leaves | unchanged | sign-off `frozen` |
+| setup, slow corner, extracted | 0 ns | +0.159 ns | +0.091 ns | sign-off |
+| hold, every corner | 0 ns | +0.051 ns | +0.033 ns | sign-off |
+| verdict loop in one cycle | slack of 0 ns or more | +0.853 ns (1.0: +0.853) | +0.418 ns (1.0: +0.418) | `scripts/revb_reserve.tcl` |
+| routing rules, DRC, LVS | none broken | 0, 0, passes | 0, 0, passes | sign-off |
+| clock leaves near `ubd_tracker` and `ubd_regs` | 6 (A1), 8 (B1) | largest 6 | largest 8 | `scripts/check_clock_leaves.py` |
+| scan | new flops in existing chains | 8 chains shift | 8 chains shift | `scripts/scan_shift.sh` |
+| control outputs after reset | never unknown | known over 1024 cycles | known over 1024 cycles | `scripts/reset_xcheck.sh` |
+| TopMetal2 | none in the block | none | none | `scripts/check_topmetal2.py` |
+| coverage | 90% of lines and branches | 100%, 99.17% | 100%, 99.18% | sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off |
+| views | read back | all passed | all passed | `make check-views` |
+| power | none set | 91.1 mW | 91.2 mW | sign-off |
 
 ## Status
 
@@ -267,6 +301,15 @@ Known weaknesses:
   inside an allocation, outside the PHY contract, would show. Release 1.0's
   `starts` caught it through the timing of stale pops, which release 1.1
   removes. Mutant 109 is caught on A1 by a case of `review` added for it.
+  Revisions B and B1 draw the same mutants; on them mutant 5
+  (`u_phy_in.raw_burst_start` never reset) also survives, which the tool
+  proves equivalent on A and A1 but not on B. By a reading of revision B's
+  RTL it changes no port either: the register differs only in the first
+  cycle after reset, when `in_valid` is still low, and the tracker and the
+  header parser use the burst start only with a valid word (`word` in the
+  tracker's opening, `track_open` in `ubd_xgem_parse`). No test is written
+  for it, because none can catch it. B1 thus survives 5, 9, 26, 90, 98 and
+  104 (27 of 30, 17 of 20), and release 1.0's B survived the same but 9.
 - The SDU timeout limit is sampled in c4, a cycle before the check that
   uses it, so a write to `SDU_TIMEOUT` reaches the check one cycle later
   than before commit `2c9dd9c`. No bench case writes it during traffic.
