@@ -148,6 +148,9 @@ if [[ -z ${SKIP_BUILD:-} ]]; then
   }
   eco_job revb1 revb1_stage
 else
+  # revision B's sign-off reads build/revb/design.json, which its ECO writes
+  make --no-print-directory revb > build/signoff/revb-copy.log 2>&1 || {
+    tail -20 build/signoff/revb-copy.log; echo "signoff: revision B's RTL copy failed"; exit 1; }
   for name in revb reva1 revb1; do
     echo 0 > "build/signoff/$name-eco.status"
     echo "signoff: layout stage $name not built (SKIP_BUILD)" > "build/signoff/$name-eco.log"
