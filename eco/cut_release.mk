@@ -74,7 +74,9 @@ define cut_cuts
 endef
 
 # cut_eco NAME START_STAGE VARIANT SIZE_MARGIN NEAR_LIMIT DERATE: the patch,
-# placed, repaired and routed, written as the variant VARIANT_eco
+# placed, repaired and routed, written as the variant VARIANT_eco. Its
+# 6_final.odb is the one that the flow's final report writes (the same MD5 on
+# the development run reva1d), in 14 s instead of about 8 minutes.
 define cut_eco
 	UBD_PATCH_NEAR_LIMIT=$(5) UBD_PATCH_FIRST_MARGIN=$(CUT_FIRST_MARGIN) UBD_PATCH_DERATE=$(6) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3)_eco \
@@ -86,7 +88,8 @@ define cut_eco
 	  UBD_PATCH_LIBERTY=$(CURDIR)/$(BUILD)/$(3)-cuts/unit_area.lib \
 	  UBD_PATCH_REFERENCE=$(CURDIR)/$(BUILD)/flow-$(3)-synth/results/ihp-sg13g2/ubd/base/1_2_yosys.v
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3)_eco do-6_report
+	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3)_eco \
+	  run RUN_SCRIPT=$(CURDIR)/eco/cut_eco_db.tcl RUN_LOG_NAME_STEM=7_$(1)_db
 endef
 
 # cut_fix NAME FROM_VARIANT VARIANT: sign-off's extraction of the routed ECO

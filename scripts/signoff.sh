@@ -100,6 +100,23 @@ layout_stage() {
   previous_stamp=$want
 }
 
+# The fixed revisions' RTL copies, made once, which their ECOs and sign-offs
+# read. The syntheses and cut netlists of the three ECOs depend on RTL alone,
+# so they run beside revision A's flow, off the critical path (revision A,
+# revision B, B1 and B1's sign-off); each ECO then starts from its start's
+# database at once.
+mkdir -p build/signoff
+rm -f build/signoff/prep-eco.status
+fixed=build/cut-eco
+make --no-print-directory cut-eco-copies > build/signoff/cut-eco-copies.log 2>&1 || {
+  tail -20 build/signoff/cut-eco-copies.log; echo "signoff: the fixed revisions' RTL copies failed"; exit 1; }
+if [[ -z ${SKIP_BUILD:-} ]]; then
+  echo "signoff: syntheses and cut netlists of the ECOs started (log build/signoff/prep-eco.log)"
+  ( make --no-print-directory -j3 revb-synth revb-cuts reva1-synth revb1-synth reva1-cuts revb1-cuts \
+      -o cut-eco-copies REVB_CORES="$revb_cores" CUT_CORES="$reva1_cores" > build/signoff/prep-eco.log 2>&1
+    echo $? > build/signoff/prep-eco.status ) &
+fi
+
 if [[ -z ${SKIP_BUILD:-} ]]; then
   layout_stage final "$final_cores" base final || { echo "signoff: the flow stopped"; exit 1; }
   layout_stage eco "$eco_cores" eco eco || { echo "signoff: the ECO stopped"; exit 1; }
@@ -131,19 +148,19 @@ eco_wait() {
     return 1
   fi
 }
-# the fixed revisions' RTL copies, made once, which their ECOs and sign-offs read
-fixed=build/cut-eco
-make --no-print-directory cut-eco-copies > build/signoff/cut-eco-copies.log 2>&1 || {
-  tail -20 build/signoff/cut-eco-copies.log; echo "signoff: the fixed revisions' RTL copies failed"; exit 1; }
 if [[ -z ${SKIP_BUILD:-} ]]; then
+  eco_wait prep || exit 1
   previous_stamp=$eco_stamp
-  eco_job revb layout_stage revb "$revb_cores" revb revb-eco REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow"
-  eco_job reva1 layout_stage reva1 "$reva1_cores" reva1 reva1-eco -o cut-eco-copies CUT_CORES="$reva1_cores" \
+  eco_job revb layout_stage revb "$revb_cores" revb revb-eco -o revb -o revb-synth -o revb-cuts \
+    REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow"
+  eco_job reva1 layout_stage reva1 "$reva1_cores" reva1 reva1-eco -o cut-eco-copies -o reva1-synth -o reva1-cuts \
+    CUT_CORES="$reva1_cores" \
     CUT_FROM_HOME="$flow"
   revb1_stage() {
     eco_wait revb > /dev/null || return 1
     previous_stamp=$(cat "$stamps/revb")
-    layout_stage revb1 "$revb1_cores" revb1 revb1-eco -o cut-eco-copies CUT_CORES="$revb1_cores" \
+    layout_stage revb1 "$revb1_cores" revb1 revb1-eco -o cut-eco-copies -o revb1-synth -o revb1-cuts \
+      CUT_CORES="$revb1_cores" \
       CUT_FROM_HOME="$flow"
   }
   eco_job revb1 revb1_stage
