@@ -351,12 +351,12 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make eco` | the ECO round on the routed block: sign-off's parasitics of it, repair against them, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a further round, from `eco` into `eco2` |
 | `make eco-fix` | the load fix on the ECO round's database: sign-off's parasitics of it, drivers near their load limit sized up, only their nets routed again, into `eco_fix` |
-| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, views and netlist traces of each; `signoff run --release` of `ubd_reva1` and `ubd_revb1`. `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. Not run in this form yet |
+| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), with the three ECOs' syntheses and cut netlists beside them; then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, the verdict loop's slack, views and netlist traces of each; `signoff run --release` of `ubd_reva1` (after its sign-off) and `ubd_revb1` (beside its sign-off, at the end of the critical path). `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. The sign-off part was run with `SKIP_BUILD=1` on the development levels; the whole has not run in this form yet |
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
 | `make reva1`, `make revb1` | release 1.1's RTL, bench and vectors in `build/reva1` and `build/revb1`: revision A's and revision B's copies with `eco/cut_release.patch` |
-| `make reva1-eco`, `make revb1-eco` | the functional ECO of release 1.1 on revision A's and revision B's signed-off databases into the variants `reva1` and `revb1`, by revision B's ECO machinery with the cut points of `eco/cut_release.toml` |
+| `make reva1-eco`, `make revb1-eco` | the functional ECO of release 1.1 on revision A's and revision B's signed-off databases, by revision B's ECO machinery with the cut points of `eco/cut_release.toml`, into the variants `reva1_eco` and `revb1_eco`; then the setup fix of `eco/cut_fix.tcl` on sign-off's extraction of each into `reva1` and `revb1`, with the final report and GDS |
 | `make cut-verif` | release 1.1's benches (A1, and B and B1 at tolerances 0 to 3) and its RTL traces against release 1.0, with the beat check of the moved beats (`runs/cut_release_trace.rst`) |
 | `make cut_timing` | the timing model's table of cut-frame latency for both releases (`runs/cut_release_timing.txt`) |
 | `make revb-eco` | revision B's ECO on revision A's signed-off database into the variant `revb`: the patch, a timing repair against sign-off's parasitics of the start, and a route of the changed nets only |
