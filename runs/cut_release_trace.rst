@@ -272,24 +272,54 @@ revision B, against their own RTL over the ten unchanged runs and release
 Tolerances 2 and 3 give the line of tolerance 1. Today's ``starts`` and
 ``review`` cannot be traced there, because the RTL reference fails them.
 
+Fixed netlists
+--------------
+
+``make cut-netlist cut_netlist_reva1=build/flow/results/ihp-sg13g2/ubd/reva1f/6_final.v
+cut_netlist_revb1=build/flow/results/ihp-sg13g2/ubd/revb1f/6_final.v CUT_JOBS=2``
+(from 03:00 UTC), on the final netlists of the development levels that
+``signoff run`` passed (``runs/cut_release_eco.rst``, Final patch, signed
+off; ``reva1.v`` has SHA-256 ``18dcd896f3cbbabe...``). Each fixed netlist
+against its own RTL over the full bench, ``scan_out`` left out::
+
+    reva1-rtl    trace all: EQUAL: 12 runs, 676025 clk cycles and 271694 pclk cycles compared, scan_out not compared
+    revb1-rtl-t0 trace all: EQUAL: 12 runs, 771074 clk cycles and 309894 pclk cycles compared, scan_out not compared
+    revb1-rtl-t1 trace all: EQUAL: 12 runs, 771420 clk cycles and 310033 pclk cycles compared, scan_out not compared
+    revb1-rtl-t2 trace all: EQUAL: 12 runs, 771420 clk cycles and 310033 pclk cycles compared, scan_out not compared
+    revb1-rtl-t3 trace all: EQUAL: 12 runs, 771420 clk cycles and 310033 pclk cycles compared, scan_out not compared
+
+Each fixed netlist against release 1.0's netlist of its revision (A1
+against ``eco_fix``, B1 against ``revb`` at each tolerance), as the RTL
+traces are made: equal on the ten unchanged runs and on release 1.0's
+segments of ``starts`` and ``review``; in the new segments the first
+difference is after the old segments on the AXI4-Stream ports, and the beat
+check explains every moved beat::
+
+    reva1-reva     trace unchanged: EQUAL: 10 runs, 262273 clk cycles and 105407 pclk cycles compared, scan_out not compared
+    reva1-reva     trace release10: EQUAL: 2 runs, 14969 clk cycles and 6016 pclk cycles compared, scan_out not compared
+    reva1-reva     beats review: first difference in clk cycle 6981, after the old segments: m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser
+    reva1-reva     beats review: ... 1261/1261 beats, 0 differ in data, tkeep, tlast, tuser or order, 3 in data alone where the old build took another block, 16 moved in 15 packets by 1 to 6 cycles, 16 explained, 0 not
+    reva1-reva     beats starts: first difference in clk cycle 10245, after the old segments: (the same five ports)
+    reva1-reva     beats starts: ... 5507/5507 beats, 0 differ in data, tkeep, tlast, tuser or order, 0 in data alone ..., 251 moved in 215 packets by 1 to 10 cycles, 251 explained, 0 not
+    revb1-revb-t0  trace unchanged: EQUAL: 10 runs, 357322 clk cycles and 143607 pclk cycles compared, scan_out not compared
+    revb1-revb-t0  trace release10: EQUAL: 2 runs, 14969 clk cycles and 6016 pclk cycles compared, scan_out not compared
+    revb1-revb-t0  beats review: first difference in clk cycle 6981; beats starts: first difference in clk cycle 10245 (as A1)
+    revb1-revb-t1  trace unchanged: EQUAL: 10 runs, 357623 clk cycles and 143728 pclk cycles compared, scan_out not compared
+    revb1-revb-t1  trace release10: EQUAL: 2 runs, 15019 clk cycles and 6036 pclk cycles compared, scan_out not compared
+    revb1-revb-t1  beats review: first difference in clk cycle 7006; beats starts: first difference in clk cycle 10270
+
+Tolerances 2 and 3 give the lines of tolerance 1. At every tolerance the
+beat check of ``review`` reads 16 moved beats and release 1.0's 3 wrongly
+decrypted words, and that of ``starts`` 251 moved beats, all explained, as
+on the RTL. ``make cut-netlist-verdict`` afterwards read a status of 0 from
+every one of the ten comparisons and exited 0.
+
 Not compared
 ------------
 
-- No routed netlist of the patch above exists yet, so ``make cut-netlist``
-  was not run to its end. It traces each fixed netlist against its RTL over
-  the full bench, and against release 1.0's netlist as the RTL traces are
-  made. The ``reva1`` and ``revb1`` netlists in the flow's results (written
-  at 19:54 and 19:39) were routed from the earlier patch, without the barred
-  head. Against today's RTL each passes the runs before ``review`` and then
-  fails the held-block cases with release 1.0's three data errors, for
-  example::
-
-      trace all: DIFFER: run test=review,seed=8,cases=build_trace11_reva1_tests_cases, clk cycle 52819
-
-  The ``revb1`` netlist against release 1.0's ``revb`` netlist at tolerance
-  0 is equal on the ten runs and on release 1.0's ``starts`` and ``review``,
-  and its beats of today's ``starts`` pass as the RTL's do. Its ``review``
-  was refused as a reference for the same data errors.
+- The netlists traced are those of the development levels ``reva1f`` and
+  ``revb1f``; the release run traces its own A1 and B1 netlists against
+  their RTL (``make signoff``), not against release 1.0's netlists.
 - Whether a moved packet is encrypted is not checked, because
   ``m_axis_tuser`` does not carry the key index.
 - The tag-reuse and held-block cases are recognised by Port-ID, which would

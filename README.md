@@ -103,10 +103,12 @@ Release 1.1 so far:
   leaves, TopMetal2, scan shift of all eight chains, reset X-check) pass on
   both. The tracker's verdict loop reads +0.853 ns on A1 and +0.418 ns on
   B1, as in release 1.0. `make check-views` passes on both, and the port
-  arcs' changes from release 1.0 are in Integration, Release 1.1. A1's final
-  netlist equals A1's RTL on all twelve runs and revision A's netlist on the
-  ten unchanged runs and release 1.0's segments; in the new segments only
-  beats after a cut move (`make cut-netlist`). Figures in the tables below.
+  arcs' changes from release 1.0 are in Integration, Release 1.1. The final
+  netlists equal their RTL on all twelve runs (B1 at tolerances 0 to 3),
+  and release 1.0's netlists on the ten unchanged runs and on release 1.0's
+  segments of `starts` and `review`; in the new segments only beats after a
+  cut move, and only release 1.0's three wrongly decrypted words differ in
+  data (`make cut-netlist`, `runs/cut_release_trace.rst`). Figures in the tables below.
 - Open: the release 1.1 run of `make signoff` from a clean checkout of the
   release commit, which builds every level again, runs `signoff run
   --release` on `ubd_reva1` and `ubd_revb1`, and writes the release record
@@ -195,6 +197,7 @@ release run), measured by `signoff run signoff/ubd_reva1.toml --record` and
 | TopMetal2 | none in the block | none | none | `scripts/check_topmetal2.py` |
 | coverage | 90% of lines and branches | 100%, 99.17% | 100%, 99.18% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off |
+| port traces of the final netlist | equal to its RTL; equal to release 1.0 on every existing run | RTL: 12 runs equal; A: 10 runs and 1.0's segments equal, every moved beat explained | the same at tolerances 0 to 3 against B | `make cut-netlist` |
 | views | read back | all passed | all passed | `make check-views` |
 | power | none set | 91.1 mW | 91.2 mW | sign-off |
 
