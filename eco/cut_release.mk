@@ -94,7 +94,8 @@ endef
 
 # cut_fix NAME FROM_VARIANT VARIANT: sign-off's extraction of the routed ECO
 # variant, then the setup fix of eco/cut_fix.tcl (sizing only, resized cells
-# alone move, changed nets routed again) into VARIANT, its final report and GDS
+# alone move, changed nets routed again) into VARIANT, its final database, DEF
+# and netlist (flow/final_db.tcl) and GDS
 CUT_FIX_MARGIN ?= 0.1
 define cut_fix
 	signoff run signoff/ubd.toml --only parasitics -D flow=$(CUT_HOME) -D stage=$(2) -j $(CUT_CORES) \
@@ -106,7 +107,8 @@ define cut_fix
 	  UBD_FIX_RESULTS=$(CUT_HOME)/results/ihp-sg13g2/ubd/$(3) UBD_FIX_PARASITICS=$(CUT_HOME)/parasitics-$(2)/parasitics \
 	  UBD_FIX_SETUP_MARGIN=$(CUT_FIX_MARGIN)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3) do-6_report
+	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=8_$(1)_final
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CUT_HOME) NUM_CORES=$(CUT_CORES) FLOW_VARIANT=$(3) do-gds
 endef

@@ -81,7 +81,8 @@ revb-eco: revb-synth revb-cuts
 	  UBD_PATCH_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
 	  UBD_PATCH_BEFORE=$(REVB_CUTS)/a.v UBD_PATCH_AFTER=$(REVB_CUTS)/b.v UBD_PATCH_LIBERTY=$(REVB_CUTS)/unit_area.lib \
 	  UBD_PATCH_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
-	$(REVB_FLOW) do-6_report do-gds
+	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=7_revb_final
+	$(REVB_FLOW) do-gds
 
 .PHONY: revb-equiv-rejects
 revb-equiv-rejects: revb

@@ -55,7 +55,10 @@ define eco_round
 	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UBD_ECO_PASSES=$(ECO_PASSES) \
 	  UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-$(1)/parasitics
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=$(3)_final
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) do-gds
 endef
 
 .PHONY: eco eco2 eco-fix
@@ -79,4 +82,7 @@ eco-fix:
 	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
 	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/eco_fix UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-eco/parasitics
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco_fix NUM_CORES=$(FLOW_CORES) do-6_report do-gds
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco_fix NUM_CORES=$(FLOW_CORES) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=8_eco_fix_final
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco_fix NUM_CORES=$(FLOW_CORES) do-gds

@@ -408,6 +408,69 @@ and ``ubd_revb1`` on these databases and their sign-off folders:
 ``ubd_revb1``. The port arcs against release 1.0's models are in
 ``runs/cut_release_arcs.txt`` (Integration, Release 1.1).
 
+The make rules now write the routed ECO variant's database with
+``eco/cut_eco_db.tcl`` and each level's final database, DEF and netlist with
+``flow/final_db.tcl`` instead of the flow's final report (also for revision
+B and revision A's ECO round and load fix), which these runs still used.
+Both write the same files: on ``reva1d`` the database has the MD5 of the
+final report's, and on ``revb1f`` the database, the netlist and the DEF
+without its date have the MD5s of the final report's
+(``fc48ed8e516e947d4f8f3722ad07a2c5``, ``d5a9e4cc8a1546a61824c06f164e4120``,
+``90ca2e7069694e205d18b97dba1d25d4``); ``do-gds`` on it wrote a GDS of the
+same size as the final report's, differing in 2358 bytes of timestamps.
+
+make signoff on the development levels
+--------------------------------------
+
+``SKIP_BUILD=1 THREADS=2 make signoff`` (``bash scripts/signoff.sh``) of
+commit ``88cfc32`` in a clone, with the flow's results linked to
+``eco_fix``, ``revb``, ``reva1f`` (as ``reva1``) and ``revb1f`` (as
+``revb1``), from 03:30 UTC. It ran every chain at once, which the release
+run does not: four sign-offs and the release run of B1 side by side, each
+holding about 10 GB, beside the CI run of the same commit. The kernel
+stopped revision B's sign-off for memory (status 137), revision A's was
+stopped by hand to keep the CI run alive (143), and revision B's views
+then failed on the missing SPEF. Every other step passed:
+
+- ``SIGNOFF PASS ubd_reva1: 30 passed; not applicable: lock, rebuilt,
+  levels, faults`` and ``SIGNOFF PASS ubd_revb1`` with the same line, and
+  the release run of ``ubd_revb1`` beside it with the same line (the clone
+  had no lock beside it, so lock was not applicable; the record compared
+  18 figures);
+- placement, clock leaves (6 on A1, 8 on B and B1), TopMetal2, scan shift
+  and the reset X-check of B, A1 and B1; the verdict loop's slack (A1
+  +0.853 ns, B and B1 +0.418 ns); the netlist traces of A1 and B1 against
+  their RTL (``EQUAL: 12 runs``); the views of A1 and B1; revision A's own
+  checks and views.
+
+Plan of the release run
+-----------------------
+
+The critical path is revision A's three stages, revision B's ECO, revision
+B1's ECO and setup fix, and B1's sign-off. In the release 1.0 run revision A
+ended 3 h 14 min after the start, and revision B's ECO took 64 min, of
+which 4.5 min were its synthesis and cut netlists, 5.5 min sign-off's
+extraction of the start, 44 min the ECO and 10 min the final report. The
+development runs above took about 30 min for B1's ECO, 5.5 min for the
+extraction, 15 min for the setup fix and 32 min for the sign-off.
+``make signoff`` therefore:
+
+- makes the three ECOs' syntheses and cut netlists beside revision A's flow
+  (tried in a clean clone: 5 min, exit 0);
+- writes each final database without the final report (about 9 minutes
+  less in each of revision A's ECO round and load fix, revision B, and the
+  ECO and fix of A1 and B1);
+- gives revision A's sign-off 4 threads (``UBD_THREADS``), so that it
+  leaves the cores to revision B's and A1's ECOs (4 threads each, pinned as
+  in the development runs);
+- runs B1's release run beside its sign-off.
+
+That is about 2 h 56 min for revision A, 51 min for revision B, 58 min for
+B1 and 30 min for its sign-off: about 5 h 15 min, with revision A's
+sign-off, A1's chain and revision B's sign-off off the critical path. At
+most three sign-offs run at once near the end (A1's release run, and B1's
+sign-off and release run), about 30 GB.
+
 Not done or not checked
 -----------------------
 

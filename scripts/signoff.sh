@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# revision A's sign-off runs beside the ECOs of revision B and A1, which are
+# on the critical path, so it takes fewer threads
+ubd_threads=${UBD_THREADS:-4}
 flow=${FLOW:-build/flow}
 final=$flow/results/ihp-sg13g2/ubd/eco_fix
 record=${RECORD:-}
@@ -258,7 +261,7 @@ revb1_chain=$!
 # Revision A. Release 1.0's RTL fails the bench runs that hold the cut-frame
 # cases, so its sign-off ends open on the rows of signoff/pending, and its
 # figures stay those that release 1.0 recorded.
-background signoff signoff run signoff/ubd.toml -D flow="$flow" -j "$threads" --out build/signoff/ubd
+background signoff signoff run signoff/ubd.toml -D flow="$flow" -j "$ubd_threads" --out build/signoff/ubd
 step placement openroad -python -exit scripts/check_placement.py "$final/6_final.odb"
 step clock-leaves openroad -python -exit scripts/check_clock_leaves.py "$final/6_final.odb"
 step topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$final/6_final.gds"

@@ -112,8 +112,11 @@ Release 1.1 so far:
 - Open: the release 1.1 run of `make signoff` from a clean checkout of the
   release commit, which builds every level again, runs `signoff run
   --release` on `ubd_reva1` and `ubd_revb1`, and writes the release record
-  with the MD5 sums of each stage's netlist and DEF. Until then release 1.1
-  is not released, and its figures are those of development runs.
+  with the MD5 sums of each stage's netlist and DEF. Its plan (about
+  5 h 15 min: the ECOs' syntheses beside revision A's flow, final databases
+  written without the flow's final report, which gives the same files) is in
+  `runs/cut_release_eco.rst`. Until then release 1.1 is not released, and
+  its figures are those of development runs.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
@@ -354,7 +357,7 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make eco` | the ECO round on the routed block: sign-off's parasitics of it, repair against them, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a further round, from `eco` into `eco2` |
 | `make eco-fix` | the load fix on the ECO round's database: sign-off's parasitics of it, drivers near their load limit sized up, only their nets routed again, into `eco_fix` |
-| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), with the three ECOs' syntheses and cut netlists beside them; then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, the verdict loop's slack, views and netlist traces of each; `signoff run --release` of `ubd_reva1` (after its sign-off) and `ubd_revb1` (beside its sign-off, at the end of the critical path). `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. The sign-off part was run with `SKIP_BUILD=1` on the development levels; the whole has not run in this form yet |
+| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), with the three ECOs' syntheses and cut netlists beside them; then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, the verdict loop's slack, views and netlist traces of each; `signoff run --release` of `ubd_reva1` (after its sign-off) and `ubd_revb1` (beside its sign-off, at the end of the critical path). `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. `UBD_THREADS` (default 4) sets revision A's sign-off threads. The sign-off part was run with `SKIP_BUILD=1` on the development levels (all chains at once: revision B's sign-off was stopped for memory, every step of A1 and B1 passed; `runs/cut_release_eco.rst`); the whole has not run in this form yet |
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
