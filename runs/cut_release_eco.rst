@@ -338,7 +338,7 @@ and ``REVB1_NEAR_LIMIT`` 8), the same limits that ``make signoff`` gives
 Final patch, signed off
 -----------------------
 
-Development runs of the scripts as committed with this record:
+Development runs of the ECO scripts of commit ``f6f72be``:
 ``make -j2 reva1-eco revb1-eco REVA1_VARIANT=reva1d REVB1_VARIANT=revb1d
 CUT_ECO=build/cut-eco4 CUT_CORES=4`` from 01:23 UTC (the ECO, 4 threads
 each, wrote both variants with their GDS at 02:23), then ``make cut-fix``

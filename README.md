@@ -96,7 +96,7 @@ Release 1.1 so far:
   setup fix on the routed level (`eco/cut_fix.tcl`): sign-off's extraction
   of the routed ECO, sizing only, the resized cells alone moved and only
   their nets routed again. On development runs of these scripts (`reva1f`,
-  `revb1f`, commit of this record), `signoff run --record` gave
+  `revb1f`, the ECO scripts of commit `f6f72be`), `signoff run --record` gave
   `SIGNOFF PASS ubd_reva1: 30 passed; not applicable: rebuilt, levels,
   faults, record` and `SIGNOFF PASS ubd_revb1: 30 passed; not applicable:
   rebuilt, levels, faults, record`, and the own checks (placement, clock
@@ -180,7 +180,7 @@ tool:
 
 
 Revisions A1 and B1 of release 1.1, on the development runs `reva1f` and
-`revb1f` of the final patch and the scripts of this commit (not yet the
+`revb1f` of the final patch and the ECO scripts of commit `f6f72be` (not yet the
 release run), measured by `signoff run signoff/ubd_reva1.toml --record` and
 `signoff/ubd_revb1.toml --record` unless the run column names another tool
 (`runs/cut_release_eco.rst`):
