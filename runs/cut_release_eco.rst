@@ -437,11 +437,17 @@ then failed on the missing SPEF. Every other step passed:
   the release run of ``ubd_revb1`` beside it with the same line (the clone
   had no lock beside it, so lock was not applicable; the record compared
   18 figures);
+- the release run of ``ubd_reva1`` after its sign-off: ``SIGNOFF PASS
+  ubd_reva1: 30 passed; not applicable: lock, rebuilt, levels, faults``;
 - placement, clock leaves (6 on A1, 8 on B and B1), TopMetal2, scan shift
   and the reset X-check of B, A1 and B1; the verdict loop's slack (A1
   +0.853 ns, B and B1 +0.418 ns); the netlist traces of A1 and B1 against
   their RTL (``EQUAL: 12 runs``); the views of A1 and B1; revision A's own
-  checks and views.
+  checks with their reject tests, and its views.
+
+It ended ``signoff: failed steps: signoff signoff-revb views-revb`` and
+``signoff: 39 passed, 3 failed`` at 05:50 UTC. Since then a sign-off starts
+only when 12 GB are free (or after 30 minutes of waiting).
 
 Plan of the release run
 -----------------------

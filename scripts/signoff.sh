@@ -185,6 +185,18 @@ need_files() {
 }
 need_files "$final" || exit 1
 
+# Each sign-off run holds about 10 GB near its end. With every chain at once
+# (make signoff with SKIP_BUILD=1 of the development levels) the kernel
+# stopped one for memory, so a sign-off starts only when 12 GB are free, or
+# after 30 minutes of waiting.
+wait_memory() {
+  local waited=0
+  while (( $(awk '/^MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo) < 12 && waited < 1800 )); do
+    sleep 30
+    waited=$((waited + 30))
+  done
+}
+
 # chain_step NAME COMMAND...: a step of a level's chain, which runs in the
 # background; its name goes to build/signoff/chain_steps and its status beside
 # its log
@@ -209,11 +221,13 @@ level() {
     options+=(-D fixed="$fixed/$name")
   fi
   chain_step "$name-ready" bash -c "$(declare -f eco_wait need_files); eco_wait $name && need_files $results" || return 1
+  wait_memory
   chain_step "signoff-$name" signoff run "$config" "${options[@]}" -j "$threads" \
     ${record:+$([[ $release != none ]] && echo --record)} --out "build/signoff/$(basename "$config" .toml)" &
   local signoff_job=$!
   local release_job=
   if [[ $release == beside && ${RELEASE:-1} != 0 ]]; then
+    wait_memory
     chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
       --out "build/signoff/$(basename "$config" .toml)-release" &
     release_job=$!
@@ -237,6 +251,7 @@ level() {
     [[ -f ${spef[0]} ]] || { echo "no slow-corner parasitics of the sign-off run"; exit 1; }
     UBD_DB='"$results/6_final.odb"' UBD_SPEF=${spef[0]} openroad -no_splash -threads 2 -exit scripts/revb_reserve.tcl'
   if [[ $release == after && ${RELEASE:-1} != 0 ]]; then
+    wait_memory
     chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
       --out "build/signoff/$(basename "$config" .toml)-release"
   fi
