@@ -419,6 +419,24 @@ without its date have the MD5s of the final report's
 ``90ca2e7069694e205d18b97dba1d25d4``); ``do-gds`` on it wrote a GDS of the
 same size as the final report's, differing in 2358 bytes of timestamps.
 
+``make -j2 revb-eco reva1-eco REVB_FROM_HOME=build/flow-rc
+CUT_FROM_HOME=build/flow-rc CUT_CORES=4 REVB_CORES=4`` of commit ``3c74e28``
+from 05:12 UTC, on a copy of release 1.0's ``eco_fix``, wrote revision B
+through ``flow/final_db.tcl`` with the files of the release 1.0 run:
+``6_final.v`` MD5 ``639ce57e3d6d4058f4dce19ca3a792b1``, ``6_final.def``
+without its date ``7237b85be0db097c079d432071c934da``, and the same
+``6_final.odb`` as before the change (``736a876897ce872a3e1d5d4cf8f56597``).
+In the same run, ``make reva1-eco`` as committed (the ECO into
+``reva1_eco``, its database by ``eco/cut_eco_db.tcl``, sign-off's
+extraction, the setup fix into ``reva1``, ``flow/final_db.tcl`` and the GDS)
+wrote A1 with the files of the development level ``reva1f`` that
+``signoff run`` passed: ``6_final.v`` MD5
+``76f926ef84015c0cf7058a9b546e8c9f``, ``6_final.odb``
+``a29abef49e7b32649c890be853b5b919`` and ``6_final.def`` without its date
+``abeeb199dac59594abc1fb3de632da89`` in both. Its ECO routed at 06:05 and
+the rest took 18 minutes (to 06:23). Revision B's ECO, beside it, took
+54 minutes with its synthesis.
+
 make signoff on the development levels
 --------------------------------------
 
@@ -471,8 +489,9 @@ extraction, 15 min for the setup fix and 32 min for the sign-off.
   in the development runs);
 - runs B1's release run beside its sign-off.
 
-That is about 2 h 56 min for revision A, 51 min for revision B, 58 min for
-B1 and 30 min for its sign-off: about 5 h 15 min, with revision A's
+That is about 2 h 56 min for revision A, 50 min for revision B, 65 min for
+B1 (its start's extraction, the ECO as long as A1's above, and the fix) and
+35 min for its sign-off and views: about 5 h 30 min, with revision A's
 sign-off, A1's chain and revision B's sign-off off the critical path. At
 most three sign-offs run at once near the end (A1's release run, and B1's
 sign-off and release run), about 30 GB.

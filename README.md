@@ -113,10 +113,13 @@ Release 1.1 so far:
   release commit, which builds every level again, runs `signoff run
   --release` on `ubd_reva1` and `ubd_revb1`, and writes the release record
   with the MD5 sums of each stage's netlist and DEF. Its plan (about
-  5 h 15 min: the ECOs' syntheses beside revision A's flow, final databases
+  5 h 30 min: the ECOs' syntheses beside revision A's flow, final databases
   written without the flow's final report, which gives the same files) is in
-  `runs/cut_release_eco.rst`. Until then release 1.1 is not released, and
-  its figures are those of development runs.
+  `runs/cut_release_eco.rst`. `make revb-eco` and `make reva1-eco` as
+  committed rebuilt release 1.0's revision B and the signed-off development
+  level of A1 with the same netlist, database and DEF (its date aside).
+  Until then release 1.1 is not released, and its figures are those of
+  development runs.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
