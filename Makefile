@@ -45,6 +45,11 @@ trace:
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
+# MD5 sums of every layout stage's netlist, DEF without date lines and database, for the release record
+.PHONY: stage-md5
+stage-md5:
+	bash scripts/stage_md5.sh $(BUILD)
+
 -include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk
