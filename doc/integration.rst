@@ -428,8 +428,10 @@ that ``signoff run`` passed, against the views of the release 1.0 run;
 ``scripts/views/compare_liberty.py``, full table in the run records,
 ``runs/cut_release_arcs.txt``). The figure is the largest change over the
 group's ports, arcs and tables, in ps; positive is later or larger. Every
-arc of release 1.0 is in the new models, and no other. The release 1.1 run
-writes the models again.
+arc of release 1.0 is in the new models, and no other. The release 1.1 run,
+whose databases have the development levels' MD5s, wrote the models again
+and read them back (``check_views``, all passed); they were not compared
+with the development models.
 
 .. list-table::
    :header-rows: 1

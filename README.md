@@ -17,6 +17,24 @@ and of revision B (Design review), and how a chip places and uses the block
 
 ## Release state
 
+Release 1.1 is commit `f833654`: revisions A1 and B1 are signed off by one
+`make signoff THREADS=8 RECORD=1` of that commit in a clean clone with an
+empty build, run once from start to end (started 07:00 UTC, ended 12:48 UTC,
+5 h 48 min; `runs/release_1_1.rst`, which lists each stage's MD5 sums). The
+run rebuilt revision A and revision B with the netlists of release 1.0, and
+A1 and B1 with the netlist, DEF and database of the development levels
+`reva1f` and `revb1f`. It gave `SIGNOFF PASS ubd_reva1: 30 passed` and
+`SIGNOFF PASS ubd_revb1: 30 passed` (not applicable: rebuilt, levels,
+faults, record), `--release` on both `SIGNOFF PASS ... 31 passed`, the own
+checks, traces, verdict loop (+0.853 ns on A1, +0.418 ns on B1) and views
+of every level, and `signoff: 42 passed, 0 failed`. `ubd` and `ubd_revb`
+end `SIGNOFF OPEN` on the rows of `signoff/pending` only (the bench runs that
+release 1.0 fails, and coverage, mutants and gate simulation, which the tool
+runs only when every run passes). Release 1.0 misses the payload-latency
+target of 22 cycles after a cut frame (below). A chip takes A1 or B1.
+
+Release 1.0 (tables below marked 1.0):
+
 Release 1.0 is commit `568a792`: revision A and revision B are both signed
 off by one `make signoff THREADS=8 RECORD=1` of that commit in a clean clone
 with an empty build, run once from start to end (started 07:01 UTC, ended
@@ -58,9 +76,9 @@ ONU's (Specification, Release 1.1). The traffic is legal. The bench runs
 so `ubd` and `ubd_revb` are open on their bench rows in `signoff/pending`
 (and on coverage, mutants and gate simulation, which the sign-off tool
 runs only when every run passes). Release 1.1 fixes all three by a functional ECO on each
-revision: revision A1 and revision B1 (below). It is not released yet.
+revision: revision A1 and revision B1 (below). It is released as 1.1 (above).
 
-Release 1.1 so far:
+Release 1.1:
 
 - The change (`eco/cut_release.patch`, commit `1c73238`; Specification,
   Keystream and Release 1.1) was reviewed (Design review, Release 1.1),
@@ -109,17 +127,9 @@ Release 1.1 so far:
   segments of `starts` and `review`; in the new segments only beats after a
   cut move, and only release 1.0's three wrongly decrypted words differ in
   data (`make cut-netlist`, `runs/cut_release_trace.rst`). Figures in the tables below.
-- Open: the release 1.1 run of `make signoff` from a clean checkout of the
-  release commit, which builds every level again, runs `signoff run
-  --release` on `ubd_reva1` and `ubd_revb1`, and writes the release record
-  with the MD5 sums of each stage's netlist and DEF. Its plan (about
-  5 h 30 min: the ECOs' syntheses beside revision A's flow, final databases
-  written without the flow's final report, which gives the same files) is in
-  `runs/cut_release_eco.rst`. `make revb-eco` and `make reva1-eco` as
-  committed rebuilt release 1.0's revision B and the signed-off development
-  level of A1 with the same netlist, database and DEF (its date aside).
-  Until then release 1.1 is not released, and its figures are those of
-  development runs.
+- Closed: the release 1.1 run of `make signoff` of commit `f833654`
+  (above; `runs/release_1_1.rst`). Its levels are the development levels
+  file for file, so the figures in the tables below are the release's too.
 
 Still open besides are revision A's verdict-loop reserve against the plan's
 1.2 ns, the ECO round of revision A that routes every net, and the clock
@@ -134,6 +144,8 @@ release run of commit `568a792` (above) and before that in one run of commit
 `4db41bc`; its figures are those of `signoff run
 signoff/ubd.toml --record` (`runs/signoff_r6.rst`, `runs/signoff.csv`)
 unless the run column names another tool.
+
+Release 1.0, revision A:
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
@@ -161,7 +173,7 @@ unless the run column names another tool.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 17 of 20 | sign-off, r6 |
 | fragment protocol models | no error in under five minutes | both pass (27 s and under 1 s) | `make model` |
 
-Revision B, on its ECO of `r6` (development run `revb_y`, commit
+Release 1.0, revision B, on its ECO of `r6` (development run `revb_y`, commit
 `9caf220`, which `make signoff` of commits `4faffd0` and `568a792` built
 again with the same netlist and the same recorded figures), measured by `signoff
 run signoff/ubd_revb.toml --record` unless the run column names another
@@ -183,8 +195,9 @@ tool:
 
 
 Revisions A1 and B1 of release 1.1, on the development runs `reva1f` and
-`revb1f` of the final patch and the ECO scripts of commit `f6f72be` (not yet the
-release run), measured by `signoff run signoff/ubd_reva1.toml --record` and
+`revb1f` of the final patch and the ECO scripts of commit `f6f72be`, which the
+release 1.1 run of commit `f833654` rebuilt with the same netlists, DEFs and
+databases and the same recorded figures, measured by `signoff run signoff/ubd_reva1.toml --record` and
 `signoff/ubd_revb1.toml --record` unless the run column names another tool
 (`runs/cut_release_eco.rst`):
 
@@ -261,6 +274,9 @@ Closed:
   (commit `4db41bc`), repeats `r6` and passes (above).
 - Release 1.0: `make signoff` of commit `568a792` from an empty build passed
   every step of both levels (Release state, above).
+- Release 1.1: `make signoff` of commit `f833654` from an empty build passed
+  every step of the four levels, SIGNOFF PASS for `ubd_reva1` and `ubd_revb1`
+  (Release state, above).
 
 Open:
 
@@ -360,7 +376,8 @@ needs Debian's `rumur`, which it installs when it is missing.
 | `make eco` | the ECO round on the routed block: sign-off's parasitics of it, repair against them, routing again, final report and GDS in `build/flow/results/ihp-sg13g2/ubd/eco` |
 | `make eco2` | a further round, from `eco` into `eco2` |
 | `make eco-fix` | the load fix on the ECO round's database: sign-off's parasitics of it, drivers near their load limit sized up, only their nets routed again, into `eco_fix` |
-| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), with the three ECOs' syntheses and cut netlists beside them; then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, the verdict loop's slack, views and netlist traces of each; `signoff run --release` of `ubd_reva1` (after its sign-off) and `ubd_revb1` (beside its sign-off, at the end of the critical path). `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. `UBD_THREADS` (default 4) sets revision A's sign-off threads. The sign-off part was run with `SKIP_BUILD=1` on the development levels (all chains at once: revision B's sign-off was stopped for memory, every step of A1 and B1 passed; `runs/cut_release_eco.rst`); the whole has not run in this form yet |
+| `make signoff` | every level and its sign-off (outside CI): `make final`, `make eco` and `make eco-fix` (each stage skipped when a stamp shows it was built from the same content of its inputs), with the three ECOs' syntheses and cut netlists beside them; then the ECOs of revision B (`make revb-eco`, 4 threads) and of revision A1 (`make reva1-eco`, 4) beside `signoff run signoff/ubd.toml` and revision A's own checks with their reject tests and views, and revision B1's ECO (`make revb1-eco`, 4) as soon as revision B is written; `signoff run` of `ubd_revb`, `ubd_reva1` and `ubd_revb1` with the own checks, the verdict loop's slack, views and netlist traces of each; `signoff run --release` of `ubd_reva1` (after its sign-off) and `ubd_revb1` (beside its sign-off, at the end of the critical path). `RECORD=1` records the fixed revisions' sign-off runs, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built. `UBD_THREADS` (default 4) sets revision A's sign-off threads. The sign-off part was run with `SKIP_BUILD=1` on the development levels (all chains at once: revision B's sign-off was stopped for memory, every step of A1 and B1 passed; `runs/cut_release_eco.rst`); the whole ran once for release 1.1 (`runs/release_1_1.rst`) |
+| `make stage-md5` | MD5 sums of every layout stage's netlist, DEF without date lines and database, and of the syntheses, for a release record |
 | `make views`, `make check-views` | the hand-off views of the signed-off database into `build/views`, and their read-back check (`VIEWS_RESULTS`, `VIEWS_SIGNOFF` choose another database and sign-off run) |
 | `make revb` | revision B's RTL, bench and vectors in `build/revb` from `eco/revb.patch` |
 | `make revb-equiv`, `make revb-equiv-rejects` | the tracker proofs of revision B and their reject cases |
