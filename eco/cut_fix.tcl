@@ -1,20 +1,3 @@
-# Setup fix on a routed ECO level, from sign-off's parasitics of that level
-#
-# Run by make reva1-eco and revb1-eco through the flow's 'run' target, after
-# the ECO of eco/revb_eco.tcl has routed the patch. The ECO times the patch's
-# nets from placement, and the detailed router then routes some of them
-# around the dense region of the keystream scheduler: on the development
-# databases of the final patch, sign-off found -0.130 ns on A1 (a request
-# register whose rerouted net reads 191 fF) and -0.066 ns on B1, where the
-# ECO's own timing had read +0.202 and +0.192 ns. This stage reads sign-off's
-# extraction of the routed level, sizes cells on the failing paths (sizing
-# only: no buffer is added), lets only the resized cells move, and routes
-# again only the nets whose pins changed, every other wire kept.
-#
-# UBD_FIX_RESULTS   folder of the fixed variant (6_1_fill.odb, 6_1_fill.sdc)
-# UBD_FIX_PARASITICS  sign-off's SPEF folder of the level (one file a corner)
-# UBD_FIX_SETUP_MARGIN  setup margin of the sizing, ns
-
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file normalize $eco_dir/../flow]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -100,6 +83,10 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Sizing only. Clock buffers and the tree stay as they are.
+# The detailed router takes some of the patch's nets round the keystream
+# scheduler, where the ECO timed them from placement (A1's development level
+# read -0.130 ns at sign-off against +0.202 ns in the ECO), so the paths are
+# sized against sign-off's extraction of the routed level.
 foreach inst [$block getInsts] {
   if { [string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]] } {
     $inst setDoNotTouch 1

@@ -1,6 +1,3 @@
-# A functional change on a routed block: the patch of eco/revb_cones.py,
-# placed in free sites, with only the nets whose pins changed routed again
-
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file normalize $eco_dir/../flow]
 source $::env(SCRIPTS_DIR)/load.tcl

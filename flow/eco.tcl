@@ -1,12 +1,3 @@
-# Timing and electrical ECO on the routed block
-#
-# Run by 'make eco' through the flow's 'run' target. Reads a routed and
-# filled database (6_final.odb) and sign-off's parasitics of it, repairs
-# slew, capacitance, setup and hold, routes the changed nets alone for
-# UBD_ECO_PASSES passes and then, if violations remain, every net, and writes
-# 6_1_fill.odb of the next variant, from which the flow's final report and
-# GDS steps make 6_final.odb and 6_final.gds.
-
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 # the flow's final step writes 6_final.sdc; an earlier ECO round leaves its

@@ -1,13 +1,3 @@
-# Load fix on the routed block after an ECO round
-#
-# Run by 'make eco-fix' through the flow's 'run' target. A full reroute moves
-# the extracted load of a net by up to a factor of two (the clean run of
-# commit 757529e: m_axis_tdata[43] 125.6 to 246.6 fF), so a driver can pass
-# its limit after the ECO's own sizing. This stage reads sign-off's
-# parasitics of the routed database, gives each driver over its Liberty load
-# limit less CAP_MARGIN the next drive strength, and routes only the nets
-# that changed, every other wire and guide kept.
-
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set sdc_file 6_final.sdc
@@ -56,6 +46,9 @@ for {set i 0} {$i < [llength $starts] - 1} {incr i} {
 }
 
 # drivers near their limit, the load of an output port included
+# A full reroute can double a net's extracted load (m_axis_tdata[43] went from
+# 125.6 to 246.6 fF in the clean run of commit 757529e), so each driver over its
+# Liberty limit less CAP_MARGIN takes the next drive strength.
 set scene [sta::find_scene [lindex $::env(CORNERS) 0]]
 set resize [dict create]
 foreach net [$block getNets] {

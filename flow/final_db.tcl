@@ -1,8 +1,3 @@
-# The final database, DEF and netlist of a level, written as the flow's final
-# report writes them (the same load, propagated clocks, global connection,
-# routing obstructions deleted before the DEF, physical-only cells left out of
-# the netlist), without the report's extraction, IR analysis and reports,
-# which sign-off makes itself. About a minute instead of about ten.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
