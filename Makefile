@@ -50,6 +50,25 @@ signoff:
 stage-md5:
 	bash scripts/stage_md5.sh $(BUILD)
 
+# power, cell and area breakdown of a signed-off level (LEVEL: its sign-off folder)
+LEVEL ?= $(BUILD)/signoff/ubd
+.PHONY: breakdown
+breakdown:
+	sh scripts/breakdown/run.sh $(LEVEL) $(BUILD)/breakdown/$(notdir $(LEVEL))
+
+# a level's abstract against release 1.1's: pins, pin order and outline against the LEF
+# that release 1.1 delivered, obstructions against release 1.1's database abstracted as now
+ABSTRACT ?= $(BUILD)/views/ubd/ubd_top.lef
+ABSTRACT_R11 ?= $(BUILD)/release-1.1/views/ubd_reva1/ubd_top.lef
+ABSTRACT_R11_ODB ?= $(BUILD)/release-1.1/flow/results/ihp-sg13g2/ubd/reva1/6_final.odb
+.PHONY: compare-abstract
+compare-abstract:
+	mkdir -p $(BUILD)/abstract
+	VIEWS_ODB=$(abspath $(ABSTRACT_R11_ODB)) VIEWS_OUT=$(abspath $(BUILD)/abstract/r11.lef) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/views/abstract.tcl > $(BUILD)/abstract/r11.log 2>&1
+	python3 scripts/compare_abstract.py --pins-only $(ABSTRACT_R11) $(ABSTRACT)
+	python3 scripts/compare_abstract.py $(BUILD)/abstract/r11.lef $(ABSTRACT)
+
 -include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk

@@ -85,3 +85,16 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # held data and synchronizer first stages need no hold check toward clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# tracker verdict loop
+# The flow keeps 1.2 ns of the period free on the loop from the head slot
+# through the open flag to the allocation fields, the reserve that revision B's
+# compare needs (Specification, Revision B). Sign-off times the loop against
+# the full period.
+# The loop is named by pins, because the flow writes the constraints out again
+# between stages and loses a list of cells.
+set verdict_from [get_pins -quiet {u_tracker.head_slot*/CLK u_tracker.track_*/CLK}]
+set verdict_to [get_pins -quiet {u_tracker.head_slot*/D u_tracker.track_*/D}]
+if { [llength $verdict_from] && [llength $verdict_to] } {
+  set_max_delay [expr {8.037 - 1.2}] -from $verdict_from -to $verdict_to
+}

@@ -435,3 +435,150 @@ plan and the patch were fixed where a case failed.
      - ``review``: the same ONU after a burst header or a DBRu word and
        PLOAMu, and another ONU's burst
      - run
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (Specification, Release 2.0 and the clock-gate table
+of Modes) was reviewed given the requirements and the plan only. The cases
+were worked cycle by cycle: a gated group in the cycle its enable rises and in
+the cycle it falls, scan shift and capture through the gates, a reset of each
+domain in mid-traffic with the clocks gated, an APB access to a gated counter
+group, and each SRAM's enables when a read meets a write on one address. The
+plan's wording was wrong where the review read an enable as the RTL does not
+use it, and it was corrected. The cases that drive the ports are segments 50
+to 60 of ``review``, which release 1.1's A1 and release 2.0's A2 both pass,
+and the port trace of A2 against A1 is equal over every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 17 10
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - G1
+     - A pipeline stage gated on its own valid bit misses the word that
+       arrives while it is empty, so the fragment write-back at c6 would
+       write one frame's context at the previous frame's address.
+     - serious as written
+     - The plan gives the arrival of a word at the stage, the valid bit of
+       the stage before, as each such enable, which is what the RTL uses.
+     - the twelve runs; trace of A2 against A1
+     - run
+   * - G2
+     - The plan did not say when a stage may load more often than in
+       release 1.1.
+     - note
+     - Only stages marked "valid" do, every reader qualifies them with an
+       ungated valid bit or pointer, and none drives a port or a crossing.
+       The output slots and the read data that ``pclk`` takes load exactly.
+     - trace of A2 against A1, every port in every cycle
+     - run
+   * - G3
+     - The output slots' enable depends on ``m_axis_tready``, which arrives
+       3.6 ns into the cycle and must reach the gate before its clock edge.
+     - note
+     - The enable is the release 1.1 load condition. Sign-off times each
+       gate's enable as a gated-clock check.
+     - ``review`` segment 51 (tready patterns 1010, 0110, 1100 with 0 to 2
+       FIFO entries); sign-off timing of A2
+     - open
+   * - G4
+     - The XOR stage's enable, "the FIFO head is ready", would keep a clear
+       frame's header or a close token out of the stage.
+     - serious as written
+     - The enable is the condition under which the delay line may pop a
+       word, a superset of the pop; the plan now says so.
+     - ``workload`` and ``review`` (clear frames after reset); trace
+     - run
+   * - G5
+     - A window's superframe count taken when the window is claimed would
+       keep the first transfer's count instead of the closing transfer's.
+     - serious as written
+     - The count follows ``grant_sfc`` while the window is the intake
+       window and not yet claimed, so its last load is the closing
+       transfer's.
+     - ``review`` segment 50 (BWmaps whose earlier transfers carry another
+       count)
+     - run
+   * - G6
+     - If the clear walk after ``rst_n`` wrote through the gated write-back
+       register, it would clear one context at most.
+     - serious if so
+     - The walk's address and data are selected after the register, at the
+       macro's inputs.
+     - ``review`` segments 59 and 60 (all 512 contexts opened, ``rst_n`` in
+       mid-traffic, each context checked)
+     - run
+   * - G7
+     - The egress FIFO's descriptor writes go through the gated FIFO write
+       register, whose enable the plan gave as data only.
+     - serious if so
+     - The enable includes the descriptor writes.
+     - ``review`` segment 51; ``backpressure`` and ``overflow``
+     - run
+   * - G8
+     - One gate over registers that load under different conditions, with no
+       hold path, would clear a counter's neighbours or overwrite the other
+       key words.
+     - serious as written
+     - A release 2.0 gate serves registers of one load condition, so each key
+       word has its own. The counter groups of release 1.1 keep a hold path
+       for each counter behind their shared gate.
+     - ``review`` segments 52 and 53 (a counter cleared and its neighbour
+       read; key words written out of order and used)
+     - run
+   * - G9
+     - A gated flop whose enable is low in a capture cycle keeps its shifted
+       value, and the plan did not say that shift-mode hold covers the gated
+       subtrees.
+     - note
+     - Capture through a closed gate costs coverage only. The flow repairs
+       the functional and shift paths together, and sign-off times the
+       ``shift`` mode.
+     - scan shift of every chain (own check) and sign-off of A2
+     - open
+   * - G10
+     - A gate's output reaches the 150 ps slew limit at about 21 fF, and the
+       cell cannot be resized.
+     - note
+     - Each gate drives a buffered subtree of its own (Clocking).
+     - sign-off clock slew of A2
+     - open
+   * - G11
+     - The register-bus handshake can complete a transfer with a stale
+       answer when a reset meets it. This is release 1.1's behaviour, which
+       gating does not change.
+     - note
+     - None in release 2.0. The answer registers load under release 1.1's
+       conditions.
+     - ``review`` segments 54 and 55 (``presetn`` during an ONU table write
+       held off by 256 grants)
+     - run
+   * - G12
+     - Memories gave the fragment contexts' ports the other way round from
+       Fragment contexts.
+     - documentation
+     - Memories corrected: A is written, B is read.
+     - none needed
+     - closed
+   * - G13
+     - The plan did not name the tracker's queue structure, keep the word
+       time ungated, or keep ungated leaves for revision B2's new flops.
+     - note
+     - The queue is circular and written by slot, the word time and
+       superframe relation load in every cycle, and B2's flops go onto leaves
+       that no gate drives (Release 2.0).
+     - trace of A2 against A1; B2's ECO and its netlist trace
+     - open
+   * - G14
+     - The enables' timing budget was not given.
+     - note
+     - An enable settles before the gate's clock edge, about 0.5 to 0.9 ns
+       ahead of the group's leaves. Sign-off times every gate.
+     - sign-off timing of A2
+     - open

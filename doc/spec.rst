@@ -625,23 +625,97 @@ controlled from the pins, and holds every SRAM enable low. The scan outputs
 are tied low in the RTL and connected when the flow stitches the chains.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ubd_clock_gate``, with
-``SCE`` on ``scan_en``:
+``SCE`` on ``scan_en``, so that every gate is open while the chains shift. A
+register behind a release 2.0 gate loads on every edge of its gated clock and
+has no hold multiplexer, so one gate serves only registers of one load
+condition. The counter groups of release 1.1 keep a hold path for each counter
+behind their shared gate. A gate's enable is exactly the condition under which
+its registers loaded in release 1.1, or, for a pipeline stage marked "valid"
+below, the arrival of a word at the stage, a wider condition. A stage marked
+"valid" may then load data that nothing reads: every reader of it qualifies
+the data with an ungated valid bit or pointer, and no such stage drives a port
+or a crossing. The output slots of ``ubd_egress`` and the read data that
+``pclk`` takes are loaded under their exact conditions. Every gated flop keeps
+its reset and its place in a chain. An enable is computed from ungated state
+or from a port, never from a register behind the same gate, and the decision
+to send or drop a word goes to the ungated valid bits, not to an enable.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 40 8 34
 
-   * - gate
+   * - unit
+     - registers
+     - gates
      - enabled while
-   * - one per AES engine (3)
-     - the engine holds a block
-   * - keystream buffer (1)
-     - a block is written or popped
-   * - front-end counters (1): ``WORDS_DISCARDED``, ``GRANTS_MISSED``,
-       ``GRANTS_REJECTED``, ``HEC_CORRECTED``, ``HEC_UNCORRECTABLE``
-     - an increment or an APB access
-   * - back-end counters (1): ``FRAMES_SENT``, ``FRAMES_DROPPED``,
-       ``FRAMES_CUT``, ``WORDS_OVERFLOW``, ``FRAG_ERRORS``
-     - an increment or an APB access
+   * - ``ubd_phy_in``
+     - input word and its registered copy (valid); the word time and
+       superframe relation are not gated, because the tracker reads them in
+       every cycle
+     - 2
+     - a PHY word arrives at the register
+   * - ``ubd_grant_in``
+     - window SFC of each window; previous grant end; grant pipeline stages
+       a to d (valid)
+     - 7
+     - the window is the intake window and not yet claimed, so that the last
+       load is the closing transfer's count; a grant is stored or ends; a
+       grant arrives at the stage
+   * - ``ubd_tracker``
+     - each of the four slots of the circular allocation queue (allocation,
+       end, window); the verdict loop's registers are not gated
+     - 4
+     - an allocation is written into that slot
+   * - ``ubd_xgem_parse``
+     - first header word with its syndrome and parity; frame fields and the
+       request to the keystream scheduler and to ``ubd_frag``; frame length
+     - 4
+     - the first or second header word is taken; the length is measured
+   * - ``ubd_delay_line``
+     - each of the 16 entries; the three stages (valid)
+     - 19
+     - the entry is written; a word arrives at the stage
+   * - ``ubd_frag``
+     - context written back; request and context stages c4 to c8 (valid).
+       The clear walk's address and data are selected after the write-back
+       register, at the macro's inputs
+     - 5
+     - a request arrives at the stage
+   * - ``ubd_aes_engine`` (3)
+     - state and round key
+     - 1 each
+     - the engine loads a block or runs a round
+   * - ``ubd_ks_sched``
+     - each of the four frame-queue entries (counter fields, key); request
+       fields of the previous frame; queue tail; cut tag; engine tags; finished
+       block; each of the eight keystream buffer entries
+     - 23
+     - the entry or field is written
+   * - ``ubd_xor``
+     - output stage (valid)
+     - 1
+     - the delay line may pop a word (a superset of the pop, which waits for
+       the keystream compare)
+   * - ``ubd_egress``
+     - held word; beat data (valid); the two closed-frame slots; FIFO write
+       data (valid), descriptor writes included; read descriptor; the three
+       output slots
+     - 9
+     - the field is written; data or a descriptor arrives at the stage
+   * - ``ubd_regs``
+     - each of the four key write words; read data and error of a transfer;
+       front-end and back-end counter groups
+     - 10
+     - that key word is written; a transfer is answered; an increment or an
+       APB access
+   * - ``ubd_cdc_handshake``
+     - transfer on ``clk``; answer on ``pclk``
+     - 2
+     - a transfer is accepted; it is answered or refused
+
+The synthesis of A2 has 89 gates in all. Registers that load in most cycles, the
+verdict loop's registers of ``ubd_tracker``, the named crossings and the
+reset synchronizers are not gated.
 
 Memories
 --------
@@ -669,7 +743,7 @@ Memories
    * - fragment contexts
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 512 contexts of 64 bits
-     - A read at c3, B written at c6 and by the clear walk
+     - A written at c6 and by the clear walk, B read at c3
    * - egress FIFO
      - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - two banks of 512 x 64 bits, 1024 entries
@@ -816,8 +890,10 @@ Metal5. Static IR drop must stay within 3% of the supply on each rail.
 Clocking
 --------
 
-``clk`` enters at the centre of the south edge and is built as one tree. The
-six clock gates sit at the root of their groups. The macros and their capture
+``clk`` enters at the centre of the south edge and is built as one tree. Each
+clock gate sits at the root of its group and drives a buffered subtree of its
+own, because the gate's output reaches the 150 ps slew limit at about 21 fF
+and the cell cannot be resized. The macros and their capture
 registers are balanced so that no macro clock arrives later than its capture
 register's clock. The leaves near ``ubd_tracker`` and ``ubd_regs`` drive at
 most six sinks each, because the Liberty fanout limit of 8 applies and
@@ -1065,6 +1141,114 @@ revision A with the change, and revision B1, which is revision B with it.
 comparison of release 1.1 with release 1.0 must be equal on every run that
 cuts no frame. Software therefore cannot read the release. A test tells them
 apart by the bench runs ``starts`` and ``review``, which release 1.0 fails.
+
+Release 2.0
+-----------
+
+Release 2.0 implements release 1.1's function again with less power and
+area, on release 1.1's abstract. Revision A2 has A1's function and revision
+B2 has B1's, again as an ECO on A2's routed database. The outline, pins and
+pin order, macro placement and orientation, and the TopMetal1 straps are
+release 1.1's, so the utilization falls below the first floorplan's 52%.
+
+Where the power and area are
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of A1's signed-off database, with sign-off's typical-corner
+extraction and the bench workload's activity, is recorded with the tool's
+own lines (run record "Power and area breakdown of A1"). Of 91.1 mW, the
+clock tree takes 47.6 mW and the registers' clock pins 30.3 mW. Every tree
+cell is an ``sg13g2_buf_16``, 1,636 of them for 6,133 register sinks in
+leaves of six, and about 5,800 of the 8,408 flops are enable flops clocked in
+every cycle. Logic, repair buffers and register data take under 13 mW
+together, and the 11 macros 0.11 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell area of A1
+     - um2
+     - share
+   * - registers (8,408 scan flops)
+     - 534,250
+     - 36%
+   * - logic
+     - 495,812
+     - 34%
+   * - timing-repair buffers
+     - 200,689
+     - 14%
+   * - clock tree
+     - 110,488
+     - 8%
+   * - tie cells (7,791)
+     - 56,544
+     - 4%
+   * - synthesis inverters, hold, macro pin and port buffers
+     - 71,505
+     - 5%
+
+Changes
+~~~~~~~
+
+Each change is judged first at placement or at the clock tree, with the
+workload's activity where it matters, and the expected saving is the
+breakdown's figure for what the change removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - change
+     - expected saving
+     - risk to timing
+   * - clock tree of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` under a
+       ``sg13g2_buf_16`` root, leaves still of six sinks
+     - about 30 mW and 70,000 um2 (tree rebuilt on A1's placement: tree
+       power 53.5 to 22.5 mW and tree area 110,029 to 38,921 um2 by
+       placement estimates)
+     - weaker leaves give slower clock edges and more spread; the clock slew
+       limit is 150 ps and hold is repaired after the tree
+   * - 89 clock gates on register groups (Modes), against 9 in A1
+     - about 9 mW of clock-pin power by the workload's enable counts, and
+       about 78,000 um2 of hold multiplexers and enable logic by the units' synthesis
+     - an enable must reach its gate's latch before the group's root edge;
+       enables from ports (``m_axis_tready``) and from the header compare
+       are the tightest
+   * - one tie cell for each eight tied pins in a 40 um bin, after global
+       placement
+     - about 49,000 um2
+     - none; tie nets are static
+   * - output port drivers fixed next to their pins
+     - none; the port nets no longer carry 1 mm of wire
+     - the wire moves inside the block, where repair buffers it
+   * - the verdict loop held 1.2 ns short of the period in the flow's
+       constraints
+     - none
+     - a few upsized cells on the loop
+   * - post-route repair that sizes against sign-off's extraction and routes
+       only the nets that it changes
+     - none
+     - none; the ECO round that routed every net goes
+
+A gate's enable must settle before the clock edge at the gate, which leads
+the group's leaves by the gate and its subtree, about 0.5 to 0.9 ns at the
+slow corner. Sign-off times every gate's enable pin as a gated-clock check in
+both modes, and the flow repairs the functional and shift paths together, hold
+included, because its constraints leave ``scan_en`` free. The enables from
+ports, ``m_axis_tready`` (3.6 ns input delay) and ``phy_valid`` (3.0 ns), are
+the tightest. Revision B2's new flops in ``ubd_tracker`` and ``ubd_regs`` must
+go onto existing leaves of ``clk`` that no gate drives, and they are the
+flops that the six-sink rule for those leaves keeps room for.
+
+The SRAM enables stay as they are. The kit's power models charge
+0.0106 pJ for a clock edge with ``MEN`` high and 0.0143 pJ with it low, so
+enabling a macro only on an access would save nothing by sign-off's measure,
+and all 11 macros take 0.11 mW. Every port of every macro is already enabled
+only in a cycle that reads or writes it. The S-box stays a table. The engines hold most of
+``ubd_ks_sched``'s area, but a composite-field S-box takes 4.2 ns at the slow
+corner against the table's 2.4 ns, and each round must still take one cycle.
+The changes above reach the area target without it.
 
 Estimates
 ---------

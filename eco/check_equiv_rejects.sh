@@ -16,7 +16,7 @@ reject() {
   local folder=$work/$name
   mkdir -p "$folder"
   sed 's/^module ubd_tracker$/module ubd_revision_a_tracker/' rtl/ubd_tracker.sv > "$folder/revision_a_tracker.sv"
-  cp rtl/ubd_pkg.sv eco/tracker_equiv.sv eco/tracker_equiv.sby "$folder/"
+  cp rtl/ubd_pkg.sv eco/tracker_equiv.sv eco/tracker_equiv.sby eco/clock_gate_model.sv "$folder/"
   sed "$edit" "$copy/rtl/ubd_tracker.sv" > "$folder/ubd_tracker.sv"
   if cmp -s "$copy/rtl/ubd_tracker.sv" "$folder/ubd_tracker.sv"; then
     echo "$name: could not break the tracker"

@@ -15,7 +15,7 @@ revb:
 revb-equiv: revb
 	mkdir -p $(REVB)/equiv
 	sed 's/^module ubd_tracker$$/module ubd_revision_a_tracker/' rtl/ubd_tracker.sv > $(REVB)/equiv/revision_a_tracker.sv
-	cp rtl/ubd_pkg.sv $(REVB)/rtl/ubd_tracker.sv eco/tracker_equiv.sv eco/tracker_equiv.sby $(REVB)/equiv/
+	cp rtl/ubd_pkg.sv $(REVB)/rtl/ubd_tracker.sv eco/tracker_equiv.sv eco/tracker_equiv.sby eco/clock_gate_model.sv $(REVB)/equiv/
 	cd $(REVB)/equiv && sby -f tracker_equiv.sby
 
 # Revision B on revision A's routed block. Both revisions are synthesized

@@ -1,14 +1,14 @@
 --- a/rtl/ubd_tracker.sv
 +++ b/rtl/ubd_tracker.sv
-@@ -4,6 +4,7 @@
-   input  logic             clk,
+@@ -5,6 +5,7 @@
    input  logic             rst_n,
+   input  logic             scan_en,
    input  logic             enable,
 +  input  logic [1:0]       late_tolerance,
  
    input  logic             in_valid,
    input  logic [31:0]      in_data,
-@@ -62,17 +63,44 @@
+@@ -63,17 +64,44 @@
    assign head_valid = queue_valid[head_slot];
    assign head_window = queue_window[head_slot];
  
@@ -63,7 +63,7 @@
  
    assign word = in_valid & enable;
  
-@@ -89,38 +117,63 @@
+@@ -90,38 +118,63 @@
    assign current = ~in_relation[head_window][1];
    assign stale = in_relation[head_window] == 2'd2;
  
@@ -160,14 +160,13 @@
    output logic [13:0]  max_sdu,
    output logic [15:0]  sdu_timeout,
    input  logic [1:0]   window_filled,
-@@ -82,12 +83,14 @@
+@@ -82,11 +83,13 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ctrl_enable <= 1'b0;
 +      late_tolerance <= '0;
        max_sdu <= MAX_SDU_RESET;
        sdu_timeout <= SDU_TIMEOUT_RESET;
-       key_data <= '0;
      end else if (write) begin
        if (hit_ctrl) begin
          ctrl_enable <= bus_wdata[0];
@@ -175,7 +174,7 @@
        end
        if (hit_max_sdu) begin
          max_sdu <= bus_wdata[13:0];
-@@ -189,6 +192,7 @@
+@@ -205,6 +208,7 @@
      end
      if (hit_ctrl) begin
        read_data[0] = ctrl_enable;
@@ -193,7 +192,7 @@
    logic [13:0] max_sdu;
    logic [15:0] sdu_timeout;
    logic        init_done;
-@@ -149,32 +150,33 @@
+@@ -150,32 +151,33 @@
    logic [31:0]  onu_rdata;
  
    ubd_regs u_regs (
@@ -253,9 +252,9 @@
    );
  
    // grant intake
-@@ -271,6 +273,7 @@
-     .clk               (clk),
+@@ -275,6 +277,7 @@
      .rst_n             (clk_rst_n),
+     .scan_en           (scan_en),
      .enable            (datapath_enable),
 +    .late_tolerance    (late_tolerance),
      .in_valid          (in_valid),

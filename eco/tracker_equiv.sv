@@ -23,6 +23,7 @@ module tracker_equiv
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (enable),
+    .scan_en            (1'b0),
     .in_valid          (in_valid),
     .in_data           (in_data),
     .in_burst_start    (in_burst_start),
@@ -57,6 +58,7 @@ module tracker_equiv
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (enable),
+    .scan_en            (1'b0),
     .late_tolerance    (2'd0),
     .in_valid          (in_valid),
     .in_data           (in_data),
@@ -126,6 +128,7 @@ module tracker_lag
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (enable),
+    .scan_en            (1'b0),
     .late_tolerance    (late_tolerance),
     .in_valid          (in_valid),
     .in_data           (in_data),

@@ -41,7 +41,8 @@ export PDN_TCL = $(UBD_ROOT)/flow/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UBD_ROOT)/flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(UBD_ROOT)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(UBD_ROOT)/flow/macro_pins.tcl
+export UBD_PIN_PLACES ?= $(UBD_ROOT)/flow/pins_r11.tcl
+export POST_GLOBAL_PLACE_TCL = $(UBD_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(UBD_ROOT)/flow/connect.tcl
 export PLACE_DENSITY = 0.55
 # Repair leaves headroom on slew and capacitance: the extracted wires of the
@@ -55,9 +56,11 @@ export GPL_TIMING_DRIVEN = 1
 # Liberty's fanout limit of 8 binds the tree as well as the data nets. Leaves
 # are clustered to six sinks, so that every leaf keeps room for two more
 # (Design review, finding 11: at most six near ubd_tracker and ubd_regs).
-export CTS_CLUSTER_SIZE = 6
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Left to itself the builder took sg13g2_buf_16 for every tree cell, which on
+# release 1.1 drew 47.6 mW, half of the block's power, for leaves of six sinks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(UBD_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(UBD_ROOT)/flow/cts.tcl
@@ -79,5 +82,5 @@ UBD_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT
 $(UBD_RESULTS)/2_1_floorplan.odb: $(UBD_PLAN_DIR)/plan.tcl $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(UBD_ROOT)/flow/macro_pins.tcl $(UBD_ROOT)/flow/port_buffers.tcl $(UBD_ROOT)/flow/ties.tcl
 $(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl

@@ -6,19 +6,24 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
   $(if $(UBD_RTL_DIR),UBD_RTL_DIR=$(UBD_RTL_DIR))
 
-.PHONY: synth flow-plan place route final
+.PHONY: synth flow-plan place cts route final
 
 synth:
 	$(FLOW_MAKE) synth
 
-# The outline follows the latest synthesis unless FLOOR_WIDTH fixes it. An
-# unchanged plan keeps its files, so the floorplan is not redone.
+# The outline is release 1.1's, which the chip keeps; without FLOOR_WIDTH it
+# would follow the latest synthesis. An unchanged plan keeps its files, so the
+# floorplan is not redone.
+FLOOR_WIDTH ?= 2980
 flow-plan: synth
 	python3 flow/floorplan.py --out $(FLOW_PLAN) \
 	  $(if $(FLOOR_WIDTH),--width $(FLOOR_WIDTH),--synth-stat $(FLOW_REPORTS)/synth_stat.txt)
 
 place: flow-plan
 	$(FLOW_MAKE) 3_3_place_gp
+
+cts: flow-plan
+	$(FLOW_MAKE) cts
 
 route: flow-plan
 	$(FLOW_MAKE) route

@@ -24,6 +24,15 @@ foreach bterm [$block getBTerms] {
   dict lappend groups $owner $name
 }
 
+# release 1.1's pin places
+# The chip keeps release 1.1's abstract, so every pin goes back to its place
+# there, whatever the placer would choose for the new netlist. Region
+# constraints on pins that are placed already crash the pin placer.
+if { [info exists ::env(UBD_PIN_PLACES)] && $::env(UBD_PIN_PLACES) ne "" } {
+  source $::env(UBD_PIN_PLACES)
+  return
+}
+
 # PHY words on the notch floor
 # The notch floor lies inside the die box, where place_pins can't reach, so
 # these pins get evenly spaced Metal2 sites just below it.
@@ -45,3 +54,4 @@ foreach interface {clock grant egress apb scan} {
   set_io_pin_constraint -pin_names [dict get $groups $interface] \
     -region $edge:[format %.2f $low]-[format %.2f $high]
 }
+

@@ -385,11 +385,15 @@ class Test:
                 continue
             for n, grant in enumerate(grants):
                 closing = n == len(grants) - 1
-                self.grant_row(bwmap, grant.data, grant.onu, closing, 0)
+                self.grant_row(bwmap, grant.data, grant.onu, closing, 0, getattr(grant, "sfc", None))
         self.grants.append(SEGMENT_END << 172)
 
-    def grant_row(self, bwmap, data, onu, closing, empty):
-        row = data | ((bwmap.sfc & ((1 << 51) - 1)) << 64) | (onu << 115) | (closing << 122) | (empty << 123)
+    def grant_row(self, bwmap, data, onu, closing, empty, sfc=None):
+        # an earlier transfer may carry its own grant_sfc, but the window takes the closing one's
+        assert sfc is None or not closing, "the closing transfer carries the BWmap's count"
+        if sfc is None:
+            sfc = bwmap.sfc
+        row = data | ((sfc & ((1 << 51) - 1)) << 64) | (onu << 115) | (closing << 122) | (empty << 123)
         row |= ((bwmap.deadline if closing else 0) & 0xFFFFFF) << 124
         row |= (bwmap.offer & 0xFFFFFF) << 148
         self.grants.append(row)
@@ -818,6 +822,7 @@ def test_review(seed):
     double_cut(test)
     alternating_keys(test)
     held_block_reuse(test)
+    clock_gate_cases(test)
     test.finish()
     return test
 
@@ -2013,6 +2018,306 @@ def test_starts(seed):
         frame_c += 2
     test.finish()
     return test
+
+
+# clock-gate cases
+
+def closing_count(test):
+    rng = test.rng
+
+    # The first two transfers of each BWmap carry a grant_sfc other than the closing transfer's: five
+    # above it (a later window), four below it (a stale one) or different in bit 40 (the counter block
+    # only). The window must take the closing value. Each BWmap opens with a silent grant, and port
+    # 0x2601 carries one SDU across the three windows.
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = slot_of(frame, 300)
+    for n, offset in enumerate((5, -4, 1 << 40)):
+        grants = [seg.grant(slot, 12, 4)]
+        slot += 10
+        body = body_of(rng, [(40, 1, 0x2601, n, 1 if n == 2 else 0), (24, 2, 0x2602 + n, 0, 1)])
+        grant, slot = seg.allocation(slot, 37, body, burst=True)
+        grants.append(grant)
+        slot += 10
+        body = body_of(rng, [(16, 2, 0x2605 + n, 0, 1), (12, 1, 0x2608 + n, 0, 1)])
+        grant, slot = seg.allocation(slot, 90, body, burst=True, dbru=1)
+        grants.append(grant)
+        slot += 60
+        for early in grants[:2]:
+            early.sfc = (frame + offset) % (1 << 51)
+        seg.bwmap(frame, grants)
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+
+def tready_steps(test, bits, low=0, lead=0):
+    """m_axis_tready low for low cycles, high for lead cycles, then one cycle per bit, then high."""
+    if low:
+        test.tready(READY_LOW)
+        test.wait(low)
+    test.tready(READY_HIGH)
+    if lead:
+        test.wait(lead)
+    for bit in bits:
+        test.tready(READY_HIGH if bit == "1" else READY_LOW)
+        test.wait(1)
+    test.tready(READY_HIGH)
+
+
+def stalled_egress(test):
+    rng = test.rng
+
+    # m_axis_tready is low while a 3-beat packet fills the output slots and a 15-beat and a 1-beat
+    # packet go into the FIFO (three groups and one), then high. In the second stall the 1-beat packet
+    # comes first and the 15-beat one ends on a partial beat.
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = seg.start + 100
+    grants = []
+    stalls = []
+    for frames in ([(16, 1, 0x2611, 0, 1), (112, 2, 0x2612, 0, 1), (0, 0, 0x2613, 0, 1)],
+                   [(16, 2, 0x2614, 0, 1), (0, 0, 0x2615, 0, 1), (105, 1, 0x2616, 0, 1), (0, 0, 0x2617, 0, 1)]):
+        first = slot
+        grant, slot = seg.allocation(slot, 37, body_of(rng, frames), burst=True)
+        grants.append(grant)
+        stalls.append((first, slot))
+        slot += 40
+
+    # Each pattern of m_axis_tready (1010, 0110 or 1100) comes after a silent gap, so that the FIFO
+    # starts empty. A stall of 12 cycles from the first header beat puts the last beats of a 5-beat
+    # packet into the FIFO, the next allocation follows 0, 2 or 4 slots later, and a lead of 0 to 6
+    # cycles lets the FIFO drain while its beats arrive, so that the patterns start with the FIFO at
+    # 2, 1 and 0 entries, where the bypass switches back.
+    seg.bwmap(frame, grants)
+    grants = []
+    events = []
+    for bits in ("1010", "0110", "1100"):
+        for gap in (0, 2, 4):
+            for lead in range(7):
+                port = 0x2620 + len(events) % 16
+                events.append((slot, bits, lead))
+                grant, slot = seg.allocation(slot, 90, body_of(rng, [(32, 1, port, 0, 1)]), burst=True)
+                grants.append(grant)
+                frames = [(rng.randrange(8, 24), rng.choice((0, 1, 2)), port, 0, 1) for _ in range(3)]
+                grant, slot = seg.allocation(slot + gap, 90, body_of(rng, frames), burst=gap > 0)
+                grants.append(grant)
+                slot += 40
+                if len(grants) == 40:
+                    seg.bwmap(frame, grants)
+                    grants = []
+    seg.bwmap(frame, grants)
+
+    cycles = seg.cycles()
+    during = []
+    for first, end in stalls:
+        during.append((word_cycle(cycles, first, seg.start) + 4, lambda: test.tready(READY_LOW)))
+        during.append((word_cycle(cycles, end, seg.start) + 40, lambda: test.tready(READY_HIGH)))
+    for first, bits, lead in events:
+        when = word_cycle(cycles, first + 3, seg.start) + 18
+        during.append((when, lambda bits=bits, lead=lead: tready_steps(test, bits, 12, lead)))
+    test.run(seg, during=during)
+    test.check_counters()
+
+
+def shared_gates(test):
+    rng = test.rng
+
+    # Every front-end counter and three back-end ones non-zero, then each front-end counter cleared
+    # alone with every counter read after it.
+    test.onu(50, 3, enable=0)
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = seg.start + 100
+    grants = [seg.grant(slot, 12, 4), seg.grant(slot + 10, 12, 4), seg.grant(slot + 20, 50, 4)]
+    slot += 30
+    seg.put(slot, [rng.getrandbits(32) for _ in range(3)])
+    slot += 10
+    frames = [(8, 1, 0x2631, 0, 1, (45,)), (12, 2, 0x2632, 3, 1), (8, 1, 0x2633, 0, 1, (9, 30))]
+    grant, slot = seg.allocation(slot, 3, body_of(rng, frames), burst=True)
+    grants.append(grant)
+    slot += 10
+    grant, slot = seg.allocation(slot, 37, body_of(rng, [(40, 2, 0x2634)]), size=8, burst=True)
+    grants.append(grant)
+    seg.bwmap(frame, grants)
+    test.run(seg, latency="legal")
+    names = um.COUNTER_NAMES
+    for cleared in range(5):
+        test.write(um.COUNTER_BASE + 4 * cleared, 0, error=0)
+        test.model.counters[names[cleared]] = 0
+        for n, name in enumerate(names):
+            test.read(um.COUNTER_BASE + 4 * n, test.model.counters[name])
+    test.check_counters()
+
+    # the key words written out of order, read back, stored and used by one frame
+    key = bytes(rng.getrandbits(8) for _ in range(16))
+    words = [int.from_bytes(key[4 * n:4 * n + 4], "big") for n in range(4)]
+    for n in (2, 0, 3, 1):
+        test.write(um.REG_KEY_DATA + 4 * n, words[n], error=0)
+    for n in range(4):
+        test.read(um.REG_KEY_DATA + 4 * n, words[n])
+    test.write(um.REG_KEY_WRITE, 37 | (1 << 8), error=0)
+    test.model.set_key(37, 1, key)
+    for n in range(4):
+        test.read(um.REG_KEY_DATA + 4 * n, words[n])
+    seg = test.segment(gap=40)
+    grant, _ = seg.allocation(seg.start + 100, 37, body_of(rng, [(40, 2, 0x2635)]), burst=True)
+    seg.bwmap(seg.start // FRAME_SLOTS, [grant])
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+
+def held_table_access(test):
+    rng = test.rng
+
+    # An ONU_TABLE write waits behind 256 back-to-back grants, presetn is asserted 16 or 60 clk
+    # cycles after the write starts, and the entry and MAX_SDU are read as soon as presetn is
+    # released. The clk side has taken the write by then, so it completes, and each read must return
+    # its own data and not the discarded answer of the write.
+    entry = um.REG_ONU_TABLE + 4 * 100
+    test.set_max_sdu(0x1357)
+    for delay, old, new in ((16, 0x80000111, 0x80000222), (60, 0x80000333, 0x80000444)):
+        test.write(entry, old, error=0)
+        test.read(entry, old)
+        frame = test.now // FRAME_SLOTS + 2
+        seg = test.segment(start=slot_of(frame, 100))
+        slot = seg.start + 700
+        silent = [seg.grant(slot + n, 12, 1) for n in range(256)]
+        grant, _ = seg.allocation(slot + 300, 3, body_of(rng, [(24, 1, 0x2641, 0, 1)]), burst=True)
+        seg.bwmap(frame, silent)
+        seg.bwmap(frame, [grant])
+        seg.bwmaps[0].offer = 40
+
+        def held(delay=delay, new=new):
+            test.op(CTL_WRITE_RESET, entry, new, arg=delay, flags=RESET_APB)
+            test.read(entry, new)
+            test.read(um.REG_MAX_SDU, 0x1357)
+
+        test.run(seg, latency="legal", during=[(44, held)])
+        test.read(entry, new)
+        test.check_counters()
+
+
+def single_grant_maps(test):
+    rng = test.rng
+
+    # One-grant BWmaps offered as soon as a window is free. Each is filled while the tracker waits on
+    # the only grant of the other window, so the read-ahead reads its entry straight after the write.
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = seg.start + 100
+    for n in range(12):
+        body = body_of(rng, [(24, 1 + n % 2, 0x2651 + n, 0, 1)])
+        grant, slot = seg.allocation(slot, 37 if n % 2 else 3, body, burst=True)
+        seg.bwmap(frame, [grant])
+        slot += 12
+    test.run(seg, latency="legal", eager=True)
+    test.check_counters()
+
+
+def key_writes(test):
+    rng = test.rng
+
+    # Slot 1 keys of 24 more ONUs are written, each stored three times, while the five ONUs send
+    # short frames on slot 0, so that key writes meet header reads in and around their cycles. The
+    # new keys are then used.
+    extra = list(range(64, 88))
+    for number in extra:
+        test.onu(number, 0)
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = seg.start + 100
+    grants = []
+    while slot < seg.start + 2000:
+        onu = (3, 12, 37, 90, 127)[len(grants) % 5]
+        frames = [(4, 1, 0x2700 + (6 * len(grants) + n) % 256, 0, 1) for n in range(6)]
+        grant, slot = seg.allocation(slot, onu, body_of(rng, frames), burst=True)
+        grants.append(grant)
+        slot += 2
+    seg.bwmap(frame, grants)
+    keys = {}
+
+    def writes():
+        for number in extra:
+            key = bytes(rng.getrandbits(8) for _ in range(16))
+            keys[number] = key
+            for n in range(4):
+                test.write(um.REG_KEY_DATA + 4 * n, int.from_bytes(key[4 * n:4 * n + 4], "big"))
+            for _ in range(3):
+                test.write(um.REG_KEY_WRITE, number | (1 << 8), error=0)
+
+    test.run(seg, during=[(150, writes)])
+    for number, key in keys.items():
+        test.model.set_key(number, 1, key)
+    test.check_counters()
+
+    seg = test.segment(gap=40)
+    slot = seg.start + 100
+    grants = []
+    for number in extra:
+        grant, slot = seg.allocation(slot, number, body_of(rng, [(8, 2, 0x2800 + number, 0, 1)]), burst=True)
+        grants.append(grant)
+        slot += 8
+    seg.bwmap(seg.start // FRAME_SLOTS, grants)
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+
+def clear_walk(test):
+    rng = test.rng
+
+    # All 512 contexts are opened by header-only first fragments of ONU 37, then rst_n comes inside a
+    # long frame that continues port 0x21FF. After the walk each port gets the fragment that its
+    # context would have taken in order, which must carry the order error. Port 0x2005 then starts a
+    # new SDU, which must pass clean.
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame, 100))
+    slot = seg.start + 100
+    grants = []
+    ports = [0x2000 + n for n in range(512)]
+    for n in range(0, 512, 64):
+        grant, slot = seg.allocation(slot, 37, body_of(rng, [(0, 0, port, 0, 0) for port in ports[n:n + 64]]),
+                                     burst=True)
+        grants.append(grant)
+        slot += 6
+    tail = slot
+    grant, slot = seg.allocation(slot, 37, body_of(rng, [(600, 1, 0x21FF, 1, 0)]), burst=True)
+    grants.append(grant)
+    seg.bwmap(frame, grants)
+    saved = []
+
+    def inside():
+        saved.extend(test.model.contexts)
+        test.reset(main=True, abort=True)
+        test.wait_ready()
+
+    test.run(seg, during=[(word_cycle(seg.cycles(), tail + 60, seg.start), inside)])
+    test.check_counters()
+    test.enable()
+
+    seg = test.segment(gap=40)
+    slot = seg.start + 100
+    grants = []
+    for n in range(0, 512, 64):
+        frames = [(0, 0, port, saved[port & 0x1FF]["next"], 1) for port in ports[n:n + 64]]
+        grant, slot = seg.allocation(slot, 37, body_of(rng, frames), burst=True)
+        grants.append(grant)
+        slot += 6
+    grant, slot = seg.allocation(slot, 37, body_of(rng, [(20, 2, 0x2005, 0, 0), (20, 1, 0x2005, 1, 1)]),
+                                 burst=True)
+    grants.append(grant)
+    seg.bwmap(seg.start // FRAME_SLOTS, grants)
+    test.run(seg, latency="legal")
+    test.check_counters()
+
+
+def clock_gate_cases(test):
+    closing_count(test)
+    stalled_egress(test)
+    shared_gates(test)
+    held_table_access(test)
+    single_grant_maps(test)
+    key_writes(test)
+    clear_walk(test)
 
 
 TESTS = {

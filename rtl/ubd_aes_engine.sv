@@ -121,9 +121,10 @@ module ubd_aes_engine (
   assign next_key = key_sums ^ {4{key_substituted}};
 
   // datapath
+  // The gate is closed in the last round, because what the state would load then is never read.
   ubd_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (load | busy),
+    .enable    (load | (busy & ~done)),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

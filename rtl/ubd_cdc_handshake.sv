@@ -3,6 +3,7 @@ module ubd_cdc_handshake (
   input  logic        pclk_rst_n,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        clk_ready,
 
@@ -95,17 +96,30 @@ module ubd_cdc_handshake (
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       xfer_done <= 1'b0;
-      xfer_rdata <= '0;
-      xfer_error <= 1'b0;
     end else begin
       xfer_done <= refused | answered;
-      if (refused) begin
-        xfer_rdata <= '0;
-        xfer_error <= 1'b1;
-      end else if (answered) begin
-        xfer_rdata <= ack_rdata;
-        xfer_error <= ack_error;
-      end
+    end
+  end
+
+  logic answer_clk;
+
+  ubd_clock_gate u_answer_gate (
+    .clk       (pclk),
+    .enable    (refused | answered),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      xfer_rdata <= '0;
+      xfer_error <= 1'b0;
+    end else if (refused) begin
+      xfer_rdata <= '0;
+      xfer_error <= 1'b1;
+    end else begin
+      xfer_rdata <= ack_rdata;
+      xfer_error <= ack_error;
     end
   end
 
@@ -142,19 +156,34 @@ module ubd_cdc_handshake (
     if (!clk_rst_n) begin
       busy <= 1'b0;
       bus_req <= 1'b0;
-      bus_write <= 1'b0;
-      bus_addr <= '0;
-      bus_wdata <= '0;
     end else begin
       bus_req <= accept;
       if (accept) begin
         busy <= 1'b1;
-        bus_write <= xfer_write;
-        bus_addr <= xfer_addr;
-        bus_wdata <= xfer_wdata;
       end else if (bus_done) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  logic transfer_clk;
+
+  ubd_clock_gate u_transfer_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_write <= xfer_write;
+      bus_addr <= xfer_addr;
+      bus_wdata <= xfer_wdata;
     end
   end
 

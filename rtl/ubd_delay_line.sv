@@ -3,6 +3,7 @@ module ubd_delay_line
 (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      scan_en,
 
   input  entry_t    entry_c3,
   input  frag_res_t frag_res_c6,
@@ -25,20 +26,39 @@ module ubd_delay_line
 
   localparam entry_t CLOSE_ENTRY = '{kind: ENTRY_CLOSE, close: 1'b1, default: '0};
 
-  // c4 to c6, bodies not reset because the valid bits qualify them
-  logic [2:0] stage_valid;
-  body_t      stage_body [3];
+  // c4 to c6, bodies not reset and loaded only with an entry because the valid bits qualify them
+  logic [2:0]  stage_valid;
+  logic [2:0]  stage_load;
+  body_t [2:0] stage_body;
+  logic [2:0]  stage_clk;
+
+  assign stage_load = {stage_valid[1:0], entry_c3.valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[1:0], entry_c3.valid};
+      stage_valid <= stage_load;
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (stage_load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     stage_body[0] <= entry_c3[BODY_BITS-1:0];
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     stage_body[1] <= stage_body[0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     stage_body[2] <= stage_body[1];
   end
 
@@ -103,7 +123,7 @@ module ubd_delay_line
   end
 
   // elastic line
-  body_t              line [DELAY_DEPTH];
+  body_t [DELAY_DEPTH-1:0] line;
   logic [LINE_BITS-1:0] line_write;
   logic [LINE_BITS-1:0] line_read;
   logic [AGE-1:0]     pushed_history;
@@ -128,9 +148,19 @@ module ubd_delay_line
   end
 
   // line storage is not reset because count qualifies every read
-  always_ff @(posedge clk) begin
-    if (push)
-      line[line_write] <= pushed;
+  for (genvar index = 0; index < DELAY_DEPTH; index++) begin : g_line
+    logic line_clk;
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (push & (line_write == LINE_BITS'(index))),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line[index] <= pushed;
+    end
   end
 
   assign head = entry_t'({count != '0, line[line_read]});

@@ -3,6 +3,7 @@ module ubd_egress
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             ready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  entry_t           in_entry,
@@ -92,7 +93,7 @@ module ubd_egress
 
   logic        open_next;
   logic        held_next;
-  logic [31:0] held_word_next;
+  logic        held_load;
   logic [11:0] full_words_next;
   logic [2:0]  tail_bytes_next;
   logic [10:0] packet_user_next;
@@ -111,7 +112,7 @@ module ubd_egress
   always_comb begin
     open_next         = packet_open;
     held_next         = held;
-    held_word_next    = held_word;
+    held_load         = 1'b0;
     full_words_next   = full_words;
     tail_bytes_next   = tail_bytes;
     packet_user_next  = packet_user;
@@ -141,8 +142,8 @@ module ubd_egress
     if (entry_valid) begin
       unique case (in_entry.kind)
         ENTRY_HEAD0: begin
-          held_next      = 1'b1;
-          held_word_next = in_entry.data;
+          held_next = 1'b1;
+          held_load = 1'b1;
         end
 
         ENTRY_HEAD1: begin
@@ -180,8 +181,8 @@ module ubd_egress
                 pack_second = in_entry.data;
                 held_next   = 1'b0;
               end else begin
-                held_next      = 1'b1;
-                held_word_next = in_entry.data;
+                held_next = 1'b1;
+                held_load = 1'b1;
               end
             end
           end
@@ -217,8 +218,17 @@ module ubd_egress
 
   // held_word and beat_data are not reset, they are read only behind held
   // and beat_valid
-  always_ff @(posedge clk) begin
-    held_word <= held_word_next;
+  logic held_clk;
+
+  ubd_clock_gate u_held_clock_gate (
+    .clk       (clk),
+    .enable    (held_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= in_entry.data;
   end
 
   // beat register, c17
@@ -252,7 +262,16 @@ module ubd_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_clk;
+
+  ubd_clock_gate u_beat_clock_gate (
+    .clk       (clk),
+    .enable    (pack_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= {swap_bytes(pack_second), swap_bytes(pack_first)};
   end
 
@@ -357,19 +376,49 @@ module ubd_egress
   assign closed_new.descriptor.beats = group_size;
   assign closed_new.descriptor.side  = side_out;
 
+  logic closed_first;
+  logic closed_second;
+  logic closed_first_clk;
+  logic closed_second_clk;
+
+  assign closed_first  = closed_push & !closed_slot;
+  assign closed_second = closed_push & closed_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_count <= '0;
-      closed[0]    <= '0;
-      closed[1]    <= '0;
     end else begin
       closed_count <= closed_count + {1'b0, closed_push} - {1'b0, closed_pop};
-      if (closed_pop) begin
-        closed[0] <= closed[1];
-      end
-      if (closed_push) begin
-        closed[closed_slot] <= closed_new;
-      end
+    end
+  end
+
+  ubd_clock_gate u_closed_first_clock_gate (
+    .clk       (clk),
+    .enable    (closed_pop | closed_first),
+    .scan_en   (scan_en),
+    .gated_clk (closed_first_clk)
+  );
+
+  ubd_clock_gate u_closed_second_clock_gate (
+    .clk       (clk),
+    .enable    (closed_second),
+    .scan_en   (scan_en),
+    .gated_clk (closed_second_clk)
+  );
+
+  always_ff @(posedge closed_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed[0] <= '0;
+    end else begin
+      closed[0] <= closed_first ? closed_new : closed[1];
+    end
+  end
+
+  always_ff @(posedge closed_second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed[1] <= '0;
+    end else begin
+      closed[1] <= closed_new;
     end
   end
 
@@ -399,7 +448,16 @@ module ubd_egress
   end
 
   // fifo_wr_data is not reset, the macro takes it only with fifo_wr_en
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  ubd_clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    ((store & has_data) | closed_pop),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (store & has_data) begin
       fifo_wr_data <= beat_data;
     end else begin
@@ -472,7 +530,6 @@ module ubd_egress
       groups_ready    <= '0;
       descriptor_wait <= 1'b0;
       read_left       <= '0;
-      read_side       <= '0;
       free            <= 11'd1024;
       access_beat         <= 1'b0;
       access_descriptor   <= 1'b0;
@@ -490,9 +547,6 @@ module ubd_egress
       descriptor_wait <= (descriptor_wait & !capture_descriptor) | issue_descriptor;
       read_left       <= left_now - {2'd0, issue_beat};
       free            <= free - (store ? {9'd0, need} : 11'd0) + {10'd0, read_issue};
-      if (capture_descriptor) begin
-        read_side <= read_descriptor.side;
-      end
       access_beat       <= issue_beat;
       access_descriptor <= issue_descriptor;
       access_final      <= final_beat;
@@ -506,9 +560,27 @@ module ubd_egress
     end
   end
 
+  logic read_side_clk;
+
+  ubd_clock_gate u_read_side_clock_gate (
+    .clk       (clk),
+    .enable    (capture_descriptor),
+    .scan_en   (scan_en),
+    .gated_clk (read_side_clk)
+  );
+
+  always_ff @(posedge read_side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_side <= '0;
+    end else begin
+      read_side <= read_descriptor.side;
+    end
+  end
+
   // output queue, c18; entry 0 is the AXI4-Stream register
 
-  logic [63:0] out_data [OUT_DEPTH];
+  // packed, so that synthesis keeps a register per gated entry rather than a memory
+  logic [OUT_DEPTH-1:0][63:0] out_data;
   side_t       out_side [OUT_DEPTH];
 
   logic        pop;
@@ -555,30 +627,44 @@ module ubd_egress
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
     logic load_insert;
     logic load_shift;
+    logic slot_clk;
+
+    assign load_insert = insert & (pop ? slot_pop[i] : slot_hold[i]);
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load_insert | load_shift),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
 
     if (i < OUT_DEPTH - 1) begin : g_shift
-      assign load_insert = insert & (pop ? slot_pop[i] : slot_hold[i]);
-      assign load_shift  = pop & !(insert & slot_pop[i]);
-    end else begin : g_tail
-      assign load_insert = insert & (pop ? slot_pop[i] : slot_hold[i]);
-      assign load_shift  = 1'b0;
-    end
+      assign load_shift = pop & !(insert & slot_pop[i]);
 
-    always_ff @(posedge clk) begin
-      if (load_insert) begin
-        out_data[i] <= insert_data;
-      end else if (load_shift) begin
-        out_data[i] <= out_data[(i + 1) % OUT_DEPTH];
+      always_ff @(posedge slot_clk) begin
+        out_data[i] <= load_insert ? insert_data : out_data[i + 1];
       end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        out_side[i] <= '0;
-      end else if (load_insert) begin
-        out_side[i] <= insert_side;
-      end else if (load_shift) begin
-        out_side[i] <= out_side[(i + 1) % OUT_DEPTH];
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          out_side[i] <= '0;
+        end else begin
+          out_side[i] <= load_insert ? insert_side : out_side[i + 1];
+        end
+      end
+    end else begin : g_tail
+      assign load_shift = 1'b0;
+
+      always_ff @(posedge slot_clk) begin
+        out_data[i] <= insert_data;
+      end
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          out_side[i] <= '0;
+        end else begin
+          out_side[i] <= insert_side;
+        end
       end
     end
   end

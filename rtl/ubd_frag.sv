@@ -3,6 +3,7 @@ module ubd_frag
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [13:0] max_sdu,
   input  logic [15:0] sdu_timeout,
   input  frag_req_t   frag_req_c3,
@@ -45,12 +46,39 @@ module ubd_frag
   assign ctx_rd_en   = frag_req_c3.valid;
   assign ctx_rd_addr = frag_req_c3.port;
 
-  // c4
+  // c4, each stage's fields load only with a request because its valid bit qualifies them
+  logic request_c4_clk;
+
+  ubd_clock_gate u_request_c4_gate (
+    .clk       (clk),
+    .enable    (frag_req_c3.valid),
+    .scan_en   (scan_en),
+    .gated_clk (request_c4_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_c4 <= '0;
+      req_c4.valid <= 1'b0;
     end else begin
-      req_c4 <= frag_req_c3;
+      req_c4.valid <= frag_req_c3.valid;
+    end
+  end
+
+  always_ff @(posedge request_c4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_c4.port      <= '0;
+      req_c4.onu       <= '0;
+      req_c4.seq       <= '0;
+      req_c4.last_frag <= 1'b0;
+      req_c4.pli       <= '0;
+      req_c4.sfc       <= '0;
+    end else begin
+      req_c4.port      <= frag_req_c3.port;
+      req_c4.onu       <= frag_req_c3.onu;
+      req_c4.seq       <= frag_req_c3.seq;
+      req_c4.last_frag <= frag_req_c3.last_frag;
+      req_c4.pli       <= frag_req_c3.pli;
+      req_c4.sfc       <= frag_req_c3.sfc;
     end
   end
 
@@ -59,19 +87,46 @@ module ubd_frag
   // are forwarded and the nearest one wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_c5          <= '0;
-      headroom_c5     <= '0;
-      window_low_c5   <= '0;
-      window_wraps_c5 <= 1'b0;
-      forward_c5      <= '0;
+      req_c5.valid <= 1'b0;
+      forward_c5   <= '0;
     end else begin
-      req_c5          <= req_c4;
-      headroom_c5     <= {1'b0, max_sdu} - {1'b0, req_c4.pli};
-      window_low_c5   <= req_c4.sfc - {16'd0, sdu_timeout};
-      window_wraps_c5 <= req_c4.sfc < {16'd0, sdu_timeout};
-      forward_c5[0]   <= req_c5.valid & (req_c5.port == req_c4.port);
-      forward_c5[1]   <= frag_res_c6.valid & (port_c6 == req_c4.port);
-      forward_c5[2]   <= valid_c7 & (port_c7 == req_c4.port);
+      req_c5.valid  <= req_c4.valid;
+      forward_c5[0] <= req_c5.valid & (req_c5.port == req_c4.port);
+      forward_c5[1] <= frag_res_c6.valid & (port_c6 == req_c4.port);
+      forward_c5[2] <= valid_c7 & (port_c7 == req_c4.port);
+    end
+  end
+
+  logic request_c5_clk;
+
+  ubd_clock_gate u_request_c5_gate (
+    .clk       (clk),
+    .enable    (req_c4.valid),
+    .scan_en   (scan_en),
+    .gated_clk (request_c5_clk)
+  );
+
+  always_ff @(posedge request_c5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_c5.port      <= '0;
+      req_c5.onu       <= '0;
+      req_c5.seq       <= '0;
+      req_c5.last_frag <= 1'b0;
+      req_c5.pli       <= '0;
+      req_c5.sfc       <= '0;
+      headroom_c5      <= '0;
+      window_low_c5    <= '0;
+      window_wraps_c5  <= 1'b0;
+    end else begin
+      req_c5.port      <= req_c4.port;
+      req_c5.onu       <= req_c4.onu;
+      req_c5.seq       <= req_c4.seq;
+      req_c5.last_frag <= req_c4.last_frag;
+      req_c5.pli       <= req_c4.pli;
+      req_c5.sfc       <= req_c4.sfc;
+      headroom_c5      <= {1'b0, max_sdu} - {1'b0, req_c4.pli};
+      window_low_c5    <= req_c4.sfc - {16'd0, sdu_timeout};
+      window_wraps_c5  <= req_c4.sfc < {16'd0, sdu_timeout};
     end
   end
 
@@ -197,13 +252,28 @@ module ubd_frag
     if (!rst_n) begin
       init_done <= 1'b0;
       port_c6   <= '0;
-      ctx_c6    <= '0;
     end else if (!init_done) begin
       init_done <= &port_c6;
       port_c6   <= port_c6 + 9'd1;
     end else if (req_c5.valid) begin
       port_c6 <= req_c5.port;
-      ctx_c6  <= ctx_next;
+    end
+  end
+
+  logic update_clk;
+
+  ubd_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (init_done & req_c5.valid),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_c6 <= '0;
+    end else begin
+      ctx_c6 <= ctx_next;
     end
   end
 
@@ -215,14 +285,43 @@ module ubd_frag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_c7 <= 1'b0;
-      port_c7  <= '0;
-      ctx_c7   <= '0;
-      ctx_c8   <= '0;
     end else begin
       valid_c7 <= frag_res_c6.valid;
-      port_c7  <= port_c6;
-      ctx_c7   <= ctx_c6;
-      ctx_c8   <= ctx_c7;
+    end
+  end
+
+  logic update_c7_clk;
+  logic update_c8_clk;
+
+  ubd_clock_gate u_update_c7_gate (
+    .clk       (clk),
+    .enable    (frag_res_c6.valid),
+    .scan_en   (scan_en),
+    .gated_clk (update_c7_clk)
+  );
+
+  ubd_clock_gate u_update_c8_gate (
+    .clk       (clk),
+    .enable    (valid_c7),
+    .scan_en   (scan_en),
+    .gated_clk (update_c8_clk)
+  );
+
+  always_ff @(posedge update_c7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_c7 <= '0;
+      ctx_c7  <= '0;
+    end else begin
+      port_c7 <= port_c6;
+      ctx_c7  <= ctx_c6;
+    end
+  end
+
+  always_ff @(posedge update_c8_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_c8 <= '0;
+    end else begin
+      ctx_c8 <= ctx_c7;
     end
   end
 

@@ -3,6 +3,7 @@ module ubd_grant_in
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             ready,
 
   input  logic             grant_valid,
@@ -58,20 +59,35 @@ module ubd_grant_in
     end
   end
 
-  // grant_ready is registered because the port has little of the cycle left, and
-  // grant_sfc is loaded in every cycle until the claim so that it meets no enable logic
+  // grant_ready is registered because the port has little of the cycle left
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_ready   <= 1'b0;
       intake_window <= 1'b0;
       claimed       <= '0;
-      window_sfc    <= '0;
     end else begin
       grant_ready   <= ready & ~claimed_next[intake_window_next];
       intake_window <= intake_window_next;
       claimed       <= claimed_next;
-      if (!claimed[intake_window]) begin
-        window_sfc[intake_window] <= grant_sfc;
+    end
+  end
+
+  // sfc of the intake window, followed until its claim
+  for (genvar window = 0; window < 2; window++) begin : g_window
+    logic sfc_clk;
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (~claimed[window] & (intake_window == 1'(window))),
+      .scan_en   (scan_en),
+      .gated_clk (sfc_clk)
+    );
+
+    always_ff @(posedge sfc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_sfc[window] <= '0;
+      end else begin
+        window_sfc[window] <= grant_sfc;
       end
     end
   end
@@ -86,12 +102,28 @@ module ubd_grant_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+    end else begin
+      a_valid <= accept;
+    end
+  end
+
+  // Each stage's fields load only with a grant, because its valid bit qualifies every use of them.
+  logic a_clk;
+
+  ubd_clock_gate u_a_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (a_clk)
+  );
+
+  always_ff @(posedge a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_end   <= 1'b0;
       a_empty <= 1'b0;
       a_data  <= '0;
       a_onu   <= '0;
     end else begin
-      a_valid <= accept;
       a_end   <= grant_frame_end;
       a_empty <= grant_empty;
       a_data  <= grant_data;
@@ -151,13 +183,28 @@ module ubd_grant_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid  <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+    end
+  end
+
+  logic b_clk;
+
+  ubd_clock_gate u_b_gate (
+    .clk       (clk),
+    .enable    (a_valid),
+    .scan_en   (scan_en),
+    .gated_clk (b_clk)
+  );
+
+  always_ff @(posedge b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       b_end    <= 1'b0;
       b_empty  <= 1'b0;
       b_reject <= 1'b0;
       b_grant  <= '0;
     end else begin
-      b_valid            <= a_valid;
       b_end              <= a_end;
       b_empty            <= a_empty;
       b_reject           <= a_uncorrectable | (a_fixed[31:16] == 16'd0);
@@ -181,13 +228,28 @@ module ubd_grant_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid  <= 1'b0;
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  logic c_clk;
+
+  ubd_clock_gate u_c_gate (
+    .clk       (clk),
+    .enable    (b_valid),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always_ff @(posedge c_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c_end    <= 1'b0;
       c_empty  <= 1'b0;
       c_reject <= 1'b0;
       c_grant  <= '0;
     end else begin
-      c_valid  <= b_valid;
       c_end    <= b_end;
       c_empty  <= b_empty;
       c_reject <= b_reject;
@@ -206,13 +268,28 @@ module ubd_grant_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid  <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  logic d_clk;
+
+  ubd_clock_gate u_d_gate (
+    .clk       (clk),
+    .enable    (c_valid),
+    .scan_en   (scan_en),
+    .gated_clk (d_clk)
+  );
+
+  always_ff @(posedge d_clk or negedge rst_n) begin
+    if (!rst_n) begin
       d_end    <= 1'b0;
       d_empty  <= 1'b0;
       d_reject <= 1'b0;
       d_grant  <= '0;
     end else begin
-      d_valid         <= c_valid;
       d_end           <= c_end;
       d_empty         <= c_empty;
       d_reject        <= c_reject | ~onu_entry[31];
@@ -239,21 +316,38 @@ module ubd_grant_in
 
   assign window_count = count;
 
+  // end of the last grant stored, cleared with each window
+  logic end_clk;
+
+  ubd_clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (store | (d_valid & d_end)),
+    .scan_en   (scan_en),
+    .gated_clk (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_end <= '0;
+    end else if (d_valid && d_end) begin
+      previous_end <= '0;
+    end else begin
+      previous_end <= {1'b0, d_grant.opening} + {1'b0, d_grant.size};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_window    <= 1'b0;
-      previous_end    <= '0;
       count           <= '0;
       window_filled   <= '0;
       grants_rejected <= 1'b0;
     end else begin
       grants_rejected <= d_valid & ~d_empty & ~store;
       if (store) begin
-        previous_end        <= {1'b0, d_grant.opening} + {1'b0, d_grant.size};
         count[store_window] <= count[store_window] + 9'd1;
       end
       if (d_valid && d_end) begin
-        previous_end                <= '0;
         window_filled[store_window] <= 1'b1;
         store_window                <= ~store_window;
       end

@@ -24,7 +24,9 @@ module ubd_ks_sched
   output logic         key_wr_ack,
 
   output ks_block_t    ks_head,
-  input  logic         ks_pop
+  input  logic         ks_pop,
+  input  logic         ks_held,
+  output logic         ks_barred
 );
 
   localparam int QUEUE_BITS = $clog2(FRAME_QUEUE_DEPTH);
@@ -37,12 +39,14 @@ module ubd_ks_sched
     logic [11:0] block;
   } tag_t;
 
-  // frame queue, fields written on request and not reset
+  // frame queue, fields written on request and not reset. The arrays whose entries have a gate
+  // each are packed, because synthesis takes an unpacked array for a memory and cannot map a
+  // memory with a clock per entry.
   tag_t             queue_tag [FRAME_QUEUE_DEPTH];
   logic [11:0]      queue_last [FRAME_QUEUE_DEPTH];
-  logic [50:0]      queue_sfc [FRAME_QUEUE_DEPTH];
-  logic [15:0]      queue_start_time [FRAME_QUEUE_DEPTH];
-  logic [127:0]     queue_key [FRAME_QUEUE_DEPTH];
+  logic [FRAME_QUEUE_DEPTH-1:0][50:0]  queue_sfc;
+  logic [FRAME_QUEUE_DEPTH-1:0][15:0]  queue_start_time;
+  logic [FRAME_QUEUE_DEPTH-1:0][127:0] queue_key;
   logic [FRAME_QUEUE_DEPTH-1:0] queue_key_ready;
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
@@ -58,6 +62,7 @@ module ubd_ks_sched
   logic [11:0] previous_last;
   logic [50:0] previous_sfc;
   logic [15:0] previous_start_time;
+  logic        previous_clk;
   logic        request_room;
   logic        request_accept;
   logic        shared;
@@ -96,6 +101,7 @@ module ubd_ks_sched
   logic                  cancel;
   logic                  cancel_remove;
   logic [QUEUE_BITS-1:0] tail;
+  logic                  tail_clk;
 
   // A close ends an allocation in the middle of its last frame. Blocks of that frame beyond its
   // last word are not made, because a long frame cut early would otherwise hold the queue and the
@@ -111,16 +117,12 @@ module ubd_ks_sched
       tail_pushed <= 1'b0;
       tail_seen <= 1'b0;
       tail_block <= '0;
-      tail_first <= '0;
-      tail_tag <= '0;
     end else if (request_accept) begin
       // a request one cycle late comes with the first payload word
       tail_open <= 1'b1;
       tail_pushed <= queue_push;
       tail_seen <= payload_word;
       tail_block <= entry_c3.block;
-      tail_first <= first_block;
-      tail_tag <= {frame_req_c3.alloc_tag, frame_req_c3.slot};
     end else if (entry_c3.valid) begin
       if ((entry_c3.kind != ENTRY_HEAD1) & (entry_c3.kind != ENTRY_PAYLOAD))
         tail_open <= 1'b0;
@@ -131,19 +133,48 @@ module ubd_ks_sched
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ubd_clock_gate u_tail_clock_gate (
+    .clk       (clk),
+    .enable    (request_accept),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
+      tail_first <= '0;
+      tail_tag <= '0;
+    end else begin
+      tail_first <= first_block;
+      tail_tag <= {frame_req_c3.alloc_tag, frame_req_c3.slot};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       previous_valid <= 1'b0;
+    else if (cancel)
+      previous_valid <= 1'b0;
+    else if (frame_req_c3.valid)
+      previous_valid <= request_room;
+  end
+
+  ubd_clock_gate u_previous_clock_gate (
+    .clk       (clk),
+    .enable    (frame_req_c3.valid & ~cancel),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_tag <= '0;
       previous_onu <= '0;
       previous_slot <= 1'b0;
       previous_last <= '0;
       previous_sfc <= '0;
       previous_start_time <= '0;
-    end else if (cancel) begin
-      previous_valid <= 1'b0;
-    end else if (frame_req_c3.valid) begin
-      previous_valid <= request_room;
+    end else begin
       previous_tag <= frame_req_c3.alloc_tag;
       previous_onu <= frame_req_c3.onu;
       previous_slot <= frame_req_c3.slot;
@@ -163,6 +194,7 @@ module ubd_ks_sched
   logic [3:0]  cut_tag_now;
   logic [11:0] cut_from_now;
   logic        stale_left;
+  logic        cut_clk;
 
   assign cut = entry_c3.valid & entry_c3.close & tail_open & tail_pushed;
   assign cut_tag_now = tail_tag;
@@ -177,16 +209,28 @@ module ubd_ks_sched
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cut_valid <= 1'b0;
+    else if (cut)
+      cut_valid <= 1'b1;
+    else if (!stale_left)
+      cut_valid <= 1'b0;
+  end
+
+  ubd_clock_gate u_cut_clock_gate (
+    .clk       (clk),
+    .enable    (cut),
+    .scan_en   (scan_en),
+    .gated_clk (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cut_tag <= '0;
       cut_from <= '0;
-    end else if (cut) begin
-      cut_valid <= 1'b1;
+    end else begin
       cut_tag <= cut_tag_now;
       cut_from <= cut_from_now;
-    end else if (!stale_left) begin
-      cut_valid <= 1'b0;
     end
   end
 
@@ -262,10 +306,19 @@ module ubd_ks_sched
       .result  (engine_result[i])
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic tag_clk;
+
+    ubd_clock_gate u_tag_clock_gate (
+      .clk       (clk),
+      .enable    (engine_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
       if (!rst_n)
         engine_tag[i] <= '0;
-      else if (engine_load[i])
+      else
         engine_tag[i] <= head_tag;
     end
 
@@ -316,15 +369,40 @@ module ubd_ks_sched
     if (queue_push) begin
       queue_tag[queue_write] <= '{frame_req_c3.alloc_tag, frame_req_c3.slot, first_block};
       queue_last[queue_write] <= frame_req_c3.last_block;
-      queue_sfc[queue_write] <= frame_req_c3.sfc;
-      queue_start_time[queue_write] <= frame_req_c3.start_time;
     end
     if (issue & ~queue_pop)
       queue_tag[queue_read].block <= head_tag.block + 12'd1;
     if (cancel & ~cancel_remove)
       queue_last[tail] <= tail_block;
-    if (key_pending[1])
-      queue_key[key_index[1]] <= key_mem_rdata;
+  end
+
+  // counter base and key of each entry
+  for (genvar e = 0; e < FRAME_QUEUE_DEPTH; e++) begin : g_queue
+    logic push_clk;
+    logic key_clk;
+
+    ubd_clock_gate u_push_clock_gate (
+      .clk       (clk),
+      .enable    (queue_push & (queue_write == QUEUE_BITS'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (push_clk)
+    );
+
+    ubd_clock_gate u_key_clock_gate (
+      .clk       (clk),
+      .enable    (key_pending[1] & (key_index[1] == QUEUE_BITS'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      queue_sfc[e] <= frame_req_c3.sfc;
+      queue_start_time[e] <= frame_req_c3.start_time;
+    end
+
+    always_ff @(posedge key_clk) begin
+      queue_key[e] <= key_mem_rdata;
+    end
   end
 
   // keystream fifo. a block leaves its engine in the last round, is held in
@@ -332,9 +410,8 @@ module ubd_ks_sched
   ks_block_t        finished;
   ks_block_t        finished_q;
   logic             ks_push;
-  logic             ks_gated_clk;
-  tag_t             ks_tag [KS_DEPTH];
-  logic [127:0]     ks_data [KS_DEPTH];
+  tag_t [KS_DEPTH-1:0]         ks_tag;
+  logic [KS_DEPTH-1:0][127:0]  ks_data;
   logic [KS_BITS-1:0] ks_write;
   logic [KS_BITS-1:0] ks_read;
   logic [KS_BITS:0]   ks_count;
@@ -350,6 +427,7 @@ module ubd_ks_sched
 
   logic                         finished_valid_q;
   logic [$bits(ks_block_t)-2:0] finished_body_q;
+  logic                         finished_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -358,10 +436,16 @@ module ubd_ks_sched
       finished_valid_q <= finished.valid;
   end
 
+  ubd_clock_gate u_finished_clock_gate (
+    .clk       (clk),
+    .enable    (finished.valid),
+    .scan_en   (scan_en),
+    .gated_clk (finished_clk)
+  );
+
   // the body is not reset because its valid bit qualifies it
-  always_ff @(posedge clk) begin
-    if (finished.valid)
-      finished_body_q <= finished[$bits(ks_block_t)-2:0];
+  always_ff @(posedge finished_clk) begin
+    finished_body_q <= finished[$bits(ks_block_t)-2:0];
   end
 
   assign finished_q = ks_block_t'({finished_valid_q, finished_body_q});
@@ -387,14 +471,18 @@ module ubd_ks_sched
 
   assign push_drop = stale(staged_tag, finished_q.valid, cut, cut_valid, cut_tag_now, cut_from_now, cut_tag, cut_from);
   assign ks_push = finished_q.valid & ~push_drop;
-  assign head_stale = stale(read_tag, ks_count != '0, cut, cut_valid, cut_tag_now, cut_from_now, cut_tag, cut_from);
-  assign self_pop = head_stale;
+  // The allocation tag repeats, so a head block that the XOR stage has used and still holds can
+  // match a later cut. It is never stale.
+  assign head_stale = stale(read_tag, (ks_count != '0) & ~ks_held, cut, cut_valid, cut_tag_now, cut_from_now,
+                            cut_tag, cut_from);
+  assign self_pop = stale_kept(read_tag, (ks_count != '0) & ~ks_held & cut, cut_tag_now, cut_from_now);
 
   for (genvar j = 0; j < KS_DEPTH; j++) begin : g_kept
     logic [KS_BITS-1:0] position;
 
     assign position = KS_BITS'(j) - ks_read;
-    assign kept_stale[j] = stale_kept(ks_tag[j], cut_valid & ((KS_BITS + 1)'(position) < ks_count), cut_tag, cut_from);
+    assign kept_stale[j] = stale_kept(ks_tag[j], cut_valid & ((KS_BITS + 1)'(position) < ks_count)
+                                                 & ~(ks_held & (position == '0)), cut_tag, cut_from);
   end
 
   assign stale_left = (|kept_stale)
@@ -408,6 +496,28 @@ module ubd_ks_sched
       ks_head = '{ks_push, finished_q.alloc_tag, finished_q.slot, finished_q.block, finished_q.data};
   end
 
+  // Stale blocks still in the fifo after a cut are its last entries, because the cut frame was the
+  // newest request. Their number is taken in the cycle after the cut and registered, and they leave
+  // the fifo's tail and the count of blocks in flight together one cycle later, so the next
+  // allocation's blocks never wait for the cut frame's close. A stale head popped in the cut's own
+  // cycle is gone when they are counted, and a cut in the cycles between names another tag, so no
+  // block is counted twice.
+  logic [KS_BITS:0] trim_count;
+  logic [KS_BITS:0] trim;
+
+  always_comb begin
+    trim_count = '0;
+    for (int j = 0; j < KS_DEPTH; j++)
+      trim_count = trim_count + (KS_BITS + 1)'(kept_stale[j]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      trim <= '0;
+    else
+      trim <= (trim == '0) ? trim_count : '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ks_write <= '0;
@@ -415,28 +525,46 @@ module ubd_ks_sched
       ks_count <= '0;
       outstanding <= '0;
     end else begin
-      ks_count <= ks_count + (KS_BITS + 1)'(ks_push) - (KS_BITS + 1)'(ks_pop | self_pop);
+      ks_count <= ks_count + (KS_BITS + 1)'(ks_push) - (KS_BITS + 1)'(ks_pop | self_pop) - trim;
       outstanding <= outstanding + (KS_BITS + 1)'(issue) - (KS_BITS + 1)'(ks_pop | self_pop)
-                   - (KS_BITS + 1)'(push_drop) - (KS_BITS + 1)'(aborted);
-      if (ks_push)
-        ks_write <= ks_write + 1'b1;
+                   - (KS_BITS + 1)'(push_drop) - (KS_BITS + 1)'(aborted) - trim;
+      ks_write <= ks_write + KS_BITS'(ks_push) - KS_BITS'(trim);
       if (ks_pop | self_pop)
         ks_read <= ks_read + 1'b1;
     end
   end
 
-  ubd_clock_gate u_ks_clock_gate (
-    .clk       (clk),
-    .enable    (ks_push),
-    .scan_en   (scan_en),
-    .gated_clk (ks_gated_clk)
-  );
+  // An unshared request with the tag, key slot and block of a held head is from an allocation
+  // eight tags later, so the head is barred from serving it and the XOR stage spends it.
+  logic barred;
+  tag_t request_tag;
+
+  assign request_tag = '{frame_req_c3.alloc_tag, frame_req_c3.slot, frame_req_c3.first_block};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      barred <= 1'b0;
+    else
+      barred <= ~(ks_pop | self_pop)
+              & (barred | (request_accept & ~shared & ks_held & (ks_count != '0) & (read_tag == request_tag)));
+  end
+
+  assign ks_barred = barred;
 
   // fifo storage is not reset because ks_count qualifies every read
-  always_ff @(posedge ks_gated_clk) begin
-    if (ks_push) begin
-      ks_tag[ks_write] <= '{finished_q.alloc_tag, finished_q.slot, finished_q.block};
-      ks_data[ks_write] <= finished_q.data;
+  for (genvar j = 0; j < KS_DEPTH; j++) begin : g_ks_entry
+    logic entry_clk;
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (ks_push & (ks_write == KS_BITS'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ks_tag[j] <= '{finished_q.alloc_tag, finished_q.slot, finished_q.block};
+      ks_data[j] <= finished_q.data;
     end
   end
 

@@ -3,6 +3,7 @@ module ubd_phy_in
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             phy_valid,
   input  logic [31:0]      phy_data,
@@ -29,16 +30,41 @@ module ubd_phy_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_valid       <= 1'b0;
-      raw_data        <= '0;
       raw_time        <= '0;
       raw_sfc         <= '0;
       raw_burst_start <= 1'b0;
     end else begin
       raw_valid       <= phy_valid;
-      raw_data        <= phy_data;
       raw_time        <= phy_time;
       raw_sfc         <= phy_sfc;
       raw_burst_start <= phy_burst_start;
+    end
+  end
+
+  // The data words load only with a valid word. A close or abort token without a word carries a
+  // stale word to egress, which never reads the data of those tokens.
+  logic raw_clk;
+  logic in_clk;
+
+  ubd_clock_gate u_raw_gate (
+    .clk       (clk),
+    .enable    (phy_valid),
+    .scan_en   (scan_en),
+    .gated_clk (raw_clk)
+  );
+
+  ubd_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (raw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge raw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_data <= '0;
+    end else begin
+      raw_data <= phy_data;
     end
   end
 
@@ -69,16 +95,22 @@ module ubd_phy_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid       <= 1'b0;
-      in_data        <= '0;
       in_burst_start <= 1'b0;
       in_time        <= '0;
       in_relation    <= '0;
     end else begin
       in_valid       <= raw_valid;
-      in_data        <= raw_data;
       in_burst_start <= raw_burst_start;
       in_time        <= word_time;
       in_relation    <= relation;
+    end
+  end
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data <= '0;
+    end else begin
+      in_data <= raw_data;
     end
   end
 

@@ -84,7 +84,6 @@ module ubd_regs
       ctrl_enable <= 1'b0;
       max_sdu <= MAX_SDU_RESET;
       sdu_timeout <= SDU_TIMEOUT_RESET;
-      key_data <= '0;
     end else if (write) begin
       if (hit_ctrl) begin
         ctrl_enable <= bus_wdata[0];
@@ -95,8 +94,25 @@ module ubd_regs
       if (hit_sdu_timeout) begin
         sdu_timeout <= bus_wdata[15:0];
       end
-      if (hit_key_data) begin
-        key_data[3 - key_index] <= bus_wdata;
+    end
+  end
+
+  // key words
+  for (genvar w = 0; w < 4; w++) begin : gen_key_word
+    logic word_clk;
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write & hit_key_data & (key_index == 2'(3 - w))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        key_data[w] <= '0;
+      end else begin
+        key_data[w] <= bus_wdata;
       end
     end
   end
@@ -208,20 +224,33 @@ module ubd_regs
   end
 
   // answer
+  logic answer_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_done <= 1'b0;
-      bus_rdata <= '0;
-      bus_error <= 1'b0;
     end else begin
       bus_done <= (bus_req & ~key_store & ~onu_access) | (key_wr_req & key_wr_ack) | (onu_req & onu_ack);
-      if (bus_req) begin
-        bus_rdata <= read_data;
-        bus_error <= ~listed;
-      end else if (onu_ack) begin
-        bus_rdata <= onu_rdata & ONU_FIELDS;
-        bus_error <= 1'b0;
-      end
+    end
+  end
+
+  ubd_clock_gate u_answer_clock_gate (
+    .clk       (clk),
+    .enable    (bus_req | onu_ack),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+      bus_error <= 1'b0;
+    end else if (bus_req) begin
+      bus_rdata <= read_data;
+      bus_error <= ~listed;
+    end else begin
+      bus_rdata <= onu_rdata & ONU_FIELDS;
+      bus_error <= 1'b0;
     end
   end
 

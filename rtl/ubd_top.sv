@@ -117,6 +117,7 @@ module ubd_top
     .pclk_rst_n  (pclk_rst_n),
     .clk         (clk),
     .clk_rst_n   (clk_rst_n),
+    .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .clk_ready   (init_done),
     .xfer_req    (xfer_req),
@@ -199,6 +200,7 @@ module ubd_top
   ubd_grant_in u_grant_in (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .ready           (init_done),
     .grant_valid     (grant_valid),
     .grant_ready     (grant_ready),
@@ -239,6 +241,7 @@ module ubd_top
   ubd_phy_in u_phy_in (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .phy_valid       (phy_valid),
     .phy_data        (phy_data),
     .phy_time        (phy_time),
@@ -270,6 +273,7 @@ module ubd_top
   ubd_tracker u_tracker (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .enable            (datapath_enable),
     .in_valid          (in_valid),
     .in_data           (in_data),
@@ -311,6 +315,7 @@ module ubd_top
   ubd_xgem_parse u_xgem_parse (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .track_valid       (track_valid),
     .track_data        (track_data),
     .track_burst_start (track_burst_start),
@@ -341,6 +346,8 @@ module ubd_top
 
   ks_block_t    ks_head;
   logic         ks_pop;
+  logic         ks_held;
+  logic         ks_barred;
 
   ubd_ks_sched u_ks_sched (
     .clk             (clk),
@@ -359,7 +366,9 @@ module ubd_top
     .key_wr_data     (key_wr_data),
     .key_wr_ack      (key_wr_ack),
     .ks_head         (ks_head),
-    .ks_pop          (ks_pop)
+    .ks_pop          (ks_pop),
+    .ks_held         (ks_held),
+    .ks_barred       (ks_barred)
   );
 
   // delay line and XOR, c6 to c15
@@ -372,6 +381,7 @@ module ubd_top
   ubd_delay_line u_delay_line (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .entry_c3       (entry_c3),
     .frag_res_c6    (frag_res_c6),
     .head           (line_head),
@@ -384,12 +394,15 @@ module ubd_top
   ubd_xor u_xor (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .head       (line_head),
     .head_next  (line_head_next),
     .head_ready (line_head_ready),
     .line_pop   (line_pop),
     .ks_head    (ks_head),
     .ks_pop     (ks_pop),
+    .ks_held    (ks_held),
+    .ks_barred  (ks_barred),
     .out_entry  (out_entry)
   );
 
@@ -403,6 +416,7 @@ module ubd_top
 
   ubd_frag u_frag (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (clk_rst_n),
     .max_sdu     (max_sdu),
     .sdu_timeout (sdu_timeout),
@@ -428,6 +442,7 @@ module ubd_top
   ubd_egress u_egress (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .ready          (init_done),
     .in_entry       (out_entry),
     .m_axis_tvalid  (m_axis_tvalid),

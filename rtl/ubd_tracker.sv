@@ -3,6 +3,7 @@ module ubd_tracker
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
 
   input  logic             in_valid,
@@ -207,31 +208,51 @@ module ubd_tracker
   end
 
   // queue refill
-  grant_t arriving;
-  logic   arrive;
+  grant_t      arriving;
+  logic [16:0] arriving_end;
+  logic        arrive;
 
   assign arriving = hist_rd_data[$bits(grant_t)-1:0];
+  assign arriving_end = {1'b0, arriving.opening} + {1'b0, arriving.size};
   assign arrive = flight_valid[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid  <= '0;
-      queue_window <= '0;
-      queue        <= '0;
-      queue_end    <= '0;
-      head_slot    <= '0;
-      tail_slot    <= '0;
+      queue_valid <= '0;
+      head_slot   <= '0;
+      tail_slot   <= '0;
     end else begin
       if (arrive) begin
-        queue_valid[tail_slot]  <= 1'b1;
-        queue_window[tail_slot] <= flight_window[1];
-        queue[tail_slot]        <= arriving;
-        queue_end[tail_slot]    <= {1'b0, arriving.opening} + {1'b0, arriving.size};
-        tail_slot               <= tail_slot + 1'b1;
+        queue_valid[tail_slot] <= 1'b1;
+        tail_slot              <= tail_slot + 1'b1;
       end
       if (pop) begin
         queue_valid[head_slot] <= 1'b0;
         head_slot              <= head_slot + 1'b1;
+      end
+    end
+  end
+
+  // queue entries
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic slot_clk;
+
+    ubd_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (arrive & (tail_slot == SLOT_BITS'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_window[slot] <= 1'b0;
+        queue[slot]        <= '0;
+        queue_end[slot]    <= '0;
+      end else begin
+        queue_window[slot] <= flight_window[1];
+        queue[slot]        <= arriving;
+        queue_end[slot]    <= arriving_end;
       end
     end
   end

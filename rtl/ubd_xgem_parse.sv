@@ -3,6 +3,7 @@ module ubd_xgem_parse
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        track_valid,
   input  logic [31:0] track_data,
@@ -262,24 +263,11 @@ module ubd_xgem_parse
       data_start    <= '0;
       discard       <= 1'b0;
       head_pending  <= 1'b0;
-      head_word     <= '0;
-      head_syndrome <= '0;
-      head_parity   <= 1'b0;
       in_frame      <= 1'b0;
-      frame_sent    <= 1'b0;
-      frame_crypt   <= 1'b0;
-      frame_slot    <= 1'b0;
       frame_drop    <= 1'b0;
       first_pending <= 1'b0;
-      first_last    <= 1'b0;
-      frame_last    <= '0;
       measure       <= 1'b0;
       late_request  <= 1'b0;
-      header_offset <= '0;
-      header_pli    <= '0;
-      request_last  <= '0;
-      first_word    <= '0;
-      rest_room     <= 1'b0;
     end else begin
       measure      <= 1'b0;
       late_request <= 1'b0;
@@ -300,29 +288,17 @@ module ubd_xgem_parse
       end
 
       if (is_head0) begin
-        head_pending  <= 1'b1;
-        head_word     <= track_data;
-        head_syndrome <= hec_syndrome(track_data, 32);
-        head_parity   <= ^track_data;
-        request_last  <= early_block;
+        head_pending <= 1'b1;
       end
 
       if (is_head1) begin
         head_pending  <= 1'b0;
         discard       <= broken;
         in_frame      <= opened;
-        frame_sent    <= sent;
-        frame_crypt   <= crypt;
-        frame_slot    <= slot;
         frame_drop    <= need_request & ~frame_req_ready;
         first_pending <= 1'b1;
-        first_last    <= pli <= 14'd4;
         measure       <= opened;
         late_request  <= late_start & frame_req_ready;
-        header_offset <= track_offset;
-        header_pli    <= pli;
-        first_word    <= 2'(track_offset + 16'd1);
-        rest_room     <= size_last[13:2] != first_block;
       end
 
       if (is_payload) begin
@@ -332,13 +308,83 @@ module ubd_xgem_parse
         end
       end
 
-      if (measure_now) begin
-        frame_last <= length_last;
-      end
-
       if (late_rest) begin
         frame_drop <= ~frame_req_ready;
       end
+    end
+  end
+
+  // H0 fields
+  logic head0_clk;
+
+  ubd_clock_gate u_head0_gate (
+    .clk       (clk),
+    .enable    (is_head0),
+    .scan_en   (scan_en),
+    .gated_clk (head0_clk)
+  );
+
+  always_ff @(posedge head0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word     <= '0;
+      head_syndrome <= '0;
+      head_parity   <= 1'b0;
+      request_last  <= '0;
+    end else begin
+      head_word     <= track_data;
+      head_syndrome <= hec_syndrome(track_data, 32);
+      head_parity   <= ^track_data;
+      request_last  <= early_block;
+    end
+  end
+
+  // H1 fields
+  logic head1_clk;
+
+  ubd_clock_gate u_head1_gate (
+    .clk       (clk),
+    .enable    (is_head1),
+    .scan_en   (scan_en),
+    .gated_clk (head1_clk)
+  );
+
+  always_ff @(posedge head1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sent    <= 1'b0;
+      frame_crypt   <= 1'b0;
+      frame_slot    <= 1'b0;
+      first_last    <= 1'b0;
+      header_offset <= '0;
+      header_pli    <= '0;
+      first_word    <= '0;
+      rest_room     <= 1'b0;
+    end else begin
+      frame_sent    <= sent;
+      frame_crypt   <= crypt;
+      frame_slot    <= slot;
+      first_last    <= pli <= 14'd4;
+      header_offset <= track_offset;
+      header_pli    <= pli;
+      first_word    <= 2'(track_offset + 16'd1);
+      rest_room     <= size_last[13:2] != first_block;
+    end
+  end
+
+  // last payload word
+  logic length_clk;
+
+  ubd_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (measure_now),
+    .scan_en   (scan_en),
+    .gated_clk (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_last <= '0;
+    end else begin
+      frame_last <= length_last;
     end
   end
 
@@ -390,20 +436,33 @@ module ubd_xgem_parse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_c3          <= '0;
-      frag_req_c3       <= '0;
+      frag_req_c3.valid <= 1'b0;
       hec_corrected     <= 1'b0;
       hec_uncorrectable <= 1'b0;
     end else begin
-      entry_c3                <= entry;
-      frag_req_c3.valid       <= is_head1 & sent;
-      frag_req_c3.port        <= header[40:32];
-      frag_req_c3.onu         <= track_onu;
-      frag_req_c3.seq         <= header[17:14];
-      frag_req_c3.last_frag   <= header[13];
-      frag_req_c3.pli         <= pli;
-      frag_req_c3.sfc         <= track_sfc[31:0];
-      hec_corrected           <= is_head1 & fixed;
-      hec_uncorrectable       <= is_head1 & broken;
+      entry_c3          <= entry;
+      frag_req_c3.valid <= is_head1 & sent;
+      hec_corrected     <= is_head1 & fixed;
+      hec_uncorrectable <= is_head1 & broken;
+    end
+  end
+
+  // fragment check request, taken on H1 because frag_req_c3.valid qualifies it
+  always_ff @(posedge head1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_req_c3.port      <= '0;
+      frag_req_c3.onu       <= '0;
+      frag_req_c3.seq       <= '0;
+      frag_req_c3.last_frag <= 1'b0;
+      frag_req_c3.pli       <= '0;
+      frag_req_c3.sfc       <= '0;
+    end else begin
+      frag_req_c3.port      <= header[40:32];
+      frag_req_c3.onu       <= track_onu;
+      frag_req_c3.seq       <= header[17:14];
+      frag_req_c3.last_frag <= header[13];
+      frag_req_c3.pli       <= pli;
+      frag_req_c3.sfc       <= track_sfc[31:0];
     end
   end
 
@@ -412,24 +471,55 @@ module ubd_xgem_parse
   // first block at once and for the rest in a second request one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_req_c3 <= '0;
+      frame_req_c3.valid <= 1'b0;
     end else begin
       frame_req_c3.valid <= 1'b0;
       if (is_head1) begin
-        frame_req_c3.valid       <= need_request & frame_req_ready;
-        frame_req_c3.alloc_tag   <= alloc_tag;
-        frame_req_c3.onu         <= track_onu;
-        frame_req_c3.slot        <= slot;
-        frame_req_c3.first_block <= first_block;
-        frame_req_c3.last_block  <= pli_fixed ? first_block : request_last;
-        frame_req_c3.sfc         <= track_sfc;
-        frame_req_c3.start_time  <= track_start_time;
+        frame_req_c3.valid <= need_request & frame_req_ready;
       end
       if (late_rest) begin
-        frame_req_c3.valid       <= frame_req_ready;
-        frame_req_c3.first_block <= frame_req_c3.first_block + 12'd1;
-        frame_req_c3.last_block  <= length_block;
+        frame_req_c3.valid <= frame_req_ready;
       end
+    end
+  end
+
+  // request fields, taken on H1
+  always_ff @(posedge head1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_req_c3.alloc_tag  <= '0;
+      frame_req_c3.onu        <= '0;
+      frame_req_c3.slot       <= 1'b0;
+      frame_req_c3.sfc        <= '0;
+      frame_req_c3.start_time <= '0;
+    end else begin
+      frame_req_c3.alloc_tag  <= alloc_tag;
+      frame_req_c3.onu        <= track_onu;
+      frame_req_c3.slot       <= slot;
+      frame_req_c3.sfc        <= track_sfc;
+      frame_req_c3.start_time <= track_start_time;
+    end
+  end
+
+  // block range, taken again for the second request
+  logic block_clk;
+
+  ubd_clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (is_head1 | late_rest),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_req_c3.first_block <= '0;
+      frame_req_c3.last_block  <= '0;
+    end else if (late_rest) begin
+      frame_req_c3.first_block <= frame_req_c3.first_block + 12'd1;
+      frame_req_c3.last_block  <= length_block;
+    end else begin
+      frame_req_c3.first_block <= first_block;
+      frame_req_c3.last_block  <= pli_fixed ? first_block : request_last;
     end
   end
 

@@ -3,6 +3,7 @@ module ubd_xor
 (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      scan_en,
 
   input  entry_t    head,
   // only the fields that select a keystream block are used
@@ -14,6 +15,8 @@ module ubd_xor
 
   input  ks_block_t ks_head,
   output logic      ks_pop,
+  output logic      ks_held,
+  input  logic      ks_barred,
 
   output entry_t    out_entry
 );
@@ -55,7 +58,7 @@ module ubd_xor
   // A block that has served a word can still serve the next word of its frame, or, after exactly one
   // header pair, the first payload word of the next frame. Otherwise it is spent and popped, so it can
   // never match a later allocation that reuses its tag.
-  assign waiting = (passed == 2'd0) | ((passed != 2'd3) & headers_only & (last_word == 2'd0));
+  assign waiting = ~ks_barred & ((passed == 2'd0) | ((passed != 2'd3) & headers_only & (last_word == 2'd0)));
   assign spent = used & ~waiting;
 
   assign reuse = ~used
@@ -99,6 +102,9 @@ module ubd_xor
     end
   end
 
+  // a used head may still serve a word, so the scheduler never drops it as stale
+  assign ks_held = used;
+
   // byte 0 of the word is data[31:24]
   assign key_word = ks_head.data[127 - 32 * head.word -: 32];
 
@@ -111,6 +117,7 @@ module ubd_xor
 
   logic              out_valid;
   logic [BODY_BITS-1:0] out_body;
+  logic              out_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -119,8 +126,16 @@ module ubd_xor
       out_valid <= result.valid;
   end
 
-  // out_body is not reset, and loads in every cycle, because out_valid qualifies it
-  always_ff @(posedge clk) begin
+  // The body is gated on head_ready, not on line_pop, because line_pop comes late from the
+  // keystream compare. It is not reset, because out_valid qualifies it.
+  ubd_clock_gate u_out_clock_gate (
+    .clk       (clk),
+    .enable    (head_ready),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_body <= result[BODY_BITS-1:0];
   end
 

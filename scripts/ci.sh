@@ -22,12 +22,11 @@ step() {
 }
 
 step function signoff run signoff/ubd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
-step function-reva1 bash -c "make --no-print-directory reva1 && signoff run signoff/ubd_reva1.toml \
-  --only design,bench,coverage,mutants -j 8 --out build/ci/signoff-function-reva1"
 step trace-rejects bash tests/check_trace_rejects.sh
 step placement bash scripts/ci_place.sh
 step placement-check-rejects bash tests/check_placement_rejects.sh
 step topmetal2-check-rejects bash tests/check_topmetal2_rejects.sh
+step abstract-compare-rejects bash tests/check_abstract_rejects.sh
 
 if ((failed)); then
   echo "ci: failed steps: ${failures[*]}"

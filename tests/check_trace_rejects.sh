@@ -8,14 +8,7 @@ work=build/verif/trace-rejects
 rm -rf "$work"
 mkdir -p "$work"
 
-# Release 1.0's RTL fails two bench runs (signoff/pending), and the trace needs a reference that
-# passes the bench, so the RTL of revision A1 stands in for it.
-if ! make --no-print-directory reva1 > "$work/reva1.log" 2>&1; then
-  tail -20 "$work/reva1.log"
-  echo "could not make revision A1's RTL"
-  exit 1
-fi
-reference=build/reva1/rtl
+reference=rtl
 
 passed=0
 failed=0

@@ -25,11 +25,27 @@ held keystream block can decrypt a word of another allocation
 
 Release 2.0 recovers power and area on release 1.1's abstract, as revision A2
 (the function of A1) and revision B2 (the function of B1, again as an ECO on
-A2's routed database). Nothing of it is signed off yet. Done: this README and
-the flow scripts without their step summaries. Open: everything else, that
-is the breakdown of A1's power and area, the plan and its review, the RTL,
-the layout of A2, the ECO of B2, their sign-off and views, and the release
-run.
+A2's routed database). Nothing of it is signed off yet. Done so far:
+
+- the breakdown of A1's power and area (`make breakdown`,
+  `runs/power_breakdown_a1.rst`): of 91.1 mW the clock tree takes 47.6 mW,
+  all of it in `sg13g2_buf_16` cells, and the registers' clock pins 30.3 mW;
+- the plan and its review (Specification, Release 2.0; Design review,
+  Release 2.0), with the review's cases added to the bench run `review`;
+- the RTL of A2: release 1.1's fix folded in and 89 clock gates (9 in A1).
+  It passes every bench run with coverage of 100% of lines and 99.3% of
+  branches and 28 of 30 mutants caught (17 of 20 in control logic), by
+  `make ci`'s function step, and its port trace equals A1's RTL on every run
+  (`make trace` against `make reva1` of commit `f833654`);
+- revision B's patch on the new RTL (B2): every bench run passes at late
+  tolerances 0 to 3, and its trace equals B1's RTL at each;
+- flow changes: release 1.1's outline and pin places, a clock tree of
+  smaller buffers, shared tie cells, output port drivers at their pins, and
+  the verdict loop held 1.2 ns short of the period in the flow's constraints;
+  an abstract whose signal-layer obstructions come from the floorplan.
+
+Open: the layout of A2, the ECO of B2, their sign-off and views, and the
+release run.
 
 Open on release 1.1, none of them a limit of the specification:
 
@@ -92,12 +108,13 @@ in `$PDK_ROOT`. `make model` installs Debian's `rumur` when it is missing.
 | `make ci` | the test command: bench, coverage and mutants, the trace's reject cases, synthesis and placement with the placement checks and the early sign-off run |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make trace BUILD_A=... BUILD_B=...` | output ports of two builds (RTL folders or netlists) compared cycle by cycle over every bench run |
-| `make place`, `make final` | the flow to global placement, and through routing and GDS, in `build/flow` |
+| `make place`, `make cts`, `make final` | the flow to global placement, to the clock tree, and through routing and GDS, in `build/flow` |
 | `make eco`, `make eco-fix` | revision A's ECO round against sign-off's parasitics, and the load fix after it |
 | `make revb`, `make revb-eco` | revision B's RTL and bench, and its ECO on revision A's routed database |
-| `make reva1`, `make revb1`, `make reva1-eco`, `make revb1-eco` | release 1.1's RTL copies and their ECOs |
 | `make signoff` | every level, its sign-off, own checks, views and traces (outside CI; `RECORD=1` records, `THREADS` sets the flow's threads) |
 | `make views`, `make check-views` | the hand-off views and their read-back check |
+| `make breakdown LEVEL=...` | power by class and unit, cells and area by unit and kind, of a signed-off level (`scripts/breakdown`) |
+| `make compare-abstract` | a level's abstract LEF against release 1.1's: pins, pin order, outline and obstructions |
 | `make stage-md5` | MD5 sums of every stage's netlist, DEF and database for a release record |
 | `make model`, `make vectors` | the fragment protocol models, and the bench vectors from the reference model |
 
