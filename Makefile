@@ -56,25 +56,42 @@ LEVEL ?= $(BUILD)/signoff/ubd
 breakdown:
 	sh scripts/breakdown/run.sh $(LEVEL) $(BUILD)/breakdown/$(notdir $(LEVEL))
 
-# a level's abstract against release 1.1's: pins, pin order and outline against the LEF
-# that release 1.1 delivered, obstructions against release 1.1's database abstracted as now
+# a level's abstract against release 1.1's (flow/ubd_top_r11.lef): pins, pin order, outline and obstructions
 ABSTRACT ?= $(BUILD)/views/ubd/ubd_top.lef
-ABSTRACT_R11 ?= $(BUILD)/release-1.1/views/ubd_reva1/ubd_top.lef
-ABSTRACT_R11_ODB ?= $(BUILD)/release-1.1/flow/results/ihp-sg13g2/ubd/reva1/6_final.odb
-.PHONY: compare-abstract
+.PHONY: compare-abstract abstract-reference
 compare-abstract:
+	python3 scripts/compare_abstract.py flow/ubd_top_r11.lef $(ABSTRACT)
+
+# flow/ubd_top_r11.lef again from a build of release 1.1 (make release-1.1): the pins and outline of
+# its abstract of A1, and the obstructions that scripts/views/abstract.tcl writes for its database
+R11_BUILD ?= $(BUILD)/release-1.1/main/build
+abstract-reference:
 	mkdir -p $(BUILD)/abstract
-	VIEWS_ODB=$(abspath $(ABSTRACT_R11_ODB)) VIEWS_OUT=$(abspath $(BUILD)/abstract/r11.lef) \
+	VIEWS_ODB=$(abspath $(R11_BUILD))/flow/results/ihp-sg13g2/ubd/reva1/6_final.odb \
+	  VIEWS_OUT=$(abspath $(BUILD)/abstract/r11_floorplan.lef) \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/views/abstract.tcl > $(BUILD)/abstract/r11.log 2>&1
-	python3 scripts/compare_abstract.py --pins-only $(ABSTRACT_R11) $(ABSTRACT)
-	python3 scripts/compare_abstract.py $(BUILD)/abstract/r11.lef $(ABSTRACT)
+	python3 scripts/compare_abstract.py $(R11_BUILD)/views/ubd_reva1/ubd_top.lef \
+	  "release 1.1's abstract of revision A1 (commit f833654): its pins and outline, and its database's obstructions as scripts/views/abstract.tcl now writes them" \
+	  --obstructions-from $(BUILD)/abstract/r11_floorplan.lef --write flow/ubd_top_r11.lef
+
+# release 1.1 rebuilt from its commit in a worktree beside the checkout, with a build of its own
+R11_COMMIT = f833654
+R11_TREE = $(BUILD)/release-1.1/main
+
+# release 1.1's RTL of A1 and B1 in build/ref11, from the same worktree, for the traces
+.PHONY: reference-1.1
+reference-1.1:
+	[ -d $(R11_TREE) ] || git worktree add --detach $(R11_TREE) $(R11_COMMIT)
+	$(MAKE) --no-print-directory -C $(R11_TREE) reva1 revb1 BUILD=$(abspath $(BUILD))/ref11
+.PHONY: release-1.1
+release-1.1:
+	[ -d $(R11_TREE) ] || git worktree add --detach $(R11_TREE) $(R11_COMMIT)
+	$(MAKE) -C $(R11_TREE) signoff THREADS=$(THREADS)
 
 -include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include eco/revb.mk
--include eco/cut_release.mk
--include eco/cut_release_verif.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1226,10 +1226,20 @@ breakdown's figure for what the change removes.
        constraints
      - none
      - a few upsized cells on the loop
+   * - abstract obstructions from the floorplan on Metal1 to Metal5
+     - none; the abstract no longer changes with the route
+     - none
    * - post-route repair that sizes against sign-off's extraction and routes
        only the nets that it changes
      - none
      - none; the ECO round that routed every net goes
+
+The timing-driven placer replaces the 8,589 buffers of the limit repair with
+21,554 of its own (+184,000 um2 on A2). Dropping its changes left the limit
+repair's 8,310 buffers, but the unsized buffer trees put the engines' round
+paths 9.2 ns over the period after placement, and the clock tree's repair
+still had 5,806 failing endpoints at -3.3 ns when it was stopped. The
+placer's buffering is therefore kept.
 
 A gate's enable must settle before the clock edge at the gate, which leads
 the group's leaves by the gate and its subtree, about 0.5 to 0.9 ns at the

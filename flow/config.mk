@@ -58,9 +58,10 @@ export GPL_TIMING_DRIVEN = 1
 # (Design review, finding 11: at most six near ubd_tracker and ubd_regs).
 # Left to itself the builder took sg13g2_buf_16 for every tree cell, which on
 # release 1.1 drew 47.6 mW, half of the block's power, for leaves of six sinks.
+# A sg13g2_buf_16 root also set the cell of the gated trees' last level.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(UBD_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(UBD_ROOT)/flow/cts.tcl

@@ -347,6 +347,11 @@ if { $pass > 0 } {
 # On run r6 the passes stopped at 137 violations, the same after a second
 # pass over the 1,185 nets that they named (runs/eco_r6.rst), so revision A's
 # rounds route every net (UBD_ECO_PASSES = 0).
+# Release 2.0's post-route repair keeps every other wire, so what the passes
+# leave stops the stage instead.
+if { $violations != 0 && [info exists ::env(UBD_ECO_FULL_ROUTE)] && !$::env(UBD_ECO_FULL_ROUTE) } {
+  utl::error FLW 165 "$violations routing violations after $pass passes over the changed nets"
+}
 if { $violations != 0 } {
   set names {}
   dict for {name guides} $saved {

@@ -1,11 +1,11 @@
 # shared tie cells
 # The floorplan gives every tied pin a tie cell of its own (7,791 on release
 # 1.1, mostly the reset pins of flops without reset). Once the cells are
-# placed, the ties within one bin keep one cell for each eight loads, the
+# placed, the ties within one 80 um bin keep one cell for each eight loads, the
 # Liberty fanout limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set bin [expr {round(40.0 * $dbu)}]
+set bin [expr {round(80.0 * $dbu)}]
 set removed 0
 set kept 0
 

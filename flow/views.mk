@@ -1,7 +1,7 @@
 # hand-off views of a routed level
 VIEWS_LEVEL ?= ubd
 VIEWS_TOP ?= ubd_top
-VIEWS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/ubd/eco_fix
+VIEWS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/ubd/repair
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SDC ?= $(VIEWS_RESULTS)/6_1_fill.sdc
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds

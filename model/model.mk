@@ -27,8 +27,3 @@ model_tools:
 
 engines_sweep:
 	python3 model/ubd_timing.py --output runs/engines_sweep.txt
-
-.PHONY: cut_timing
-
-cut_timing:
-	python3 model/ubd_timing.py --cut --release 1.0 1.1 --jobs $(MODEL_THREADS) --output runs/cut_release_timing.txt

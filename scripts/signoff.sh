@@ -1,20 +1,12 @@
 #!/usr/bin/env bash
-# rebuilds revision A, revision B on it, and the fixed revisions A1 and B1 on
-# each, signs all four off, checks them with the project's own checks, writes
-# their views and traces the fixed netlists
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-# revision A's sign-off runs beside the ECOs of revision B and A1, which are
-# on the critical path, so it takes fewer threads
-ubd_threads=${UBD_THREADS:-4}
 flow=${FLOW:-build/flow}
-final=$flow/results/ihp-sg13g2/ubd/eco_fix
 record=${RECORD:-}
 revb_cores=${REVB_CORES:-4}
-reva1_cores=${REVA1_CORES:-4}
-revb1_cores=${REVB1_CORES:-4}
+results=$flow/results/ihp-sg13g2/ubd
 
 passed=0
 failed=0
@@ -34,42 +26,12 @@ step() {
   fi
 }
 
-# steps that run side by side, each with its own log
-jobs_running=()
-background() {
-  local name=$1
-  shift
-  echo "signoff: step $name started (log build/signoff/$name.log)"
-  mkdir -p build/signoff
-  ( "$@" > "build/signoff/$name.log" 2>&1; echo $? > "build/signoff/$name.status" ) &
-  jobs_running+=("$name:$!")
-}
-join_steps() {
-  local entry name
-  for entry in "${jobs_running[@]}"; do
-    name=${entry%%:*}
-    wait "${entry##*:}"
-    tail -3 "build/signoff/$name.log"
-    if [[ $(cat "build/signoff/$name.status" 2>/dev/null) == 0 ]]; then
-      passed=$((passed + 1))
-      echo "signoff: step $name passed"
-    else
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "signoff: step $name FAILED"
-    fi
-  done
-  jobs_running=()
-}
-
-# Layout, each stage with the thread count of the signed-off run r6: the
-# routers' results repeat exactly only with the same count. A stage is skipped
-# when its stamp shows that it was built from the same content of its inputs
-# (files and tool versions), so a later commit that changes none of them
-# reuses the database; any other stage and every later one is built again.
-final_cores=${FINAL_CORES:-7}
-eco_cores=${ECO_CORES:-14}
-fix_cores=${FIX_CORES:-8}
+# Layout, each stage with a pinned thread count, since the routers' results
+# repeat exactly only with the same count. A stage is skipped when its stamp
+# shows that it was built from the same content of its inputs (files and tool
+# versions); any other stage and every later one is built again.
+final_cores=${FINAL_CORES:-8}
+repair_cores=${REPAIR_CORES:-8}
 stamps=$flow/stamps
 layout_inputs=(rtl constraints flow signoff/ubd.toml signoff/ubd.limits.toml)
 
@@ -81,7 +43,6 @@ content_hash() {
   } | sha1sum | cut -d' ' -f1
 }
 
-# layout_stage NAME CORES VARIANT TARGET: runs make TARGET unless the stamp matches
 previous_stamp=$(content_hash "${layout_inputs[@]}")
 rebuilt=
 layout_stage() {
@@ -89,8 +50,8 @@ layout_stage() {
   shift 4
   local want
   want=$(echo "$previous_stamp $name $cores" | sha1sum | cut -d' ' -f1)
-  local results=$flow/results/ihp-sg13g2/ubd/$variant
-  if [[ -z $rebuilt && -f $stamps/$name && $(cat "$stamps/$name") == "$want" && -f $results/6_final.odb && -f $results/6_final.gds ]]; then
+  local folder=$results/$variant
+  if [[ -z $rebuilt && -f $stamps/$name && $(cat "$stamps/$name") == "$want" && -f $folder/6_final.odb && -f $folder/6_final.gds ]]; then
     echo "signoff: layout stage $name is up to date (stamp $want)"
   else
     rm -f "$stamps/$name"
@@ -103,92 +64,37 @@ layout_stage() {
   previous_stamp=$want
 }
 
-# The fixed revisions' RTL copies, made once, which their ECOs and sign-offs
-# read. The syntheses and cut netlists of the three ECOs depend on RTL alone,
-# so they run beside revision A's flow, off the critical path (revision A,
-# revision B, B1 and B1's sign-off); each ECO then starts from its start's
-# database at once.
-mkdir -p build/signoff
-rm -f build/signoff/prep-eco.status
-fixed=build/cut-eco
-make --no-print-directory cut-eco-copies > build/signoff/cut-eco-copies.log 2>&1 || {
-  tail -20 build/signoff/cut-eco-copies.log; echo "signoff: the fixed revisions' RTL copies failed"; exit 1; }
-if [[ -z ${SKIP_BUILD:-} ]]; then
-  echo "signoff: syntheses and cut netlists of the ECOs started (log build/signoff/prep-eco.log)"
-  ( make --no-print-directory -j3 revb-synth revb-cuts reva1-synth revb1-synth reva1-cuts revb1-cuts \
-      -o cut-eco-copies REVB_CORES="$revb_cores" CUT_CORES="$reva1_cores" > build/signoff/prep-eco.log 2>&1
-    echo $? > build/signoff/prep-eco.status ) &
-fi
-
-if [[ -z ${SKIP_BUILD:-} ]]; then
-  layout_stage final "$final_cores" base final || { echo "signoff: the flow stopped"; exit 1; }
-  layout_stage eco "$eco_cores" eco eco || { echo "signoff: the ECO stopped"; exit 1; }
-  layout_stage eco_fix "$fix_cores" eco_fix eco-fix || { echo "signoff: the load fix stopped"; exit 1; }
-fi
-final_stamp=$previous_stamp
-
-# The functional ECOs on revision A's final database run beside revision A's
-# sign-off: revision B, then B1 on it as soon as B is written, and A1. Their
-# stamps add the patches, the bench and the ECO scripts. Each writes its
-# status file when it ends.
-mkdir -p build/signoff
-rm -f build/signoff/{revb,revb1,reva1}-eco.status
-eco_stamp=$(echo "$final_stamp $(content_hash eco rtl tb design.json model)" | sha1sum | cut -d' ' -f1)
-eco_job() {
-  local name=$1
-  shift
-  ( "$@" > "build/signoff/$name-eco.log" 2>&1; echo $? > "build/signoff/$name-eco.status" ) &
-}
-eco_wait() {
-  local name=$1
-  while [[ ! -f build/signoff/$name-eco.status ]]; do
-    sleep 20
-  done
-  grep '^signoff: layout stage' "build/signoff/$name-eco.log"
-  if [[ $(cat "build/signoff/$name-eco.status") != 0 ]]; then
-    tail -30 "build/signoff/$name-eco.log"
-    echo "signoff: the ECO of $name stopped (log build/signoff/$name-eco.log)"
-    return 1
-  fi
-}
-if [[ -z ${SKIP_BUILD:-} ]]; then
-  eco_wait prep || exit 1
-  previous_stamp=$eco_stamp
-  eco_job revb layout_stage revb "$revb_cores" revb revb-eco -o revb -o revb-synth -o revb-cuts \
-    REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow"
-  eco_job reva1 layout_stage reva1 "$reva1_cores" reva1 reva1-eco -o cut-eco-copies -o reva1-synth -o reva1-cuts \
-    CUT_CORES="$reva1_cores" \
-    CUT_FROM_HOME="$flow"
-  revb1_stage() {
-    eco_wait revb > /dev/null || return 1
-    previous_stamp=$(cat "$stamps/revb")
-    layout_stage revb1 "$revb1_cores" revb1 revb1-eco -o cut-eco-copies -o revb1-synth -o revb1-cuts \
-      CUT_CORES="$revb1_cores" \
-      CUT_FROM_HOME="$flow"
-  }
-  eco_job revb1 revb1_stage
-else
-  # revision B's sign-off reads build/revb/design.json, which its ECO writes
-  make --no-print-directory revb > build/signoff/revb-copy.log 2>&1 || {
-    tail -20 build/signoff/revb-copy.log; echo "signoff: revision B's RTL copy failed"; exit 1; }
-  for name in revb reva1 revb1; do
-    echo 0 > "build/signoff/$name-eco.status"
-    echo "signoff: layout stage $name not built (SKIP_BUILD)" > "build/signoff/$name-eco.log"
-  done
-fi
-
 need_files() {
   local file
   for file in "$1/6_final.odb" "$1/6_final.gds" "$1/6_final.v"; do
     [[ -f $file ]] || { echo "signoff: $file is missing"; return 1; }
   done
 }
-need_files "$final" || exit 1
 
-# Each sign-off run holds about 10 GB near its end. With every chain at once
-# (make signoff with SKIP_BUILD=1 of the development levels) the kernel
-# stopped one for memory, so a sign-off starts only when 12 GB are free, or
-# after 30 minutes of waiting.
+# Release 1.1's RTL of A1 and B1, which the netlist traces compare against,
+# and revision B's copy, whose synthesis and cut netlists the ECO reads.
+mkdir -p build/signoff
+make --no-print-directory reference-1.1 revb > build/signoff/references.log 2>&1 || {
+  tail -20 build/signoff/references.log; echo "signoff: the reference RTL or revision B's copy failed"; exit 1; }
+
+if [[ -z ${SKIP_BUILD:-} ]]; then
+  ( make --no-print-directory -j2 revb-synth revb-cuts -o revb REVB_CORES="$revb_cores" \
+      > build/signoff/prep-eco.log 2>&1; echo $? > build/signoff/prep-eco.status ) &
+  prep_job=$!
+  layout_stage final "$final_cores" base final || { echo "signoff: the flow stopped"; exit 1; }
+  layout_stage repair "$repair_cores" repair repair || { echo "signoff: the post-route repair stopped"; exit 1; }
+  wait "$prep_job"
+  [[ $(cat build/signoff/prep-eco.status) == 0 ]] || {
+    tail -20 build/signoff/prep-eco.log; echo "signoff: revision B's synthesis or cut netlists failed"; exit 1; }
+  previous_stamp=$(echo "$previous_stamp $(content_hash eco rtl tb design.json model)" | sha1sum | cut -d' ' -f1)
+  layout_stage revb "$revb_cores" revb revb-eco -o revb -o revb-synth -o revb-cuts \
+    REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow" REVB_FROM_STAGE=repair || { echo "signoff: revision B's ECO stopped"; exit 1; }
+fi
+need_files "$results/repair" || exit 1
+need_files "$results/revb" || exit 1
+
+# Each sign-off run holds about 10 GB near its end, so the second starts only
+# when 12 GB are free, or after 30 minutes of waiting.
 wait_memory() {
   local waited=0
   while (( $(awk '/^MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo) < 12 && waited < 1800 )); do
@@ -197,102 +103,58 @@ wait_memory() {
   done
 }
 
-# chain_step NAME COMMAND...: a step of a level's chain, which runs in the
-# background; its name goes to build/signoff/chain_steps and its status beside
-# its log
-chain_step() {
-  local name=$1
-  shift
-  echo "$name" >> build/signoff/chain_steps
-  "$@" > "build/signoff/$name.log" 2>&1
-  local code=$?
-  echo "$code" > "build/signoff/$name.status"
-  return "$code"
-}
-
-# level NAME CONFIG LEAVES RELEASE: a level written by an ECO, from the end of
-# its ECO to its views. RELEASE is none, after (the release run once sign-off
-# has passed) or beside (both at once, on the critical path of revision B1).
+# level NAME CONFIG LEAVES REFERENCE DESIGN VARIANT: sign-off, release run, own checks, verdict loop,
+# views, abstract and netlist trace of one level; each step's log and status in build/signoff
 level() {
-  local name=$1 config=$2 leaves=$3 release=$4
-  local results=$flow/results/ihp-sg13g2/ubd/$name
-  local options=(-D flow="$flow")
-  if [[ $release != none ]]; then
-    options+=(-D fixed="$fixed/$name")
-  fi
-  chain_step "$name-ready" bash -c "$(declare -f eco_wait need_files); eco_wait $name && need_files $results" || return 1
+  local name=$1 config=$2 leaves=$3 reference=$4 design=$5 variant=$6
+  local folder=$results/$variant
+  local out=build/signoff/$(basename "$config" .toml)
+  local options=(-D flow="$flow" -D stage=repair)
+  run() {
+    local step=$1
+    shift
+    echo "$step" >> build/signoff/steps
+    "$@" > "build/signoff/$step.log" 2>&1
+    echo $? > "build/signoff/$step.status"
+  }
   wait_memory
-  chain_step "signoff-$name" signoff run "$config" "${options[@]}" -j "$threads" \
-    ${record:+$([[ $release != none ]] && echo --record)} --out "build/signoff/$(basename "$config" .toml)" &
+  run "signoff-$name" signoff run "$config" "${options[@]}" -j "$threads" ${record:+--record} --out "$out" &
   local signoff_job=$!
-  local release_job=
-  if [[ $release == beside && ${RELEASE:-1} != 0 ]]; then
-    wait_memory
-    chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
-      --out "build/signoff/$(basename "$config" .toml)-release" &
-    release_job=$!
-  fi
-  local trace_job=
-  if [[ $release != none ]]; then
-    chain_step "trace-$name" make trace BUILD_A="$fixed/$name/rtl" DESIGN_A="$fixed/$name/design.json" \
-      BUILD_B="$results/6_final.v" DESIGN_B="$fixed/$name/design.json" TRACE_IGNORE=scan_out \
-      TRACE_WORK="build/verif/trace-$name" &
-    trace_job=$!
-  fi
-  chain_step "placement-$name" openroad -python -exit scripts/check_placement.py "$results/6_final.odb"
-  chain_step "clock-leaves-$name" openroad -python -exit scripts/check_clock_leaves.py "$results/6_final.odb" \
-    --near-limit "$leaves"
-  chain_step "topmetal2-$name" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$results/6_final.gds"
-  chain_step "scan-shift-$name" bash scripts/scan_shift.sh "$results/6_final.v" "build/netsim/scan_shift_$name"
-  chain_step "reset-xcheck-$name" bash scripts/reset_xcheck.sh "$results/6_final.v" "build/netsim/reset_xcheck_$name"
+  run "trace-$name" make trace BUILD_A="$reference" DESIGN_A="$design" BUILD_B="$folder/6_final.v" \
+    DESIGN_B="$design" TRACE_IGNORE=scan_out TRACE_WORK="build/verif/trace-$name" &
+  local trace_job=$!
+  run "placement-$name" openroad -python -exit scripts/check_placement.py "$folder/6_final.odb"
+  run "clock-leaves-$name" openroad -python -exit scripts/check_clock_leaves.py "$folder/6_final.odb" --near-limit "$leaves"
+  run "topmetal2-$name" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$folder/6_final.gds"
+  run "scan-shift-$name" bash scripts/scan_shift.sh "$folder/6_final.v" "build/netsim/scan_shift_$name"
+  run "reset-xcheck-$name" bash scripts/reset_xcheck.sh "$folder/6_final.v" "build/netsim/reset_xcheck_$name"
   wait "$signoff_job"
-  # the tracker's verdict loop on the level, with sign-off's slow-corner parasitics
-  chain_step "tracker-$name" bash -c 'spef=(build/signoff/'"$(basename "$config" .toml)"'/parasitics/slow_*.spef)
+  run "tracker-$name" bash -c 'spef=('"$out"'/parasitics/slow_*.spef)
     [[ -f ${spef[0]} ]] || { echo "no slow-corner parasitics of the sign-off run"; exit 1; }
-    UBD_DB='"$results/6_final.odb"' UBD_SPEF=${spef[0]} openroad -no_splash -threads 2 -exit scripts/revb_reserve.tcl'
-  if [[ $release == after && ${RELEASE:-1} != 0 ]]; then
+    UBD_DB='"$folder/6_final.odb"' UBD_SPEF=${spef[0]} openroad -no_splash -threads 2 -exit scripts/revb_reserve.tcl'
+  if [[ ${RELEASE:-1} != 0 ]]; then
     wait_memory
-    chain_step "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release \
-      --out "build/signoff/$(basename "$config" .toml)-release"
+    run "release-$name" signoff run "$config" "${options[@]}" -j "$threads" --release --out "$out-release"
   fi
-  chain_step "views-$name" make check-views VIEWS_LEVEL="$(basename "$config" .toml)" VIEWS_RESULTS="$results" \
-    VIEWS_SIGNOFF="build/signoff/$(basename "$config" .toml)"
-  [[ -n $release_job ]] && wait "$release_job"
-  [[ -n $trace_job ]] && wait "$trace_job"
-  return 0
+  run "views-$name" make check-views VIEWS_LEVEL="$(basename "$config" .toml)" VIEWS_RESULTS="$folder" VIEWS_SIGNOFF="$out"
+  run "abstract-$name" make compare-abstract ABSTRACT="build/views/$(basename "$config" .toml)/ubd_top.lef"
+  wait "$trace_job"
 }
 
-# The levels from ECOs run as chains beside revision A's sign-off. Revision B
-# opens on the same rows as revision A and has no release run; revision B1
-# ends the critical path, so its release run goes beside its sign-off.
-rm -f build/signoff/chain_steps
-level revb signoff/ubd_revb.toml 8 none > build/signoff/chain-revb.log 2>&1 &
-revb_chain=$!
-level reva1 signoff/ubd_reva1.toml 6 after > build/signoff/chain-reva1.log 2>&1 &
-reva1_chain=$!
-level revb1 signoff/ubd_revb1.toml 8 beside > build/signoff/chain-revb1.log 2>&1 &
-revb1_chain=$!
+rm -f build/signoff/steps
+level a2 signoff/ubd.toml 6 build/ref11/reva1/rtl design.json repair > build/signoff/chain-a2.log 2>&1 &
+a2_chain=$!
+level b2 signoff/ubd_revb.toml 8 build/ref11/revb1/rtl build/revb/design.json revb > build/signoff/chain-b2.log 2>&1 &
+b2_chain=$!
 
-# Revision A. Release 1.0's RTL fails the bench runs that hold the cut-frame
-# cases, so its sign-off ends open on the rows of signoff/pending, and its
-# figures stay those that release 1.0 recorded.
-background signoff signoff run signoff/ubd.toml -D flow="$flow" -j "$ubd_threads" --out build/signoff/ubd
-step placement openroad -python -exit scripts/check_placement.py "$final/6_final.odb"
-step clock-leaves openroad -python -exit scripts/check_clock_leaves.py "$final/6_final.odb"
-step topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$final/6_final.gds"
-step scan-shift bash scripts/scan_shift.sh "$final/6_final.v"
-step reset-xcheck bash scripts/reset_xcheck.sh "$final/6_final.v"
-
-# each own check seen to fail on a broken copy
+# each own check seen to fail on a broken copy of A2
+final=$results/repair
 step placement-rejects bash tests/check_placement_final_rejects.sh "$final/6_final.odb"
 step clock-leaves-rejects bash tests/check_clock_leaves_rejects.sh "$final/6_final.odb"
 step scan-shift-rejects bash tests/check_scan_shift_rejects.sh "$final/6_final.v"
 step reset-xcheck-rejects bash tests/check_reset_xcheck_rejects.sh "$final/6_final.v"
-join_steps
-step views make check-views
 
-# the chains' steps, counted as steps of this run
-wait "$revb_chain" "$reva1_chain" "$revb1_chain"
+wait "$a2_chain" "$b2_chain"
 while read -r name; do
   tail -3 "build/signoff/$name.log"
   if [[ $(cat "build/signoff/$name.status" 2>/dev/null) == 0 ]]; then
@@ -303,9 +165,9 @@ while read -r name; do
     failures+=("$name")
     echo "signoff: step $name FAILED"
   fi
-done < <(cat build/signoff/chain_steps 2>/dev/null)
-for name in revb reva1 revb1; do
-  grep -q "^$name-ready$" build/signoff/chain_steps 2>/dev/null || { failed=$((failed + 1)); failures+=("$name-chain"); }
+done < <(cat build/signoff/steps 2>/dev/null)
+for name in a2 b2; do
+  grep -q "^signoff-$name$" build/signoff/steps 2>/dev/null || { failed=$((failed + 1)); failures+=("$name-chain"); }
 done
 
 if ((failed)); then

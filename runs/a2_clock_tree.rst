@@ -1,0 +1,70 @@
+Revision A2 at placement and clock tree
+=======================================
+
+Revision A2 (the RTL of commit ``1662daf``: release 1.1's fix and 89 clock
+gates) was placed on release 1.1's floorplan and pins, and its clock tree was
+built in several ways from the same placement. Cells and area are summed from
+the databases with the Liberty cell outlines; power is
+``scripts/breakdown`` in placement mode with the workload's activity of the
+same netlist (sign-off's activity run on the clock-tree database) and
+placement parasitics, so it leaves routed wire out and reads lower than a
+routed figure.
+
+Clock buffers
+-------------
+
+Left to itself the tree builder took ``sg13g2_buf_16`` for every tree cell.
+On revision A's placement of release 1.1, rebuilt with a list of
+``sg13g2_buf_2`` to ``sg13g2_buf_8`` (runs ``x1``, ``x2``), the tree's power
+by placement estimates with idle data fell from 53.5 to 22.5 mW and its area
+from 110,029 to 38,921 um2. On A2 the 89 gates add a tree each, and with a
+``sg13g2_buf_16`` root their last level took that cell too (run ``a2``);
+a ``sg13g2_buf_8`` root (run ``c1``) removed it.
+
+::
+
+    c1, trees by root, cells and um2:
+    gate sg13g2_buf_8 2689 63426      port:clk sg13g2_buf_8  334 7878
+    gate sg13g2_inv_1  340  1851      port:clk sg13g2_buf_2  377 3420
+    gate sg13g2_buf_2  188  1706
+
+The gated trees are built one by one and hold 3,255 of the 4,086 tree cells;
+their nets of 16 to 288 sinks are built as H-trees without sink clusters.
+
+==========================  ==========  ==========  ==========
+cells at the clock tree     1.1 (A)     a2          c1
+==========================  ==========  ==========  ==========
+clock tree cells, um2       110,029     98,511      79,952
+hold buffers                796         1,728       1,793
+timing-repair buffers       22,388      23,308      23,318
+tie cells                   7,791       1,630       1,630
+standard-cell area, um2     1,461,047   1,365,354   1,348,301
+==========================  ==========  ==========  ==========
+
+Run ``c1`` at its clock tree draws 34.4 mW by the breakdown in placement
+mode: clock network 11.6 mW, register clock pins 10.3 mW, timing-repair
+buffers 5.4 mW. The register clock pins spread from 3.06 to 3.96 ns at the
+slow corner (placement estimate), against release 1.1's insertion delay of
+2.51 ns and skew of 0.641 ns.
+
+Ideas that failed
+-----------------
+
+- Buffers of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` only (run ``c3``): the
+  tree's repair stood at -0.93 ns on the engines' S-box registers and was
+  stopped.
+- 200 um between tree buffers (run ``c2``): -0.64 ns on the same registers,
+  stopped.
+- The timing-driven placer's buffering dropped (run ``p1``): the placement
+  held 1,085,303 um2, but the engines' round paths stood 9.2 ns over the
+  period, and the tree's repair had 5,806 failing endpoints at -3.3 ns when
+  it was stopped.
+
+Run ``c1`` was routed and signed off as it stands (Revision A2, first
+route).
+
+Runs ``a2`` and ``c1`` used the flow of commit ``1662daf``, ``c1`` with the
+``sg13g2_buf_8`` root that the flow now has. Two later changes of the flow
+were not in them and are not yet run: tie cells shared within 80 um bins
+instead of 40 um, and the verdict-loop constraint named by pins, since the
+flow's rewritten constraints had lost the list of cells that ``c1`` gave it.
