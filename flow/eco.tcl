@@ -350,7 +350,7 @@ if { $pass > 0 } {
 # Release 2.0's post-route repair keeps every other wire, so what the passes
 # leave stops the stage instead.
 if { $violations != 0 && [info exists ::env(UBD_ECO_FULL_ROUTE)] && !$::env(UBD_ECO_FULL_ROUTE) } {
-  utl::error FLW 165 "$violations routing violations after $pass passes over the changed nets"
+  utl::error FLW 169 "$violations routing violations after $pass passes over the changed nets"
 }
 if { $violations != 0 } {
   set names {}

@@ -55,6 +55,11 @@ Ideas that failed
   stopped.
 - 200 um between tree buffers (run ``c2``): -0.64 ns on the same registers,
   stopped.
+- Leaves whose registers span more than 120 um split by place behind new
+  buffers after the tree is built (run ``c4``, from ``c1``'s placement): 583
+  nets split, tree area 79,952 to 102,263 um2, hold buffers 1,793 to 1,847,
+  and the register clock pins spread from 3.06 to 4.14 ns instead of 3.96 ns.
+  Not kept.
 - The timing-driven placer's buffering dropped (run ``p1``): the placement
   held 1,085,303 um2, but the engines' round paths stood 9.2 ns over the
   period, and the tree's repair had 5,806 failing endpoints at -3.3 ns when

@@ -11,6 +11,16 @@ synth = "$flow/results/ihp-sg13g2/ubd/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/ubd/$stage/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/ubd/$stage/6_final.gds"
 
+# release 2.0's power and area targets, 10% below revision A1 of release 1.1
+# (91.1 mW and 1,469,152 um2)
+[[goal]]
+figure = "power_mw"
+max = 82.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1320000
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

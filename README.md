@@ -44,8 +44,19 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
   the verdict loop held 1.2 ns short of the period in the flow's constraints;
   an abstract whose signal-layer obstructions come from the floorplan.
 
-Open: the layout of A2, the ECO of B2, their sign-off and views, and the
-release run.
+- the first layout of A2 (`runs/a2_clock_tree.rst`, `runs/a2_first_route.rst`),
+  routed and signed off without a repair: 35.9 mW on the bench workload
+  (target 82.0 mW, met), 1,371,242 um2 of standard cells (target
+  1,320,000 um2, missed by 51,242 um2), and `SIGNOFF FAIL` on setup
+  (-4.79 ns), hold (-0.44 ns), clock slew and load limits, with DRC, LVS,
+  bench, coverage, mutants and gate simulation passing.
+
+Open: a clock tree for the gated groups whose leaves stay near their sinks
+(the delay line's gated leaves drive flops 500 um apart, and the gated trees
+cost 2.76 ns of skew, 80,000 um2 of tree and 48,000 um2 of hold buffers),
+then timing and the area target, the post-route repair, the ECO of B2, the
+sign-off and views of both levels, the abstract comparison on A2's views,
+and the release run. `make signoff` is written for 2.0 but has not been run.
 
 Open on release 1.1, none of them a limit of the specification:
 
