@@ -71,9 +71,15 @@ Cells and area of the routed level by kind, from the database:
 Next
 ----
 
+The post-route repair (``make repair VARIANT=c1``, 6 threads) repaired
+against sign-off's parasitics of this database, whose worst setup slack it
+read as -1.989 ns and hold as -0.386 ns, and changed 1,750 cells (666 added,
+1,084 resized or moved; 1,113 upsized, 179 buffers and 139 hold buffers).
+Routing only the changed nets then stalled: the passes ended at 4,261, 3,470,
+3,378 and 3,327 router violations, and the run was stopped. A repair that keeps
+every other wire needs a routed level with few failing paths.
+
 The gated trees decide both the area and the timing: leaves clustered by
 place under each gate, or the delay line's entries placed so that a gate's
 sinks lie together, would shorten the leaves, remove the delay buffers at the
-root and most of the extra hold buffers. The
-post-route repair (``make repair``) was started on this database; its result
-is in the README.
+root and most of the extra hold buffers. 

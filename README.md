@@ -54,7 +54,9 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 Open: a clock tree for the gated groups whose leaves stay near their sinks
 (the delay line's gated leaves drive flops 500 um apart, and the gated trees
 cost 2.76 ns of skew, 80,000 um2 of tree and 48,000 um2 of hold buffers),
-then timing and the area target, the post-route repair, the ECO of B2, the
+then timing and the area target, the post-route repair (on this level it
+changed 1,750 cells and the route of the changed nets stalled at 3,327
+violations), the ECO of B2, the
 sign-off and views of both levels, the abstract comparison on A2's views,
 and the release run. `make signoff` is written for 2.0 but has not been run.
 
