@@ -42,8 +42,9 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 - flow changes: release 1.1's outline and pin places, a clock tree of
   smaller buffers, shared tie cells, output port drivers at their pins, and
   the verdict loop held 1.2 ns short of the period in the flow's constraints;
-  an abstract whose signal-layer obstructions come from the floorplan.
-
+  an abstract whose signal-layer obstructions come from the floorplan (tie
+  bins of 80 um and the verdict-loop constraint named by pins came after the
+  runs below and are not yet run);
 - the first layout of A2 (`runs/a2_clock_tree.rst`, `runs/a2_first_route.rst`),
   routed and signed off without a repair: 35.9 mW on the bench workload
   (target 82.0 mW, met), 1,371,242 um2 of standard cells (target
@@ -54,11 +55,12 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 Open: a clock tree for the gated groups whose leaves stay near their sinks
 (the delay line's gated leaves drive flops 500 um apart, and the gated trees
 cost 2.76 ns of skew, 80,000 um2 of tree and 48,000 um2 of hold buffers),
-then timing and the area target, the post-route repair (on this level it
-changed 1,750 cells and the route of the changed nets stalled at 3,327
-violations), the ECO of B2, the
-sign-off and views of both levels, the abstract comparison on A2's views,
-and the release run. `make signoff` is written for 2.0 but has not been run.
+then timing and the area target; the post-route repair (on this level it
+changed 1,750 cells, and the route of the changed nets stalled at 3,327
+violations); the ECO of B2; the sign-off and views of both levels; the
+abstract comparison on A2's views; the verdict loop's 1.2 ns on A2; and the
+release run. `make signoff` is written for 2.0 but has not been run. On A2
+the same five mutants as on A1 survive (drawn as 8, 25, 90, 97 and 103).
 
 Open on release 1.1, none of them a limit of the specification:
 
