@@ -60,7 +60,8 @@ changed 1,750 cells, and the route of the changed nets stalled at 3,327
 violations); the ECO of B2; the sign-off and views of both levels; the
 abstract comparison on A2's views; the verdict loop's 1.2 ns on A2; and the
 release run. `make signoff` is written for 2.0 but has not been run. On A2
-the same five mutants as on A1 survive (drawn as 8, 25, 90, 97 and 103).
+five mutants survive: the three reset mutants of `ubd_egress` and 90 as on
+A1, and 8, which changes the same `passed` count of `ubd_xor` as A1's 9.
 
 Open on release 1.1, none of them a limit of the specification:
 
