@@ -62,6 +62,10 @@ abstract comparison on A2's views; the verdict loop's 1.2 ns on A2; and the
 release run. `make signoff` is written for 2.0 but has not been run. On A2
 five mutants survive: the three reset mutants of `ubd_egress` and 90 as on
 A1, and 8, which changes the same `passed` count of `ubd_xor` as A1's 9.
+In simulation a gated flop with a reset takes its reset value only from the
+simulator's zero start, since the bench starts with `rst_n` low and a closed
+gate gives no clock edge; two registers that reset to other values are left
+ungated for that reason.
 
 Open on release 1.1, none of them a limit of the specification:
 
