@@ -35,6 +35,18 @@ setup, slow corner             +0.159 ns           -4.788 ns
 hold, fast corner              +0.051 ns           -0.443 ns
 =============================  ==================  ==========
 
+The verdict loop (``scripts/revb_reserve.tcl`` with sign-off's slow-corner
+parasitics) keeps 1.084 ns, worst on ``u_tracker.track_offset``, against
+0.853 ns on A1 and the 1.2 ns that the plan asks:
+
+::
+
+    worst setup slack through the loop (loop inputs to loop results): 1.084 ns (short of 1.2 ns)
+
+The flow's loop constraint did not reach this run, and it names only the
+head slot and the ``track_*`` registers, while the script's loop also ends on
+``alloc*``, ``queue_valid`` and ``grants_missed``.
+
 The power target (82.0 mW) is met with room. The area target
 (1,320,000 um2) is missed by 51,242 um2, and timing is far from met.
 

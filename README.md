@@ -58,7 +58,8 @@ cost 2.76 ns of skew, 80,000 um2 of tree and 48,000 um2 of hold buffers),
 then timing and the area target; the post-route repair (on this level it
 changed 1,750 cells, and the route of the changed nets stalled at 3,327
 violations); the ECO of B2; the sign-off and views of both levels; the
-abstract comparison on A2's views; the verdict loop's 1.2 ns on A2; and the
+abstract comparison on A2's views; the verdict loop's 1.2 ns on A2 (1.084 ns
+on the first route); and the
 release run. `make signoff` is written for 2.0 but has not been run. On A2
 five mutants survive: the three reset mutants of `ubd_egress` and 90 as on
 A1, and 8, which changes the same `passed` count of `ubd_xor` as A1's 9.
