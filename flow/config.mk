@@ -58,8 +58,11 @@ export GPL_TIMING_DRIVEN = 1
 # (Design review, finding 11: at most six near ubd_tracker and ubd_regs).
 # Left to itself the builder took sg13g2_buf_16 for every tree cell, which on
 # release 1.1 drew 47.6 mW, half of the block's power, for leaves of six sinks.
-# A sg13g2_buf_16 root also set the cell of the gated trees' last level.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+# A sg13g2_buf_8 root also sets the cell of the gated trees' last level.
+# Repeaters 200 um apart in place of 100 took the tree from 82,062 to 67,644
+# um2 and its latency spread from 3.06-4.13 to 2.41-3.48 ns at the tree's step
+# (runs r1 and r1b, runs/a2_clock_tree.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
   -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -84,4 +87,5 @@ $(UBD_RESULTS)/2_1_floorplan.odb: $(UBD_PLAN_DIR)/plan.tcl $(POST_FLOORPLAN_TCL)
 $(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(UBD_ROOT)/flow/macro_pins.tcl $(UBD_ROOT)/flow/port_buffers.tcl $(UBD_ROOT)/flow/ties.tcl
-$(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl
+$(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl $(UBD_ROOT)/flow/scan_leaves.tcl
+$(UBD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(UBD_SDC)

@@ -62,9 +62,18 @@ if { [info exists ::ubd_sram_clock_pins] } {
   }
 }
 
-# clock nets over the fanout limit, split before the buffers are legalized
+# clock loads behind a macro row, and clock nets over the fanout limit, split
+# before the buffers are legalized
+# No signal layer crosses a macro row, and the tree builder does not see the
+# rows: on run c1 a leaf of a delay-line entry's tree drove flops on both
+# sides of the key store row over 3 mm of wire, with 1.38 ns of clock slew.
 source [file join [file dirname [info script]] clock_fanout.tcl]
+ubd_split_clock_walls 8
 ubd_split_clock_fanout 8
+
+# scan chains stitched again by clock leaf
+source [file join [file dirname [info script]] scan_leaves.tcl]
+ubd_scan_by_leaves 8
 
 # port budgets against the built tree
 # The SDC places port delays at the mean clock arrival once the tree exists,

@@ -69,7 +69,55 @@ Run ``c1`` was routed and signed off as it stands (Revision A2, first
 route).
 
 Runs ``a2`` and ``c1`` used the flow of commit ``1662daf``, ``c1`` with the
-``sg13g2_buf_8`` root that the flow now has. Two later changes of the flow
-were not in them and are not yet run: tie cells shared within 80 um bins
-instead of 40 um, and the verdict-loop constraint named by pins, since the
-flow's rewritten constraints had lost the list of cells that ``c1`` gave it.
+``sg13g2_buf_8`` root that the flow now has.
+
+Macro rows, scan order and repeater spacing (runs ``g1``, ``r1``, ``r1b``, ``r1c``)
+-----------------------------------------------------------------------------------
+
+The routed ``c1`` showed where its clock slew came from: a leaf of a
+delay-line entry's tree drove flops on both sides of the key store row, and
+since no signal layer crosses a macro row, its net ran round the row's east
+end, 0.69 pF of wire by sign-off's slow-corner extraction for four flops. Of
+its 2,966 hold buffers, 1,788 ended on a scan data pin (SCD), where the chain
+passed between registers of different gated trees.
+
+- ``g1`` (from ``c1``'s placement): each clock gate split by place into
+  copies of at most six registers (89 gates into 1,136), so that a copy
+  stands where a leaf buffer would. The tree builder still built a tree of
+  three buffers under each copy, and balanced the gate tree against the
+  register tree with 208 delay buffers: tree cells 79,952 to 102,844 um2,
+  the copies 32,000 um2 more, register clock pins spread 3.01 to 3.86 ns
+  against 3.06 to 3.96 ns. With a box of at most 40 um a group, the 89 gates
+  became 4,703 copies, since a gate's registers stand beside their data
+  logic and seldom near each other. Not kept.
+- ``r1`` (a new placement by the flow with tie cells shared in 80 um bins:
+  1,208 tie cells against 1,630): after the tree, clock loads behind a
+  macro row get a buffer of their own (the ECO's ``ubd_split_clock_walls``,
+  83 nets), and each scan chain is stitched again leaf by leaf
+  (``flow/scan_leaves.tcl``): the same registers, scan inputs and outputs,
+  and the passes of a chain from one clock leaf to another fell from 871 to
+  1,079 a chain to 248 to 597 when the script was tried on ``c1``'s tree. Hold
+  buffers at the tree's step 1,793 to 999, and the wall buffers put the
+  latest register clock pins 0.17 ns later.
+- ``r1b`` (from ``r1``'s placement): ``r1`` with 200 um between tree
+  buffers. Tree cells 67,644 um2, register clock pins 2.41 to 3.48 ns at the
+  slow corner, setup after the tree's repair -0.101 ns (``r1`` -0.106 ns).
+- ``r1c``: ``r1b`` with ``sg13g2_buf_2`` and ``sg13g2_buf_4`` only. The
+  tree's repair still stood at -0.81 ns after 1,130 iterations, and it was
+  stopped.
+
+==========================  ==========  ==========  ==========  ==========
+at the clock tree's step    c1          r1          r1b         r1c
+==========================  ==========  ==========  ==========  ==========
+clock tree cells, um2       79,952      82,062      67,644      stopped
+hold buffers                1,793       999         867
+timing-repair buffers       23,318      23,314      23,285
+tie cells                   1,630       1,208       1,208
+standard-cell area, um2     1,348,301   1,335,192   1,317,390
+register clock pins, ns     3.06-3.96   3.06-4.13   2.41-3.48
+setup after repair, ns      -0.181      -0.106      -0.101
+==========================  ==========  ==========  ==========  ==========
+
+The spread of register clock pins is the placement estimate at the slow
+corner (``c1`` measured again with the same script). The flow keeps
+``r1b``'s settings.
