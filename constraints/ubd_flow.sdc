@@ -87,11 +87,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # tracker verdict loop
-# The flow keeps 1.2 ns of the period free on the loop, the reserve that
-# revision B's compare needs (Specification, Revision B). Its inputs are the
+# Revision B's compare needs 1.2 ns of the period free on the loop
+# (Specification, Revision B). Its inputs are the
 # registers that feed the open flag, its results the registers that the head
 # slot reaches in one cycle, as scripts/revb_reserve.tcl finds them on the
-# netlist. Sign-off times the loop against the full period.
+# netlist. Sign-off times the loop against the full period. The flow holds
+# 1.5 ns: on run r1b, which held 1.2 ns, the loop kept 1.087 ns with
+# sign-off's parasitics.
 # The loop is named by pins, because the flow writes the constraints out again
 # between stages and loses a list of cells.
 set verdict_from [get_pins -quiet {u_tracker.head_slot*/CLK u_tracker.track_*/CLK u_tracker.queue*/CLK
@@ -100,5 +102,5 @@ set verdict_from [get_pins -quiet {u_tracker.head_slot*/CLK u_tracker.track_*/CL
 set verdict_to [get_pins -quiet {u_tracker.head_slot*/D u_tracker.track_*/D u_tracker.alloc*/D
   u_tracker.queue_valid*/D u_tracker.grants_missed*/D}]
 if { [llength $verdict_from] && [llength $verdict_to] } {
-  set_max_delay [expr {8.037 - 1.2}] -from $verdict_from -to $verdict_to
+  set_max_delay [expr {8.037 - 1.5}] -from $verdict_from -to $verdict_to
 }

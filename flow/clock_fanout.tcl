@@ -122,24 +122,32 @@ proc ubd_split_clock_walls { limit } {
   foreach entry [ubd_buffered_clock_nets $block] {
     lassign $entry net master loads
     lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-    set behind {}
-    set registers 0
+    # loads behind a row above the driver and below it go behind separate
+    # buffers: on run r1b a driver in the channel between the key store and
+    # the lower FIFO row had flops on both sides behind one buffer, whose net
+    # still ran round both rows (1.9 ns of clock slew)
+    set sides [dict create above {} below {}]
+    set registers [dict create above 0 below 0]
     foreach load $loads {
       lassign $load lx ly iterm
       if { [ubd_upright_blocked $lx $dy $ly $macros] && [ubd_upright_blocked $dx $dy $ly $macros] } {
-        lappend behind $load
+        set side [expr { $ly > $dy ? "above" : "below" }]
+        dict lappend sides $side $load
         if { [[[$iterm getInst] getMaster] isSequential] } {
-          incr registers
+          dict incr registers $side
         }
       }
     }
-    if { $registers == 0 || [llength $behind] > $limit } {
-      continue
+    foreach side {above below} {
+      set behind [dict get $sides $side]
+      if { [dict get $registers $side] == 0 || [llength $behind] > $limit } {
+        continue
+      }
+      set name "clkbuf_wall_${added}_[$net getName]"
+      ubd_clock_buffer $block $net $master $name $behind
+      incr added
+      utl::info FLW 132 "[$net getName]: [llength $behind] loads behind a macro row $side the driver moved behind $name"
     }
-    set name "clkbuf_wall_${added}_[$net getName]"
-    ubd_clock_buffer $block $net $master $name $behind
-    incr added
-    utl::info FLW 132 "[$net getName]: [llength $behind] loads behind a macro row moved behind $name"
   }
   return $added
 }

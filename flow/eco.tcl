@@ -294,6 +294,9 @@ proc ubd_route_nets { block saved names report args } {
   return [ubd_route_count $report]
 }
 
+# the flow's global routes of every net, before the repair changes any
+set ubd_flow_guides [ubd_save_guides $block]
+
 # Nets whose pins changed or moved are routed again, from a global route of
 # the whole block. The incremental global router, started before the repair,
 # stopped it (GRT-0703 in run r6, or RSZ-0074 on the net _102876_ in run r4,
@@ -331,6 +334,39 @@ set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set routed [dict create]
 set pass 0
 set violations -1
+
+# Post-route repair: every other net keeps its wires and the global route
+# that the flow gave it, so that the detailed router can move a neighbour
+# where a changed net needs the room, and the changed nets take their new
+# global routes; one detailed route of the default iterations. Routing only
+# the changed nets, with no guides for the others, stalled on run c1 at
+# 3,327 violations after four passes; with the guides kept, 225 nets whose
+# wires were removed on c1's routed block routed clean in 613 s on 6 threads.
+if { [info exists ::env(UBD_ECO_KEEP_GUIDES)] && $::env(UBD_ECO_KEEP_GUIDES) } {
+  set tech [ord::get_db_tech]
+  set restored 0
+  dict for {name guides} $ubd_flow_guides {
+    if { [dict exists $reroute $name] } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [llength [$net getGuides]] > 0 } {
+      continue
+    }
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2 congested
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested
+    }
+    incr restored
+  }
+  detailed_route -output_drc $report -verbose 1
+  set violations [ubd_route_count $report]
+  set routed $reroute
+  utl::info FLW 180 "nets_rerouted [dict size $reroute], [llength [dict keys $ubd_flow_guides]] nets kept their flow guides ($restored restored), $violations violations"
+}
+
 while { $violations != 0 && $pass < $::env(UBD_ECO_PASSES) } {
   incr pass
   if { $pass > 1 } {

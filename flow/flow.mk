@@ -47,7 +47,7 @@ FLOW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
   $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
-# eco_round FROM TO LOG [PASSES FULL]
+# eco_round FROM TO LOG [PASSES FULL KEEP_GUIDES]
 define eco_round
 	mkdir -p $(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2)
 	signoff run signoff/ubd.toml --only parasitics -D flow=$(FLOW_BUILD) -D stage=$(1) -j $(FLOW_CORES) \
@@ -58,7 +58,7 @@ define eco_round
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
 	  CORNERS="slow typ fast" TYP_LIB_FILES="$(FLOW_TYP_LIBS)" \
 	  UBD_ECO_RESULTS=$(FLOW_BUILD)/results/ihp-sg13g2/ubd/$(2) UBD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UBD_ECO_PASSES=$(or $(4),$(ECO_PASSES)) \
-	  UBD_ECO_FULL_ROUTE=$(or $(5),1) \
+	  UBD_ECO_FULL_ROUTE=$(or $(5),1) UBD_ECO_KEEP_GUIDES=$(or $(6),0) \
 	  UBD_ECO_PARASITICS=$(FLOW_BUILD)/parasitics-$(1)/parasitics
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_CORES) \
@@ -72,11 +72,11 @@ eco:
 	$(call eco_round,base,eco,7_eco)
 
 # Release 2.0's post-route repair: the ECO round's repair against sign-off's
-# parasitics of the routed flow, with only the changed nets routed again, in
-# up to REPAIR_PASSES passes, and never every net.
-REPAIR_PASSES ?= 6
+# parasitics of the routed flow. The changed nets get new global routes, every
+# other net keeps its wires and the flow's global route, and one detailed
+# route follows; it never routes every net from scratch.
 repair:
-	$(call eco_round,base,repair,7_repair,$(REPAIR_PASSES),0)
+	$(call eco_round,base,repair,7_repair,0,0,1)
 
 eco2:
 	$(call eco_round,eco,eco2,8_eco2)

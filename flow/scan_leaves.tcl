@@ -99,9 +99,58 @@ proc ubd_clock_parent { net } {
   return [$net getId]
 }
 
+# Each logic input and output port, with the driver that it sees through
+# buffers: the stitch must leave all of them as they were
+proc ubd_logic_sources { block } {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if { [ubd_scan_buffer $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [ubd_source [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && ![string match scan_out* [$bterm getName]] } {
+      dict set sources "port [$bterm getName]" [ubd_source [$bterm getNet]]
+    }
+  }
+  return $sources
+}
+
+proc ubd_source { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      set ports [$net getBTerms]
+      return [expr { [llength $ports] ? "port [[lindex $ports 0] getName]" : "none" }]
+    }
+    set inst [$driver getInst]
+    if { ![ubd_scan_buffer $inst] } {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "" } {
+      return "none"
+    }
+    set net $input
+  }
+  return "deep"
+}
+
 proc ubd_scan_by_leaves { chains } {
   set block [ord::get_db_block]
   set ::ubd_scan_old_nets {}
+  set sources_before [ubd_logic_sources $block]
   set moved 0
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -129,12 +178,22 @@ proc ubd_scan_by_leaves { chains } {
         utl::error FLW 175 "scan chain $chain does not end"
       }
     }
-    # the pin or port that takes the chain's end off the last Q net: the
-    # port itself, or the input of the first buffer on the way to it
+    # the pin or port that takes the chain's end off the last Q net: the port
+    # itself, or the input of the first buffer towards it that only leads to
+    # the port; a buffer that also drives logic stays where it is
     set last_q [[[lindex $members end] findITerm Q] getNet]
     set end_load $out_port
     set net $last_net
     while { $net ne $last_q } {
+      set others 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && $iterm ne $end_load } {
+          incr others
+        }
+      }
+      if { $others > 0 || ([llength [$net getBTerms]] > 0 && $end_load ne $out_port) } {
+        break
+      }
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" || ![ubd_scan_buffer [$driver getInst]] } {
         utl::error FLW 176 "scan chain $chain: end of the chain not found from [$last_net getName]"
@@ -209,8 +268,13 @@ proc ubd_scan_by_leaves { chains } {
       set previous [[$inst findITerm Q] getNet]
     }
     if { $previous ne $last_q } {
-      $end_load disconnect
-      $end_load connect $previous
+      if { $end_load eq $out_port } {
+        $out_port disconnect
+        $out_port connect $previous
+      } else {
+        $end_load disconnect
+        $end_load connect $previous
+      }
     }
     utl::info FLW 178 "scan chain $chain: [llength $order] registers on [dict size $leaves] leaves"
   }
@@ -247,4 +311,15 @@ proc ubd_scan_by_leaves { chains } {
     set nets $next
   }
   utl::info FLW 179 "$moved scan inputs stitched again, $removed buffers left without loads removed"
+  set changed 0
+  dict for {pin source} [ubd_logic_sources $block] {
+    if { ![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source } {
+      if { [incr changed] <= 10 } {
+        utl::warn FLW 182 "$pin now sees $source"
+      }
+    }
+  }
+  if { $changed > 0 || [dict size $sources_before] != [dict size [ubd_logic_sources $block]] } {
+    utl::error FLW 181 "the scan stitch changed $changed logic inputs or outputs"
+  }
 }

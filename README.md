@@ -40,33 +40,44 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 - revision B's patch on the new RTL (B2): every bench run passes at late
   tolerances 0 to 3, and its trace equals B1's RTL at each;
 - flow changes: release 1.1's outline and pin places, a clock tree of
-  smaller buffers, shared tie cells, output port drivers at their pins, and
-  the verdict loop held 1.2 ns short of the period in the flow's constraints;
-  an abstract whose signal-layer obstructions come from the floorplan (tie
-  bins of 80 um and the verdict-loop constraint named by pins came after the
-  runs below and are not yet run);
-- the first layout of A2 (`runs/a2_clock_tree.rst`, `runs/a2_first_route.rst`),
-  routed and signed off without a repair: 35.9 mW on the bench workload
-  (target 82.0 mW, met), 1,371,242 um2 of standard cells (target
-  1,320,000 um2, missed by 51,242 um2), and `SIGNOFF FAIL` on setup
-  (-4.79 ns), hold (-0.44 ns), clock slew and load limits, with DRC, LVS,
-  bench, coverage, mutants and gate simulation passing.
+  smaller buffers with repeaters 200 um apart, shared tie cells, output port
+  drivers at their pins, clock loads behind a macro row on buffers of their
+  own, scan chains stitched again by clock leaf after the tree (with a check
+  that stops the flow if the stitch changes any logic input), the whole
+  verdict loop held in the flow's constraints, an abstract whose
+  signal-layer obstructions come from the floorplan;
+- two routed layouts of A2, each signed off without a repair
+  (`runs/a2_first_route.rst`, `runs/a2_second_route.rst`). The better, run
+  `r1b` (the flow of commit `f87d2bc`): 35.3 mW on the bench workload (target 82.0 mW, met), 1,332,769 um2
+  of standard cells (target 1,320,000 um2, missed by 12,769 um2), 1,453 hold
+  buffers (2,966 on the first), setup -1.98 ns, hold -0.38 ns, and
+  `SIGNOFF FAIL` also on clock slew, port skew, load limits and
+  equivalence: the scan stitch of that run moved two registers' logic
+  inputs (the fault is fixed and now checked, see the record). DRC, LVS,
+  bench, coverage, mutants, gate simulation and IR drop passed. The verdict
+  loop kept 1.087 ns (plan 1.2 ns).
 
-Open: a clock tree for the gated groups whose leaves stay near their sinks
-(the delay line's gated leaves drive flops 500 um apart, and the gated trees
-cost 2.76 ns of skew, 80,000 um2 of tree and 48,000 um2 of hold buffers),
-then timing and the area target; the post-route repair (on this level it
-changed 1,750 cells, and the route of the changed nets stalled at 3,327
-violations); the ECO of B2; the sign-off and views of both levels; the
-abstract comparison on A2's views; the verdict loop's 1.2 ns on A2 (1.084 ns
-on the first route); and the
-release run. `make signoff` is written for 2.0 but has not been run. On A2
-five mutants survive: the three reset mutants of `ubd_egress` and 90 as on
-A1, and 8, which changes the same `passed` count of `ubd_xor` as A1's 9.
-In simulation a gated flop with a reset takes its reset value only from the
-simulator's zero start, since the bench starts with `rst_n` low and a closed
-gate gives no clock edge; two registers that reset to other values are left
-ungated for that reason.
+Open: timing closure of A2 by the post-route repair against sign-off's
+parasitics (the failing paths and load limits are nets that the router took
+round a macro row, which the flow's estimates see at a fraction of their
+extracted load; `make repair` now keeps every other net's wires and global
+route and runs one detailed route, tried on 225 nets of the first layout:
+0 violations in 613 s; not yet run through to sign-off); the area target
+(best 1,332,769 um2; power recovery after the global route's repair, in the
+flow since `r1b` and not yet routed, freed 6,768 um2 at placement estimates);
+the clock slew and port skew of the delay line's gated trees (a split of
+wall loads by side is in the flow, not yet routed); the verdict loop's
+1.2 ns (the flow now holds 1.5 ns); the ECO of B2; the sign-off and views of
+both levels; the abstract comparison on A2's views; and the release run.
+`make signoff` is written for 2.0 but has not been run. On A2 five mutants
+survive: the three reset mutants of `ubd_egress` and 90 as on A1, and 8,
+which changes the same `passed` count of `ubd_xor` as A1's 9. In
+simulation a gated flop with a reset takes its reset value only from the
+simulator's zero start, since the bench starts with `rst_n` low and a
+closed gate gives no clock edge; two registers that reset to other values
+are left ungated for that reason. Gate simulation passed on the run whose
+stitch had moved two registers' inputs: the bench does not reach that
+difference.
 
 Open on release 1.1, none of them a limit of the specification:
 
@@ -130,7 +141,7 @@ in `$PDK_ROOT`. `make model` installs Debian's `rumur` when it is missing.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make trace BUILD_A=... BUILD_B=...` | output ports of two builds (RTL folders or netlists) compared cycle by cycle over every bench run |
 | `make place`, `make cts`, `make final` | the flow to global placement, to the clock tree, and through routing and GDS, in `build/flow` |
-| `make repair` | the post-route repair of the routed flow: sizing and repair against sign-off's parasitics, only the changed nets routed again, into `repair` |
+| `make repair` | the post-route repair of the routed flow: sizing and repair against sign-off's parasitics; the changed nets get new global routes, every other net keeps its wires, one detailed route; into `repair` |
 | `make revb`, `make revb-eco` | revision B's RTL and bench, and its ECO on revision A's repaired database |
 | `make reference-1.1`, `make release-1.1` | release 1.1's RTL of A1 and B1 in `build/ref11`, and all of release 1.1 rebuilt and signed off, from commit `f833654` in a git worktree under `build/release-1.1` |
 | `make signoff` | A2 (flow and repair) and B2 (ECO), their sign-off and release runs, own checks, verdict loop, views, abstracts and netlist traces against release 1.1's RTL (outside CI; `RECORD=1` records, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built) |
