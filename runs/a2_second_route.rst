@@ -87,7 +87,39 @@ others, and on ``c1`` stalled at 3,327 violations. It now keeps every other
 net's wires and the flow's global routes, gives the changed nets new global
 routes and runs one detailed route. As a trial, the wires of 225 nets of
 ``c1``'s routed block (every 400th signal net) were removed and routed so:
-0 violations after 613 s on 6 threads. ``make repair VARIANT=r1b`` was
-started on this run's database (whose netlist has the stitch fault above) to
-try the repair and the new route together; its result is not part of this
-record.
+0 violations after 613 s on 6 threads.
+
+``make repair VARIANT=r1b FLOW_CORES=8`` then ran on this database (whose
+netlist has the stitch fault above, so equivalence still fails). Against
+sign-off's parasitics it read setup -1.833 ns and hold -0.378 ns, and
+added 324 cells and resized or moved 729 (124 buffers, 712
+upsized, 184 hold buffers, 54 drivers one size up for their extracted load):
+
+::
+
+    [INFO FLW-0180] nets_rerouted 2673, 91619 nets kept their flow guides (45 restored), 0 violations
+    [INFO FLW-0158] antenna repair: 27 nets changed, 0 violations
+    [INFO FLW-0158] antenna repair: 3 nets changed, 0 violations
+
+Sign-off of the repaired level
+(``signoff run signoff/ubd.toml -D flow=build/flow-r1b -D stage=repair``):
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.58807 ns (at least 0), u_ks_sched.queue_read[1]$_DFFE_PN0P_/Q to u_ks_sched.g_engine[1].u_engine.round_key[48]$_DFF_P_/D; 48 of 17473 endpoints miss, by 6.331 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.20504 ns (at least 0), u_delay_line.incoming[5]$_DFF_P_/Q to u_delay_line.line[5]$_DFF_P_/D; 2 of 17421 endpoints miss, by 0.2858 ns in all
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst _156059_/A 2.589 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold63669/X 325.4 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 1730.7 ps (at most 150), u_delay_line.line[963]$_DFF_P_/CLK; 66 of 8355 pins over
+    fail port_skew/func/slow_1p08V_125C/clk: 1.6587 ns (at most 0.5), u_delay_line.line[720]$_DFF_P_/CLK at 4.624, mean 2.965; 61 of 434 port registers over
+
+One round took setup from 601 failing endpoints (-234.3 ns in all) to 48
+(-6.3 ns), hold from 69 to 2 endpoints, and load-limit misses from 22 pins
+to 3. The clock slew and port skew are the delay line's gated trees behind
+the macro rows, which the split by side (now in the flow, not yet routed)
+addresses; the tree is not changed by the repair. Standard-cell area after
+the repair: 1,340,531 um2 (7,762 um2 more).
+
+Not yet done: a second repair round, a routed run of the flow with the
+fixed stitch, the wall split by side, power recovery and the 1.5 ns loop
+constraint (run ``r3`` had reached global routing when this was written).

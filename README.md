@@ -55,16 +55,20 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
   equivalence: the scan stitch of that run moved two registers' logic
   inputs (the fault is fixed and now checked, see the record). DRC, LVS,
   bench, coverage, mutants, gate simulation and IR drop passed. The verdict
-  loop kept 1.087 ns (plan 1.2 ns).
+  loop kept 1.087 ns (plan 1.2 ns);
+- one round of the post-route repair on `r1b` (`make repair`, which now
+  keeps every other net's wires and global route and runs one detailed
+  route): 2,673 nets routed again with 0 violations, and at sign-off setup
+  -0.588 ns on 48 endpoints (601 before), hold -0.205 ns on 2 (69 before),
+  3 load-limit pins (22 before), 1,340,531 um2; equivalence still fails
+  there, since the repair starts from `r1b`'s netlist.
 
-Open: timing closure of A2 by the post-route repair against sign-off's
-parasitics (the failing paths and load limits are nets that the router took
-round a macro row, which the flow's estimates see at a fraction of their
-extracted load; `make repair` now keeps every other net's wires and global
-route and runs one detailed route, tried on 225 nets of the first layout:
-0 violations in 613 s; not yet run through to sign-off); the area target
-(best 1,332,769 um2; power recovery after the global route's repair, in the
-flow since `r1b` and not yet routed, freed 6,768 um2 at placement estimates);
+Open: timing closure of A2 (a second repair round; the remaining paths and
+load limits are nets that the router took round a macro row, which the
+flow's estimates see at a fraction of their extracted load); the area target
+(best 1,332,769 um2 before the repair; power recovery after the global
+route's repair is in the flow and had started on run `r3` when this was
+written, and freed 6,768 um2 at placement estimates in a trial);
 the clock slew and port skew of the delay line's gated trees (a split of
 wall loads by side is in the flow, not yet routed); the verdict loop's
 1.2 ns (the flow now holds 1.5 ns); the ECO of B2; the sign-off and views of
