@@ -118,7 +118,10 @@ One round took setup from 601 failing endpoints (-234.3 ns in all) to 48
 to 3. The clock slew and port skew are the delay line's gated trees behind
 the macro rows, which the split by side (now in the flow, not yet routed)
 addresses; the tree is not changed by the repair. Standard-cell area after
-the repair: 1,340,531 um2 (7,762 um2 more).
+the repair: 1,340,531 um2 (7,762 um2 more); power 35.271 mW. DRC, LVS,
+routing, antenna, bench, coverage, mutants, gate simulation and IR drop
+passed on the repaired level; equivalence and the RTL comparison fail on
+the stitch fault, and the area goal fails.
 
 Not yet done: a second repair round, a routed run of the flow with the
 fixed stitch, the wall split by side, power recovery and the 1.5 ns loop
