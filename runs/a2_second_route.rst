@@ -125,4 +125,9 @@ the stitch fault, and the area goal fails.
 
 Not yet done: a second repair round, a routed run of the flow with the
 fixed stitch, the wall split by side, power recovery and the 1.5 ns loop
-constraint (run ``r3`` had reached global routing when this was written).
+constraint. Run ``r3`` (from ``r1``'s placement) reached the end of global
+routing: the stitch check passed, power recovery resized 1,775 cells (area
+-0.2% by the resizer), and the level held 1,332,998 um2 there against
+``r1b``'s 1,332,639 um2 at the same step, with 1,720 hold buffers against
+1,453, and hold at -0.659 ns on a scan data pin by the global route's
+estimate. It was not routed further.
