@@ -151,3 +151,125 @@ proc ubd_split_clock_walls { limit } {
   }
   return $added
 }
+
+# Clock leaves spread over a wide area
+# The tree builder places a leaf buffer at its H-tree point and the legalizer
+# moves it out of a macro row, so that some leaves drive a few registers over
+# up to 1 mm of wire (run r3, placement estimate: a buffer at the right end of
+# the lower FIFO row drove delay-line flops 660 um along the channel above it,
+# 0.42 ns of clock slew at the typical corner). On this kit's thin metals a
+# clock wire has about 2.5 ohm/um, so a leaf keeps its registers within a few
+# hundred um. The registers on a clock net that span, with its driver, more
+# than 2 x diameter are grouped by place: a group holds at most limit
+# registers within diameter of its first one on the same side of every macro
+# row. A net of registers only, in one group, gets its driver moved to the
+# group's centre; otherwise each
+# group farther than diameter from the driver goes behind a new buffer of cell
+# master at its centre. SRAM clock pins stay where flow/cts.tcl hung them (on
+# run r4 one behind such a buffer came 0.32 ns later, and hold at the SRAMs'
+# data inputs fell to -1.19 ns). The caller legalizes the moved and new
+# cells.
+proc ubd_span_blocked { x0 y0 x1 y1 macros } {
+  expr {[ubd_upright_blocked $x0 $y0 $y1 $macros] && [ubd_upright_blocked $x1 $y0 $y1 $macros]}
+}
+
+proc ubd_split_clock_spread { limit diameter master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [expr {int($diameter * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set added 0
+  set moved 0
+  foreach entry [ubd_buffered_clock_nets $block] {
+    lassign $entry net driver_master loads
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set registers {}
+    foreach load $loads {
+      set load_master [[[lindex $load 2] getInst] getMaster]
+      if { [$load_master isSequential] && ![$load_master isBlock] } {
+        lappend registers $load
+      }
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set leaf [expr {[llength $registers] == [llength $loads]}]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set xs [lmap load $registers {lindex $load 0}]
+    set ys [lmap load $registers {lindex $load 1}]
+    lappend xs $dx
+    lappend ys $dy
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { $span <= 2 * $reach } {
+      continue
+    }
+    set groups {}
+    foreach load [lsort -integer -index 0 $registers] {
+      lassign $load lx ly
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        set group [lindex $groups $i]
+        lassign [lindex $group 0] gx gy
+        if { [llength $group] < $limit && abs($lx - $gx) <= $reach && abs($ly - $gy) <= $reach
+             && ![ubd_span_blocked $gx $gy $lx $ly $macros] } {
+          lset groups $i [linsert $group end $load]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list $load]
+      }
+    }
+    if { $leaf && [llength $groups] == 1 } {
+      set group [lindex $groups 0]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      $driver setLocation $cx $cy
+      incr moved
+      continue
+    }
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      if { abs($cx - $dx) + abs($cy - $dy) <= $reach && ![ubd_span_blocked $dx $dy $cx $cy $macros] } {
+        continue
+      }
+      ubd_clock_buffer $block $net $master "clkbuf_spread_${added}_[$net getName]" $group
+      incr added
+    }
+  }
+  utl::info FLW 133 "spread clock leaves: $moved drivers moved to their registers, $added buffers added"
+  return [list $moved $added]
+}
+
+# Detailed placement with the SRAM pin buffers free to move
+# flow/macro_pins.tcl places each SRAM pin's buffer FIRM beside its pin, and
+# timing repair may size it up in place: on run r4 the tree step's repair
+# made two output buffers of u_grant_hist_lo sg13g2_buf_16, which then
+# overlapped their neighbours, and the legalizer, which does not move FIRM
+# cells, stopped (DPL-0033). They are PLACED for the legalizer and FIRM
+# again after it.
+proc ubd_detailed_placement {} {
+  set firm {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+         && [string match *.pin_buffer_* [$inst getName]] } {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  detailed_placement
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+}

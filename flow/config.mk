@@ -88,4 +88,4 @@ $(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(UBD_ROOT)/flow/macro_pins.tcl $(UBD_ROOT)/flow/port_buffers.tcl $(UBD_ROOT)/flow/ties.tcl
 $(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl $(UBD_ROOT)/flow/scan_leaves.tcl
-$(UBD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(UBD_SDC)
+$(UBD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl $(UBD_SDC)

@@ -69,10 +69,46 @@ if { [info exists ::ubd_sram_clock_pins] } {
 # sides of the key store row over 3 mm of wire, with 1.38 ns of clock slew.
 source [file join [file dirname [info script]] clock_fanout.tcl]
 ubd_split_clock_walls 8
+ubd_split_clock_spread 8 150 sg13g2_buf_4
 ubd_split_clock_fanout 8
 
-# scan chains stitched again by clock leaf
+# scan chains stitched again by clock leaf, their ends on registers whose
+# clock arrives near the mean of their clock's port registers, by placement
+# estimates
+estimate_parasitics -placement
+set ::ubd_scan_arrivals [dict create]
+set ::ubd_scan_target 0.0
 source [file join [file dirname [info script]] scan_leaves.tcl]
+set port_registers [ubd_port_registers [ord::get_db_block]]
+foreach clock {clk pclk} {
+  set arrivals {}
+  set sum 0.0
+  set count 0
+  foreach reg [all_registers -clock $clock -cells] {
+    set pin [get_pins -of_objects $reg -filter "is_clock"]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      continue
+    }
+    set name [[sta::sta_to_db_inst $reg] getName]
+    lappend arrivals $name $arrival
+    if { [dict exists $port_registers $name] } {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 185 "no port register found on clock $clock"
+  }
+  set mean [expr {$sum / $count}]
+  utl::info FLW 186 [format "clock %s: mean arrival %.3f ns at %d port registers" $clock $mean $count]
+  foreach {name arrival} $arrivals {
+    dict set ::ubd_scan_arrivals $name [expr {$arrival - $mean}]
+  }
+}
 ubd_scan_by_leaves 8
 
 # port budgets against the built tree
@@ -83,6 +119,6 @@ source $::env(UBD_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
-detailed_placement
+ubd_detailed_placement
 check_placement -verbose
 global_connect

@@ -6,7 +6,8 @@
 # with the worst setup slack unchanged.
 global_route -start_incremental
 repair_timing -recover_power 100 -verbose
-detailed_placement
+source [file join [file dirname [info script]] clock_fanout.tcl]
+ubd_detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -147,6 +147,124 @@ proc ubd_source { net } {
   return "deep"
 }
 
+# Registers on port paths: those that an input reaches, and those that reach
+# an output, through combinational cells only; clocks, resets and the test
+# controls, which case analysis or the constraints leave without budgets,
+# aside. A dict by instance name.
+proc ubd_port_registers { block } {
+  set found [dict create]
+  set skip {clk pclk rst_n presetn scan_en scan_mode}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getName] in $skip || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" } {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while { [llength $forward] } {
+    set next {}
+    foreach net $forward {
+      if { [dict exists $seen [$net getId]] } {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set forward $next
+  }
+  set seen [dict create]
+  while { [llength $backward] } {
+    set next {}
+    foreach net $backward {
+      if { [dict exists $seen [$net getId]] } {
+        continue
+      }
+      dict set seen [$net getId] 1
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [$master isSequential] } {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if { [$in isInputSignal] && [$in getNet] ne "NULL" } {
+          lappend next [$in getNet]
+        }
+      }
+    }
+    set backward $next
+  }
+  return $found
+}
+
+# The chain's first and last registers are port registers, whose clock
+# arrivals sign-off holds within 0.5 ns of the mean of all port registers: on
+# run r1b a chain ended on a delay-line register 1.66 ns after that mean at
+# the slow corner. Where ::ubd_scan_arrivals gives each register's clock
+# arrival (a dict by instance name) and ::ubd_scan_target the arrival to aim
+# at, the serpentine of units is rotated so that its ends are the pair of
+# neighbours nearest that arrival; the one hop from the old end to the old
+# start joins the rest.
+proc ubd_scan_rotate { units chain } {
+  if { ![info exists ::ubd_scan_arrivals] || [llength $units] < 2 } {
+    return $units
+  }
+  set target $::ubd_scan_target
+  set best -1
+  set best_cost 0
+  set count [llength $units]
+  for { set k 0 } { $k < $count } { incr k } {
+    set first [[lindex $units $k 0] getName]
+    set last [[lindex $units [expr {($k + $count - 1) % $count}] end] getName]
+    if { ![dict exists $::ubd_scan_arrivals $first] || ![dict exists $::ubd_scan_arrivals $last] } {
+      continue
+    }
+    set cost [expr {max(abs([dict get $::ubd_scan_arrivals $first] - $target),
+                        abs([dict get $::ubd_scan_arrivals $last] - $target))}]
+    if { $best < 0 || $cost < $best_cost } {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  if { $best < 0 } {
+    utl::error FLW 183 "scan chain $chain: no clock arrival known for its registers"
+  }
+  utl::info FLW 184 [format "scan chain %d: ends %.3f ns from the target arrival (rotated by %d of %d units)" \
+    $chain $best_cost $best $count]
+  return [concat [lrange $units $best end] [lrange $units 0 [expr {$best - 1}]]]
+}
+
 proc ubd_scan_by_leaves { chains } {
   set block [ord::get_db_block]
   set ::ubd_scan_old_nets {}
@@ -243,15 +361,17 @@ proc ubd_scan_by_leaves { chains } {
     dict for {leaf items} $leaves {
       dict lappend branches [dict get $parents $leaf] [ubd_centre $items]
     }
-    set order {}
+    set unit_order {}
     foreach leaf_groups [ubd_order_serpentine [dict values [dict map {parent groups} $branches {
         set groups [ubd_centre $groups] }]]] {
       foreach items [ubd_order_serpentine $leaf_groups] {
         foreach unit [ubd_order_serpentine $items] {
-          lappend order {*}$unit
+          lappend unit_order $unit
         }
       }
     }
+    set unit_order [ubd_scan_rotate $unit_order $chain]
+    set order [concat {*}$unit_order]
     if { [llength $order] != [llength $members] } {
       utl::error FLW 177 "scan chain $chain: [llength $order] registers ordered of [llength $members]"
     }
