@@ -77,7 +77,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(UBD_ROOT)/flow/groute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(UBD_ROOT)/flow/groute_post.tcl
+# No power recovery after the global route's repair: on run r3 it sized down
+# 1,775 cells against the global route's parasitics, which see the nets
+# that the router takes round a macro row at a fraction of their extracted
+# load, and sign-off then read setup -2.43 ns on 1,431 endpoints (run r1b
+# without it: -1.98 ns on 601), reset recovery -0.16 ns and 97 load-limit
+# pins (22 on r1b).
 export POST_FILLCELL_TCL = $(UBD_ROOT)/flow/connect.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
@@ -88,4 +93,4 @@ $(UBD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(UBD_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(UBD_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(UBD_ROOT)/flow/macro_pins.tcl $(UBD_ROOT)/flow/port_buffers.tcl $(UBD_ROOT)/flow/ties.tcl
 $(UBD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl $(UBD_ROOT)/flow/scan_leaves.tcl
-$(UBD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(UBD_ROOT)/flow/clock_fanout.tcl $(UBD_SDC)
+$(UBD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(UBD_SDC)

@@ -7,6 +7,11 @@ if { ![file exists $::env(RESULTS_DIR)/$sdc_file] } {
   set sdc_file 6_1_fill.sdc
 }
 load_design 6_final.odb $sdc_file
+# the flow's constraints again, as the tree step reads them: the SDC that the
+# flow writes has lost the verdict loop's pin lists (on run r3 the loop kept
+# 0.984 ns at sign-off, and a repair without its bound could only lose more)
+set ::clock_tree_built 1
+source $::env(UBD_SDC)
 set_propagated_clock [all_clocks]
 
 set out_dir $::env(UBD_ECO_RESULTS)

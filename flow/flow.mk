@@ -78,6 +78,12 @@ eco:
 repair:
 	$(call eco_round,base,repair,7_repair,0,0,1)
 
+# A second round of the same repair, from 'repair' into 'repair2', against
+# sign-off's parasitics of the first round's routes.
+.PHONY: repair2
+repair2:
+	$(call eco_round,repair,repair2,8_repair2,0,0,1)
+
 eco2:
 	$(call eco_round,eco,eco2,8_eco2)
 

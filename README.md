@@ -42,38 +42,44 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 - flow changes: release 1.1's outline and pin places, a clock tree of
   smaller buffers with repeaters 200 um apart, shared tie cells, output port
   drivers at their pins, clock loads behind a macro row on buffers of their
-  own, scan chains stitched again by clock leaf after the tree (with a check
-  that stops the flow if the stitch changes any logic input), the whole
+  own, clock leaves regrouped near their registers, scan chains stitched
+  again by clock leaf after the tree with their ends on registers at the
+  mean port arrival (with a check that stops the flow if the stitch changes
+  any logic input), the whole
   verdict loop held in the flow's constraints, an abstract whose
   signal-layer obstructions come from the floorplan;
-- two routed layouts of A2, each signed off without a repair
-  (`runs/a2_first_route.rst`, `runs/a2_second_route.rst`). The better, run
-  `r1b` (the flow of commit `f87d2bc`): 35.3 mW on the bench workload (target 82.0 mW, met), 1,332,769 um2
-  of standard cells (target 1,320,000 um2, missed by 12,769 um2), 1,453 hold
-  buffers (2,966 on the first), setup -1.98 ns, hold -0.38 ns, and
-  `SIGNOFF FAIL` also on clock slew, port skew, load limits and
-  equivalence: the scan stitch of that run moved two registers' logic
-  inputs (the fault is fixed and now checked, see the record). DRC, LVS,
-  bench, coverage, mutants, gate simulation and IR drop passed. The verdict
-  loop kept 1.087 ns (plan 1.2 ns);
-- one round of the post-route repair on `r1b` (`make repair`, which now
-  keeps every other net's wires and global route and runs one detailed
-  route): 2,673 nets routed again with 0 violations, and at sign-off setup
-  -0.588 ns on 48 endpoints (601 before), hold -0.205 ns on 2 (69 before),
-  3 load-limit pins (22 before), 1,340,531 um2; equivalence still fails
-  there, since the repair starts from `r1b`'s netlist.
+- four routed layouts of A2, each signed off without a repair
+  (`runs/a2_first_route.rst`, `runs/a2_second_route.rst`,
+  `runs/a2_third_route.rst`). None passes. The best, run `r1b` (the flow of
+  commit `f87d2bc`): 35.3 mW on the bench workload (target 82.0 mW, met),
+  1,332,769 um2 of standard cells (target 1,320,000 um2, missed), setup
+  -1.98 ns, hold -0.38 ns, and `SIGNOFF FAIL` also on clock slew, port skew
+  and load limits. Runs `r3` and `r4` (flows of commits `75d9cdd` and
+  `9f558b4`) passed equivalence with the RTL, which `r1b`'s stitch fault had
+  failed, but missed setup by 2.43 and 3.70 ns: on `r3` a power recovery
+  after the global route shrank drivers of nets that the router takes round
+  a macro row (no longer in the flow), and on `r4` a tree net that crosses
+  the key store row was routed round it (0.59 pF, 1.05 ns), which also put
+  247 port registers outside the skew window. `r4`'s regrouped clock leaves
+  cut the clock-pin slew misses from 52 to 14;
+- one round of the post-route repair on `r1b` (`make repair`, which keeps
+  every other net's wires and global route and runs one detailed route):
+  2,673 nets routed again with 0 violations, and at sign-off setup -0.588 ns
+  on 48 endpoints (601 before), hold -0.205 ns on 2 (69 before), 3 load-limit
+  pins (22 before), 1,340,531 um2;
+- the area target is listed in `signoff/pending` with its best figure, after
+  three routed flows missed it (`c1`, `r1b`, `r3`).
 
-Open: timing closure of A2 (a second repair round; the remaining paths and
-load limits are nets that the router took round a macro row, which the
-flow's estimates see at a fraction of their extracted load); the area target
-(best 1,332,769 um2 before the repair; power recovery after the global
-route's repair is in the flow and had started on run `r3` when this was
-written, and freed 6,768 um2 at placement estimates in a trial);
-the clock slew and port skew of the delay line's gated trees (a split of
-wall loads by side is in the flow, not yet routed); the verdict loop's
-1.2 ns (the flow now holds 1.5 ns); the ECO of B2; the sign-off and views of
-both levels; the abstract comparison on A2's views; and the release run.
-`make signoff` is written for 2.0 but has not been run. On A2 five mutants
+Open: timing closure of A2. The cause found in every run is the macro rows:
+no signal layer crosses them upright, so tree nets and signal nets whose
+ends lie on both sides run through the 40 um gaps or round the row ends,
+which the flow's estimates before routing do not see (`runs/a2_third_route.rst`
+lists what the next run should change). Also open: the clock slew and port
+skew; the verdict loop's 1.2 ns (0.984 ns on `r3`; the post-route repair
+now holds the flow's 1.5 ns bound too); the ECO of B2 on a closed A2; the
+sign-off and views of both levels; the abstract comparison on A2's views;
+the release. `make signoff` ran once from a clean checkout of `75d9cdd`
+(see below). On A2 five mutants
 survive: the three reset mutants of `ubd_egress` and 90 as on A1, and 8,
 which changes the same `passed` count of `ubd_xor` as A1's 9. In
 simulation a gated flop with a reset takes its reset value only from the
