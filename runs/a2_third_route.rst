@@ -153,6 +153,13 @@ on ``r4`` and through the 40 um gap on ``r3``. The tree builder puts trunk
 buffers on both sides of a macro row, and whether their net finds a gap is
 left to the router's congestion.
 
+.. figure:: a2_r4_layout.png
+
+   Run ``r4``, routed: macros by name, standard cells by unit
+   (``scripts/layout_image.py``). The delay line (blue) stands below the key
+   store row, in the channel between the FIFO rows and right of the lower
+   FIFO row; the egress (purple) between the FIFO rows.
+
 What is open for the next run, from these readings:
 
 - tree nets that cross a macro row: keep the tree builder's trunk on one side
