@@ -67,6 +67,9 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
   2,673 nets routed again with 0 violations, and at sign-off setup -0.588 ns
   on 48 endpoints (601 before), hold -0.205 ns on 2 (69 before), 3 load-limit
   pins (22 before), 1,340,531 um2;
+- the `m_axis_*` drivers stand at their pins: the longest output wire is
+  27.5 um on A2 against 1,183.8 um on A1 (`scripts/port_wires.py`, each
+  port in `runs/a2_port_wires.rst`);
 - the area target is listed in `signoff/pending` with its best figure, after
   three routed flows missed it (`c1`, `r1b`, `r3`).
 
@@ -158,6 +161,7 @@ in `$PDK_ROOT`. `make model` installs Debian's `rumur` when it is missing.
 | `make views`, `make check-views` | the hand-off views and their read-back check |
 | `make breakdown LEVEL=...` | power by class and unit, cells and area by unit and kind, of a signed-off level (`scripts/breakdown`) |
 | `make compare-abstract` | a level's abstract LEF against release 1.1's: pins, pin order, outline and obstructions |
+| `PORT_DB=... openroad -python -exit scripts/port_wires.py` | each port's routed wire on a routed database (`--ports` pattern, default `m_axis_*`) |
 | `make stage-md5` | MD5 sums of every stage's netlist, DEF and database for a release record |
 | `make model`, `make vectors` | the fragment protocol models, and the bench vectors from the reference model |
 
