@@ -160,6 +160,32 @@ left to the router's congestion.
    store row, in the channel between the FIFO rows and right of the lower
    FIFO row; the egress (purple) between the FIFO rows.
 
+Clock tree against release 1.1
+------------------------------
+
+``scripts/clock_tree_report.tcl`` with sign-off's slow-corner parasitics
+(release 1.1's figures from ``runs/clock_tree.rst``, on its run ``r4``;
+its release run's sign-off read 2.51 ns and 0.641 ns):
+
+=======================================  ==========  ==========  ==========
+clock ``clk``, slow corner               1.1         A2, r1b     A2, r4
+                                                     repaired    (no repair)
+=======================================  ==========  ==========  ==========
+insertion delay, mean                    2.504 ns    2.965 ns    3.148 ns
+skew (latest - earliest register)        0.673 ns    2.931 ns    3.602 ns
+latest register                          2.941 ns    5.263 ns    6.091 ns
+port skew                                0.434 ns    1.659 ns    1.093 ns
+tree cells                               2,623       3,632       3,806
+=======================================  ==========  ==========  ==========
+
+On ``r4`` the branches split by arrival: ungated and delay-balanced
+registers at 2.9 ns on average, the egress's gated branches at 3.8 to
+4.1 ns, and every gated branch of the delay line's storage
+(``u_delay_line.g_line[0]`` to ``[15]``) at 3.4 to 4.4 ns on average, with
+single registers up to 6.1 ns. Those branches start behind trunk nets that
+cross the key store or lower FIFO row. The detours round the FIFO rows that
+1.1's record describes are still there, in the trunk rather than the leaves.
+
 What is open for the next run, from these readings:
 
 - tree nets that cross a macro row: keep the tree builder's trunk on one side
