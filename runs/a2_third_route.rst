@@ -196,4 +196,10 @@ What is open for the next run, from these readings:
   rows; a region for the delay line would keep them together;
 - the hold misses on scan data pins are between leaves on either side of
   the key store row (``line_read[2]`` to ``entry_c3[34]``), the same cause;
-- the post-route repair was stopped on ``r4`` and not run on ``r3``.
+- the post-route repair was stopped on ``r4`` and not run on ``r3``
+  (the clean ``make signoff`` run of ``runs/a2_make_signoff.rst`` repaired
+  the same database as ``r3``'s: setup -2.43 to -0.98 ns, 1,431 to 46
+  endpoints, hold met);
+- a second repair round on ``r1b`` (``make repair2 VARIANT=r1b``) routed
+  3,824 nets again with 0 violations (360 cells added, 1,209 resized or
+  moved); its sign-off was stopped to free memory and has not been run.

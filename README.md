@@ -81,8 +81,22 @@ lists what the next run should change). Also open: the clock slew and port
 skew; the verdict loop's 1.2 ns (0.984 ns on `r3`; the post-route repair
 now holds the flow's 1.5 ns bound too); the ECO of B2 on a closed A2; the
 sign-off and views of both levels; the abstract comparison on A2's views;
-the release. `make signoff` ran once from a clean checkout of `75d9cdd`
-(see below). On A2 five mutants
+the release. `make signoff` ran once from a clean checkout of commit
+`75d9cdd` with an empty build, in 4 h 35 min (`runs/a2_make_signoff.rst`,
+with each stage's MD5 sums): A2 after one post-route repair was `SIGNOFF
+FAIL` on setup (-0.98 ns on 46 endpoints), clock slew and port skew, two
+slew pins, reset recovery in the shift mode, one Metal2 spacing marker and
+the area target, with hold met, the verdict loop at 1.586 ns (plan 1.2 ns),
+the netlist traces of A2 and B2 equal to 1.1's RTL on every run, and scan
+shift, reset X-check, TopMetal2, placement and views passing; the clock
+leaf check failed on both levels, B2's ECO took 251 cells added and 143
+moved (goal 250), and B2's sign-off runs were killed by the kernel's
+out-of-memory killer while other runs shared the machine; run again alone,
+B2's sign-off failed on the same items as A2's and on `eco_cells` (394).
+Its abstract
+comparison found 58 `phy_*` pins 5 nm off 1.1's, from a rounding in
+`scripts/pin_places.py`, fixed since (commit `3c13a06`) and not yet
+rerun. On A2 five mutants
 survive: the three reset mutants of `ubd_egress` and 90 as on A1, and 8,
 which changes the same `passed` count of `ubd_xor` as A1's 9. In
 simulation a gated flop with a reset takes its reset value only from the
