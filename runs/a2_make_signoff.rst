@@ -1,5 +1,5 @@
 ``make signoff`` of release 2.0's flow from a clean checkout (commit 75d9cdd)
-============================================================================
+=============================================================================
 
 ``make signoff THREADS=8`` ran once from a clean clone of commit
 ``75d9cdd`` with an empty build (``build/`` a link to an empty cache

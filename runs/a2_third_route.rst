@@ -46,7 +46,7 @@ not move: the worst pins are delay-line registers on leaves that the side
 split does not reach (next section).
 
 Run r4: clock leaves near their registers, chain ends at the mean arrival
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 Reading ``r3``'s clock nets (placement estimates at the typical corner,
 against sign-off's extraction of ``r1b``'s repaired level):
