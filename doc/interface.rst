@@ -225,16 +225,20 @@ in ``GRANTS_REJECTED``, not stored) when:
 1. its HEC is uncorrectable;
 2. its ONU is disabled in the ONU table;
 3. GrantSize is zero;
-4. its opening time (StartTime plus the ONU's equalization delay, 16 bits,
-   no wrap) is below the end of the previous stored grant of the same BWmap
-   (its opening time plus its GrantSize);
+4. its opening time (StartTime plus the ONU's equalization delay) is below
+   the end of the previous stored grant of the same BWmap (its opening time
+   plus its GrantSize);
 5. the window already holds 256 grants.
+
+StartTime plus the equalization delay must be below 19440. A grant that opens
+later is never opened and holds the walk until its window is stale.
 
 A grant with a corrected HEC is stored with the corrected fields.
 
 The block holds two windows. ``grant_ready`` is low while ``rst_n`` is
 asserted, during the reset sequence, and while neither window is free to be
-filled. A window becomes free when the tracker has finished with it.
+filled. A window becomes free when the tracker has finished with it and no
+allocation of it is open. Its ``STATUS`` bit falls then.
 
 Allocations
 -----------
@@ -262,7 +266,8 @@ the word time:
 
 A window is finished when all its grants are opened or retired, or when it
 becomes stale. The tracker then continues with the other window if that one
-is filled. A finished window is free to be filled again.
+is filled. A finished window is free to be filled again once no allocation
+of it is open.
 
 The words of an allocation, by offset, are:
 
@@ -319,8 +324,9 @@ time O, at word time T, the rules of `Allocations`_ become:
   no word opens it, is retired as missed.
 * A grant retired at O + L while an allocation with L above 0 is open keeps
   its span. The allocation stays open with that grant's opening time,
-  GrantSize and lag L, and its words are discarded, so the next grant of the
-  burst still opens at its own O + L.
+  GrantSize and lag L, and its words are discarded and counted in
+  ``WORDS_DISCARDED``, so the next grant of the burst still opens at its own
+  O + L.
 * A word that opens nothing belongs to the open allocation if its word time
   is below the opening time of that allocation's grant plus GrantSize plus L.
   Its offset is the word time minus that opening time minus L.
@@ -485,7 +491,7 @@ flag, and its remaining words are discarded. Both count in
 ``FRAMES_DROPPED`` and ``FRAMES_CUT`` respectively. The FIFO has 1024 entries
 and spends one on each group of up to seven beats of a packet, so it holds 896
 beats of packets whose length is a multiple of seven beats, and at least 512
-beats of any traffic.
+beats of any traffic. Besides the FIFO, three output registers hold beats.
 
 Payload latency
 ---------------
@@ -570,10 +576,13 @@ ignore writes. An access to an address not listed completes with
      - entry for ONU (address - 0x1000) / 4: bit 31 enable, bits 15:0
        equalization delay in word slots
 
-``CTRL.enable`` low discards every word and rejects nothing: grants are still
-taken in and windows walked. Reads of ``KEY_WRITE`` complete with
-``apb_pslverr`` high. The ONU table is not cleared by a reset and must be
-written before ``enable`` is set.
+``CTRL.enable`` low hides every word from the tracker. Words are discarded
+without being counted in ``WORDS_DISCARDED``, each grant is retired as missed
+at its opening time (at O + t in revision B), and a frame in progress is cut
+at its allocation's end. Grants are still taken in and checked. Reads of
+``KEY_WRITE`` complete with ``apb_pslverr`` high. A write to ``ID`` or
+``STATUS`` completes without ``apb_pslverr`` and has no effect. The ONU table
+is not cleared by a reset and must be written before ``enable`` is set.
 
 ``CTRL.late_tolerance`` is read back as written at once. The tracker reads
 it in every cycle in which no allocation is open, so a write takes effect in
@@ -605,19 +614,20 @@ then writes it to the value it wants.
      - XGEM headers found uncorrectable
    * - 0x0054
      - ``FRAMES_SENT``
-     - packets completed at the egress port
+     - packets whose last beat leaves the port, truncated ones included
    * - 0x0058
      - ``FRAMES_DROPPED``
      - frames dropped whole at the egress FIFO
    * - 0x005C
      - ``FRAMES_CUT``
-     - packets that end with the truncated flag
+     - packets that end with the truncated flag, counted when that beat
+       reaches the egress FIFO
    * - 0x0060
      - ``WORDS_OVERFLOW``
      - words dropped at the delay line
    * - 0x0064
      - ``FRAG_ERRORS``
-     - frames with an owner, order or length error
+     - packets that leave with an owner, order or length error flag
 
 Where requests meet
 -------------------
