@@ -57,9 +57,10 @@ Compared with earlier runs:
   by MD5 with that run's build.
 - Revision B has the netlist, DEF and database of release 1.0's revision B.
 - Revision A1 has the netlist, DEF and database of the development level
-  ``reva1f``, and revision B1 those of ``revb1f``, which
-  ``runs/cut_release_eco.rst`` records; so the figures of those runs stand
-  for the release levels too.
+  ``reva1f``, and revision B1 those of ``revb1f``: the sums of ``reva1`` and
+  ``revb1`` above are those that ``runs/cut_release_eco.rst`` gives for the
+  two development levels (section "Final patch, signed off"). The figures of
+  those levels' runs therefore stand for the release levels too.
 
 Revision A
 ----------
@@ -87,31 +88,21 @@ Open on the same rows as revision A. Its own checks, verdict loop
 (+0.418 ns on ``track_onu``) and ``check_views: build/views/ubd_revb, all
 passed``.
 
-Revision A1
------------
+Revisions A1 and B1
+-------------------
 
-::
+A1 and B1 have the verdicts of the development levels ``reva1f`` and
+``revb1f``, whose files they equal by MD5 (``runs/cut_release_eco.rst``,
+section "Final patch, signed off")::
 
-    SIGNOFF OPEN ubd (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ubd_reva1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ubd_revb1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Open only on the rows of ``signoff/pending``: release 1.0 fails the bench
-runs ``review`` (23 cycles) and ``starts`` (25 cycles in the first failing
-beat), and the tool measures coverage, mutants and the netlists' bench only
-when every run passes. Every layout check passed, lock included. The own
-checks (placement, clock leaves, TopMetal2, scan shift, reset) and their four
-reject tests passed, and ``make check-views`` gave ``check_views:
-build/views/ubd, all passed``.1
-
-Revision B1
------------
-
-::
-
-    SIGNOFF OPEN ubd_revb (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
-
-Open on the same rows as revision A. Its own checks, verdict loop
-(+0.418 ns on ``track_onu``) and ``check_views: build/views/ubd_revb, all
-passed``.1
+Their release runs (``--release``) in ``make signoff`` of commit
+``88cfc32`` on the development levels read ``SIGNOFF PASS ubd_reva1: 30
+passed; not applicable: lock, rebuilt, levels, faults`` and the same for
+``ubd_revb1``, in a clone with no lock beside it (same record, section "make
+signoff on the development levels").
 
 Totals
 ------
@@ -119,6 +110,12 @@ Totals
 ::
 
     signoff: 42 passed, 0 failed
+
+Among the 42 steps are, for A1 and for B1, the sign-off run, the release run,
+the netlist trace against the level's RTL, the five own checks, the verdict
+loop and the views. A step passes when its command exits with status 0, which
+revision A's sign-off did with ``SIGNOFF OPEN``, so the total shows no
+verdict.
 
 Verdict loop
 ------------
@@ -135,3 +132,13 @@ B1              +0.418 (``track_onu``)      +0.418 (revision B)
 
 The tracker's verdict loop stays in one cycle on both. A1's 0.853 ns is
 short of the plan's 1.2 ns reserve, as revision A's.
+
+Not shown
+---------
+
+- The run's own verdict lines for ``ubd_reva1`` and ``ubd_revb1``, with and
+  without ``--release``, are not quoted here, and the run's reports are no
+  longer available. The verdicts above are those of the development levels.
+- The Liberty models written by the run were read back (the views steps of
+  A1 and B1 are among the 42) but not compared arc by arc with the
+  development models. The databases are identical by MD5.

@@ -15,9 +15,13 @@ Specification, Interface, Design review and Integration.
 
 Release 1.1, commit `f833654`, is the signed-off release. One `make signoff
 THREADS=8 RECORD=1` of that commit from an empty build (5 h 48 min,
-`runs/release_1_1.rst`) gave `SIGNOFF PASS` for revisions A1 (`ubd_reva1`)
-and B1 (`ubd_revb1`), with and without `--release`, and passed the own
-checks, the netlist traces and the views of both. A chip takes A1 or B1.
+`runs/release_1_1.rst`) ended `signoff: 42 passed, 0 failed` and wrote
+revisions A1 (`ubd_reva1`) and B1 (`ubd_revb1`) with the netlists, DEFs and
+databases of the development levels `reva1f` and `revb1f`, equal by MD5.
+That run's own verdict lines are not kept. The verdicts of the development
+levels are `SIGNOFF PASS ubd_reva1: 30 passed; not applicable: rebuilt,
+levels, faults, record` and the same for `ubd_revb1`
+(`runs/cut_release_eco.rst`). A chip takes A1 or B1.
 Release 1.0 (commit `568a792`, `runs/release_1_0.rst`) is superseded: after a
 frame cut behind silent slots its payload latency reaches 29 cycles, and a
 held keystream block can decrypt a word of another allocation
@@ -121,7 +125,8 @@ Open on release 1.1, none of them a limit of the specification:
   gap of 10 cycles or more inside an allocation, outside the PHY contract;
   5 differs only in the first cycle after reset, while `in_valid` is low;
 - the Liberty models written by the release run were read back but not
-  compared arc by arc with the development models;
+  compared arc by arc with the development models (the databases are
+  identical by MD5);
 - the locked limits give `cells = 64000` as the planned size where the
   requirements say about 32,000 cells; the block has 68,652 logic cells
   (A1), inside the 1.5 times size check.
@@ -130,9 +135,10 @@ Known weaknesses of the design are listed in Integration, Known weaknesses.
 
 ## Targets and results
 
-Release 1.1, from its release run (`runs/release_1_1.rst`) by `signoff run
---record` unless the run column names another tool. The last three rows are
-the targets of release 2.0.
+Release 1.1, from the runs of the development levels `reva1f` and `revb1f`
+(`runs/cut_release_eco.rst`), which the release levels equal by MD5
+(`runs/release_1_1.rst`), by `signoff run --record` unless the run column
+names another tool. The last three rows are the targets of release 2.0.
 
 | target | specification | A1 | B1 | run |
 | --- | --- | --- | --- | --- |
