@@ -514,12 +514,11 @@ read first. For packets whose length is a multiple of seven beats this leaves
 
     1024 x 7 / 8 = 896 beats
 
-and for the shortest packets (one beat and one descriptor) 512 beats. Besides
-the FIFO, the three output slots hold beats. A frame whose header beat finds
-no room is dropped whole. A frame that fills the FIFO later is cut at the last
-beat that fits, and that beat carries TLAST and the truncated flag. A
-9000-byte SDU in one frame (1126 beats) never fits whole, so it is sent whole
-only while the consumer keeps up.
+and for the shortest packets (one beat and one descriptor) 512 beats. A frame
+whose header beat finds no room is dropped whole. A frame that fills the FIFO
+later is cut at the last beat that fits, and that beat carries TLAST and the
+truncated flag. A 9000-byte SDU in one frame (1126 beats) never fits whole, so
+it is sent whole only while the consumer keeps up.
 
 Clocks
 ------
@@ -922,10 +921,10 @@ While one is, the head grant is judged against the allocation's lag, so that a
 write never reaches into a burst. A grant of a late burst whose first word is
 lost is then retired at its opening time plus the lag and loaded into the
 allocation registers as if it had opened, with the flag set. Its words are
-discarded and counted in ``WORDS_DISCARDED``, and the next grant of the burst
-opens at the same lag. The load enable of the allocation registers becomes the
-opening or this retirement. With a lag of 0 no span is kept, so the field at 0
-leaves revision A's behaviour unchanged.
+discarded, and the next grant of the burst opens at the same lag. The load
+enable of the allocation registers becomes the opening or this retirement.
+With a lag of 0 no span is kept, so the field at 0 leaves revision A's
+behaviour unchanged.
 
 In place of revision A's equality, the verdict finds the lag of the word time
 behind the head grant's opening, 0 to 3. It does so without a carry chain, so
