@@ -320,11 +320,14 @@ class Test:
         cycles = segment.cycles()
         self.now = segment.last_slot
 
-        # a window is filled only after the one two BWmaps back is finished, so offer it then
+        # A BWmap is taken into whichever window is free first, which is once all but one of the BWmaps
+        # before it are finished and have no allocation open, so offer it then.
         windows, _, _ = copy.deepcopy(self.model).run(cycles, segment.bwmaps, segment.key_events)
         for index, bwmap in enumerate(segment.bwmaps):
             if index >= 2 and not eager:
-                bwmap.offer = windows[index - 2].finish_cycle + 30
+                free = sorted(window.free_cycle for window in windows[:index] if window.free_cycle is not None)
+                assert len(free) >= index - 1, "%s: no window is free for BWmap %d" % (self.name, index)
+                bwmap.offer = free[index - 2] + 30
             first = windows[index].first_action
             bwmap.deadline = 0 if first is None else max(1, first - 30)
             if bwmap.deadline:
@@ -1782,8 +1785,42 @@ def test_windows(seed):
     test.check_counters()
     cut_starts(test)
     shared_blocks(test)
+    window_intake(test)
     test.finish()
     return test
+
+
+def window_intake(test):
+    rng = test.rng
+
+    # Window 0 holds the BWmap of frame f, whose last allocation opens at slot 5000 of f+1 (opening
+    # time 14720) and is sent to the end of that frame. Window 1 holds the empty BWmap of f+1 and is
+    # free as soon as the tracker reaches it. The BWmap of f+2, offered during f+1, must go into
+    # window 1 at once and be walked after window 0, because its first allocation opens at slot 20.
+    frame = test.now // FRAME_SLOTS + 2
+    seg = test.segment(start=slot_of(frame + 1, 4900))
+    first, slot = seg.allocation(slot_of(frame + 1, 4960), 12, body_of(rng, [(24, 1, 0x2501)]), burst=True,
+                                 window=frame)
+    assert slot <= slot_of(frame + 1, 5000)
+    body = body_of(rng, [(rng.randrange(1000, 1800), rng.choice((0, 1, 2)), 0x2502 + n) for n in range(10)])
+    body += fill(rng, 4719 - len(body))
+    long_grant, _ = seg.allocation(slot_of(frame + 1, 5000), 3, body, size=5000, burst=True, present=4720,
+                                   window=frame)
+    assert (long_grant.data >> 32) & 0xFFFF == 14720
+    seg.bwmap(frame, [first, long_grant])
+    seg.bwmap(frame + 1, [])
+    grants = []
+    slot = slot_of(frame + 2, 20)
+    for n in range(30):
+        onu = (37, 90, 127, 12, 3)[n % 5]
+        frames = [(rng.randrange(8, 41), rng.choice((0, 1, 2)), 0x2510 + n)]
+        grant, slot = seg.allocation(slot, onu, body_of(rng, frames), burst=True)
+        grants.append(grant)
+        slot += 4
+    seg.bwmap(frame + 2, grants)
+    test.run(seg, latency="legal")
+    assert test.windows[2].first_action is not None
+    test.check_counters()
 
 
 def shared_blocks(test):

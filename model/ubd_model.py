@@ -272,6 +272,7 @@ class Window:
         self.sfc = sfc
         self.grants = grants
         self.finish_cycle = None
+        self.free_cycle = None
         self.first_cycle = None
         self.first_action = None
 
@@ -343,6 +344,7 @@ class Model:
         self.tolerance_writes = []
         walked = 0
         head = 0
+        held = []
         for index, cycle in enumerate(cycles):
             if stop is not None and index >= stop:
                 break
@@ -356,12 +358,14 @@ class Model:
                 distance = (cycle.sfc - window.sfc) & 0xFF
                 if head >= len(window.grants):
                     window.finish_cycle = index
+                    held.append(window)
                     walked += 1
                     head = 0
                     continue
                 if 2 <= distance <= 127:
                     self.count("GRANTS_MISSED", len(window.grants) - head)
                     window.finish_cycle = index
+                    held.append(window)
                     walked += 1
                     head = 0
                     continue
@@ -382,6 +386,7 @@ class Model:
                 acted = True
                 if cycle.valid and opens:
                     current = Allocation(grant, window.sfc, index, lag)
+                    current.window = window
                     allocations.append(current)
                     head += 1
                     opened = True
@@ -391,6 +396,7 @@ class Model:
                     if active and lag == reach and reach:
                         # a grant whose first word is lost inside a late burst keeps its span
                         current = Allocation(grant, window.sfc, index, lag)
+                        current.window = window
                         current.skipped = True
                         skipped = True
                 else:
@@ -405,6 +411,12 @@ class Model:
                     offset = word_time - current.grant.opening - current.lag
                     within = offset < current.grant.size
             active = opened or skipped or (active and within)
+
+            # a finished window stays claimed while its allocation is open
+            for finished in held:
+                if not (active and current.window is finished):
+                    finished.free_cycle = index
+            held = [finished for finished in held if finished.free_cycle is None]
             if not cycle.valid:
                 continue
             if opened:
