@@ -261,8 +261,10 @@ the word time:
 * Any other word is discarded and counted in ``WORDS_DISCARDED``.
 
 A window is finished when all its grants are opened or retired, or when it
-becomes stale. The tracker then continues with the other window if that one
-is filled. A finished window is free to be filled again.
+becomes stale. The tracker walks the windows in the order in which they were
+filled, so it continues with the window filled next. A finished window is free
+to be filled again once no allocation of it is open, because an open
+allocation still reads its window's superframe count.
 
 The words of an allocation, by offset, are:
 

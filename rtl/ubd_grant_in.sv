@@ -50,7 +50,6 @@ module ubd_grant_in
 
   assign accept = grant_valid & grant_ready;
   assign claim = accept & grant_frame_end;
-  assign intake_window_next = intake_window ^ claim;
 
   always_comb begin
     for (int window = 0; window < 2; window++) begin
@@ -58,6 +57,10 @@ module ubd_grant_in
                            | (claim & (intake_window == 1'(window)));
     end
   end
+
+  // The intake moves only off a claimed window and onto a free one, so either window is
+  // filled as soon as it is free and a BWmap stays in the window of its first transfer.
+  assign intake_window_next = intake_window ^ (claimed_next[intake_window] & ~claimed_next[~intake_window]);
 
   // grant_ready is registered because the port has little of the cycle left
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,6 +97,7 @@ module ubd_grant_in
 
   // stage a, transfer registered
   logic        a_valid;
+  logic        a_window;
   logic        a_end;
   logic        a_empty;
   logic [63:0] a_data;
@@ -119,15 +123,17 @@ module ubd_grant_in
 
   always_ff @(posedge a_clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_end   <= 1'b0;
-      a_empty <= 1'b0;
-      a_data  <= '0;
-      a_onu   <= '0;
+      a_window <= 1'b0;
+      a_end    <= 1'b0;
+      a_empty  <= 1'b0;
+      a_data   <= '0;
+      a_onu    <= '0;
     end else begin
-      a_end   <= grant_frame_end;
-      a_empty <= grant_empty;
-      a_data  <= grant_data;
-      a_onu   <= grant_onu;
+      a_window <= intake_window;
+      a_end    <= grant_frame_end;
+      a_empty  <= grant_empty;
+      a_data   <= grant_data;
+      a_onu    <= grant_onu;
     end
   end
 
@@ -176,6 +182,7 @@ module ubd_grant_in
 
   // stage b, header checked, ONU entry on its way
   logic       b_valid;
+  logic       b_window;
   logic       b_end;
   logic       b_empty;
   logic       b_reject;
@@ -200,11 +207,13 @@ module ubd_grant_in
 
   always_ff @(posedge b_clk or negedge rst_n) begin
     if (!rst_n) begin
+      b_window <= 1'b0;
       b_end    <= 1'b0;
       b_empty  <= 1'b0;
       b_reject <= 1'b0;
       b_grant  <= '0;
     end else begin
+      b_window           <= a_window;
       b_end              <= a_end;
       b_empty            <= a_empty;
       b_reject           <= a_uncorrectable | (a_fixed[31:16] == 16'd0);
@@ -218,6 +227,7 @@ module ubd_grant_in
 
   // stage c, ONU entry read
   logic        c_valid;
+  logic        c_window;
   logic        c_end;
   logic        c_empty;
   logic        c_reject;
@@ -245,11 +255,13 @@ module ubd_grant_in
 
   always_ff @(posedge c_clk or negedge rst_n) begin
     if (!rst_n) begin
+      c_window <= 1'b0;
       c_end    <= 1'b0;
       c_empty  <= 1'b0;
       c_reject <= 1'b0;
       c_grant  <= '0;
     end else begin
+      c_window <= b_window;
       c_end    <= b_end;
       c_empty  <= b_empty;
       c_reject <= b_reject;
@@ -261,6 +273,7 @@ module ubd_grant_in
 
   // stage d, opening time
   logic   d_valid;
+  logic   d_window;
   logic   d_end;
   logic   d_empty;
   logic   d_reject;
@@ -285,11 +298,13 @@ module ubd_grant_in
 
   always_ff @(posedge d_clk or negedge rst_n) begin
     if (!rst_n) begin
+      d_window <= 1'b0;
       d_end    <= 1'b0;
       d_empty  <= 1'b0;
       d_reject <= 1'b0;
       d_grant  <= '0;
     end else begin
+      d_window        <= c_window;
       d_end           <= c_end;
       d_empty         <= c_empty;
       d_reject        <= c_reject | ~onu_entry[31];
@@ -306,6 +321,7 @@ module ubd_grant_in
   logic             full;
   logic             store;
 
+  assign store_window = d_window;
   assign overlap = {1'b0, d_grant.opening} < previous_end;
   assign full = count[store_window][8];
   assign store = d_valid & ~d_empty & ~d_reject & ~overlap & ~full;
@@ -338,7 +354,6 @@ module ubd_grant_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_window    <= 1'b0;
       count           <= '0;
       window_filled   <= '0;
       grants_rejected <= 1'b0;
@@ -349,7 +364,6 @@ module ubd_grant_in
       end
       if (d_valid && d_end) begin
         window_filled[store_window] <= 1'b1;
-        store_window                <= ~store_window;
       end
       for (int window = 0; window < 2; window++) begin
         if (window_release[window]) begin

@@ -160,6 +160,8 @@ module ubd_tracker
 
   // grant history reader
   logic       read_window;
+  logic       read_last;
+  logic [1:0] read_waiting;
   logic [8:0] read_index;
   logic [1:0] read_done;
   logic       read_active;
@@ -168,7 +170,11 @@ module ubd_tracker
   logic [1:0] flight_valid;
   logic [1:0] flight_window;
 
-  assign read_active = window_filled[read_window] & ~read_done[read_window];
+  // Windows are read in the order they were filled. Every window filled before the one read
+  // last has been read, so once that one is done, a window still waiting was filled after it.
+  assign read_waiting = window_filled & ~read_done;
+  assign read_window = read_last ^ (~read_waiting[read_last] & read_waiting[~read_last]);
+  assign read_active = read_waiting[read_window];
   assign read_more = read_index != window_count[read_window];
 
   always_comb begin
@@ -183,12 +189,13 @@ module ubd_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_window   <= 1'b0;
+      read_last     <= 1'b0;
       read_index    <= '0;
       read_done     <= '0;
       flight_valid  <= '0;
       flight_window <= '0;
     end else begin
+      read_last     <= read_window;
       flight_valid  <= {flight_valid[0], hist_rd_en};
       flight_window <= {flight_window[0], read_window};
       if (hist_rd_en) begin
@@ -196,7 +203,6 @@ module ubd_tracker
       end
       if (read_active && !read_more) begin
         read_done[read_window] <= 1'b1;
-        read_window            <= ~read_window;
         read_index             <= '0;
       end
       for (int window = 0; window < 2; window++) begin
