@@ -1279,9 +1279,46 @@ def test_keys(seed):
     test.run(seg, latency="legal", during=[(change, rekey)])
     test.model.set_key(37, 1, key)
     test.check_counters()
+    shared_block_rekey(test)
     test.finish()
     return test
 
+
+def shared_block_rekey(test):
+    rng = test.rng
+
+    # Frame A of ONU 12 ends on word 0 of block 2 and frame B follows at once, so that B's first
+    # payload word is word 3 of block 2. Slot 0 of ONU 12 is written between their headers, during a
+    # 150-cycle pause of the line before A's last two payload words or before B's H0, and B must use
+    # the new key in every word. In the fifth case A ends on word 1, after the pause, and B's first
+    # payload word opens block 3. In the last, B's first payload word is the allocation's last slot
+    # and is silent, so B is cut before any payload word and A's last block must stay for A.
+    onu = 12
+    cases = ((24, 5, 7, None), (24, 40, 7, None), (24, 5, 9, None), (24, 40, 9, None), (28, 5, 9, None),
+             (24, 40, 7, 12))
+    for n, (first, second, pause, size) in enumerate(cases):
+        seg, frame, slot = cut_segment(test)
+        body = body_of(rng, [(first, 1, 0x2901 + 2 * n), (second, 1, 0x2902 + 2 * n)])
+        present = None if size is None else size - 1
+        grant, _ = seg.allocation(slot, onu, body, size=size, burst=True, present=present)
+        seg.bwmap(frame, [grant])
+        seg.hold(slot + pause, 150)
+        cycles = seg.cycles()
+        second_header = slot + 3 + (first + 3) // 4
+        start = word_cycle(cycles, slot + 2, seg.start) + 16
+        written = word_cycle(cycles, second_header, seg.start) - 16
+        key = bytes(rng.getrandbits(8) for _ in range(16))
+        for word in range(4):
+            test.write(um.REG_KEY_DATA + 4 * word, int.from_bytes(key[4 * word:4 * word + 4], "big"))
+        seg.key_events.append((written, onu, 0, key))
+
+        def rekey(written=written):
+            test.write(um.REG_KEY_WRITE, onu, error=0)
+            test.op(CTL_DEADLINE, arg=written)
+
+        test.run(seg, latency="legal", during=[(start, rekey)])
+        test.model.set_key(onu, 0, key)
+        test.check_counters()
 
 
 def word_cycle(cycles, slot, start):
