@@ -630,10 +630,11 @@ Where requests meet
      - outcome
    * - ``KEY_WRITE`` against a key read for a header
      - The header read goes first. The APB write waits for a cycle without a
-       header read and completes after the key is stored. A frame whose header
-       is decoded in the cycles around the transfer may use the old or the new
-       key; the order is free. Software changes a key in the slot that the ONU
-       is not using.
+       header read, and for a few cycles more after a write that renewed a
+       shared block (Specification, Keystream), and completes after the key
+       is stored. A frame whose header is decoded in the cycles around the
+       transfer may use the old or the new key; the order is free. Software
+       changes a key in the slot that the ONU is not using.
    * - ``ONU_TABLE`` access against the grant intake's read
      - The intake goes first. The APB access waits for a free cycle and
        completes after it. A grant taken in during the transfer may see the

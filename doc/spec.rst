@@ -190,8 +190,11 @@ usable by the XOR stage in cycle L + 11. Results enter an 8-entry keystream
 FIFO in request order, tagged with allocation tag, key slot and block number.
 
 A block shared by two consecutive frames of one allocation with the same key
-slot is computed once. The scheduler compares the ONU and the counter base as
-well as the tag, because the 3-bit allocation tag repeats. The XOR stage uses the head block only when its tag
+slot is computed once, unless a ``KEY_WRITE`` to that key slot was stored
+between the two header reads. The later frame is then renewed: it asks for its
+own copy of the block with the key it has read. The scheduler compares the ONU
+and the counter base as well as the tag, because the 3-bit allocation tag
+repeats. The XOR stage uses the head block only when its tag
 matches the word. A head block whose tag does not match belongs to a frame
 that was cut, and it is popped. The scheduler never runs more than 8 blocks
 ahead of consumption, counting the blocks in the engines. If the frame queue
@@ -232,6 +235,18 @@ barred head at once, so the word waits for its own block. Any other block of an 
 the same tag has left the FIFO by then for traffic within the stated rate,
 because its words leave the delay line at c15 and the eight allocations
 between take at least 15 cycles.
+
+The copy of a renewed frame's first block has the same tag as the block of
+the frame before, whose last word has usually not reached the XOR stage when
+the renewed request is made at c3. The scheduler keeps the tag and bars that
+block in the cycle after the XOR stage first holds it. Two header words leave
+the delay line between the last word of the frame before and the first payload
+word of the renewed frame, one a cycle at most, so the block is spent before
+that word arrives. The tag is forgotten when a block with that tag leaves the
+head without being held. Only one tag is kept, so a ``KEY_WRITE`` waits while
+one is kept, until the frame before has taken its last block. A renewed frame
+that is cut before any of its payload words is seen is cut from its second
+block, so that the frame before keeps its copy of the first.
 
 Release 1.0 released stale FIFO blocks only from the head, after the cut
 frame's last live block, which leaves when the close reaches c15, and so
@@ -687,9 +702,10 @@ to send or drop a word goes to the ungated valid bits, not to an enable.
      - the engine loads a block or runs a round
    * - ``ubd_ks_sched``
      - each of the four frame-queue entries (counter fields, key); request
-       fields of the previous frame; queue tail; cut tag; engine tags; finished
-       block; each of the eight keystream buffer entries
-     - 23
+       fields of the previous frame; queue tail; cut tag; tag of a renewed
+       frame's bar; engine tags; finished block; each of the eight keystream
+       buffer entries
+     - 24
      - the entry or field is written
    * - ``ubd_xor``
      - output stage (valid)
@@ -713,7 +729,7 @@ to send or drop a word goes to the ungated valid bits, not to an enable.
      - 2
      - a transfer is accepted; it is answered or refused
 
-The synthesis of A2 has 89 gates in all. Registers that load in most cycles, the
+The design has 90 gates in all. Registers that load in most cycles, the
 verdict loop's registers of ``ubd_tracker``, the named crossings and the
 reset synchronizers are not gated.
 

@@ -63,10 +63,14 @@ module ubd_ks_sched
   logic [50:0] previous_sfc;
   logic [15:0] previous_start_time;
   logic        previous_clk;
+  logic        previous_written;
   logic        request_room;
   logic        request_accept;
+  logic        follows;
   logic        shared;
+  logic        renewed;
   logic        queue_push;
+  logic [11:0] next_block;
   logic [11:0] first_block;
 
   assign request_room = (queue_count != (QUEUE_BITS + 1)'(FRAME_QUEUE_DEPTH));
@@ -75,15 +79,20 @@ module ubd_ks_sched
   // The ONU and the counter base are compared as well, because the previous request can be
   // from an older allocation with the same tag when the allocations between them asked for
   // no keystream, and two ONUs can share a StartTime.
-  assign shared = previous_valid
-                & (previous_tag == frame_req_c3.alloc_tag)
-                & (previous_onu == frame_req_c3.onu)
-                & (previous_sfc == frame_req_c3.sfc)
-                & (previous_start_time == frame_req_c3.start_time)
-                & (previous_slot == frame_req_c3.slot)
-                & (previous_last == frame_req_c3.first_block);
+  assign follows = previous_valid
+                 & (previous_tag == frame_req_c3.alloc_tag)
+                 & (previous_onu == frame_req_c3.onu)
+                 & (previous_sfc == frame_req_c3.sfc)
+                 & (previous_start_time == frame_req_c3.start_time)
+                 & (previous_slot == frame_req_c3.slot)
+                 & (previous_last == frame_req_c3.first_block);
 
-  assign first_block = shared ? frame_req_c3.first_block + 12'd1 : frame_req_c3.first_block;
+  // a key write between the two requests renews the block
+  assign shared = follows & ~previous_written;
+  assign renewed = request_accept & follows & previous_written;
+
+  assign next_block = frame_req_c3.first_block + 12'd1;
+  assign first_block = shared ? next_block : frame_req_c3.first_block;
 
   // a frame whose only block is the shared one needs no entry, nor does one whose allocation has already ended
   assign queue_push = request_accept
@@ -140,12 +149,14 @@ module ubd_ks_sched
     .gated_clk (tail_clk)
   );
 
+  // A renewed frame is cut from the block after its first, because the frame before still needs
+  // its own copy of that block, which has the same tag.
   always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_first <= '0;
       tail_tag <= '0;
     end else begin
-      tail_first <= first_block;
+      tail_first <= follows ? next_block : frame_req_c3.first_block;
       tail_tag <= {frame_req_c3.alloc_tag, frame_req_c3.slot};
     end
   end
@@ -239,8 +250,10 @@ module ubd_ks_sched
   logic [1:0]            key_pending;
   logic [QUEUE_BITS-1:0] key_index [2];
   logic                  key_arriving;
+  logic                  bar_pending;
 
-  assign key_write = key_wr_req & ~frame_req_c3.valid;
+  // A write also waits while a renewed frame's bar is pending, because only one bar is kept.
+  assign key_write = key_wr_req & ~frame_req_c3.valid & ~bar_pending;
   assign key_wr_ack = key_write;
 
   assign key_mem_en = frame_req_c3.valid | key_write;
@@ -261,6 +274,16 @@ module ubd_ks_sched
   end
 
   assign key_arriving = key_pending[1] & (key_index[1] == queue_read);
+
+  // key slot of the previous request written since
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      previous_written <= 1'b0;
+    else if (frame_req_c3.valid)
+      previous_written <= 1'b0;
+    else if (key_write & (key_wr_addr == {previous_onu, previous_slot}))
+      previous_written <= 1'b1;
+  end
 
   // issue, one block a cycle into the next engine in turn
   logic [ENGINES-1:0]   engine_busy;
@@ -541,12 +564,45 @@ module ubd_ks_sched
 
   assign request_tag = '{frame_req_c3.alloc_tag, frame_req_c3.slot, frame_req_c3.first_block};
 
+  // A renewed request names the previous frame's last block, which that frame's last word has
+  // usually not taken yet. The tag is kept and the block barred once it is held, or forgotten when
+  // it leaves the head unheld.
+  tag_t bar_tag;
+  tag_t served_tag;
+  logic bar_reached;
+  logic bar_clk;
+
+  assign served_tag = '{ks_head.alloc_tag, ks_head.slot, ks_head.block};
+  assign bar_reached = bar_pending & (served_tag == bar_tag) & (ks_held | ks_pop | self_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bar_pending <= 1'b0;
+    else
+      bar_pending <= renewed | (bar_pending & ~bar_reached);
+  end
+
+  ubd_clock_gate u_bar_clock_gate (
+    .clk       (clk),
+    .enable    (renewed),
+    .scan_en   (scan_en),
+    .gated_clk (bar_clk)
+  );
+
+  always_ff @(posedge bar_clk or negedge rst_n) begin
+    if (!rst_n)
+      bar_tag <= '0;
+    else
+      bar_tag <= request_tag;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       barred <= 1'b0;
     else
       barred <= ~(ks_pop | self_pop)
-              & (barred | (request_accept & ~shared & ks_held & (ks_count != '0) & (read_tag == request_tag)));
+              & (barred | (request_accept & ~shared & ks_held & (ks_count != '0) & (read_tag == request_tag))
+                        | (bar_reached & ks_held));
   end
 
   assign ks_barred = barred;
