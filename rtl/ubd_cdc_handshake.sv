@@ -44,11 +44,29 @@ module ubd_cdc_handshake (
 
   // Either reset clears the toggles on both sides. A reset of one side alone would otherwise
   // leave the toggles unequal on release and repeat or invent a transfer.
+  // The other side's reset asserts asynchronously at its synchronizer, so it is registered once
+  // before it clears the toggles and holds back accept and answered. Cleared asynchronously, the
+  // inputs of a compare would change at different times and let it pulse into registers that the
+  // reset does not clear. The request and acknowledge synchronizers are left to follow the toggle
+  // that the other reset clears, which they do well within the minimum reset length.
   logic pclk_handshake_rst_n;
   logic clk_handshake_rst_n;
 
-  assign pclk_handshake_rst_n = pclk_rst_n & clk_rst_pclk_n;
-  assign clk_handshake_rst_n = clk_rst_n & pclk_rst_clk_n;
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      pclk_handshake_rst_n <= 1'b0;
+    end else begin
+      pclk_handshake_rst_n <= clk_rst_pclk_n;
+    end
+  end
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      clk_handshake_rst_n <= 1'b0;
+    end else begin
+      clk_handshake_rst_n <= pclk_rst_clk_n;
+    end
+  end
 
   // pclk side
   logic req_toggle;
@@ -56,6 +74,7 @@ module ubd_cdc_handshake (
   logic ack_toggle;
   logic ack_seen;
   logic ready_seen;
+  logic ready;
   logic start;
   logic answered;
   logic refused;
@@ -64,28 +83,33 @@ module ubd_cdc_handshake (
 
   ubd_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (pclk_handshake_rst_n),
+    .rst_n (pclk_rst_n),
     .d     (ack_toggle),
     .q     (ack_seen)
   );
 
-  // not cleared by presetn, so that the first transfer after it is not refused
+  // No reset, so that presetn does not refuse the first transfer after it and rst_n does not clear
+  // it asynchronously. It follows clk_ready, which rst_n clears.
   ubd_sync u_ready_sync (
     .clk   (pclk),
-    .rst_n (clk_rst_pclk_n),
+    .rst_n (1'b1),
     .d     (clk_ready),
     .q     (ready_seen)
   );
 
+  assign ready = ready_seen & pclk_handshake_rst_n;
   assign start = xfer_req & ~waiting & ~xfer_done;
-  assign refused = start & ~ready_seen;
-  assign answered = waiting & (ack_seen == req_toggle);
+  assign refused = start & ~ready;
+  assign answered = waiting & pclk_handshake_rst_n & (ack_seen == req_toggle);
 
-  always_ff @(posedge pclk or negedge pclk_handshake_rst_n) begin
-    if (!pclk_handshake_rst_n) begin
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
       req_toggle <= 1'b0;
       waiting <= 1'b0;
-    end else if (start & ready_seen) begin
+    end else if (!pclk_handshake_rst_n) begin
+      req_toggle <= 1'b0;
+      waiting <= 1'b0;
+    end else if (start & ready) begin
       req_toggle <= ~req_toggle;
       waiting <= 1'b1;
     end else if (answered) begin
@@ -131,17 +155,20 @@ module ubd_cdc_handshake (
 
   ubd_sync u_req_sync (
     .clk   (clk),
-    .rst_n (clk_handshake_rst_n),
+    .rst_n (clk_rst_n),
     .d     (req_toggle),
     .q     (req_seen)
   );
 
-  assign accept = (req_seen ^ ack_toggle) & ~busy;
+  assign accept = (req_seen ^ ack_toggle) & ~busy & clk_handshake_rst_n;
 
   // A transfer that has reached ubd_regs runs to its end, so busy is left alone by presetn.
   // owed is cleared by it and keeps a discarded answer from toggling the acknowledge.
-  always_ff @(posedge clk or negedge clk_handshake_rst_n) begin
-    if (!clk_handshake_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      ack_toggle <= 1'b0;
+      owed <= 1'b0;
+    end else if (!clk_handshake_rst_n) begin
       ack_toggle <= 1'b0;
       owed <= 1'b0;
     end else if (accept) begin

@@ -22,6 +22,7 @@ step() {
 }
 
 step function signoff run signoff/ubd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
+step handshake-reset bash tests/handshake_reset/run.sh
 step trace-rejects bash tests/check_trace_rejects.sh
 step placement bash scripts/ci_place.sh
 step placement-check-rejects bash tests/check_placement_rejects.sh
