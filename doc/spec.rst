@@ -552,8 +552,12 @@ Resets
 
 Both resets are low active with asynchronous assertion. The release passes a
 ``ubd_reset_sync`` of two stages in its own domain. Each reset also passes a
-two-stage ``ubd_sync`` into the other domain, where it clears that side of the
-handshake. A reset of one side alone therefore neither repeats nor invents a
+``ubd_reset_sync`` into the other domain and then one register, which clears
+that side of the handshake synchronously. From the same edge it holds back the
+side's compare (``accept`` on ``clk``, ``answered`` on ``pclk``). The toggle
+synchronizers are not cleared by the other side's reset and follow the toggle
+that it clears. Both inputs of every compare therefore change on one edge of
+its own clock, and a reset of one side alone neither repeats nor invents a
 transfer.
 
 ``rst_n`` alone clears the whole ``clk`` domain (registers, counters, windows,
@@ -573,13 +577,14 @@ The ``clk`` domain keeps its state and its traffic. A transfer that the
 ``clk`` side has not started is dropped, and one that it has started is
 completed there with its answer discarded.
 
-A reset must be held until the other domain has seen it through its
-synchronizer and cleared its half of the handshake: one cycle of the
-receiving clock for the unknown phase, two synchronizer stages and one cycle
-to clear the toggle, 4 cycles, and one cycle of margin. That is 5 ``pclk``
-cycles (100 ns, 12.4 ``clk`` cycles) for ``rst_n`` and 5 ``clk`` cycles
-(40 ns) for ``presetn``. Both resets are specified with one length so that the
-testbench can use it for each reset alone and for both together:
+A reset must be held until the other domain has cleared its half of the
+handshake, which takes one cycle of the receiving clock for the unknown phase,
+one for the register and one for the clear. In the same 3 cycles the toggle
+synchronizer there takes the toggle that the reset cleared. With two cycles of
+margin that is 5 ``pclk`` cycles (100 ns, 12.4 ``clk`` cycles) for ``rst_n``
+and 5 ``clk`` cycles (40 ns) for ``presetn``. Both resets are specified with
+one length so that the testbench can use it for each reset alone and for both
+together:
 
 .. list-table::
    :header-rows: 1
