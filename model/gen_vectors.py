@@ -1682,8 +1682,106 @@ def test_overflow(seed):
     seg.bwmap(seg.start // FRAME_SLOTS, grants)
     test.run(seg, latency="legal")
     test.check_counters()
+    silent_slots(test)
     test.finish()
     return test
+
+
+def silence(seg, slot, offsets):
+    for offset in offsets:
+        del seg.slots[slot + offset]
+
+
+def silent_slots(test):
+    rng = test.rng
+
+    # clear frames of 20, 12 and 8 bytes in 17 words, one payload word of the first frame silent
+    seg, frame_s, slot = cut_segment(test)
+    grants = []
+    for silent in (5, 7):
+        body = body_of(rng, [(20, 0, 0x41), (12, 0, 0x42), (8, 0, 0x43)])
+        grant, after = seg.allocation(slot, 3, body, burst=True)
+        assert after - slot == 17
+        silence(seg, slot, [silent])
+        grants.append(grant)
+        slot = after + 20
+    seg.bwmap(frame_s, grants)
+    _, packets = test.run(seg, latency="legal")
+    assert [(p.port, p.complete) for p in packets] == [(0x41, False), (0x42, True), (0x43, True)] * 2, packets
+    test.check_counters()
+
+    # twelve allocations of two encrypted frames and two words of noise, word 2 of block 1 silent in the first
+    seg, frame_s, slot = cut_segment(test)
+    grants = []
+    for n in range(12):
+        body = body_of(rng, [(40, 1, 0x1300 + 2 * n), (40, 1, 0x1301 + 2 * n)])
+        body += [rng.getrandbits(32) for _ in range(2)]
+        grant, after = seg.allocation(slot, 12, body, burst=True)
+        if n == 0:
+            silence(seg, slot, [6])
+        grants.append(grant)
+        slot = after + 10
+    seg.bwmap(frame_s, grants)
+    _, packets = test.run(seg, latency="legal")
+    assert [p.complete for p in packets] == [False] + [True] * 23, packets
+    test.check_counters()
+
+    # A frame that ends on word 0 of a block shares it with the next frame. Its last word silent, or
+    # its last word and the next H0, after the frame's blocks are all issued; its first payload word
+    # silent; a one-word frame's word silent; three silent slots in one frame; frames with a corrected
+    # PLI bit, whose first payload slot can be silent while the second keystream request is made.
+    seg, frame_s, slot = cut_segment(test)
+    grants = []
+    cases = (
+        ([(40, 1, 0x1320), (24, 1, 0x1321), (8, 2, 0x1322)], [12]),
+        ([(40, 2, 0x1323), (24, 2, 0x1324), (8, 1, 0x1325)], [12, 13]),
+        ([(16, 1, 0x1326), (24, 2, 0x1327)], [3]),
+        ([(4, 1, 0x1328), (12, 1, 0x1329)], [3]),
+        ([(44, 2, 0x132A), (8, 1, 0x132B)], [5, 9, 10]),
+        ([(40, 1, 0x132C, 0, 1, (57,)), (8, 1, 0x132D)], [8]),
+        ([(40, 2, 0x132E, 0, 1, (60,)), (8, 1, 0x132F)], [3]),
+        ([(40, 1, 0x1330, 0, 1, (55,)), (8, 2, 0x1331)], [3]),
+    )
+    for frames, silent in cases:
+        grant, after = seg.allocation(slot, 37, body_of(rng, frames), burst=True)
+        silence(seg, slot, silent)
+        grants.append(grant)
+        slot = after + 12
+    seg.bwmap(frame_s, grants)
+    _, packets = test.run(seg, latency="legal")
+    assert [p.complete for p in packets] == [False, True, True, False] + [False, True] * 6, packets
+    test.check_counters()
+
+    # A header word silent: the frame is uncorrectable and the rest of its allocation is discarded,
+    # the next allocation of the burst is whole. Silent slots in an idle frame and in the PLOAMu.
+    seg, frame_s, slot = cut_segment(test)
+    grants = []
+    for silent in (9, 10):
+        body = body_of(rng, [(24, 1, 0x1340), (16, 2, 0x1341), (8, 1, 0x1342)])
+        grant, middle = seg.allocation(slot, 90, body, burst=True)
+        silence(seg, slot, [silent])
+        grants.append(grant)
+        grant, after = seg.allocation(middle, 90, body_of(rng, [(16, 1, 0x1343)]), dbru=1)
+        grants.append(grant)
+        slot = after + 12
+    body = fill(rng, 6) + body_of(rng, [(12, 2, 0x1344)])
+    grant, after = seg.allocation(slot, 127, body, burst=True, ploam=1)
+    silence(seg, slot, [4, 16])
+    grants.append(grant)
+    slot = after + 12
+
+    # The ONU stops sending: after a frame's H0 (uncorrectable), after a whole frame (no frame lost),
+    # inside a frame (truncated).
+    for present, port in ((10, 0x1345), (9, 0x1347), (6, 0x1349)):
+        body = body_of(rng, [(24, 1, port), (16, 2, port + 1)])
+        grant, after = seg.allocation(slot, 3, body, burst=True, present=present)
+        grants.append(grant)
+        slot = after + 12
+    seg.bwmap(frame_s, grants)
+    _, packets = test.run(seg, latency="legal")
+    assert [(p.port, p.complete) for p in packets] == [(0x140, True), (0x143, True)] * 2 + [
+        (0x144, True), (0x145, True), (0x147, True), (0x149, False)], packets
+    test.check_counters()
 
 
 def test_windows(seed):

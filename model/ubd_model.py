@@ -254,6 +254,7 @@ class Allocation:
         self.lag = lag
         self.skipped = False
         self.words = {}
+        self.reach = -1
         self.burst = False
 
 
@@ -405,6 +406,8 @@ class Model:
                     offset = word_time - current.grant.opening - current.lag
                     within = offset < current.grant.size
             active = opened or skipped or (active and within)
+            if active and cycle.slot and not current.skipped:
+                current.reach = offset
             if not cycle.valid:
                 continue
             if opened:
@@ -467,6 +470,13 @@ class Model:
         packets = []
         while size - position >= 2:
             if position not in words or position + 1 not in words:
+                # a lost H1 counts once its slot has passed, a lost H0 once a later word shows a frame there
+                if position in words:
+                    lost = position + 1 <= allocation.reach
+                else:
+                    lost = any(offset > position for offset in words)
+                if lost:
+                    self.count("HEC_UNCORRECTABLE")
                 break
             header_cycle = words[position + 1][0]
             raw = (words[position][1] << 32) | words[position + 1][1]
