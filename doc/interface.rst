@@ -476,7 +476,10 @@ allocation opens, the allocation's GrantSize is used up, or its window is
 finished), or when a word of it is dropped. Its packet ends with the words
 that arrived: where a half beat is waiting it is sent with TLAST, otherwise a
 closing beat with TLAST and ``m_axis_tkeep`` zero is sent. Such a packet is
-counted in ``FRAMES_CUT``.
+counted in ``FRAMES_CUT``. A payload word that does not arrive (a silent slot
+inside a frame) truncates its frame as a word dropped at the delay line does.
+A frame that lacks a header word is treated as uncorrectable. The next frame
+starts at its own offset.
 
 With ``m_axis_tready`` low, beats queue in the egress FIFO. A frame whose
 header beat finds the FIFO full is dropped whole. A frame that fills the FIFO

@@ -144,6 +144,19 @@ An uncorrectable header discards the rest of the allocation. Idle frames
 allocation ends with a frame unfinished, the parser sends a close token down
 the delay line, and egress ends the packet with TLAST and the truncated flag.
 
+The parser frames by slots, not by words. ``phy_time`` moves one slot at a
+time, so bit 0 of the offset changes with every slot, and a slot of the open
+allocation that ends without a word takes its place in the frames as a
+silent slot. A silent payload slot of a frame that is sent closes the frame
+with a close token in its own cycle, and no later word of the frame is sent.
+The frame still ends at its last offset, so the next frame's H0 is taken at
+its own offset. A silent H1 slot aborts the H0 already sent. A silent H0 slot
+is judged by the next word of the allocation, because an ONU that stops
+sending early leaves the last slots of its allocation silent. Either makes
+the frame uncorrectable: it is counted in ``HEC_UNCORRECTABLE`` and the rest
+of the allocation is discarded. Egress and the XOR stage therefore see the
+words of a frame without a gap, up to its close.
+
 Tracker
 -------
 
@@ -214,8 +227,14 @@ blocks enter in request order and a later frame's request comes with its H1,
 after the close. Three cycles after the cut no stale block is counted, so the
 next allocation's first block can load at its c5, which is four cycles after
 the cut at the earliest, and the cut frame's live blocks stay for its last
-words. The count is registered to keep the FIFO compare and its sum out of the
-cycle that updates the count of blocks in flight.
+words. The count is registered to keep the FIFO compare and its sum out of
+the cycle that updates the count of blocks in flight. A cut by a silent slot
+comes at the latest in the slot before the next frame's H0, so that frame's
+first block also loads four cycles after the cut at the earliest. The request
+after a cut never shares a block, because the cut frame's last block, which
+the next frame of its allocation would share, can be among the stale ones.
+When a frame with a corrected PLI has its first payload slot silent, the
+close comes with the frame's second request, which is then not queued.
 
 A block that the XOR stage has used and still holds at the FIFO head (it can
 serve the next word of its frame, or after exactly one header pair the first

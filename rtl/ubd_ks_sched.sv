@@ -85,7 +85,7 @@ module ubd_ks_sched
 
   assign first_block = shared ? frame_req_c3.first_block + 12'd1 : frame_req_c3.first_block;
 
-  // a frame whose only block is the shared one needs no entry, nor does one whose allocation has already ended
+  // a frame whose only block is the shared one needs no entry, nor does a request that comes with a close
   assign queue_push = request_accept
                     & ~(shared & (frame_req_c3.first_block == frame_req_c3.last_block))
                     & ~(entry_c3.valid & entry_c3.close);
@@ -98,6 +98,7 @@ module ubd_ks_sched
   logic [11:0]           tail_first;
   logic [3:0]            tail_tag;
   logic                  payload_word;
+  logic                  cut;
   logic                  cancel;
   logic                  cancel_remove;
   logic [QUEUE_BITS-1:0] tail;
@@ -108,7 +109,8 @@ module ubd_ks_sched
   // keystream fifo with blocks that only later payload words could pop.
   assign tail = queue_write - 1'b1;
   assign payload_word = entry_c3.valid & (entry_c3.kind == ENTRY_PAYLOAD) & entry_c3.crypt;
-  assign cancel = entry_c3.valid & entry_c3.close & tail_open & tail_pushed & (queue_count != '0);
+  assign cut = entry_c3.valid & entry_c3.close & tail_open & tail_pushed;
+  assign cancel = cut & (queue_count != '0);
   assign cancel_remove = ~tail_seen | (queue_tag[tail].block > tail_block);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,7 +155,7 @@ module ubd_ks_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       previous_valid <= 1'b0;
-    else if (cancel)
+    else if (cut)
       previous_valid <= 1'b0;
     else if (frame_req_c3.valid)
       previous_valid <= request_room;
@@ -187,7 +189,6 @@ module ubd_ks_sched
   // Blocks of a cut frame that were issued before the close are stale. Busy engines with such a
   // block stop at once, and finished ones are dropped at the fifo, so they neither hold an engine
   // nor count against the blocks outstanding when the next allocation asks for keystream.
-  logic        cut;
   logic        cut_valid;
   logic [3:0]  cut_tag;
   logic [11:0] cut_from;
@@ -196,7 +197,6 @@ module ubd_ks_sched
   logic        stale_left;
   logic        cut_clk;
 
-  assign cut = entry_c3.valid & entry_c3.close & tail_open & tail_pushed;
   assign cut_tag_now = tail_tag;
   assign cut_from_now = tail_seen ? tail_block + 12'd1 : tail_first;
 

@@ -38,6 +38,7 @@ module ubd_xgem_parse
   logic        frame_crypt;
   logic        frame_slot;
   logic        frame_drop;
+  logic        frame_cut;
   logic        first_pending;
   logic        first_last;
   logic [16:0] frame_last;
@@ -48,45 +49,71 @@ module ubd_xgem_parse
   logic [11:0] request_last;
   logic [1:0]  first_word;
   logic        rest_room;
+  logic        slot_parity;
+  logic        in_allocation;
+  logic        lost_pending;
 
   // the state restarts with every allocation
   logic        fresh;
   logic        word;
+  logic        silent;
   logic [15:0] size_last;
 
   assign fresh = track_open | track_end;
   assign word = track_valid & track_alloc;
   assign size_last = track_size - 16'd1;
 
+  // a slot of the open allocation that ends without a word, found by bit 0 of the offset, which
+  // toggles with every slot because phy_time moves one slot at a time
+  assign silent = ~track_valid & (track_offset[0] != slot_parity) & in_allocation & ~track_end;
+
   logic discard_now;
   logic head_now;
   logic frame_now;
   logic measure_now;
   logic late_now;
+  logic lost_now;
 
   assign discard_now = discard & ~fresh;
   assign head_now = head_pending & ~fresh;
   assign frame_now = in_frame & ~fresh;
   assign measure_now = measure & ~fresh;
   assign late_now = late_request & ~fresh;
+  assign lost_now = lost_pending & ~fresh;
 
   // word kind
   logic overhead;
   logic skip;
   logic is_head1;
+  logic lost_head1;
+  logic in_payload;
   logic is_payload;
   logic header_slot;
+  logic lost_head0;
+  logic lost_found;
   logic padding;
   logic is_head0;
+  logic truncate;
 
   assign overhead = track_open ? (track_burst_start | track_ploam | track_dbru)
                                : (track_offset < 16'(data_start));
-  assign skip = ~word | discard_now | overhead;
-  assign is_head1 = ~skip & head_now;
-  assign is_payload = ~skip & ~head_now & frame_now;
+  // every slot of the allocation takes its place in the frames, with a word or silent
+  assign skip = ~(word | silent) | discard_now | overhead;
+  assign is_head1 = ~skip & head_now & word;
+  assign lost_head1 = ~skip & head_now & silent;
+  assign in_payload = ~skip & ~head_now & frame_now;
+  assign is_payload = in_payload & word & ~frame_cut;
   assign header_slot = ~skip & ~head_now & ~frame_now;
   assign padding = header_slot & (track_offset >= size_last);
-  assign is_head0 = header_slot & ~padding;
+  assign is_head0 = header_slot & ~padding & word;
+  assign lost_head0 = header_slot & ~padding & silent;
+
+  // A silent H0 slot counts as an uncorrectable header only once a later word of the allocation
+  // shows a frame there, because an ONU that stops sending early leaves the last slots silent.
+  assign lost_found = word & lost_now;
+
+  // a silent slot inside a frame that is being sent ends its packet
+  assign truncate = in_payload & silent & frame_sent & ~frame_cut;
 
   // header check, H0's share registered with H0
   // syndrome of a single error in h[position], zero for the parity bit
@@ -254,7 +281,7 @@ module ubd_xgem_parse
   logic closing;
   logic aborting;
 
-  assign closing = track_end & in_frame & frame_sent;
+  assign closing = track_end & in_frame & frame_sent & ~frame_cut;
   assign aborting = track_end & head_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,12 +292,27 @@ module ubd_xgem_parse
       head_pending  <= 1'b0;
       in_frame      <= 1'b0;
       frame_drop    <= 1'b0;
+      frame_cut     <= 1'b0;
       first_pending <= 1'b0;
       measure       <= 1'b0;
       late_request  <= 1'b0;
+      slot_parity   <= 1'b0;
+      in_allocation <= 1'b0;
+      lost_pending  <= 1'b0;
     end else begin
       measure      <= 1'b0;
       late_request <= 1'b0;
+      slot_parity  <= track_offset[0];
+
+      if (track_open) begin
+        in_allocation <= 1'b1;
+      end else if (track_end) begin
+        in_allocation <= 1'b0;
+      end
+
+      if (fresh | lost_found) begin
+        lost_pending <= 1'b0;
+      end
 
       if (fresh) begin
         discard      <= 1'b0;
@@ -283,8 +325,16 @@ module ubd_xgem_parse
         data_start <= 4'(track_burst_start) + (track_ploam ? 4'd12 : 4'd0) + 4'(track_dbru);
       end
 
-      if (padding) begin
+      if (padding | lost_head0 | lost_head1) begin
         discard <= 1'b1;
+      end
+
+      if (lost_head0) begin
+        lost_pending <= 1'b1;
+      end
+
+      if (lost_head1) begin
+        head_pending <= 1'b0;
       end
 
       if (is_head0) begin
@@ -296,15 +346,19 @@ module ubd_xgem_parse
         discard       <= broken;
         in_frame      <= opened;
         frame_drop    <= need_request & ~frame_req_ready;
+        frame_cut     <= 1'b0;
         first_pending <= 1'b1;
         measure       <= opened;
         late_request  <= late_start & frame_req_ready;
       end
 
-      if (is_payload) begin
+      if (in_payload) begin
         first_pending <= 1'b0;
         if (payload_last) begin
           in_frame <= 1'b0;
+        end
+        if (silent) begin
+          frame_cut <= 1'b1;
         end
       end
 
@@ -403,6 +457,11 @@ module ubd_xgem_parse
       entry.kind = ENTRY_HEAD0;
     end
 
+    if (lost_head1) begin
+      entry.valid = 1'b1;
+      entry.kind = ENTRY_ABORT;
+    end
+
     // the data and fix fields do not wait for the idle and HEC verdicts, an ABORT ignores them
     if (is_head1) begin
       entry.valid = 1'b1;
@@ -421,14 +480,14 @@ module ubd_xgem_parse
       entry.drop = drop_now;
     end
 
-    // an allocation that ends with a frame open closes it, on the word entry if there is one
-    if (closing || aborting) begin
+    // a frame cut by the end of its allocation or by a silent slot is closed, on the word entry if there is one
+    if (closing || aborting || truncate) begin
       if (entry.valid) begin
         entry.close = 1'b1;
       end else begin
         entry.valid = 1'b1;
-        entry.kind = closing ? ENTRY_CLOSE : ENTRY_ABORT;
-        entry.close = closing;
+        entry.kind = aborting ? ENTRY_ABORT : ENTRY_CLOSE;
+        entry.close = ~aborting;
       end
     end
   end
@@ -443,7 +502,7 @@ module ubd_xgem_parse
       entry_c3          <= entry;
       frag_req_c3.valid <= is_head1 & sent;
       hec_corrected     <= is_head1 & fixed;
-      hec_uncorrectable <= is_head1 & broken;
+      hec_uncorrectable <= (is_head1 & broken) | lost_head1 | lost_found;
     end
   end
 
