@@ -254,6 +254,7 @@ class Allocation:
         self.lag = lag
         self.skipped = False
         self.words = {}
+        self.reach = -1
         self.burst = False
 
 
@@ -417,6 +418,8 @@ class Model:
                 if not (active and current.window is finished):
                     finished.free_cycle = index
             held = [finished for finished in held if finished.free_cycle is None]
+            if active and cycle.slot and not current.skipped:
+                current.reach = offset
             if not cycle.valid:
                 continue
             if opened:
@@ -479,6 +482,13 @@ class Model:
         packets = []
         while size - position >= 2:
             if position not in words or position + 1 not in words:
+                # a lost H1 counts once its slot has passed, a lost H0 once a later word shows a frame there
+                if position in words:
+                    lost = position + 1 <= allocation.reach
+                else:
+                    lost = any(offset > position for offset in words)
+                if lost:
+                    self.count("HEC_UNCORRECTABLE")
                 break
             header_cycle = words[position + 1][0]
             raw = (words[position][1] << 32) | words[position + 1][1]
