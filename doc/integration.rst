@@ -609,6 +609,14 @@ Known weaknesses
   takes 23 cycles, or that allocation's first payload word is decrypted
   with the other allocation's keystream. Release 1.1 (revisions A1 and B1)
   fixes both (see `Revisions`_).
+- Release 1.1 (revisions A1 and B1): a reset of one side of the register
+  handshake alone can repeat a register transfer, leave the APB bus waiting
+  until ``rst_n``, or answer a waiting read without ``apb_pslverr``; a
+  window that becomes free out of turn is not filled until the other one is;
+  a silent slot inside a frame shifts the frames after it, and in an
+  encrypted frame stalls the datapath; a ``KEY_WRITE`` between two frames
+  that share a keystream block leaves the second frame's first block on the
+  old key. The RTL of release 2.0 (revisions A2 and B2) fixes all four.
 - Revision B: a silent ONU's grant that opens at most ``late_tolerance``
   words before another burst's takes that burst unless the grant source
   leaves the gap, and lateness is taken once per burst (Design review,

@@ -581,8 +581,8 @@ ignore writes. An access to an address not listed completes with
 
 ``CTRL.enable`` low hides every word from the tracker. Words are discarded
 without being counted in ``WORDS_DISCARDED``, each grant is retired as missed
-at its opening time (at O + t in revision B), and a frame in progress is cut
-at its allocation's end. Grants are still taken in and checked. Reads of
+at its opening time (at O + t in revision B), and a frame in progress is
+truncated. Grants are still taken in and checked. Reads of
 ``KEY_WRITE`` complete with ``apb_pslverr`` high. A write to ``ID`` or
 ``STATUS`` completes without ``apb_pslverr`` and has no effect. The ONU table
 is not cleared by a reset and must be written before ``enable`` is set.
