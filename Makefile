@@ -78,7 +78,7 @@ abstract-reference:
 R11_COMMIT = f833654
 R11_TREE = $(BUILD)/release-1.1/main
 
-# release 1.1's RTL of A1 and B1 in build/ref11, from the same worktree, for the traces
+# release 1.1's RTL of A1 and B1 in build/ref11, from the same worktree, for traces against it
 .PHONY: reference-1.1
 reference-1.1:
 	[ -d $(R11_TREE) ] || git worktree add --detach $(R11_TREE) $(R11_COMMIT)

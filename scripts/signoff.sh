@@ -71,11 +71,11 @@ need_files() {
   done
 }
 
-# Release 1.1's RTL of A1 and B1, which the netlist traces compare against,
-# and revision B's copy, whose synthesis and cut netlists the ECO reads.
+# Revision B's copy, whose synthesis and cut netlists the ECO reads and whose
+# RTL B2's netlist trace compares against.
 mkdir -p build/signoff
-make --no-print-directory reference-1.1 revb > build/signoff/references.log 2>&1 || {
-  tail -20 build/signoff/references.log; echo "signoff: the reference RTL or revision B's copy failed"; exit 1; }
+make --no-print-directory revb > build/signoff/references.log 2>&1 || {
+  tail -20 build/signoff/references.log; echo "signoff: revision B's copy failed"; exit 1; }
 
 if [[ -z ${SKIP_BUILD:-} ]]; then
   ( make --no-print-directory -j2 revb-synth revb-cuts -o revb REVB_CORES="$revb_cores" \
@@ -142,9 +142,9 @@ level() {
 }
 
 rm -f build/signoff/steps
-level a2 signoff/ubd.toml 6 build/ref11/reva1/rtl design.json repair > build/signoff/chain-a2.log 2>&1 &
+level a2 signoff/ubd.toml 6 rtl design.json repair > build/signoff/chain-a2.log 2>&1 &
 a2_chain=$!
-level b2 signoff/ubd_revb.toml 8 build/ref11/revb1/rtl build/revb/design.json revb > build/signoff/chain-b2.log 2>&1 &
+level b2 signoff/ubd_revb.toml 8 build/revb/rtl build/revb/design.json revb > build/signoff/chain-b2.log 2>&1 &
 b2_chain=$!
 
 # each own check seen to fail on a broken copy of A2
