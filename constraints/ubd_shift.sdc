@@ -73,6 +73,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports presetn]
 # presetn is static during shift, so its reset pins need no hold check
 set_false_path -hold -from [get_ports presetn]
+# The handshake's reset registers take the other side's reset at D, which
+# scan_mode also bypasses to its port, so both ports get an input delay of 0
+# at their clock's mean arrival and fall under the bounds above.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$pclk_outside 0.0 [get_ports presetn]
 
 # clk and pclk crossings
 # Chains never mix clocks. What crosses is the functional register-bus
