@@ -36,7 +36,7 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
   all of it in `sg13g2_buf_16` cells, and the registers' clock pins 30.3 mW;
 - the plan and its review (Specification, Release 2.0; Design review,
   Release 2.0), with the review's cases added to the bench run `review`;
-- the RTL of A2: release 1.1's fix folded in and 89 clock gates (9 in A1).
+- the RTL of A2: release 1.1's fix folded in and 90 clock gates (9 in A1).
   It passes every bench run with coverage of 100% of lines and 99.3% of
   branches and 28 of 30 mutants caught (17 of 20 in control logic), by
   `make ci`'s function step, and its port trace equals A1's RTL on every run
@@ -74,10 +74,22 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
 - the `m_axis_*` drivers stand at their pins: the longest output wire is
   27.5 um on A2 against 1,183.8 um on A1 (`scripts/port_wires.py`, each
   port in `runs/a2_port_wires.rst`);
-- the area target is listed in `signoff/pending` with its best figure, after
-  three routed flows missed it (`c1`, `r1b`, `r3`).
+- four faults of release 1.1 mended in the RTL of A2 and B2 (Integration,
+  Known weaknesses), each with a bench case or, for the reset crossing of
+  the register handshake, a skewed-reset simulation in CI
+  (`tests/handshake_reset`) that fails on the RTL before the mend. Release
+  1.1's RTL fails the bench runs `keys`, `overflow` and `windows` and
+  differs from A2's on `resets`, `review`, `tracker` and `starts`, so the
+  netlist traces of `make signoff` now compare each level against its own
+  RTL;
+- one layout of A2 with the mends (commit `610b843`,
+  `runs/a2_fifth_route.rst`), signed off without a repair: `SIGNOFF FAIL`
+  on setup (-0.995 ns on 861 endpoints), hold (-0.031 ns on 15), port skew
+  (8 registers), 5 clock pins at 176.55 ps, 20 slew and 18 load pins; DRC,
+  LVS, equivalence, crossings, mutants and power (34.369 mW) pass, and the
+  area target is met (1,313,600 um2), so the pending row is gone.
 
-Open: timing closure of A2. The cause found in every run is the macro rows:
+Open: timing closure of A2 (the repair of commit `610b843`'s layout was run but not signed off), B2's ECO on it and the sign-off of both levels. The cause found in every run is the macro rows:
 no signal layer crosses them upright, so tree nets and signal nets whose
 ends lie on both sides run through the 40 um gaps or round the row ends,
 which the flow's estimates before routing do not see (`runs/a2_third_route.rst`
