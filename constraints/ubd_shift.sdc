@@ -75,9 +75,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 # The handshake's reset registers take the other side's reset at D, which
 # scan_mode also bypasses to its port, so both ports get an input delay of 0
-# at their clock's mean arrival and fall under the bounds above.
-set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0.0 [get_ports presetn]
+# at their clock's ideal edge and fall under the bounds above, which count
+# from the port. An input delay at the mean arrival would add that arrival
+# (3.07 ns) to every reset path under a bound that ignores clock latency.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 
 # clk and pclk crossings
 # Chains never mix clocks. What crosses is the functional register-bus
