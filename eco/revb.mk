@@ -27,7 +27,7 @@ revb-equiv: revb
 REVB_SYNTH = $(CURDIR)/$(BUILD)/flow-revb-synth
 REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
-REVB_FROM_STAGE ?= repair
+REVB_FROM_STAGE ?= fix
 REVB_VARIANT ?= revb
 REVB_CORES ?= 4
 REVB_HOME = $(abspath $(REVB_FROM_HOME))

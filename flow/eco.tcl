@@ -103,6 +103,117 @@ set cells_before [ubd_cells $block]
 source $flow_dir/clock_fanout.tcl
 ubd_split_clock_walls 8
 
+# Edits listed by flow/fix_list.tcl from sign-off's parasitics of the
+# database that this round starts from: a larger tree buffer where register
+# clock pins see too slow a slew, a register moved off a full clock leaf, a
+# bypassed tree buffer where port registers stand too long after the mean
+# arrival, and smaller sizes for the area goal. They are made before any
+# parasitics are read (EST-0104, see below).
+# net -> the pins on it, whatever their cells' size and place
+proc ubd_net_connections { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set key [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    dict set pins [$net getName] [lsort $key]
+  }
+  return $pins
+}
+if { [info exists ::env(UBD_FIX_LIST)] && $::env(UBD_FIX_LIST) ne "" } {
+  set connections_before [ubd_net_connections $block]
+  set db [ord::get_db]
+  set file [open $::env(UBD_FIX_LIST)]
+  while { [gets $file line] >= 0 } {
+    set words [split $line " "]
+    set inst [$block findInst [lindex $words 1]]
+    if { $inst eq "NULL" && [lindex $words 0] ne "split" } {
+      utl::error FLW 194 "instance [lindex $words 1] of the fix list is not in the database"
+    }
+    switch [lindex $words 0] {
+      upsize {
+        $inst swapMaster [$db findMaster [lindex $words 2]]
+        utl::info FLW 195 "clock buffer [$inst getName] now [lindex $words 2]"
+      }
+      bypass {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads 0
+        foreach iterm [$output getITerms] {
+          if { [$iterm getInst] ne $inst } {
+            $iterm disconnect
+            $iterm connect $input
+            incr loads
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        utl::info FLW 196 "clock buffer [lindex $words 1] bypassed, its $loads loads on [$input getName]"
+      }
+      move {
+        set net [$block findNet [lindex $words 2]]
+        if { $net eq "NULL" } {
+          utl::error FLW 188 "net [lindex $words 2] of the fix list is not in the database"
+        }
+        set iterm [$inst findITerm CLK]
+        set from [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $net
+        utl::info FLW 187 "[$inst getName] clocked from [$net getName], not $from"
+      }
+      downsize {
+        $inst swapMaster [$db findMaster [lindex $words 2]]
+      }
+      split {
+        # half the sinks, along the longer side of their box, go to a new
+        # leaf buffer beside the old one on the same parent net
+        set net [$block findNet [lindex $words 1]]
+        set driver [$net getFirstOutput]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+          }
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set moved [lrange $loads [expr {([llength $loads] + 1) / 2}] end]
+        ubd_clock_buffer $block $parent [[$driver getInst] getMaster] "clkbuf_room_[$net getName]" $moved
+        utl::info FLW 182 "clock leaf [$net getName] split: [llength $moved] of [llength $loads] sinks on clkbuf_room_[$net getName]"
+      }
+      buffer {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set output $iterm
+          }
+        }
+        set net [$output getNet]
+        set name "fixbuf_[$inst getName]"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set driven [odb::dbNet_create $block "${name}_net"]
+        $output disconnect
+        $output connect $driven
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm X] connect $net
+        utl::info FLW 185 "[$inst getName] drives [$net getName] through $name"
+      }
+      default {
+        utl::error FLW 197 "unknown fix: $line"
+      }
+    }
+  }
+  close $file
+}
+
+source $flow_dir/liberty_limits.tcl
+
 # The resizer judges a net's load by its own estimate, which on some long
 # nets is a third of the extracted load (run r6: out_entry[44] 0.105 pF
 # estimated, 0.313 pF extracted, left over the limit of 0.3 pF by
@@ -110,29 +221,6 @@ ubd_split_clock_walls 8
 # less the margin gets the next drive strength. The cells are swapped before
 # any parasitics are loaded, since a cell changed after read_spef stops the
 # next repair (EST-0104).
-proc ubd_cap_limits { liberty } {
-  set limits [dict create]
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  foreach cell [regexp -all -inline -indices {\n\s*cell\s*\(} $text] {
-    lappend starts [lindex $cell 0]
-  }
-  lappend starts [string length $text]
-  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
-    set body [string range $text [lindex $starts $i] [lindex $starts [expr {$i + 1}]]]
-    if { [regexp {cell\s*\(\s*"?([^")\s]+)"?\s*\)} $body -> name] } {
-      set values {}
-      foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $body] {
-        lappend values $value
-      }
-      if { [llength $values] > 0 } {
-        dict set limits $name [tcl::mathfunc::min {*}$values]
-      }
-    }
-  }
-  return $limits
-}
 
 proc ubd_upsize_loaded { block limits wires scene margin } {
   set db [ord::get_db]
@@ -195,15 +283,33 @@ utl::info FLW 166 "$resized drivers over their load limit by sign-off's parasiti
 # extraction in one session reads about 12% more capacitance (run r4: -0.449
 # against -0.018 ns at sign-off on the same database), so the ECO extracts
 # nothing itself.
+# nets that the listed edits connected anew are estimated from placement
+set fixed_nets {}
+if { [info exists ::env(UBD_FIX_LIST)] && $::env(UBD_FIX_LIST) ne "" } {
+  dict for {name pins} [ubd_net_connections $block] {
+    if { ![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins } {
+      lappend fixed_nets $name
+    }
+  }
+  set file [open $out_dir/fixed_nets.txt w]
+  puts $file [join $fixed_nets "\n"]
+  close $file
+  utl::info FLW 184 "[llength $fixed_nets] nets changed by the fix list"
+}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(UBD_ECO_PARASITICS)/${corner}_*.spef]
   if { [llength $spef] != 1 } {
     utl::error FLW 155 "no sign-off parasitics for corner $corner in $::env(UBD_ECO_PARASITICS)"
   }
+  if { [llength $fixed_nets] > 0 } {
+    exec python3 $flow_dir/../eco/revb_spef_filter.py [lindex $spef 0] $out_dir/fixed_nets.txt $out_dir/$corner.spef >@ stdout
+    set spef $out_dir/$corner.spef
+  }
   read_spef -corner $corner $spef
 }
 ubd_timing "routed"
+
 
 # hold buffers on SRAM inputs can break the macros' input slew limit (run r3:
 # 0.85 ns on a key store address pin for 0.595), so slew and capacitance are
@@ -213,6 +319,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(UBD_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 
 # only new and resized cells move
 set locked {}

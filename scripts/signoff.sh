@@ -83,14 +83,15 @@ if [[ -z ${SKIP_BUILD:-} ]]; then
   prep_job=$!
   layout_stage final "$final_cores" base final || { echo "signoff: the flow stopped"; exit 1; }
   layout_stage repair "$repair_cores" repair repair || { echo "signoff: the post-route repair stopped"; exit 1; }
+  layout_stage fix "$repair_cores" fix fix || { echo "signoff: the last repair round stopped"; exit 1; }
   wait "$prep_job"
   [[ $(cat build/signoff/prep-eco.status) == 0 ]] || {
     tail -20 build/signoff/prep-eco.log; echo "signoff: revision B's synthesis or cut netlists failed"; exit 1; }
   previous_stamp=$(echo "$previous_stamp $(content_hash eco rtl tb design.json model)" | sha1sum | cut -d' ' -f1)
   layout_stage revb "$revb_cores" revb revb-eco -o revb -o revb-synth -o revb-cuts \
-    REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow" REVB_FROM_STAGE=repair || { echo "signoff: revision B's ECO stopped"; exit 1; }
+    REVB_CORES="$revb_cores" REVB_FROM_HOME="$flow" REVB_FROM_STAGE=fix || { echo "signoff: revision B's ECO stopped"; exit 1; }
 fi
-need_files "$results/repair" || exit 1
+need_files "$results/fix" || exit 1
 need_files "$results/revb" || exit 1
 
 # Each sign-off run holds about 10 GB near its end, so the second starts only
@@ -109,7 +110,7 @@ level() {
   local name=$1 config=$2 leaves=$3 reference=$4 design=$5 variant=$6
   local folder=$results/$variant
   local out=build/signoff/$(basename "$config" .toml)
-  local options=(-D flow="$flow" -D stage=repair)
+  local options=(-D flow="$flow" -D stage=fix)
   run() {
     local step=$1
     shift
@@ -142,13 +143,13 @@ level() {
 }
 
 rm -f build/signoff/steps
-level a2 signoff/ubd.toml 6 rtl design.json repair > build/signoff/chain-a2.log 2>&1 &
+level a2 signoff/ubd.toml 6 rtl design.json fix > build/signoff/chain-a2.log 2>&1 &
 a2_chain=$!
 level b2 signoff/ubd_revb.toml 8 build/revb/rtl build/revb/design.json revb > build/signoff/chain-b2.log 2>&1 &
 b2_chain=$!
 
 # each own check seen to fail on a broken copy of A2
-final=$results/repair
+final=$results/fix
 step placement-rejects bash tests/check_placement_final_rejects.sh "$final/6_final.odb"
 step clock-leaves-rejects bash tests/check_clock_leaves_rejects.sh "$final/6_final.odb"
 step scan-shift-rejects bash tests/check_scan_shift_rejects.sh "$final/6_final.v"

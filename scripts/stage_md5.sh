@@ -11,7 +11,7 @@ sum() { md5sum "$1" | cut -d' ' -f1; }
 defsum() { grep -v -E '^(#.*)?[[:space:]]*DATE\b|^# *Date|^#.*[Cc]reated' "$1" | md5sum | cut -d' ' -f1; }
 
 printf '%-22s %-34s %-34s %s\n' stage netlist def_without_date odb
-for st in base repair revb; do
+for st in base repair fix revb; do
   d=$res/$st
   for f in 6_final.v 6_final.def 6_final.odb; do
     if [ ! -s "$d/$f" ]; then echo "error: $d/$f missing" >&2; rc=1; fi

@@ -4,7 +4,7 @@ design = "design.json"
 # the flow folder that holds the routed level (signoff run ... -D flow=build/flow-x)
 [vars]
 flow = "build/flow"
-stage = "repair"
+stage = "fix"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/ubd/base/1_2_yosys.v"

@@ -2,10 +2,10 @@ include = "signoff/ubd.limits.toml"
 design = "build/revb/design.json"
 
 # revision A's routed level (flow, stage) and the variant that the ECO wrote
-# beside it (signoff run ... -D flow=build/flow-x -D stage=repair -D variant=revb)
+# beside it (signoff run ... -D flow=build/flow-x -D stage=fix -D variant=revb)
 [vars]
 flow = "build/flow"
-stage = "repair"
+stage = "fix"
 variant = "revb"
 
 [files]

@@ -187,9 +187,10 @@ in `$PDK_ROOT`. `make model` installs Debian's `rumur` when it is missing.
 | `make trace BUILD_A=... BUILD_B=...` | output ports of two builds (RTL folders or netlists) compared cycle by cycle over every bench run |
 | `make place`, `make cts`, `make final` | the flow to global placement, to the clock tree, and through routing and GDS, in `build/flow` |
 | `make repair` | the post-route repair of the routed flow: sizing and repair against sign-off's parasitics; the changed nets get new global routes, every other net keeps its wires, one detailed route; into `repair` |
-| `make revb`, `make revb-eco` | revision B's RTL and bench, and its ECO on revision A's repaired database |
+| `make fix` | the last round on the repaired database: the edits that `flow/fix_list.tcl` finds with sign-off's parasitics (clock slew, port skew, clock-leaf room, slow drivers on missed paths, sizes for the area goal), then the same repair and route; into `fix` |
+| `make revb`, `make revb-eco` | revision B's RTL and bench, and its ECO on revision A's database after `make fix` |
 | `make reference-1.1`, `make release-1.1` | release 1.1's RTL of A1 and B1 in `build/ref11`, and all of release 1.1 rebuilt and signed off, from commit `f833654` in a git worktree under `build/release-1.1` |
-| `make signoff` | A2 (flow and repair) and B2 (ECO), their sign-off and release runs, own checks, verdict loop, views, abstracts and netlist traces against each level's RTL (outside CI; `RECORD=1` records, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built) |
+| `make signoff` | A2 (flow, repair and fix) and B2 (ECO), their sign-off and release runs, own checks, verdict loop, views, abstracts and netlist traces against each level's RTL (outside CI; `RECORD=1` records, `RELEASE=0` leaves the release runs out, `SKIP_BUILD=1` signs off what is built) |
 | `make views`, `make check-views` | the hand-off views and their read-back check |
 | `make breakdown LEVEL=...` | power by class and unit, cells and area by unit and kind, of a signed-off level (`scripts/breakdown`) |
 | `make compare-abstract` | a level's abstract LEF against release 1.1's: pins, pin order, outline and obstructions |
