@@ -24,3 +24,4 @@ r4_eco2b,second ECO round (sign-off),0.101,0.0,0.039,0,0,1454755
 r6,final (sign-off slack electrical clocks),-0.341,-2.789,-0.130,0,0,
 r6_eco,ECO round (sign-off through lvs; drc stopped),met,0.0,met,0,0,
 r6_eco_fix,load fix (sign-off PASS),0.202,0.0,0.058,0,0,1467048
+a2_fix,last round after the repair (sign-off PASS),0.086,0.0,0.040,0,0,1319000

@@ -1,19 +1,19 @@
 name,figure,value
 ubd,bench_block_cycles,4.794
 ubd,bench_payload_latency,22
-ubd,cell_area_um2,1.46705e+06
+ubd,cell_area_um2,1.31898e+06
 ubd,core_area_um2,5.44836e+06
 ubd,die_area_um2,5.55025e+06
-ubd,excepted_endpoints,6896
+ubd,excepted_endpoints,6862
 ubd,exceptions,20
-ubd,hold_slack_ns,0.057697
+ubd,hold_slack_ns,0.039821
 ubd,max_delays_ns,8
 ubd,period_ns,8.037
-ubd,power_mw,91.0212
-ubd,setup_slack_ns,0.202272
-ubd,synth_cells,143621
-ubd,timed_endpoints,41089
-ubd,wire_length_um,5.64344e+06
+ubd,power_mw,34.345
+ubd,setup_slack_ns,0.086394
+ubd,synth_cells,123336
+ubd,timed_endpoints,41117
+ubd,wire_length_um,6.41895e+06
 ubd_reva1,bench_block_cycles,4.794
 ubd_reva1,bench_payload_latency,22
 ubd_reva1,cell_area_um2,1.46915e+06

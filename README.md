@@ -29,7 +29,8 @@ held keystream block can decrypt a word of another allocation
 
 Release 2.0 recovers power and area on release 1.1's abstract, as revision A2
 (the function of A1) and revision B2 (the function of B1, again as an ECO on
-A2's routed database). Nothing of it is signed off yet. Done so far:
+A2's routed database). Level `ubd` (A2) is signed off on the database of
+`runs/a2_fix_round.rst`; B2 and the release are open. Done so far:
 
 - the breakdown of A1's power and area (`make breakdown`,
   `runs/power_breakdown_a1.rst`): of 91.1 mW the clock tree takes 47.6 mW,
@@ -82,45 +83,41 @@ A2's routed database). Nothing of it is signed off yet. Done so far:
   differs from A2's on `resets`, `review`, `tracker` and `starts`, so the
   netlist traces of `make signoff` now compare each level against its own
   RTL;
-- one layout of A2 with the mends (commit `610b843`,
-  `runs/a2_fifth_route.rst`), signed off without a repair: `SIGNOFF FAIL`
-  on setup (-0.995 ns on 861 endpoints), hold (-0.031 ns on 15), port skew
-  (8 registers), 5 clock pins at 176.55 ps, 20 slew and 18 load pins; DRC,
-  LVS, equivalence, crossings, mutants and power (34.369 mW) pass, and the
-  area target is met (1,313,600 um2), so the pending row is gone.
+- one layout of A2 with the mends (RTL of commit `610b843`, flow of
+  `8d454bd`), taken through the post-route repair and a last round
+  (`make fix`, commit `f56c662`, `runs/a2_fix_round.rst`). Its sign-off
+  reads `SIGNOFF PASS ubd: 29 passed` with setup +0.086 ns, hold
+  +0.040 ns, 34.345 mW on the bench workload (target 82.0 mW) and
+  1,319,000 um2 of standard cells (target 1,320,000 um2). On the same
+  database the own checks pass (placement, clock leaves, TopMetal2, scan
+  shift of all 8 chains, reset X-check), the netlist trace equals `rtl/`
+  on all 12 runs, and the verdict loop keeps 1.810 ns (plan 1.2 ns);
+- revision B2's ECO on that database (`make revb-eco`,
+  `runs/a2_fix_round.rst`): the patch is proved against the new netlist
+  and the flow's synthesis of revision B on 114 of 114 sinks, its netlist
+  trace equals revision B's RTL on all 12 runs, and scan shift and reset
+  X-check pass. Its sign-off reads `SIGNOFF FAIL ubd_revb (not signed off):
+  27 passed; failed: slack, clocks; open: goals`;
 
-Open: timing closure of A2 (the repair of commit `610b843`'s layout was run but not signed off), B2's ECO on it and the sign-off of both levels. The cause found in every run is the macro rows:
-no signal layer crosses them upright, so tree nets and signal nets whose
-ends lie on both sides run through the 40 um gaps or round the row ends,
-which the flow's estimates before routing do not see (`runs/a2_third_route.rst`
-lists what the next run should change). Also open: the clock slew and port
-skew; the verdict loop's 1.2 ns (0.984 ns on `r3`; the post-route repair
-now holds the flow's 1.5 ns bound too); the ECO of B2 on a closed A2; the
-sign-off and views of both levels; the abstract comparison on A2's views;
-the release. `make signoff` ran once from a clean checkout of commit
-`75d9cdd` with an empty build, in 4 h 35 min (`runs/a2_make_signoff.rst`,
-with each stage's MD5 sums): A2 after one post-route repair was `SIGNOFF
-FAIL` on setup (-0.98 ns on 46 endpoints), clock slew and port skew, two
-slew pins, reset recovery in the shift mode, one Metal2 spacing marker and
-the area target, with hold met, the verdict loop at 1.586 ns (plan 1.2 ns),
-the netlist traces of A2 and B2 equal to 1.1's RTL on every run, and scan
-shift, reset X-check, TopMetal2, placement and views passing; the clock
-leaf check failed on both levels, B2's ECO took 251 cells added and 143
-moved (goal 250), and B2's sign-off runs were killed by the kernel's
-out-of-memory killer while other runs shared the machine; run again alone,
-B2's sign-off failed on the same items as A2's and on `eco_cells` (394).
-Its abstract
-comparison found 58 `phy_*` pins 5 nm off 1.1's, from a rounding in
-`scripts/pin_places.py`, fixed since (commit `3c13a06`) and not yet
-rerun. On A2 five mutants
-survive: the three reset mutants of `ubd_egress` and 90 as on A1, and 8,
-which changes the same `passed` count of `ubd_xor` as A1's 9. In
-simulation a gated flop with a reset takes its reset value only from the
-simulator's zero start, since the bench starts with `rst_n` low and a
-closed gate gives no clock edge; two registers that reset to other values
-are left ungated for that reason. Gate simulation passed on the run whose
-stitch had moved two registers' inputs: the bench does not reach that
-difference.
+Open: revision B2's sign-off. Its ECO adds or moves 327 cells (goal 250).
+By the ECO's log, 76 of the 118 cut points of `eco/revb.toml` are no nets of A2's
+netlist and `before_end` is built again from 216 cells; keeping those nets
+through A2's synthesis needs a new layout of A2. Its paths from
+`u_tracker.alloc_open` miss setup, and one clock leaf near the tracker
+(`clknet_6_32__leaf_clk_regs`) ends with 9 sinks, over the fanout limit of
+8: the ECO joined two new registers to it, and the check counts antenna
+diodes on clock nets as sinks (4 in all). Nine register clock pins on the
+leaves that took new registers see 204.76 ps at the typical corner (limit
+150 ps). Each miss stands in `signoff/pending`. The release run (`--release`), the views, their read-back
+and the abstract comparison were not run on this layout, and `make
+signoff` has not yet run from a clean checkout with the last round in it,
+so release 2.0 is not cut and release 1.1 stays the signed-off release.
+On A2 five mutants survive (`ubd_xor` 7 and 90, and the reset mutants 26,
+97 and 107 of `ubd_egress`, whose registers are reloaded before a valid
+bit lets them be read). In simulation a gated flop with a reset takes its
+reset value only from the simulator's zero start, since the bench starts
+with `rst_n` low and a closed gate gives no clock edge; two registers that
+reset to other values are left ungated for that reason.
 
 Open on release 1.1, none of them a limit of the specification:
 
