@@ -230,15 +230,18 @@ in ``GRANTS_REJECTED``, not stored) when:
    plus its GrantSize);
 5. the window already holds 256 grants.
 
-StartTime plus the equalization delay must be below 19440. A grant that opens
-later is never opened and holds the walk until its window is stale.
+StartTime plus the equalization delay must be below 19440. The sum is kept in
+16 bits, and a grant whose opening time is then 19440 or more is never opened
+and holds the walk until its window is stale.
 
 A grant with a corrected HEC is stored with the corrected fields.
 
 The block holds two windows. ``grant_ready`` is low while ``rst_n`` is
 asserted, during the reset sequence, and while neither window is free to be
 filled. A window becomes free when the tracker has finished with it and no
-allocation of it is open. Its ``STATUS`` bit falls then.
+allocation of it is open. Its ``STATUS`` bit falls then. A window that holds
+no grant may become free at any time from its filling until the window filled
+before it is finished.
 
 Allocations
 -----------
