@@ -92,6 +92,7 @@ release-1.1:
 -include flow/flow.mk
 -include flow/views.mk
 -include eco/revb.mk
+-include reference/reference.mk
 
 clean:
 	rm -rf $(BUILD)/*
