@@ -71,11 +71,13 @@ need_files() {
   done
 }
 
-# Revision B's copy, whose synthesis and cut netlists the ECO reads and whose
-# RTL B2's netlist trace compares against.
+# Revision B's copy, whose synthesis and cut netlists the ECO reads, and the
+# frozen design (release 1.1's RTL of A1 and B1 with release 2.0's function
+# mends), which each level's netlist trace compares against. Sign-off's
+# equivalence check already compares each netlist with its own RTL.
 mkdir -p build/signoff
-make --no-print-directory revb > build/signoff/references.log 2>&1 || {
-  tail -20 build/signoff/references.log; echo "signoff: revision B's copy failed"; exit 1; }
+make --no-print-directory revb reference-frozen > build/signoff/references.log 2>&1 || {
+  tail -20 build/signoff/references.log; echo "signoff: revision B's copy or the frozen design failed"; exit 1; }
 
 if [[ -z ${SKIP_BUILD:-} ]]; then
   ( make --no-print-directory -j2 revb-synth revb-cuts -o revb REVB_CORES="$revb_cores" \
@@ -143,9 +145,9 @@ level() {
 }
 
 rm -f build/signoff/steps
-level a2 signoff/ubd.toml 6 rtl design.json fix > build/signoff/chain-a2.log 2>&1 &
+level a2 signoff/ubd.toml 6 build/frozen/a1/rtl build/frozen/a1/design.json fix > build/signoff/chain-a2.log 2>&1 &
 a2_chain=$!
-level b2 signoff/ubd_revb.toml 8 build/revb/rtl build/revb/design.json revb > build/signoff/chain-b2.log 2>&1 &
+level b2 signoff/ubd_revb.toml 8 build/frozen/b1/rtl build/frozen/b1/design.json revb > build/signoff/chain-b2.log 2>&1 &
 b2_chain=$!
 
 # each own check seen to fail on a broken copy of A2
