@@ -22,8 +22,10 @@ revb-equiv: revb
 # again with the cut points of eco/revb.toml kept as nets (eco/revb_cuts.py),
 # mapped for few cells; eco/revb_eco.tcl rectifies revision A's final database
 # at those nets, proves the patch against the flow's own synthesis of revision
-# B, and writes the variant REVB_VARIANT beside the start, for which the flow
-# makes the final report and GDS.
+# B, and writes the variant REVB_VARIANT_eco beside the start. Sign-off's
+# extraction of that level then drives eco/revb_fix.tcl, which buffers the
+# slow drivers on the paths that miss, into the variant REVB_VARIANT, for
+# which the flow makes the final database and GDS.
 REVB_SYNTH = $(CURDIR)/$(BUILD)/flow-revb-synth
 REVB_CUTS = $(CURDIR)/$(BUILD)/revb-cuts
 REVB_FROM_HOME ?= $(BUILD)/flow
@@ -69,19 +71,41 @@ revb-cuts: revb
 # paths through the patch, which covers the coupling of its new wires
 REVB_SETUP_MARGIN ?= 0.15
 REVB_SIZE_MARGIN ?= 0.8
+# reach in um within which a new cell takes a removed cell of its master
+REVB_REUSE ?= 50
+# 1 sizes the patch's own cells before the repair, 0 leaves buffers out of it
+REVB_SIZE_FIRST ?= 0
+REVB_BUFFERS ?= 1
 REVB_PARASITICS = $(REVB_HOME)/parasitics-$(REVB_FROM_STAGE)
+# the setup fix of the routed ECO level: drivers on paths under REVB_FIX_SETUP_NS
+# of slack with an output slew over REVB_FIX_SLEW_NS get a buffer
+REVB_FIX_SETUP_NS ?= 0
+REVB_FIX_SLEW_NS ?= 0.8
+REVB_ECO_PARASITICS = $(REVB_HOME)/parasitics-$(REVB_VARIANT)_eco
+REVB_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(REVB_HOME) NUM_CORES=$(REVB_CORES) FLOW_VARIANT=$(REVB_VARIANT)_eco
 
 revb-eco: revb-synth revb-cuts
 	signoff run signoff/ubd.toml --only parasitics -D flow=$(REVB_HOME) -D stage=$(REVB_FROM_STAGE) -j $(REVB_CORES) \
 	  --out $(REVB_PARASITICS)
-	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
+	$(REVB_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_eco.tcl RUN_LOG_NAME_STEM=7_revb \
 	  CORNERS="slow fast" UBD_PATCH_NAME=revb UBD_PATCH_CHANGE=$(CURDIR)/eco/revb.toml \
 	  UBD_PATCH_PARASITICS=$(REVB_PARASITICS)/parasitics UBD_PATCH_SETUP_MARGIN=$(REVB_SETUP_MARGIN) \
-	  UBD_PATCH_SIZE_MARGIN=$(REVB_SIZE_MARGIN) \
+	  UBD_PATCH_SIZE_MARGIN=$(REVB_SIZE_MARGIN) UBD_PATCH_REUSE=$(REVB_REUSE) \
+	  UBD_PATCH_SIZE_FIRST=$(REVB_SIZE_FIRST) UBD_PATCH_BUFFERS=$(REVB_BUFFERS) \
 	  UBD_PATCH_START=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE) \
 	  UBD_PATCH_BEFORE=$(REVB_CUTS)/a.v UBD_PATCH_AFTER=$(REVB_CUTS)/b.v UBD_PATCH_LIBERTY=$(REVB_CUTS)/unit_area.lib \
 	  UBD_PATCH_REFERENCE=$(REVB_SYNTH)/results/ihp-sg13g2/ubd/base/1_2_yosys.v
-	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=7_revb_final
+	$(REVB_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=7_revb_final
+	signoff run signoff/ubd_revb.toml --only parasitics -D flow=$(REVB_HOME) -D stage=$(REVB_FROM_STAGE) \
+	  -D variant=$(REVB_VARIANT)_eco -j $(REVB_CORES) --out $(REVB_ECO_PARASITICS)
+	mkdir -p $(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_VARIANT)
+	$(REVB_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_fix.tcl RUN_LOG_NAME_STEM=8_revb_fix CORNERS="slow fast" \
+	  UBD_FIX_RESULTS=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_VARIANT) \
+	  UBD_FIX_PARASITICS=$(REVB_ECO_PARASITICS)/parasitics UBD_FIX_SDC=$(CURDIR)/constraints/ubd_func.sdc \
+	  UBD_FIX_START_DEF=$(REVB_HOME)/results/ihp-sg13g2/ubd/$(REVB_FROM_STAGE)/6_final.def \
+	  UBD_FIX_SETUP_NS=$(REVB_FIX_SETUP_NS) UBD_FIX_BUFFER_SLEW_NS=$(REVB_FIX_SLEW_NS)
+	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_db.tcl RUN_LOG_NAME_STEM=8_revb_final
 	$(REVB_FLOW) do-gds
 
 .PHONY: revb-equiv-rejects

@@ -20,6 +20,12 @@ u_tracker = ["head", "head_valid", "head_window", "word", "at_opening", "passed"
              "open", "retire", "pop", "before_end", "continuing", "over", "head_time", "load", "pop_a"]
 u_regs = ["read_data_a", "read_tolerance"]
 
+# The tolerance is read by the tracker's verdict, a path of one cycle
+# that holds the loop, and by the register read-back, which has the cycle
+# to spare, so its registers are placed among the tracker's.
+[register_places]
+"u_regs.late_tolerance" = "u_tracker"
+
 # revision A's cut point that each new one replaces, with the bit offset of a bus
 [counterparts]
 load = { name = "open" }

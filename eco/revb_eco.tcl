@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+source $eco_dir/revb_place.tcl
 set work_dir $::env(OBJECTS_DIR)/$patch_name
 file mkdir $work_dir
 
@@ -126,7 +127,7 @@ foreach inst [$block getInsts] {
 # edits
 set added {}
 set new_cells [dict create]
-set removed 0
+set removed_cells {}
 set edits [open $work_dir/edits.txt]
 while { [gets $edits line] >= 0 } {
   set fields [split $line "\t"]
@@ -151,8 +152,14 @@ while { [gets $edits line] >= 0 } {
       $iterm connect [$block findNet $net_name]
     }
     remove {
-      odb::dbInst_destroy [$block findInst [lindex $fields 1]]
-      incr removed
+      set inst [$block findInst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          $iterm disconnect
+        }
+      }
+      lappend removed_cells $inst
     }
   }
 }
@@ -164,7 +171,7 @@ foreach net [$block getNets] {
     incr orphans
   }
 }
-utl::info FLW 170 "[llength $added] cells added, $removed removed, $orphans nets left without pins removed"
+utl::info FLW 170 "[llength $added] cells added, [llength $removed_cells] removed, $orphans nets left without pins removed"
 
 # placement
 # Each new cell starts at the centre of the cells it connects to, on nets of
@@ -178,8 +185,40 @@ if { [info exists ::env(UBD_PATCH_PLACE)] && $::env(UBD_PATCH_PLACE) eq "sinks" 
   set passes 0
   patch_place_at_sinks $block $added
 }
+
+# A new register stands among the sinks of the clock leaf it joined and
+# stays there, so that the leaf's wire and slew grow little. Placed by its
+# logic, a register of an earlier run stood 280 um from its leaf, whose
+# slew rose from under 150 ps to 205 ps.
+set settled [dict create]
+foreach inst $added {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    set cell [$iterm getInst]
+    if { $cell ne $inst && ![dict exists $new_cells [$cell getName]] } {
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    dict set settled [$inst getName] 1
+  }
+}
+
 for {set pass 0} {$pass < $passes} {incr pass} {
   foreach inst $added {
+    if { [dict exists $settled [$inst getName]] } {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -208,24 +247,124 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   }
 }
 
-# legalizes the cells that are new or have another master, every other cell locked
-proc patch_legalize { block start_cells start_masters } {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $start_masters $name]
-         && [dict get $start_masters $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# A new cell that has a removed cell of its master within UBD_PATCH_REUSE um
+# of its place takes that cell, nearest pairs first: the removed cell is
+# connected in its stead where it stands, and is neither added nor moved.
+# The other removed cells go.
+set reach 0
+if { [info exists ::env(UBD_PATCH_REUSE)] } {
+  set reach [expr {$::env(UBD_PATCH_REUSE) * [$block getDbUnitsPerMicron]}]
+}
+set pairs {}
+foreach inst $added {
+  if { [[$inst getMaster] isSequential] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach old $removed_cells {
+    if { [[$old getMaster] getName] ne [[$inst getMaster] getName] } {
+      continue
+    }
+    lassign [$old getLocation] old_x old_y
+    set distance [expr {hypot($x - $old_x, $y - $old_y)}]
+    if { $distance <= $reach } {
+      lappend pairs [list $distance [$inst getName] [$old getName]]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 }
+set added_names {}
+foreach inst $added {
+  lappend added_names [$inst getName]
+}
+set taken [dict create]
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance name old_name
+  if { [dict exists $taken $name] || [dict exists $taken $old_name] } {
+    continue
+  }
+  dict set taken $name $old_name
+  dict set taken $old_name $name
+  set inst [$block findInst $name]
+  set old [$block findInst $old_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$old findITerm $pin] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  dict unset new_cells $name
+}
+set added {}
+foreach name $added_names {
+  if { ![dict exists $taken $name] } {
+    lappend added [$block findInst $name]
+  }
+}
+set destroyed 0
+foreach old $removed_cells {
+  if { ![dict exists $taken [$old getName]] } {
+    odb::dbInst_destroy $old
+    incr destroyed
+  }
+}
+utl::info FLW 152 "[expr {[dict size $taken] / 2}] removed cells take the place of new cells, $destroyed removed, [llength $added] cells added"
+
 patch_legalize $block $start_cells $start_masters
+
+# Runs of four or more new rebuffer cells, each driving only the next, are
+# cut to their first cell after the repair: repair_timing can string dozens
+# of them on a side path and then fail on it. B2's ECO of the scripts at
+# 733081e left one run of 34 sg13g2_buf_1 between revb_cell_m205 and
+# revb_cell_m210, 3.9 ns, and sign-off read -0.958 ns at
+# u_tracker.alloc_skipped through it. The first cell stays: with the whole
+# run taken out, the branch's load came back onto revb_cell_m205 and the
+# estimate at u_tracker.track_size fell from -0.145 to -0.224 ns.
+proc patch_buffer_runs { block start_cells } {
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $start_cells $name] && [string match rebuffer* $name]
+         && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] } {
+      dict set buffers $name 1
+    }
+  }
+  set next [dict create]
+  set fed [dict create]
+  foreach name [dict keys $buffers] {
+    set net [[[$block findInst $name] findITerm X] getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if { [llength $loads] == 1 && [dict exists $buffers [lindex $loads 0]] } {
+      dict set next $name [lindex $loads 0]
+      dict set fed [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  foreach name [dict keys $next] {
+    if { [dict exists $fed $name] } {
+      continue
+    }
+    set run [list $name]
+    while { [dict exists $next [lindex $run end]] } {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    if { [llength $run] >= 4 } {
+      utl::info FLW 153 "[llength $run] rebuffer cells in a run from [lindex $run 0] to [lindex $run end], all but the first taken out"
+      lappend names {*}[lrange $run 1 end]
+    }
+  }
+  return $names
+}
 
 # cells between registers on the paths through the given cells
 proc patch_sequential { inst } {
@@ -398,7 +537,13 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
       -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
     patch_timing "after sizing the patch's cells"
   }
-  repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  # with UBD_PATCH_BUFFERS at 0 this repair only sizes, since each buffer counts against the goal
+  set buffering {}
+  if { [info exists ::env(UBD_PATCH_BUFFERS)] && !$::env(UBD_PATCH_BUFFERS) } {
+    set buffering -skip_buffering
+  }
+  repair_timing -setup -setup_margin $::env(UBD_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    {*}$buffering -verbose
   foreach inst $held_first {
     $inst setDoNotTouch 0
   }
@@ -406,6 +551,22 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
     $net setDoNotTouch 0
   }
   patch_timing "after the repair of the patch's nets"
+  set runs [patch_buffer_runs $block $start_cells]
+  if { [llength $runs] > 0 } {
+    foreach name $runs {
+      if { [$block findInst $name] eq "NULL" } {
+        utl::error FLW 155 "no cell $name to take out"
+      }
+    }
+    # remove_buffers with an empty or unmatched list strips every buffer
+    remove_buffers {*}$runs
+    foreach name $runs {
+      if { [$block findInst $name] ne "NULL" } {
+        utl::error FLW 156 "rebuffer cell $name is still there"
+      }
+    }
+    patch_timing "after taking out [llength $runs] rebuffer cells in runs"
+  }
 
   # The patch's wires add coupling to the old wires beside them, which the
   # start's extraction cannot show (run r6: the allocation registers' load
@@ -424,10 +585,28 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
   utl::info FLW 181 "[dict size $cone] cells on paths through the patch may be sized"
   repair_timing -setup -setup_margin $::env(UBD_PATCH_SIZE_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  patch_timing "after sizing the paths through the patch"
+  # each resized old cell where it stands; the cells that had to take a
+  # smaller size are held, and the paths are sized again, at most twice
+  for {set round 1} {1} {incr round} {
+    set smaller [patch_fit_in_place $block $start_cells $start_masters]
+    if { [llength $smaller] == 0 || $round > 2 } {
+      break
+    }
+    foreach inst $smaller {
+      if { ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+      }
+    }
+    patch_timing "after keeping resized cells in place, round $round"
+    repair_timing -setup -setup_margin $::env(UBD_PATCH_SIZE_MARGIN) -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  }
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
-  patch_timing "after sizing the paths through the patch"
+  patch_timing "after keeping resized cells in place"
   if { $derate ne "" } {
     unset_timing_derate
     set file [open $start_dir/$sdc_file]
@@ -450,7 +629,7 @@ if { [info exists ::env(UBD_PATCH_PARASITICS)] } {
       dict set new_cells [$inst getName] 1
     }
   }
-  patch_legalize $block $start_cells $start_masters
+  patch_legalize $block $start_cells $start_masters 1
 }
 
 set moved 0

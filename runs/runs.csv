@@ -25,3 +25,6 @@ r6,final (sign-off slack electrical clocks),-0.341,-2.789,-0.130,0,0,
 r6_eco,ECO round (sign-off through lvs; drc stopped),met,0.0,met,0,0,
 r6_eco_fix,load fix (sign-off PASS),0.202,0.0,0.058,0,0,1467048
 a2_fix,last round after the repair (sign-off PASS),0.086,0.0,0.040,0,0,1319000
+b2_reuse,B2 ECO with removed cells reused (sign-off),-0.958,-0.958,0.039,0,0,1323700
+b2_revb5,B2 ECO with rebuffer runs cut and resized cells in place (sign-off),-0.922,-0.922,0.041,0,0,1322700
+b2_revb6,B2 setup fix on the routed ECO (sign-off),0.014,0.0,0.040,0,0,1322817
