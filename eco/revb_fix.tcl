@@ -1,23 +1,13 @@
-# Setup fix of revision B's routed ECO level, from sign-off's parasitics of
-# that level
+# setup fix of revision B's routed ECO level, from sign-off's extraction of it
+# (runs/b2_eco_rounds.rst); the patch's nets were timed from placement, and the
+# router took some of them further
 #
-# Run by make revb-eco through the flow's 'run' target, after eco/revb_eco.tcl
-# has routed the patch. The ECO times the patch's new nets from placement; the
-# router then takes some of them further. On the routed ECO of the scripts
-# before this stage (runs/b2_eco_rounds.rst), sign-off read -0.922 ns at
-# u_regs.bus_rdata[4]: the read-back of CTRL.late_tolerance, whose registers
-# stand among the tracker's, crosses to ubd_regs on a routed net of 138 fF
-# behind an sg13g2_o21ai_1 of the patch. This stage reads sign-off's
-# extraction of the routed level, puts a buffer beside each driver with too
-# slow a slew on a path that misses, lets only the new buffers move, and
-# routes again only the nets whose pins changed, every other wire kept.
-#
-# UBD_FIX_RESULTS       folder of the fixed variant (6_1_fill.odb, 6_1_fill.sdc)
-# UBD_FIX_PARASITICS    sign-off's SPEF folder of the level (one file a corner)
-# UBD_FIX_SETUP_NS      paths under this slack are looked at, ns
+# UBD_FIX_RESULTS         folder of the fixed variant
+# UBD_FIX_PARASITICS      sign-off's SPEF folder of the level, one file a corner
+# UBD_FIX_SDC             sign-off's constraints of the function mode
+# UBD_FIX_START_DEF       revision A's DEF, whose cells count when they move
+# UBD_FIX_SETUP_NS        paths under this slack are looked at, ns
 # UBD_FIX_BUFFER_SLEW_NS  output slew over which a driver on them is buffered, ns
-# UBD_FIX_START_DEF     revision A's DEF, whose cells count when they move
-# UBD_FIX_SDC           sign-off's constraints of the function mode
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file normalize $eco_dir/../flow]

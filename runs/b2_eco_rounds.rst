@@ -147,3 +147,30 @@ runs, 824878 clk cycles and 331518 pclk cycles compared, scan_out not
 compared``. The worst path of the clock group keeps +0.014 ns, from
 ``u_tracker.alloc_open`` to ``u_tracker.track_size[15]``, which is also
 the verdict loop's (``scripts/revb_reserve.tcl``: 0.014 ns through the loop).
+
+The level as ``make`` builds it (variant ``revb``)
+--------------------------------------------------
+
+``make revb-eco -o revb -o revb-synth -o revb-cuts REVB_FROM_STAGE=fix
+REVB_CORES=4`` at commit ``f21dcba`` wrote the ECO into ``revb_eco`` and
+the fixed level into ``revb``. Its log lines (FLW-0152 to FLW-0198) equal
+those of ``revb5`` and ``revb6``, and its netlist and DEF equal
+``revb6``'s by MD5 (the GDS differs in its header's date). With
+``signoff/pending`` empty:
+
+::
+
+    signoff run signoff/ubd_revb.toml -D flow=build/flow -D stage=fix -D variant=revb -j 8 --record
+    SIGNOFF PASS ubd_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... cell_area_um2=1.3228e+06 wire_length_um=6.4505e+06 power_mw=34.428 period_ns=8.037 setup_slack_ns=0.013719 hold_slack_ns=0.040087 ... eco_cells=240
+
+    signoff run signoff/ubd_revb.toml -D flow=build/flow -D stage=fix -D variant=revb -j 6 --release
+    SIGNOFF PASS ubd_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks, the trace against ``build/frozen/b1`` and the verdict loop
+read as on ``revb6``. ``make check-views VIEWS_LEVEL=ubd_revb`` passed, and
+``make compare-abstract`` on its abstract ended ``EQUAL: outline 2980.0 x
+1862.5, 384 pins in order, 35 obstructions``. Layout picture:
+``runs/b2_layout.png`` (``scripts/layout_image.py``).
+
+Not run: ``make signoff`` from an empty build with these scripts.

@@ -28,3 +28,4 @@ a2_fix,last round after the repair (sign-off PASS),0.086,0.0,0.040,0,0,1319000
 b2_reuse,B2 ECO with removed cells reused (sign-off),-0.958,-0.958,0.039,0,0,1323700
 b2_revb5,B2 ECO with rebuffer runs cut and resized cells in place (sign-off),-0.922,-0.922,0.041,0,0,1322700
 b2_revb6,B2 setup fix on the routed ECO (sign-off),0.014,0.0,0.040,0,0,1322817
+b2,B2 by make revb-eco: ECO and setup fix (sign-off PASS),0.014,0.0,0.040,0,0,1322817

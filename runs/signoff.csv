@@ -32,20 +32,20 @@ ubd_reva1,timed_endpoints,41119
 ubd_reva1,wire_length_um,5.6844e+06
 ubd_revb,bench_block_cycles,4.794
 ubd_revb,bench_payload_latency,22
-ubd_revb,cell_area_um2,1.46972e+06
+ubd_revb,cell_area_um2,1.32282e+06
 ubd_revb,core_area_um2,5.44836e+06
 ubd_revb,die_area_um2,5.55025e+06
-ubd_revb,eco_cells,235
-ubd_revb,excepted_endpoints,6906
+ubd_revb,eco_cells,240
+ubd_revb,excepted_endpoints,6872
 ubd_revb,exceptions,20
-ubd_revb,hold_slack_ns,0.057674
+ubd_revb,hold_slack_ns,0.040087
 ubd_revb,max_delays_ns,8
 ubd_revb,period_ns,8.037
-ubd_revb,power_mw,91.0999
-ubd_revb,setup_slack_ns,0.191779
-ubd_revb,synth_cells,144451
-ubd_revb,timed_endpoints,41119
-ubd_revb,wire_length_um,5.6669e+06
+ubd_revb,power_mw,34.4276
+ubd_revb,setup_slack_ns,0.013719
+ubd_revb,synth_cells,123306
+ubd_revb,timed_endpoints,41147
+ubd_revb,wire_length_um,6.45052e+06
 ubd_revb1,bench_block_cycles,4.794
 ubd_revb1,bench_payload_latency,22
 ubd_revb1,cell_area_um2,1.47208e+06
